@@ -34,12 +34,40 @@ Clock latency at the ports
 --------------------------
 
 Port delays in the block's SDC count from the mean clock arrival at the
-block's registers, not from the ``clk`` pin. A neighbour that is balanced to
-the ``clk`` pin instead would see the block's outputs late by that latency
-and its inputs early. The chip's tree must therefore deliver the clock to
-the neighbours' port registers with the same latency as the block's mean
-register latency, which the hand-off SDC states for each corner. Chip-level
-timing checks it.
+block's registers, not from the ``clk`` pin. The hand-off SDC names one
+register's clock pin for each clock (``-reference_pin``), the one nearest the
+mean at both corners, so chip-level timing computes the latency at every
+corner from the block's own parasitics. A neighbour that is balanced to the
+``clk`` pin instead would see the block's outputs late by that latency and
+its inputs early. The chip's tree must therefore deliver the clock to the
+neighbours' port registers with the block's mean register latency, and
+chip-level timing checks it with the hand-off SDC.
+
+``make views`` writes the latency of each corner to
+``build/views/rbu_CORNER_latency.csv``. On the final layout of run
+``signoff-final`` it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 257.8
+     - 189.6
+     - 151.1
+   * - ``hclk``
+     - 54.8
+     - 40.2
+     - 31.9
+
+The reference pins lie within 0.3 ps of these means. With the same budgets
+counted from the clock pins at zero latency (``make port-reference``), every
+side of the block fails at SS by 131 to 199 ps, for example setup at
+``resolve_commit_step`` by 194.8 ps and hold at ``resolve_value`` by 192.7 ps,
+where the hand-off SDC gives +60.0 ps and +47.6 ps.
 
 Power feed
 ----------
@@ -111,6 +139,12 @@ which checks that the views agree with each other.
      - the block's sign-off constraints in each mode
      - ``constraints/rbu.sdc`` read on the final layout with the mode set,
        then ``write_sdc``
+   * - Clock latency
+     - ``rbu_slow_latency.csv``, ``rbu_fast_latency.csv``,
+       ``rbu_typical_latency.csv``
+     - clock balancing of the neighbours
+     - the reference pins' arrival and the registers' mean arrival, in the
+       corner's session with the functional SDC
    * - Pin order
      - ``rbu_pins.csv``
      - chip floorplan and pin planning
@@ -214,19 +248,27 @@ fails on any FAIL, or on a file that it can't read:
 - Each pin-order row matches its LEF shape in layer, centre, width and
   side, and the rows are in order.
 - Each SDC holds ``scan_en`` at its mode's value, and the functional clocks
-  have the periods of ``design.json``.
+  have the periods of ``design.json``. Every port delay of each SDC has a
+  reference pin.
+- Each corner's latency file names every reference pin of the functional
+  SDC, covers both clocks, and gives each reference pin within 10 ps of its
+  clock's mean.
 - Each Liberty file marks ``clk`` and ``hclk`` as clocks and has the arcs
   above, and no arcs at the inputs that drive nothing.
 - At the first point of each table, every output's clock-to-output delay
   is lower at FF than at TT, and lower at TT than at SS.
 - The GDS has the single top cell ``rbu``, within the die.
 
-``make views-bad`` runs the check on two broken copies, a LEF without
-``scan_in[3]`` and a set with the slow and fast Liberty files swapped, and
-fails if either passes.
+``make views-bad`` runs the check on three broken copies, a LEF without
+``scan_in[3]``, a set with the slow and fast Liberty files swapped, and a
+functional SDC whose port delays count from the clock pins, and fails if any
+passes.
 
 We built the views with ``make views`` on the routed layout of commit
-``0cdabd7``. Every check passed, and both broken copies failed.
+``0cdabd7``. Every check passed, and both broken copies failed. The latency
+files and the third copy came later, on the layout of run ``signoff-final``
+(run ``views-latency``), where every check passed and all three copies
+failed.
 
 .. list-table::
    :header-rows: 1

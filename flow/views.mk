@@ -13,7 +13,9 @@ VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl $(FLOW_COMMON)
 
 VIEWS_FILES := $(VIEWS_DIR)/rbu.gds $(VIEWS_DIR)/rbu.lef $(VIEWS_DIR)/rbu.v $(VIEWS_DIR)/rbu_pins.csv \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rbu_$(corner).lib $(VIEWS_DIR)/rbu_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rbu_$(mode).sdc)
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/rbu_$(mode).sdc) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rbu_$(corner)_latency.csv)
+VIEWS_PIN_REFERENCE := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/port_reference/$(corner)_pin.csv)
 
 .PHONY: views views-bad $(addprefix views-,$(VIEWS_CORNERS))
 
@@ -36,6 +38,24 @@ $(addprefix views-,$(VIEWS_CORNERS)): views-%: $(VIEWS_DIR)/rbu_%.lib
 $(VIEWS_DIR)/rbu_%.sdc: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(FLOW_SDC) $(VIEWS_DIR)/rbu_slow.spef $(VIEWS_DIR)/rbu_fast.spef
 	$(call views_session,VIEWS_VIEW=sdc VIEWS_MODE=$*,sdc_$*)
 
+# CLOCK LATENCY AT THE PORTS, ONE CORNER A SESSION
+# The latency file comes with the ports' worst slacks as the hand-off SDC counts them. The same budgets counted
+# from the clock pins are timed in a session of their own (port_reference/CORNER_pin.csv), for the record only.
+$(VIEWS_DIR)/rbu_%_latency.csv: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(VIEWS_DIR)/rbu_%.spef $(VIEWS_DIR)/rbu_func.sdc \
+		$(VIEWS_DIR)/rbu_pins.csv
+	$(call views_session,VIEWS_VIEW=latency VIEWS_CORNER=$* VIEWS_REFERENCE=register,latency_$*)
+
+$(VIEWS_DIR)/port_reference/%_pin.csv: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(VIEWS_DIR)/rbu_%.spef \
+		$(VIEWS_DIR)/rbu_func.sdc $(VIEWS_DIR)/rbu_pins.csv
+	$(call views_session,VIEWS_VIEW=latency VIEWS_CORNER=$* VIEWS_REFERENCE=pin,port_pin_$*)
+
+.PHONY: port-reference
+port-reference: $(VIEWS_PIN_REFERENCE) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rbu_$(corner)_latency.csv)
+	@for corner in $(VIEWS_CORNERS); do \
+		echo "$$corner, from the reference register:"; cat $(VIEWS_DIR)/port_reference/$${corner}_register.csv; \
+		echo "$$corner, from the clock pins:"; cat $(VIEWS_DIR)/port_reference/$${corner}_pin.csv; \
+	done
+
 # LAYOUT AND NETLIST
 $(VIEWS_DIR)/rbu.lef: $(VIEWS_SCRIPTS) $(VIEWS_ODB)
 	$(call views_session,VIEWS_VIEW=abstract,abstract)
@@ -55,21 +75,26 @@ views: $(VIEWS_FILES) scripts/check_views.py $(VIEWS_DEF)
 	@$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) \
 		> $(VIEWS_DIR)/check.log; status=$$?; cat $(VIEWS_DIR)/check.log; exit $$status
 
-# The check must fail on a copy of the views whose LEF lacks one pin, and on one whose slow and fast Liberty
-# are swapped.
+# The check must fail on a copy of the views whose LEF lacks one pin, on one whose slow and fast Liberty are
+# swapped, and on one whose functional SDC counts port delays from the clock pins.
 views-bad: views
 	rm -rf $(VIEWS_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)/missing_pin $(VIEWS_BAD_DIR)/swapped_corners
+	mkdir -p $(VIEWS_BAD_DIR)/missing_pin $(VIEWS_BAD_DIR)/swapped_corners $(VIEWS_BAD_DIR)/pin_reference
 	for name in $(notdir $(VIEWS_FILES)); do \
-		ln -s $(abspath $(VIEWS_DIR))/$$name $(VIEWS_BAD_DIR)/missing_pin/$$name; \
-		ln -s $(abspath $(VIEWS_DIR))/$$name $(VIEWS_BAD_DIR)/swapped_corners/$$name; \
+		for case in missing_pin swapped_corners pin_reference; do \
+			ln -s $(abspath $(VIEWS_DIR))/$$name $(VIEWS_BAD_DIR)/$$case/$$name; \
+		done; \
 	done
 	rm $(VIEWS_BAD_DIR)/missing_pin/rbu.lef
 	sed '/^  PIN scan_in\[3\]$$/,/^  END scan_in\[3\]$$/d' $(VIEWS_DIR)/rbu.lef > $(VIEWS_BAD_DIR)/missing_pin/rbu.lef
 	! grep -q 'PIN scan_in\[3\]' $(VIEWS_BAD_DIR)/missing_pin/rbu.lef
 	ln -sf $(abspath $(VIEWS_DIR))/rbu_fast.lib $(VIEWS_BAD_DIR)/swapped_corners/rbu_slow.lib
 	ln -sf $(abspath $(VIEWS_DIR))/rbu_slow.lib $(VIEWS_BAD_DIR)/swapped_corners/rbu_fast.lib
-	@for case in missing_pin swapped_corners; do \
+	rm $(VIEWS_BAD_DIR)/pin_reference/rbu_func.sdc
+	sed '0,/^set_output_delay .*-reference_pin/s/-reference_pin \[get_pins {[^}]*}\] //' $(VIEWS_DIR)/rbu_func.sdc \
+		> $(VIEWS_BAD_DIR)/pin_reference/rbu_func.sdc
+	! cmp -s $(VIEWS_DIR)/rbu_func.sdc $(VIEWS_BAD_DIR)/pin_reference/rbu_func.sdc
+	@for case in missing_pin swapped_corners pin_reference; do \
 		if $(PYTHON) scripts/check_views.py $(VIEWS_BAD_DIR)/$$case --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) \
 			> $(VIEWS_BAD_DIR)/$$case.log; then \
 			echo "check_views.py passed the $$case case"; exit 1; \

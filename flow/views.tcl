@@ -46,6 +46,93 @@ switch -- $view {
     report_worst_slack -min
     write_timing_model -corner $corner -library_name rbu_$corner -cell_name rbu $views/rbu_$corner.lib
   }
+  latency {
+    # CLOCK LATENCY AT THE PORTS
+    # The hand-off SDC counts port budgets from one register's clock pin for
+    # each clock. With VIEWS_REFERENCE set to pin, the same budgets count from
+    # the clock ports at zero latency, as a neighbour balanced to the clock
+    # pins would see them.
+    set reference [env_or VIEWS_REFERENCE register]
+    read_spef -corner $corner $views/rbu_$corner.spef
+    set handle [open $views/rbu_func.sdc]
+    set text [read $handle]
+    close $handle
+    set pattern {-reference_pin \[get_pins \{([^\}]+)\}\] }
+    set references {}
+    foreach {match pin} [regexp -all -inline -- $pattern $text] {
+      lappend references $pin
+    }
+    set references [lsort -unique $references]
+    if {$reference eq "pin"} {
+      regsub -all -- $pattern $text {} text
+      set sdc $views/port_reference/func_pin.sdc
+      file mkdir [file dirname $sdc]
+      set handle [open $sdc w]
+      puts -nonewline $handle $text
+      close $handle
+    } else {
+      set sdc $views/rbu_func.sdc
+    }
+    read_sdc $sdc
+    source $platform/setRC.tcl
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+
+    if {$reference eq "register"} {
+      set out [open $views/rbu_${corner}_latency.csv w]
+      puts $out "clock,reference_pin,reference_ps,mean_ps"
+      foreach pin $references {
+        with_output_to_variable arrival [list report_arrival $pin]
+        if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> clock early late]} {
+          error "no rising clock arrival at $pin: $arrival"
+        }
+        puts $out [format "%s,%s,%.2f,%.2f" $clock $pin [expr {($early + $late) / 2}] [mean_clock_arrival $clock]]
+      }
+      close $out
+    }
+
+    # Worst slack of each side's ports, setup at outputs and hold at inputs
+    set handle [open $views/rbu_pins.csv]
+    gets $handle
+    set groups {}
+    while {[gets $handle line] >= 0} {
+      lassign [split $line ,] name direction side
+      dict lappend groups "$side $direction" $name
+    }
+    close $handle
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    file mkdir $views/port_reference
+    set out [open $views/port_reference/${corner}_$reference.csv w]
+    puts $out "side,direction,ports,worst_port,slack_ps"
+    dict for {group names} $groups {
+      lassign $group side direction
+      set property [expr {$direction eq "output" ? "slack_max" : "slack_min"}]
+      set worst ""
+      set counted 0
+      foreach name $names {
+        if {$name in $clock_ports} {
+          continue
+        }
+        set slack [get_property [get_ports $name] $property]
+        if {$slack eq "" || abs($slack) > 1e6} {
+          continue
+        }
+        incr counted
+        if {$worst eq "" || $slack < [lindex $worst 1]} {
+          set worst [list $name $slack]
+        }
+      }
+      if {$worst ne ""} {
+        puts $out [format "%s,%s,%d,%s,%.1f" $side $direction $counted {*}$worst]
+      }
+    }
+    close $out
+  }
   abstract {
     write_abstract_lef -bloat_occupied_layers $views/rbu.lef
   }
@@ -121,6 +208,6 @@ switch -- $view {
     close $out
   }
   default {
-    error "unknown view $view, expected timing, abstract, netlist, sdc or pins"
+    error "unknown view $view, expected timing, latency, abstract, netlist, sdc or pins"
   }
 }

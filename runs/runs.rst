@@ -116,4 +116,12 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,385
      - ``signoff_final.rst``
-
+   * - ``views-latency``
+     - views of the ``signoff-final`` layout, port budgets from the clock pins
+     - +60.0 (east outputs)
+     - 0
+     - +9.5 (ports)
+     -
+     -
+     -
+     - ``review_cases.rst``

@@ -296,6 +296,32 @@ def read_sdc(path):
     return ports, clocks, constants, no_hold
 
 
+def reference_pins(path):
+    """Reference pins of the port delays, and the port delays that have none."""
+    text = open(path).read().replace("\\\n", " ")
+    pins = set()
+    bare = []
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] not in ("set_input_delay", "set_output_delay"):
+            continue
+        match = re.search(r"-reference_pin\s+\[get_pins\s+(\{[^}]*\}|\S+?)\]", line)
+        if match:
+            pins.add(match.group(1).strip("{}"))
+        else:
+            bare.append(line.strip())
+    return pins, bare
+
+
+def read_latency(path):
+    """Rows of a latency file by clock."""
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle))
+    if not rows or list(rows[0].keys()) != ["clock", "reference_pin", "reference_ps", "mean_ps"]:
+        raise ValueError(f"{path}: expected the columns clock, reference_pin, reference_ps, mean_ps")
+    return {row["clock"]: (row["reference_pin"], float(row["reference_ps"]), float(row["mean_ps"])) for row in rows}
+
+
 # SPEF
 def read_spef_ports(path):
     names = {}
@@ -336,6 +362,8 @@ def main():
     parser.add_argument("--signal-layers", default="M1 M2 M3 M4 M5 M6 M7")
     parser.add_argument("--supply-layers", default="M9")
     parser.add_argument("--scan-ports", default="scan_en:1 scan_in:16 scan_out:16")
+    parser.add_argument("--reference-window", type=float, default=10.0,
+                        help="ps between a reference pin's clock arrival and its clock's mean")
     args = parser.parse_args()
     check = Check()
     top = args.top
@@ -346,6 +374,7 @@ def main():
     # FILES
     names = [f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}_pins.csv", f"{top}_func.sdc", f"{top}_shift.sdc"]
     names += [f"{top}_{corner}.{suffix}" for corner in args.corners for suffix in ("lib", "spef")]
+    names += [f"{top}_{corner}_latency.csv" for corner in args.corners]
     absent = [name for name in names if not os.path.isfile(path(name)) or os.path.getsize(path(name)) == 0]
     check.judge(not absent, "files", f"{len(names) - len(absent)} of {len(names)} present and non-empty"
                 + (f"; missing or empty: {', '.join(absent)}" if absent else ""))
@@ -430,6 +459,28 @@ def main():
     check.judge(func_clocks == periods, "sdc func clocks",
                 ", ".join(f"{name} {period:g} ps" for name, period in func_clocks.items())
                 + f" against {', '.join(f'{name} {period:g}' for name, period in periods.items())}")
+
+    # CLOCK LATENCY AT THE PORTS
+    # Every port delay counts from a register's clock pin, and the latency file of each corner gives that pin's
+    # arrival beside the mean of the clock's registers.
+    used = {}
+    for mode in ("func", "shift"):
+        pins, bare = reference_pins(path(f"{top}_{mode}.sdc"))
+        used[mode] = pins
+        check.judge(bool(pins) and not bare, f"sdc {mode} references",
+                    f"{len(pins)} reference pins" + (f"; {len(bare)} port delays without one: {bare[0][:80]}"
+                                                     if bare else ""))
+    for corner in args.corners:
+        latency = read_latency(path(f"{top}_{corner}_latency.csv"))
+        named = {pin for pin, _, _ in latency.values()}
+        unnamed = sorted(used["func"] - named)
+        off = {clock: reference - mean for clock, (_, reference, mean) in latency.items()}
+        far = sorted(clock for clock, gap in off.items() if abs(gap) > args.reference_window)
+        check.judge(sorted(latency) == sorted(func_clocks) and not unnamed and not far, f"latency {corner}",
+                    ", ".join(f"{clock} mean {mean:.1f} ps, reference pin {reference - mean:+.1f} ps"
+                              for clock, (_, reference, mean) in sorted(latency.items()))
+                    + (f"; reference pins missing: {', '.join(unnamed)}" if unnamed else "")
+                    + (f"; more than {args.reference_window:g} ps from the mean: {', '.join(far)}" if far else ""))
 
     # TIMING MODELS
     # Ports held constant in the functional mode and inputs that nothing reads have no arcs, and ports whose hold
