@@ -357,7 +357,9 @@ target retargets the rollback:
 - each lane's walk carries on newest first down to its mark for the new
   target,
 - a replay in progress is abandoned, and the new target's image is replayed
-  from beat 0 once every lane's last restore record has been accepted.
+  from beat 0 once every lane's last restore record has been accepted. Its
+  ``image_out_valid`` rises six cycles after the last restore record is
+  accepted or seven cycles after the new squash cycle, whichever is later.
 
 A beat that is on ``image_out`` when the new squash is presented stays
 there until accepted, so the cluster tells the images apart by

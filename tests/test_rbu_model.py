@@ -336,6 +336,10 @@ def test_r7_older_mismatch_retargets(delay, resumes):
         assert [r.old_data for r in driver.restored[lane]] == [0x21, 0x20, 0x10]
     assert [data for step, data in driver.replayed if step == 10] == rows(10)
     assert not driver.model.rolling_back()
+    last_restore = max(cycle for cycle, _, moved in driver.trace if any(moved.restored))
+    replay = min(cycle for cycle, out, _ in driver.trace
+                 if cycle > second + 4 and out.image_out_valid and out.image_out_step == 10)
+    assert replay == max(last_restore + 6, second + 4 + 7)
 
 
 def test_r7_replay_beat_in_the_retarget_squash_cycle():
