@@ -64,6 +64,7 @@ check-route-bad: $(FLOW_BUILD)/final.odb
 ci:
 	$(MAKE) model-tests
 	$(MAKE) function
+	$(MAKE) bench
 	$(MAKE) quality
 	$(MAKE) synth
 	$(MAKE) reset-sim
@@ -92,7 +93,7 @@ check-final: $(FLOW_BUILD)/final.odb
 # Each check runs even when one before it failed; the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-final check-floorplan-bad check-route check-route-bad measure measure-bad \
-	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad
+	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad bench
 
 signoff:
 	$(MAKE) synth

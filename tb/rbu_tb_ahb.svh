@@ -26,6 +26,7 @@
     bit aborted;
     int start_cycle;
     int end_cycle;
+    int end_ps;                           // hclk rising edge that ended the data phase
     int core_edge;                        // hclk edge, counted from the core reset's end, that took the address
     int fabric_edge;                      // the same from the AHB reset's end
   } ahb_result_t;
@@ -79,6 +80,7 @@
     int waits;
     bit error_first;
     bit ready_now;
+    realtime end_time;
     ahb_results.delete();
     foreach (ahb_ops[i]) ahb_results.push_back('0);
     next_op = 0;
@@ -106,6 +108,8 @@
           ahb_results[data_op].rdata = hrdata;
           ahb_results[data_op].error = hresp === 1'b1;
           ahb_results[data_op].end_cycle = cycle;
+          end_time = $realtime - hclk_period_ns / 2.0;
+          ahb_results[data_op].end_ps = $rtoi(end_time * 1000.0 + 0.5);
           if (!ahb_ops[data_op].write && hresp !== 1'b1 && $isunknown(hrdata))
             fail($sformatf("hrdata unknown reading %h", ahb_ops[data_op].address));
           error_first = 1'b0;
@@ -219,6 +223,40 @@
   // hreadyout rises within three hclk edges of hresetn falling
   always @(negedge hclk)
     if (hresetn === 1'b0 && hclk_reset_edges >= 3 && hreadyout !== 1'b1) fail("hreadyout low in an AHB reset");
+
+`ifdef RBU_TB_INTERNAL_CHECKS
+  // READ DATA CROSSING
+  // These checks reach inside dut, so they are built only on request. The
+  // sign-off bench keeps to the ports, because it also runs on flat netlists.
+  logic [31:0] crossing_rdata;
+  logic [31:0] crossing_offered;
+  bit crossing_served;
+  bit crossing_acknowledged;
+  bit crossing_reset;
+  bit crossing_sampled = 1'b0;
+
+  // host_rdata changes only at a clk edge that serves a request, and then to
+  // the value offered for it, never while the acknowledge is high.
+  always @(posedge clk) begin
+    if (crossing_sampled && reset_acted && dut.u_regs.host_rdata !== crossing_rdata) begin
+      if (crossing_acknowledged)
+        fail($sformatf("host_rdata changed from %h to %h while the acknowledge was high",
+                       crossing_rdata, dut.u_regs.host_rdata));
+      else if (!crossing_served)
+        fail($sformatf("host_rdata changed from %h to %h in a cycle that served no request (core reset %0d)",
+                       crossing_rdata, dut.u_regs.host_rdata, crossing_reset));
+      else if (dut.u_regs.host_rdata !== crossing_offered)
+        fail($sformatf("host_rdata took %h for a request whose register read %h",
+                       dut.u_regs.host_rdata, crossing_offered));
+    end
+    crossing_rdata = dut.u_regs.host_rdata;
+    crossing_offered = dut.u_regs.read_data;
+    crossing_served = dut.u_regs.serve;
+    crossing_acknowledged = dut.u_regs.host_acknowledge;
+    crossing_reset = dut.u_regs.core_reset;
+    crossing_sampled = 1'b1;
+  end
+`endif
 
   // Quiet-state check of every counter and status register.
   task automatic final_checks();

@@ -194,6 +194,7 @@
   bit hold_restore = 1'b0;                // restore_ready low on every lane
   bit hold_replay = 1'b0;                 // image_out_ready low
   bit replay_ready_next = 1'b0;           // image_out_ready high in the next cycle, whatever the draw
+  bit offer_abandoned = 1'b0;             // a partial image stays offered from squash to resume
 
   // LANE STATE
   // Each lane's log is a ring indexed by log position, not a queue: an array
@@ -258,6 +259,9 @@
   int image_beat = 0;
   int image_step = 0;
   bit image_valid_held = 1'b0;
+  bit abandoned_offer = 1'b0;
+  int abandoned_beat = 0;
+  int abandoned_offers = 0;
   bit [255:0] image_data[BEATS];
   bit enter_pending = 1'b0;
   bit cluster_rollback = 1'b0;
@@ -491,6 +495,7 @@
     first_image_complete = 1'b0;
     image_state = IMAGE_IDLE;
     image_valid_held = 1'b0;
+    abandoned_offer = 1'b0;
     enter_pending = 1'b0;
     cluster_rollback = 1'b0;
     cluster_squash_seen = 1'b0;
@@ -1007,6 +1012,10 @@
       cluster_squash_seen = 1'b0;
       cluster_rollback = 1'b1;
       for (int l = 0; l < LANES; l++) pending_valid[l] = 1'b0;
+      if (offer_abandoned && image_state == IMAGE_BEATS) begin
+        abandoned_offer = 1'b1;
+        abandoned_beat = image_beat;
+      end
       image_state = IMAGE_IDLE;
       image_valid_held = 1'b0;
       enter_pending = 1'b0;
@@ -1016,6 +1025,7 @@
     if (cluster_resume_seen) begin
       cluster_resume_seen = 1'b0;
       cluster_rollback = 1'b0;
+      abandoned_offer = 1'b0;
       cur_step = target_step - 1;
       enter_pending = 1'b1;
       image_step = target_step;
@@ -1091,6 +1101,10 @@
         image_in_valid = 1'b1;
         image_in_data = image_data[image_beat];
       end
+    end else if (abandoned_offer && abandoned_beat < BEATS) begin
+      image_in_valid = 1'b1;
+      image_in_data = image_data[abandoned_beat];
+      abandoned_offers++;
     end
     image_valid_held = image_in_valid && image_state == IMAGE_BEATS;
   endfunction
@@ -1299,7 +1313,12 @@
   function automatic void process_transfers();
     for (int l = 0; l < LANES; l++)
       if (capture_valid[l] && seen_capture_ready[l] === 1'b1) accept_record(l);
-    if (image_in_valid && seen_image_in_ready === 1'b1) accept_beat();
+    if (image_in_valid && seen_image_in_ready === 1'b1) begin
+      if (cluster_rollback && abandoned_offer) begin
+        fail($sformatf("review case 2: beat %0d of an abandoned image accepted during the rollback", abandoned_beat));
+        abandoned_beat++;
+      end else accept_beat();
+    end
     for (int l = 0; l < LANES; l++)
       if (seen_restore_valid[l] === 1'b1 && restore_ready[l]) accept_restore(l);
     if (unit_rollback && walk_done_cycle < 0 && lanes_at_mark()) begin

@@ -357,6 +357,11 @@
     back_to_back = 1'b0;
     auto_checkpoints = 1'b0;
     release_all_values();
+
+    // the second review's cases 2 and 3
+    for (int offer = 1; offer >= 0; offer--) review_mid_image_case(offer[0]);
+    for (int late = 1; late <= 3; late++) review_completion_case(late);
+    steady_profile();
     final_checks();
   endtask
 
@@ -1040,6 +1045,70 @@
                      offset_ps, ahb_results[0].rdata, previous, after));
   endtask
 
+  // Lane 15 arms nothing and bit positions of 72 or more flip nothing, so this
+  // INJECT value is harmless and differs from the reset value in 19 bits.
+  localparam bit [31:0] TORN_READ_VALUE = 32'h00f1_7f7f;
+
+  // A core reset swept in 50 ps steps across a read of INJECT, from the address
+  // phase to past the capture of the read data. INJECT holds TORN_READ_VALUE
+  // until the reset clears it, and a request still pending when the core reset
+  // is seen is refused, so the only value that a read can be served with is
+  // TORN_READ_VALUE. A read that ends OKAY must return exactly that.
+  task automatic torn_read_sweep();
+    int okay_before;
+    int okay_during;
+    int okay_after;
+    int errors;
+    quiesce();
+    okay_before = 0;
+    okay_during = 0;
+    okay_after = 0;
+    errors = 0;
+    for (int offset_ps = 0; offset_ps <= 14000; offset_ps += 50) begin
+      realtime fall_time;
+      int fall_ps;
+      int cleared_ps;
+      write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
+      fork
+        begin
+          ahb_queue(1'b0, A_INJECT, '0);
+          ahb_execute();
+        end
+        begin
+          @(negedge hclk);
+          #(real'(offset_ps) / 1000.0);
+          rst_n = 1'b0;
+          fall_time = $realtime;
+          #8.0;
+          rst_n = 1'b1;
+        end
+      join
+
+      // $realtime is kept in a variable first, because Verilator truncates it
+      // to whole ns inside a product. The core flops are cleared at the third
+      // clk edge after rst_n falls.
+      fall_ps = $rtoi(fall_time * 1000.0 + 0.5);
+      cleared_ps = fall_ps + $rtoi(3.0 * period_ns * 1000.0 + 0.5);
+      if (ahb_results[0].aborted || ahb_results[0].error) errors++;
+      else begin
+        if (ahb_results[0].rdata !== TORN_READ_VALUE)
+          fail($sformatf("INJECT read with rst_n falling %0d ps after its address ended OKAY with %h, not %h (data taken %0d ps after rst_n fell)",
+                         offset_ps, ahb_results[0].rdata, TORN_READ_VALUE, ahb_results[0].end_ps - fall_ps));
+        if (ahb_results[0].end_ps < fall_ps) okay_before++;
+        else if (ahb_results[0].end_ps <= cleared_ps) okay_during++;
+        else okay_after++;
+      end
+      if (verbose)
+        note($sformatf("torn read at %0d ps: error %0d aborted %0d data %h taken %0d ps after rst_n fell",
+                       offset_ps, ahb_results[0].error, ahb_results[0].aborted, ahb_results[0].rdata,
+                       ahb_results[0].end_ps - fall_ps));
+      access_after_reset(A_INJECT, 32'd0);
+    end
+    note($sformatf("torn read sweep: %0d ERROR, OKAY taken %0d before the reset, %0d while it acted, %0d after it cleared the core",
+                   errors, okay_before, okay_during, okay_after));
+    if (okay_after == 0) fail("torn read sweep took no read data after the core reset had cleared the core");
+  endtask
+
   // Judges a read after a reset ends by the hclk edge that took its address.
   function automatic void judge_after_reset(bit error, bit [31:0] data, bit [31:0] expected, int sampled_edge,
                                             bit [11:0] address, string after);
@@ -1196,6 +1265,9 @@
         if (fabric) write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
       end
     end
+
+    // a core reset between the acknowledge of a read and the capture of its data
+    torn_read_sweep();
 
     // the first transfer on each port after a core reset
     quiesce();
@@ -2025,8 +2097,409 @@
     steady_profile();
   endtask
 
+  // SECOND REVIEW CASES
+  task automatic more_records(int records);
+    lane_records(head[0] - newest_mark[0] + records);
+  endtask
+
+  // The unit's counter against the bench's count, with the case named in the message.
+  task automatic review_counter(string what, int index);
+    bit [31:0] data;
+    bit error;
+    int unsigned low;
+    int unsigned high;
+    ahb_queue(1'b0, 12'(counter_address(index)), '0);
+    ahb_execute();
+    data = ahb_results[0].rdata;
+    error = ahb_results[0].error || ahb_results[0].aborted;
+    low = history(index, ahb_results[0].start_cycle - COUNTER_LAG);
+    high = history(index, ahb_results[0].end_cycle);
+    if (error) fail($sformatf("%s: %s read got ERROR", what, counter_name(index)));
+    else if (data < low || data > high)
+      fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, counter_name(index), data, low, high));
+  endtask
+
+  // Called in the squash cycle: the port shows the target that the case needs.
+  task automatic review_target(string what, int step);
+    expect_target(step, what);
+    if (seen_squash !== 1'b1 || seen_squash_step !== 8'(step))
+      fail($sformatf("%s: resolve_squash %b, resolve_squash_step %h, the case needs %h", what, seen_squash,
+                     seen_squash_step, 8'(step)));
+  endtask
+
+  // Review case 1. Predictions for C to C+20 are written and the values for C to C+9 match. V(C+10)
+  // mismatches in c0 and V(C+12) follows in c0+delay: before the squash, in the squash cycle or during
+  // the walk. The cluster never sends V(C+10) or V(C+12) again, so commit moves past them only while
+  // both stay received.
+  task automatic review_received_case(int delay);
+    int c;
+    int step;
+    int first;
+    int c0;
+    int resumed;
+    int start;
+    int predictions_before;
+    int unsigned matches_before;
+    int unsigned unpredicted_before;
+    int unsigned mismatches_before;
+    int unsigned errors_before;
+    trace_t t;
+    string what;
+    what = $sformatf("review case 1, V(C+12) in c%0d", delay);
+    note(what);
+    case_start();
+    begin_image(PLAN_INPUT | PLAN_HOLD, c);
+    more_records(2);
+    end_image();
+    for (int s = c + 1; s <= c + 20; s++) set_plan(s, (s == c + 10 ? PLAN_WRONG : PLAN_INPUT) | PLAN_HOLD);
+    for (int i = 1; i <= 20; i++) begin
+      enter_plain_step(step);
+      if (i % 5 == 0) more_records(2);
+    end
+    if (step != c + 20) fail($sformatf("%s: bench entered steps up to %0d, C is %0d", what, step, c));
+
+    // values for C to C+9 match
+    matches_before = expected_count[C_MATCHES];
+    unpredicted_before = expected_count[C_NO_PREDICTION];
+    mismatches_before = expected_count[C_MISMATCHES];
+    errors_before = expected_count[C_PROTOCOL];
+    first = cycle + 1;
+    for (int i = 0; i < 10; i++) send_value_at(c + i, first + i);
+    wait_cycle(first + 9 + COMMIT_DELAY + 2);
+    if (commit_abs != c + 10) fail($sformatf("%s: commit step %0d before V(C+10), C is %0d", what, commit_abs, c));
+
+    // V(C+10) mismatches, V(C+12) follows
+    c0 = cycle + 1;
+    case_c0 = c0;
+    send_value_at(c + 10, c0);
+    send_value_at(c + 12, c0 + delay);
+    wait_cycle(c0 + delay);
+    wait_rollback_done();
+    resumed = resume_cycle;
+    expect_squashes(what, c0, cycle, c0 + 4, c);
+    expect_closed(what, c0 + 4, resumed);
+    if (delay > 4 && last_restore(c0, resumed) <= c0 + delay)
+      fail($sformatf("%s: bench walk ended in %s, before V(C+12)", what, when(last_restore(c0, resumed))));
+    expect_commit(what, c0, c0 + 2, c + 10);
+    expect_commit(what, c0 + 12, resumed, c + 11);
+    t = traced(resumed + 1);
+    if (t.capture_ready != '1 || !t.image_in_ready)
+      fail($sformatf("%s: capture_ready %b, image_in_ready %0d in the cycle after resume", what, t.capture_ready, t.image_in_ready));
+    if (counted_since(C_MATCHES, matches_before) != (delay < 4 ? 11 : 10) ||
+        counted_since(C_NO_PREDICTION, unpredicted_before) != (delay < 4 ? 0 : 1) ||
+        counted_since(C_MISMATCHES, mismatches_before) != 1 || counted_since(C_PROTOCOL, errors_before) != 0)
+      fail($sformatf("%s: the bench counted %0d matches, %0d without prediction, %0d mismatches, %0d protocol errors",
+                     what, counted_since(C_MATCHES, matches_before), counted_since(C_NO_PREDICTION, unpredicted_before),
+                     counted_since(C_MISMATCHES, mismatches_before), counted_since(C_PROTOCOL, errors_before)));
+    review_counter(what, C_MATCHES);
+    review_counter(what, C_NO_PREDICTION);
+    review_counter(what, C_MISMATCHES);
+
+    // evaluation again from C predicts C+11 and C+13 to C+20 only
+    predictions_before = reentry_predictions;
+    catch_up();
+    if (reentry_predictions - predictions_before != 9)
+      fail($sformatf("%s: bench wrote %0d predictions on re-execution, the case needs 9", what, reentry_predictions - predictions_before));
+    tick(12);
+    review_counter(what, C_PROTOCOL);
+
+    // a prediction for C+12, whose value is received, is one protocol error
+    send_raw_at(1'b0, c + 12, step_value[ring(c + 12)], cycle + 1);
+    tick(12);
+    if (counted_since(C_PROTOCOL, errors_before) != 1)
+      fail($sformatf("%s: the bench counted %0d protocol errors for P(C+12)", what, counted_since(C_PROTOCOL, errors_before)));
+    review_counter(what, C_PROTOCOL);
+
+    // commit passes C+12 and reaches C+21 with no value sent twice
+    release_all_values();
+    start = cycle;
+    while (commit_abs < c + 21 && cycle < start + 300) begin
+      tick();
+      if (resolve_valid && resolve_kind && (driven_resolve_step == c + 10 || driven_resolve_step == c + 12))
+        fail($sformatf("%s: bench sent V(%0d) again", what, driven_resolve_step));
+    end
+    if (commit_abs != c + 21 || seen_commit_step !== 8'(c + 21))
+      fail($sformatf("%s: resolve_commit_step %h, the case needs it to pass C+12 and reach C+21 (%h)",
+                     what, seen_commit_step, 8'(c + 21)));
+
+    // the next image frees C
+    begin_image(PLAN_NO_INPUT | PLAN_HOLD, step);
+    end_image();
+    tick(FREE_MAX + 12);
+    if (slots.size() != 1 || slots[0].step != step)
+      fail($sformatf("%s: bench holds %0d slots after image %0d", what, slots.size(), step));
+    read_expect(A_COMMIT, {11'd0, 5'd1, 8'd0, 8'(c + 21)}, 32'h001f_00ff, {what, ": COMMIT after the next image"});
+    more_records(4);
+    review_counter(what, C_MATCHES);
+    review_counter(what, C_NO_PREDICTION);
+    review_counter(what, C_PROTOCOL);
+    release_all_values();
+  endtask
+
+  // Review case 2. Slot S holds the target, and the next image has five beats in its slot, on the same
+  // image macro, when the squash comes. With offer set the cluster keeps offering beat 5 up to resume.
+  // Either way it then sends a new image, which must start at beat 0 in the freed slot and be replayed
+  // as its own 16 rows.
+  task automatic review_mid_image_case(bit offer);
+    int s;
+    int wrong;
+    int x;
+    int y;
+    int step;
+    int c0;
+    int resumed;
+    int position;
+    int offers_before;
+    string what;
+    what = offer ? "review case 2a, beat 5 offered through the rollback" : "review case 2b, partial image withdrawn";
+    note(what);
+    case_start();
+    if ((slots[slots.size()-1].position + 1) % 4 == 3) begin
+      begin_image(PLAN_NO_INPUT, step);
+      end_image();
+      case_start();
+    end
+    begin_image(PLAN_INPUT | PLAN_HOLD, s);
+    more_records(3);
+    end_image();
+    position = slots[slots.size()-1].position;
+    set_plan(s + 1, PLAN_WRONG | PLAN_HOLD);
+    enter_plain_step(wrong);
+    more_records(3);
+    tick(4);
+
+    // beats 0 to 4 in c-1 to c3, squash in c4
+    offer_abandoned = offer;
+    offers_before = abandoned_offers;
+    begin_image(PLAN_INPUT | PLAN_HOLD, x);
+    c0 = cycle + 1;
+    case_c0 = c0;
+    send_value_at(wrong, c0);
+    if (position % 4 == 3 || slots[slots.size()-1].position != (position + 1) % SLOTS)
+      fail($sformatf("%s: bench put the target in slot %0d and the next image in slot %0d", what, position,
+                     slots[slots.size()-1].position));
+    wait_cycle(c0 + 3);
+    if (image_beat != 5) fail($sformatf("%s: %0d beats in by c3, the case needs 5", what, image_beat));
+    wait_rollback_done();
+    offer_abandoned = 1'b0;
+    resumed = resume_cycle;
+    expect_squashes(what, c0, cycle, c0 + 4, s);
+    expect_closed(what, c0 + 4, resumed);
+    if (beat_taken(c0, cycle, s, BEATS) < 0 || beat_taken(c0, cycle, s, BEATS + 1) >= 0)
+      fail($sformatf("%s: the replay of slot %0d is not exactly 16 beats", what, position));
+    if (offer && abandoned_offers - offers_before != resumed - c0 - 4)
+      fail($sformatf("%s: bench offered beat 5 in %0d cycles, the rollback has %0d", what,
+                     abandoned_offers - offers_before, resumed - c0 - 4));
+
+    // a new image after resume starts at beat 0 in the freed slot
+    catch_up();
+    begin_image(PLAN_WRONG | PLAN_HOLD, y);
+    if (slots[slots.size()-1].position != (position + 1) % SLOTS)
+      fail($sformatf("%s: bench put the new image in slot %0d, not %0d", what, slots[slots.size()-1].position,
+                     (position + 1) % SLOTS));
+    more_records(2);
+    end_image();
+    tick(4);
+    send_value_at(y, cycle + 1);
+    wait_squash();
+    review_target({what, ", rollback to the new image"}, y);
+    wait_rollback_done();
+    if (beat_taken(squash_cycle, cycle, y, BEATS) < 0 || beat_taken(squash_cycle, cycle, y, BEATS + 1) >= 0)
+      fail($sformatf("%s: the replay of the new image is not exactly 16 beats", what));
+    release_all_values();
+  endtask
+
+  // Review case 3. Values C to C+9 match while image C+8 waits at its 16th beat. V(C+10) mismatches in
+  // c0 and the 16th beat is accepted in c0+late. Only a beat in c1 makes C+8 the target. The target must
+  // stay live, and a partial image, a new checkpoint and a rollback to it must behave afterwards.
+  task automatic review_completion_case(int late);
+    int c;
+    int n;
+    int step;
+    int wrong;
+    int first;
+    int c0;
+    int target;
+    int live;
+    int resumed;
+    int d;
+    int e;
+    bit [31:0] data;
+    bit error;
+    string what;
+    what = $sformatf("review case 3, 16th beat in c%0d", late);
+    note(what);
+    case_start();
+    begin_image(PLAN_INPUT | PLAN_HOLD, c);
+    more_records(2);
+    end_image();
+    for (int s = c + 1; s < c + 8; s++) set_plan(s, PLAN_INPUT | PLAN_HOLD);
+    for (int i = 1; i < 8; i++) enter_plain_step(step);
+    more_records(3);
+    image_pause_beat = BEATS - 1;
+    begin_image(PLAN_INPUT | PLAN_HOLD, n);
+    more_records(2);
+    while (image_beat < BEATS - 1) tick();
+    set_plan(n + 1, PLAN_INPUT | PLAN_HOLD);
+    set_plan(n + 2, PLAN_WRONG | PLAN_HOLD);
+    enter_plain_step(step);
+    more_records(1);
+    enter_plain_step(wrong);
+    more_records(2);
+    if (n != c + 8 || wrong != c + 10) fail($sformatf("%s: bench set up image %0d and V(%0d) after C = %0d", what, n, wrong, c));
+
+    // values for C to C+9 match, so commit passes C+8
+    first = cycle + 1;
+    for (int i = 0; i < 10; i++) send_value_at(c + i, first + i);
+    wait_cycle(first + 9 + COMMIT_DELAY + 2);
+    if (commit_abs != c + 10 || slots.size() != 2)
+      fail($sformatf("%s: commit step %0d and %0d slots before V(C+10), C is %0d", what, commit_abs, slots.size(), c));
+
+    // V(C+10) mismatches in c0, the 16th beat comes in c0+late
+    c0 = cycle + 1;
+    case_c0 = c0;
+    send_value_at(wrong, c0);
+    hold_replay = 1'b1;
+    wait_cycle(c0 + late - 1);
+    image_pause_beat = BEATS;
+    tick();
+    if (image_state != IMAGE_IDLE || slots[slots.size()-1].complete_cycle != c0 + late)
+      fail($sformatf("%s: bench did not have the 16th beat accepted in c%0d", what, late));
+    target = late == 1 ? n : c;
+    live = late == 1 ? 2 : 1;
+    wait_cycle(c0 + 4);
+    review_target(what, target);
+    ahb_read(A_COMMIT, data, error);
+    if (error || data[20:16] != 5'(live) || slots.size() != live)
+      fail($sformatf("%s: COMMIT reads %h during the rollback, the bench holds %0d slots, the case needs %0d",
+                     what, data, slots.size(), live));
+    hold_replay = 1'b0;
+    wait_rollback_done();
+    resumed = resume_cycle;
+    expect_squashes(what, c0, cycle, c0 + 4, target);
+    expect_closed(what, c0 + 4, resumed);
+    if (beat_taken(c0, cycle, target, BEATS) < 0 || beat_taken(c0, cycle, target, BEATS + 1) >= 0)
+      fail($sformatf("%s: the replay of image %0d is not exactly 16 beats", what, target));
+
+    // the target stays live after resume, alone once C+8 may free C
+    tick(FREE_MAX + 12);
+    ahb_read(A_COMMIT, data, error);
+    if (error || data[20:16] != 5'd1 || slots.size() != 1 || slots[0].step != target)
+      fail($sformatf("%s: COMMIT reads %h after resume, the bench holds %0d slots, the case needs the target alone",
+                     what, data, slots.size()));
+
+    // a mismatch in the next image, partial in the slot after the target, goes to the target
+    catch_up();
+    image_pause_beat = 8;
+    begin_image(PLAN_WRONG | PLAN_HOLD, d);
+    more_records(2);
+    while (image_beat < 8) tick();
+    send_value_at(d, cycle + 1);
+    wait_squash();
+    review_target({what, ", mismatch in the partial image after it"}, target);
+    image_pause_beat = BEATS;
+    wait_rollback_done();
+
+    // a new checkpoint and a rollback to it
+    catch_up();
+    begin_image(PLAN_INPUT | PLAN_HOLD, e);
+    more_records(3);
+    end_image();
+    set_plan(e + 1, PLAN_WRONG | PLAN_HOLD);
+    enter_plain_step(step);
+    more_records(2);
+    send_value_at(step, cycle + 1);
+    wait_squash();
+    review_target({what, ", rollback to the next checkpoint"}, e);
+    wait_rollback_done();
+    release_all_values();
+  endtask
+
+  // Review case 4. V(C+1) mismatches in c0 (target C), and P(C+20) is accepted in c0+delay, from c1 to the
+  // squash cycle c4. Outcome 0: V(C+20) comes during the rollback, equal to that prediction. Outcomes 1
+  // and 2: no value during the rollback, then after resume a new prediction that V(C+20) equals (1) or
+  // differs from (2).
+  task automatic review_squash_prediction_case(int delay, int outcome);
+    int c;
+    int step;
+    int squashed;
+    int c0;
+    int sent;
+    int rollbacks_before;
+    int unsigned matches_before;
+    int unsigned unpredicted_before;
+    int unsigned mismatches_before;
+    int unsigned errors_before;
+    bit [127:0] value;
+    bit [127:0] stale;
+    bit [127:0] fresh;
+    string what;
+    what = $sformatf("review case 4, P(C+20) in c%0d, %s", delay,
+                     outcome == 0 ? "V(C+20) during the rollback" : outcome == 1 ? "new prediction equal" : "new prediction different");
+    note(what);
+    case_start();
+    begin_image(PLAN_NO_INPUT | PLAN_HOLD, c);
+    end_image();
+    set_plan(c + 1, PLAN_WRONG | PLAN_HOLD);
+    for (int s = c + 2; s <= c + 20; s++) set_plan(s, PLAN_NO_INPUT | PLAN_HOLD);
+    for (int i = 1; i <= 20; i++) enter_plain_step(step);
+    squashed = c + 20;
+    if (step != squashed) fail($sformatf("%s: bench entered steps up to %0d, C is %0d", what, step, c));
+    value = step_value[ring(squashed)];
+    stale = outcome == 1 ? ~value : value;
+    fresh = outcome == 2 ? ~value : value;
+    tick(4);
+    matches_before = expected_count[C_MATCHES];
+    unpredicted_before = expected_count[C_NO_PREDICTION];
+    mismatches_before = expected_count[C_MISMATCHES];
+    errors_before = expected_count[C_PROTOCOL];
+    c0 = cycle + 1;
+    case_c0 = c0;
+    send_value_at(c + 1, c0);
+    send_raw_at(1'b0, squashed, stale, c0 + delay);
+    if (outcome == 0) send_value_at(squashed, c0 + 8);
+    wait_cycle(c0 + 8);
+    wait_rollback_done();
+    expect_squashes(what, c0, cycle, c0 + 4, c);
+    if (outcome == 0) begin
+      if (counted_since(C_MATCHES, matches_before) != 0 || counted_since(C_NO_PREDICTION, unpredicted_before) != 1)
+        fail($sformatf("%s: the bench counted %0d matches, %0d without prediction, the case needs no prediction", what,
+                       counted_since(C_MATCHES, matches_before), counted_since(C_NO_PREDICTION, unpredicted_before)));
+    end else begin
+      // the new prediction after resume, then V(C+20)
+      catch_up();
+      rollbacks_before = rollback_count;
+      send_raw_at(1'b0, squashed, fresh, cycle + 1);
+      sent = cycle + 3;
+      send_value_at(squashed, sent);
+      wait_cycle(sent + SQUASH_LIMIT + 2);
+      if (outcome == 1) begin
+        if (rollback_count != rollbacks_before || counted_since(C_MATCHES, matches_before) != 1)
+          fail($sformatf("%s: %0d rollbacks and %0d matches after V(C+20), the case needs a match", what,
+                         rollback_count - rollbacks_before, counted_since(C_MATCHES, matches_before)));
+      end else begin
+        if (rollback_count != rollbacks_before + 1 || counted_since(C_MISMATCHES, mismatches_before) != 2)
+          fail($sformatf("%s: %0d rollbacks and %0d mismatches after V(C+20), the case needs a mismatch and a rollback",
+                         what, rollback_count - rollbacks_before, counted_since(C_MISMATCHES, mismatches_before)));
+        expect_target(c, {what, ", rollback after V(C+20)"});
+        if (!traced(sent + SQUASH_LIMIT).squash || traced(sent + SQUASH_LIMIT).squash_step != 8'(c))
+          fail($sformatf("%s: no resolve_squash with step %h four cycles after V(C+20)", what, 8'(c)));
+        wait_rollback_done();
+      end
+    end
+    if (counted_since(C_PROTOCOL, errors_before) != 0)
+      fail($sformatf("%s: the bench counted %0d protocol errors", what, counted_since(C_PROTOCOL, errors_before)));
+    tick(4);
+    review_counter(what, C_MATCHES);
+    review_counter(what, C_NO_PREDICTION);
+    review_counter(what, C_MISMATCHES);
+    review_counter(what, C_PROTOCOL);
+    release_all_values();
+  endtask
+
   // REQUESTS THAT MEET
   task automatic test_cases();
+    int received_delays[3] = '{2, 4, 10};
     int step;
     int a;
     int b;
@@ -2135,6 +2608,13 @@
     wait_rollback_done();
     tick(40);
     release_all_values();
+
+    // the second review's cases 1 and 4
+    foreach (received_delays[i]) review_received_case(received_delays[i]);
+    for (int delay = 1; delay <= 4; delay++)
+      for (int outcome = 0; outcome <= 2; outcome++) review_squash_prediction_case(delay, outcome);
+    steady_profile();
+
     commit_span_case();
     final_checks();
   endtask

@@ -7,6 +7,11 @@ TB_OBJ := $(TB_DIR)/obj
 TB_BIN := $(TB_OBJ)/Vrbu_tb
 TB_PERIOD ?= 0.709
 TB_JOBS ?= 4
+# The bench's own runs also check the AHB crossing from inside the design, which the sign-off's runs of the same
+# bench leave out. The single large test function builds in minutes without C++ optimization, and in about 20
+# minutes with it.
+TB_DEFINES ?= +define+RBU_TB_INTERNAL_CHECKS
+TB_CFLAGS ?= -O0
 TB_SOURCES := tb/rbu_tb.sv $(wildcard tb/*.svh)
 TB_MACROS := $(wildcard tb/macros/*.v)
 
@@ -38,6 +43,7 @@ $(TB_BIN): $(TB_SOURCES) $(TB_DESIGN_DEPS)
 	@mkdir -p $(TB_OBJ)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module rbu_tb -Itb -j $(TB_JOBS) --output-split-cfuncs 3000 --Mdir $(TB_OBJ) -o Vrbu_tb \
+	  $(TB_DEFINES) -CFLAGS $(TB_CFLAGS) \
 	  $(TB_DESIGN) tb/rbu_tb.sv > $(TB_DIR)/build.log 2>&1 || (tail -n 40 $(TB_DIR)/build.log; false)
 
 .PHONY: bench bench-build tb-always
