@@ -120,7 +120,8 @@ the test or run that covers it.
      - A value counts as received whatever its outcome, and received bits
        survive a squash; the cluster evaluates such steps again with the
        received values and writes no prediction for them.
-     - testbench run ``rollback``; protocol models
+     - testbench run ``cases`` (review case 1, the second value before, in
+       and after the squash cycle); protocol models
    * - S2
      - Five beats of an image are in when squash comes. If the cluster
        sends the rest, they are taken as a new image; if it withdraws, the
@@ -129,7 +130,8 @@ the test or run that covers it.
      - At squash ``image_in_ready`` falls even in mid-image, the beat count
        clears and the partial slot is freed; the next beat after resume is
        beat 0.
-     - testbench run ``images``; protocol models
+     - testbench run ``images`` (review case 2, the rest of the image offered
+       through the rollback or withdrawn); protocol models
    * - S3
      - Image 8 completes in the cycle after the target (checkpoint 0) is
        chosen, commit has passed step 8, so checkpoint 0 is freed and no
@@ -137,25 +139,31 @@ the test or run that covers it.
      - serious
      - Completion is cancelled from the cycle that chooses a target, and no
        checkpoint is freed until resume.
-     - testbench runs ``images`` and ``cases``; protocol models
+     - testbench runs ``images`` (review case 3, the 16th beat in cycles 1,
+       2 and 3) and ``cases``; protocol models
    * - S4
      - A prediction for step 20 accepted in the squash cycle is written
        after the invalidation and survives the rollback.
      - serious
      - Every prediction at or after the target accepted up to the squash
        cycle is discarded.
-     - testbench run ``cases``; protocol models
+     - testbench run ``cases`` (review case 4, the prediction in each of
+       cycles 1 to 4); protocol models
    * - S5
      - A core reset during an AHB read clears the data that the ``hclk``
        side is about to sample, and the read ends OKAY with torn data.
      - serious
      - The crossing's read-data register has no reset and loads only for a
        new request; a read cut short by the core reset ends with ERROR.
-     - testbench run ``reset``
+     - testbench run ``reset`` (review case 5, ``rst_n`` falling in 50 ps
+       steps across a read of ``INJECT``); the crossing assertion of
+       ``make bench``
    * - S6
      - Port budgets with no clock reference: 320 ps of insertion would eat
        the resolve outputs' 248 ps.
      - serious
      - Port delays count from the mean clock arrival at the registers; the
        integration notes give the latency that neighbours balance to.
-     - constraints (port delays from the mean arrival); integration notes
+     - sign-off timing with the port delays from the mean arrival; the views'
+       latency check; run ``views-latency`` (from the clock pins every side
+       fails by 131 to 199 ps at SS)

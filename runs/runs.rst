@@ -116,6 +116,16 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,385
      - ``signoff_final.rst``
+   * - ``review-bench``
+     - testbench, review cases 1 to 5 and faults put back; coverage 100 / 100%,
+       mutants 30 of 30 and 20 of 20 (second draw 29 and 18)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``review_cases.rst``
    * - ``views-latency``
      - views of the ``signoff-final`` layout, port budgets from the clock pins
      - +60.0 (east outputs)
