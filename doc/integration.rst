@@ -63,7 +63,8 @@ chip-level timing checks it with the hand-off SDC.
      - 40.2
      - 31.9
 
-The reference pins lie within 0.3 ps of these means. With the same budgets
+The reference pins lie within 0.3 ps of these means. The sign-off's own
+figure for ``clk`` at SS, on its own extraction, is 256.6 ps. With the same budgets
 counted from the clock pins at zero latency (``make port-reference``), every
 side of the block fails at SS by 131 to 199 ps, for example setup at
 ``resolve_commit_step`` by 194.8 ps and hold at ``resolve_value`` by 192.7 ps,

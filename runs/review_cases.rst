@@ -112,6 +112,9 @@ the assertion and seen 16 times: a request served at the first ``clk`` edge
 of a core reset loads ``host_rdata``, no acknowledge follows, and the read
 ends ERROR.
 
+All 12 runs of the bench with these cases also passed in the four-state
+simulator that ``tools/README.rst`` names, at commit ``33af787``.
+
 Port budgets and clock latency (S6)
 -----------------------------------
 
@@ -154,3 +157,14 @@ mean arrival, so nothing in it changed. ``check_views.py`` now fails a mode
 SDC with a port delay that has no reference pin and a latency file whose
 reference pin lies more than 10 ps from its clock's mean. ``make views-bad``
 saw it fail on a functional SDC with the reference pins stripped.
+
+Whole sign-off
+--------------
+
+Run ``signoff-review`` ran ``make signoff`` on a clean clone of commit
+``33af787``, which holds every test above. The flow rebuilt the same
+layout, every own check passed (the views' latency check and ``make bench``
+among them), and the sign-off ended in SIGNOFF PASS with 28 checks passed.
+Its figures equal those of ``runs/signoff.csv`` (setup +14.2 ps, hold
++4.0 ps, skew 39.3 ps, IR drop 2.58%). ``lock`` had nothing to compare in
+the clone.

@@ -135,3 +135,12 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``review_cases.rst``
+   * - ``signoff-review``
+     - ``make signoff`` on a clean clone of ``33af787``, whole sign-off passes
+     - +14.2 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - 7,385
+     - ``review_cases.rst``
