@@ -26,7 +26,11 @@ set_thread_count $threads
 
 # LIBRARIES
 # The first file sets the units (ps, fF), so the macros' Liberty, which is in ns and pF, comes last.
-set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+} else {
+    set platform /opt/orfs/flow/platforms/asap7
+}
 proc slow_library {pattern} {
     set found [glob -nocomplain $::platform/lib/NLDM/$pattern]
     if {[llength $found] != 1} {
