@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
