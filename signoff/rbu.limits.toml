@@ -95,3 +95,9 @@ max = 4
 [[goal]]
 figure = "bench_restore_latency"
 max = 6
+
+# OUTLINE, fixed at RTL freeze: 272.565 um by 181.710 um, 3:2 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 49527.0
+max = 49528.5
