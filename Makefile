@@ -19,6 +19,7 @@ include model/model.mk
 
 help:
 	@echo "make bench        testbench runs on the RTL"
+	@echo "make bench-lanes  workload and rollback runs at 6 and 10 lanes"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make synth        synthesis"
 	@echo "make flow         floorplan to placement, with the floorplan check"
@@ -67,6 +68,7 @@ ci:
 	$(MAKE) model-tests
 	$(MAKE) function
 	$(MAKE) bench
+	$(MAKE) bench-lanes
 	$(MAKE) quality
 	$(MAKE) synth
 	$(MAKE) reset-sim

@@ -1,5 +1,5 @@
 from collections import deque
-from dataclasses import dataclass, field
+from dataclasses import InitVar, dataclass, field
 from typing import List, Optional
 
 LANES = 8
@@ -40,9 +40,10 @@ class Record:
 
 @dataclass
 class Inputs:
-    capture_valid: List[bool] = field(default_factory=lambda: [False] * LANES)
-    capture_record: List[Optional[Record]] = field(default_factory=lambda: [None] * LANES)
-    restore_ready: List[bool] = field(default_factory=lambda: [True] * LANES)
+    lanes: InitVar[int] = LANES
+    capture_valid: List[bool] = field(default_factory=list)
+    capture_record: List[Optional[Record]] = field(default_factory=list)
+    restore_ready: List[bool] = field(default_factory=list)
     image_in_valid: bool = False
     image_in_step: int = 0
     image_in_data: int = 0
@@ -51,6 +52,11 @@ class Inputs:
     resolve_kind: int = PREDICTION
     resolve_step: int = 0
     resolve_value: int = 0
+
+    def __post_init__(self, lanes: int):
+        self.capture_valid = self.capture_valid or [False] * lanes
+        self.capture_record = self.capture_record or [None] * lanes
+        self.restore_ready = self.restore_ready or [True] * lanes
 
 
 @dataclass
@@ -107,7 +113,7 @@ class Slot:
     live: bool = False
     beats: int = 0
     step: int = 0
-    marks: List[int] = field(default_factory=lambda: [0] * LANES)
+    marks: List[int] = field(default_factory=list)     # per lane, set at beat 0
     rows: List[Optional[int]] = field(default_factory=lambda: [None] * BEATS)
 
 
@@ -313,6 +319,9 @@ class RbuModel:
     # ONE CLOCK CYCLE
 
     def clock(self, inputs: Inputs) -> Transfers:
+        widths = {len(inputs.capture_valid), len(inputs.capture_record), len(inputs.restore_ready)}
+        if widths != {self.lanes}:
+            raise ValueError(f"lane inputs of widths {sorted(widths)} for a {self.lanes}-lane model")
         now = self.outputs()
         cur_phase = self.phase
         cur_squash = self.squash
@@ -440,9 +449,8 @@ class RbuModel:
                 if not any(was_live):
                     self.base = step
                 k = max(k for k in range(SLOTS) if not was_live[k])
-                slot = Slot(live=True, beats=1, step=step)
-                for l, lane in enumerate(self.lane):
-                    slot.marks[l] = (lane.head + (1 if lane.port else 0)) % (2 * LOG)
+                marks = [(lane.head + (1 if lane.port else 0)) % (2 * LOG) for lane in self.lane]
+                slot = Slot(live=True, beats=1, step=step, marks=marks)
                 slot.rows[0] = data
                 self.slot[k] = slot
                 self.intake = k
@@ -650,7 +658,8 @@ class Driver:
 
     def step(self, withdraw_on_squash: bool = True) -> Outputs:
         outputs = self.model.outputs()
-        inputs = Inputs(restore_ready=list(self.restore_ready), image_out_ready=self.image_out_ready)
+        inputs = Inputs(self.model.lanes, restore_ready=list(self.restore_ready),
+                        image_out_ready=self.image_out_ready)
         for lane, queue in enumerate(self.records):
             if queue:
                 inputs.capture_valid[lane] = True

@@ -2,7 +2,11 @@
 
 module rbu_tb;
 
+`ifdef RBU_TB_LANES
+  localparam int LANES = `RBU_TB_LANES;
+`else
   localparam int LANES = 8;
+`endif
   localparam int RECORD_BITS = 88;
 
   // CLOCKS AND RESETS
@@ -61,7 +65,15 @@ module rbu_tb;
   // The only slave on the bus drives the bus ready.
   assign hready = hreadyout;
 
+  // The design gets a parameter only for a lane count given on the command line, so that the default
+  // bench also runs on a flat netlist, which has no parameters.
+`ifdef RBU_TB_LANES
+  rbu #(
+    .LANES (LANES)
+  ) dut (
+`else
   rbu dut (
+`endif
     .clk                 (clk),
     .rst_n               (rst_n),
     .capture_valid       (capture_valid),

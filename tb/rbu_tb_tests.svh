@@ -719,23 +719,23 @@
     inject(4, 127, 120, 1'b1);
 
     // a write while armed is ignored, and so is a zero written to armed
-    lanes_on[5] = 1'b0;
-    lanes_on[6] = 1'b0;
-    while (pending_valid[5] || pending_valid[6]) tick();
-    first = (32'd1 << 31) | (32'd5 << 20) | 32'd17;
+    lanes_on[LANES-3] = 1'b0;
+    lanes_on[LANES-2] = 1'b0;
+    while (pending_valid[LANES-3] || pending_valid[LANES-2]) tick();
+    first = (32'd1 << 31) | (32'(LANES - 3) << 20) | 32'd17;
     write_ok(A_INJECT, first, "INJECT");
-    write_ok(A_INJECT, (32'd1 << 31) | (32'd6 << 20) | (32'd1 << 16) | (32'd30 << 8) | 32'd31, "INJECT while armed");
+    write_ok(A_INJECT, (32'd1 << 31) | (32'(LANES - 2) << 20) | (32'd1 << 16) | (32'd30 << 8) | 32'd31, "INJECT while armed");
     read_expect(A_INJECT, first, 32'h80f1_7f7f, "INJECT after a write while armed");
     write_ok(A_INJECT, 32'd0, "INJECT zero while armed");
     read_expect(A_INJECT, first, 32'h80f1_7f7f, "INJECT after writing zero while armed");
     inject_active = 1'b1;
-    inject_lane = 5;
+    inject_lane = LANES - 3;
     inject_a = 7'd17;
     inject_b = 7'd0;
     inject_double = 1'b0;
-    lanes_on[6] = 1'b1;
+    lanes_on[LANES-2] = 1'b1;
     tick(40);
-    lanes_on[5] = 1'b1;
+    lanes_on[LANES-3] = 1'b1;
     while (inject_active) tick();
     read_expect(A_INJECT, first & 32'h7fff_ffff, 32'h80f1_7f7f, "INJECT after use");
 

@@ -5,7 +5,10 @@ import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
-from rbu_model import BEATS, LANES, LIMIT, LOG, Driver, Record  # noqa: E402
+from rbu_model import BEATS, LANES, LIMIT, LOG, Driver, Inputs, RbuModel, Record  # noqa: E402
+
+# the ends of the accepted range and the planned count
+LANE_COUNTS = (6, LANES, 10)
 
 
 # HELPERS
@@ -14,9 +17,9 @@ def rows(step, tag=0):
     return [(tag << 40) | (step << 8) | beat for beat in range(BEATS)]
 
 
-def started(first_step=0):
+def started(first_step=0, lanes=LANES):
     """Driver after reset with one complete image at first_step."""
-    driver = Driver()
+    driver = Driver(RbuModel(lanes))
     driver.run(1)
     driver.image(first_step, rows(first_step))
     driver.run_until(lambda d: not d.beats)
@@ -57,15 +60,16 @@ def image_with_records(driver, step, per_lane=1, data=0):
     """Image for step, with per_lane records of that step on every lane."""
     driver.image(step, rows(step))
     driver.step()
-    for lane in range(LANES):
+    for lane in range(driver.model.lanes):
         for index in range(per_lane):
             driver.record(lane, 0x10 * lane + index, step, data + index)
 
 
 # NORMAL ROLLBACK
 
-def test_uncontended_rollback_latencies():
-    driver = started(0)
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_uncontended_rollback_latencies(lanes):
+    driver = started(0, lanes)
     driver.predict(1, 0x11)
     image_with_records(driver, 1, per_lane=3, data=0x100)
     driver.run_until(lambda d: not d.beats and not any(d.records))
@@ -75,7 +79,7 @@ def test_uncontended_rollback_latencies():
     assert driver.squashes() == [(mismatch + 4, 1)]
     first = min(cycle for cycle, out, _ in driver.trace if out.restore_valid[0])
     assert first == mismatch + 4 + 5
-    for lane in range(LANES):
+    for lane in range(lanes):
         assert [r.old_data for r in driver.restored[lane]] == [0x102, 0x101, 0x100]
     assert [data for _, data in driver.replayed] == rows(1)
     assert errors(driver) == 0
@@ -197,6 +201,31 @@ def test_r1_partial_image_is_not_a_target(beats_in):
                    if driver.squashes()[0][0] <= cycle <= driver.resumes()[0])
 
 
+# LANE COUNT
+
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_register_map_follows_the_lane_count(lanes):
+    driver = started(0, lanes)
+    for lane in range(lanes):
+        for index in range(lane + 1):
+            driver.record(lane, index, 0, index)
+    driver.run(lanes + 4)
+    assert driver.model.ahb_read(0x000) == ("OKAY", 0x52425500 | lanes)
+    for lane in range(lanes):
+        assert driver.model.ahb_read(0x140 + 4 * lane) == ("OKAY", lane + 1)
+    assert driver.model.ahb_read(0x140 + 4 * lanes) == ("OKAY", 0)
+    assert driver.model.ahb_read(0x110) == ("OKAY", 0)
+
+
+@pytest.mark.parametrize("lanes", (6, 10))
+def test_inputs_for_another_lane_count_are_refused(lanes):
+    assert len(Inputs(lanes).capture_valid) == lanes
+    model = RbuModel(lanes)
+    with pytest.raises(ValueError):
+        model.clock(Inputs())
+    model.clock(Inputs(lanes))
+
+
 # R2: THE CORE RESET ALONE LEAVES NO STALE DATA ON THE AHB SIDE
 
 def test_r2_core_reset_alone_gives_error_then_fresh_data():
@@ -217,28 +246,29 @@ def test_r2_core_reset_alone_gives_error_then_fresh_data():
 
 # R3: A FULL LOG DRAINS WITHOUT DEADLOCK
 
-def test_r3_full_log_at_full_rate_drains():
-    driver = started(0)
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_r3_full_log_at_full_rate_drains(lanes):
+    driver = started(0, lanes)
     for step in (0, 1):
         if step:
             driver.image(step, rows(step))
             driver.step()
-        for lane in range(LANES):
+        for lane in range(lanes):
             for index in range(LIMIT):
                 driver.record(lane, index, step, index)
         driver.run_until(lambda d: not any(d.records), limit=1000)
     driver.image(2, rows(2))
-    for lane in range(LANES):
+    for lane in range(lanes):
         driver.record(lane, 0, 2, 0)
     driver.run(40)
-    assert not driver.model.outputs().capture_ready[0]
-    assert driver.model.lane[0].used == LOG
+    assert not any(driver.model.outputs().capture_ready)
+    assert all(lane.used == LOG for lane in driver.model.lane)
     driver.value(0, 0)
     driver.value(1, 0)
     driver.run(10)
     assert not any(driver.records)
-    assert driver.model.outputs().capture_ready[0]
-    assert driver.model.captured[0] == 2 * LIMIT + 1
+    assert all(driver.model.outputs().capture_ready)
+    assert driver.model.captured == [2 * LIMIT + 1] * lanes
     assert errors(driver) == 0
 
 
@@ -314,11 +344,12 @@ def test_r6_predictions_and_values_around_a_rollback():
 # R7: AN OLDER MISMATCH DURING A ROLLBACK RETARGETS IT
 
 # delay: walk, replay start, mid replay, 16th beat, cycle after it, resume cycle, after resume
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
 @pytest.mark.parametrize("delay, resumes",
                          [(1, 1), (12, 1), (20, 1), (28, 1), (29, 1), (30, 2), (37, 2)])
-def test_r7_older_mismatch_retargets(delay, resumes):
-    driver = started(10)
-    for lane in range(LANES):
+def test_r7_older_mismatch_retargets(delay, resumes, lanes):
+    driver = started(10, lanes)
+    for lane in range(lanes):
         driver.record(lane, 1, 10, 0x10)
     driver.predict(10, 0xA)
     driver.predict(12, 0xC)
@@ -332,7 +363,7 @@ def test_r7_older_mismatch_retargets(delay, resumes):
     assert driver.squashes() == [(first + 4, 12), (second + 4, 10)]
     assert len(driver.resumes()) == resumes
     assert driver.resumes()[-1] > second + 4
-    for lane in range(LANES):
+    for lane in range(lanes):
         assert [r.old_data for r in driver.restored[lane]] == [0x21, 0x20, 0x10]
     assert [data for step, data in driver.replayed if step == 10] == rows(10)
     assert not driver.model.rolling_back()
@@ -376,10 +407,11 @@ def test_r7_younger_mismatch_is_dropped():
 
 # R8: RECORDS OF X-1 IN THE BEAT-0 CYCLE COST NO CYCLE
 
-def test_r8_sustained_capture_with_back_to_back_images():
-    driver = started(0)
+@pytest.mark.parametrize("lanes", LANE_COUNTS)
+def test_r8_sustained_capture_with_back_to_back_images(lanes):
+    driver = started(0, lanes)
     cycles = 16 * 8
-    for lane in range(LANES):
+    for lane in range(lanes):
         for index in range(cycles):
             driver.record(lane, index, index // 16, index)
     start = driver.cycle
@@ -387,16 +419,16 @@ def test_r8_sustained_capture_with_back_to_back_images():
     for step in range(1, 8):
         driver.image(step, rows(step))
     driver.run(cycles - 15)
-    assert all(driver.model.captured[lane] == cycles for lane in range(LANES))
+    assert driver.model.captured == [cycles] * lanes
     assert driver.cycle - start == cycles
     driver.predict(5, 0x5)
     driver.run(3)
     send_now(driver, "value", 5, 0x6)
     finish_rollback(driver, limit=1000)
     assert driver.squashes()[0][1] == 5
-    restored = driver.restored[3]
-    assert {r.step for r in restored} == {5, 6, 7}
-    assert [r.old_data for r in restored] == list(range(cycles - 1, 16 * 5 - 1, -1))
+    for restored in driver.restored:
+        assert {r.step for r in restored} == {5, 6, 7}
+        assert [r.old_data for r in restored] == list(range(cycles - 1, 16 * 5 - 1, -1))
 
 
 # SECOND REVIEW
