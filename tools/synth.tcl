@@ -1,4 +1,5 @@
-# Usage: gatesyn tools/synth.tcl -out DIR -sdc FILE [-top NAME] [-threads N] [-include DIR].. RTL_FILES..
+# Usage: gatesyn tools/synth.tcl -out DIR -sdc FILE [-top NAME] [-threads N] [-include DIR].. [-parameter NAME=VALUE]..
+#        RTL_FILES..
 
 # ARGUMENTS
 set top rbu
@@ -6,6 +7,7 @@ set out build/synth
 set sdc constraints/rbu.sdc
 set threads 8
 set include_dirs {}
+set parameters {}
 set rtl_files {}
 while {[llength $argv]} {
     set argv [lassign $argv word]
@@ -15,6 +17,7 @@ while {[llength $argv]} {
         -sdc     { set argv [lassign $argv sdc] }
         -threads { set argv [lassign $argv threads] }
         -include { set argv [lassign $argv dir]; lappend include_dirs $dir }
+        -parameter { set argv [lassign $argv value]; lappend parameters $value }
         default  { lappend rtl_files $word }
     }
 }
@@ -78,6 +81,9 @@ set_keep_registers
 set read_options {}
 foreach dir $include_dirs {
     lappend read_options -include $dir
+}
+foreach value $parameters {
+    lappend read_options -parameter $value
 }
 read_rtl -top $top {*}$read_options $rtl_files
 set SIGNOFF_MODE func

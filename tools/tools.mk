@@ -17,6 +17,7 @@ RTL_INCLUDE = $(if $(wildcard $(DESIGN_JSON)),$(call design_field,inc))
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/rbu.sdc
+SYNTH_PARAMETERS ?=
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth
@@ -25,9 +26,18 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl -top $(TOP) -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) \
-	    -threads $(THREADS) $(addprefix -include ,$(RTL_INCLUDE)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    -threads $(THREADS) $(addprefix -include ,$(RTL_INCLUDE)) $(addprefix -parameter ,$(SYNTH_PARAMETERS)) \
+	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E '^Note: \[FLOW-04[0-6]\]' $(SYNTH_DIR)/synth.log || true
+
+# The ends of the accepted lane range, synthesized for the record only; the block is built at the default.
+.PHONY: synth-lanes
+synth-lanes:
+	for lanes in 6 10; do \
+	    $(MAKE) --no-print-directory synth SYNTH_DIR=build/synth-lanes$$lanes SYNTH_PARAMETERS=LANES=$$lanes || exit 1; \
+	    grep -m 1 -E '^Note: \[FLOW-04[0-6]\]' build/synth-lanes$$lanes/synth.log || true; \
+	done
 
 # EQUIVALENCE
 # Against the synthesized netlist by default; for a layout netlist give EQ_NETLIST and EQ_DIR. The synthesis
