@@ -15,7 +15,8 @@ include flow/views.mk
 include tb/tb.mk
 include model/model.mk
 
-.PHONY: help function quality early model-tests flow-eq check-route check-route-bad ci signoff check-final bumps
+.PHONY: help function quality early model-tests flow-eq check-route check-route-bad correlation correlation-bad ci signoff \
+	check-final bumps
 
 help:
 	@echo "make bench        testbench runs on the RTL"
@@ -49,11 +50,11 @@ model-tests:
 flow-eq: $(FLOW_BUILD)/final.odb
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=build/eq-final EQ_HINTS=none
 
-check-route: $(FLOW_BUILD)/final.odb
+check-route: $(FLOW_BUILD)/9_final.rpt
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending
 
 # The route check must fail on a copy of the final report with a fast-corner hold slack made negative.
-check-route-bad: $(FLOW_BUILD)/final.odb
+check-route-bad: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(FLOW_BUILD)/bad/route
 	cp $(FLOW_BUILD)/8_2_route_drc.rpt $(FLOW_BUILD)/8_3_eco.rpt $(FLOW_BUILD)/8_4_eco.rpt $(FLOW_BUILD)/bad/route/
 	for stage in 8_3_eco 8_4_eco; do \
@@ -63,6 +64,25 @@ check-route-bad: $(FLOW_BUILD)/final.odb
 	@if $(PYTHON) scripts/check_route.py $(FLOW_BUILD)/bad/route signoff/pending > $(FLOW_BUILD)/bad/route/check.log; then \
 		echo "check_route.py passed a negative hold slack"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/route/check.log; fi
+
+# FLOW AGAINST SIGN-OFF
+# The flow's slack at sign-off's 20 worst setup and hold endpoints of the main mode. The check must fail on a
+# copy of the flow's endpoints with the worst hold slack raised by 1 ps.
+SIGNOFF_OUT ?= build/signoff/rbu
+
+correlation: $(FLOW_BUILD)/9_final.rpt
+	mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(PYTHON) scripts/correlation.py $(FLOW_BUILD)/9_final_endpoints.tsv $(SIGNOFF_OUT)/timing/func \
+		| tee $(MEASURE_DIR)/correlation.rpt
+
+correlation-bad: $(FLOW_BUILD)/9_final.rpt
+	mkdir -p $(FLOW_BUILD)/bad
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$1 == "hold" && !done { $$4 += 1; done = 1 } { print }' \
+		$(FLOW_BUILD)/9_final_endpoints.tsv > $(FLOW_BUILD)/bad/endpoints.tsv
+	@if $(PYTHON) scripts/correlation.py $(FLOW_BUILD)/bad/endpoints.tsv $(SIGNOFF_OUT)/timing/func \
+		> $(FLOW_BUILD)/bad/correlation.log; then \
+		echo "correlation.py passed a hold slack 1 ps off"; exit 1; \
+	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
 
 ci:
 	$(MAKE) model-tests
@@ -105,5 +125,6 @@ signoff:
 	@failed=; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	$(SIGNOFF) run signoff/rbu.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	for check in correlation correlation-bad; do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check ran; the sign-off's verdict is in build/signoff/rbu/report.json"

@@ -12,27 +12,28 @@ set report $build/$to.rpt
 set out [open $report w]
 
 # PARASITICS
-# The kit has one set of extraction rules, so one extraction serves both
-# corners.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${to}_routed.spef
-
+# The routed database's own extraction, which the kit's single set of rules
+# gives to both corners. It is read before the constraints, so that the port
+# budgets count from the register nearest the mean of the routed arrivals,
+# as at sign-off, and again after them for the loads that they set.
 proc read_routed_mode {mode {scan_enable_free 0}} {
-  global build corner_libraries to
+  global build corner_libraries from
+  foreach corner [dict keys $corner_libraries] {
+    read_spef -corner $corner $build/$from.spef
+  }
   read_mode $mode $scan_enable_free
   foreach corner [dict keys $corner_libraries] {
-    read_spef -corner $corner $build/${to}_routed.spef
+    read_spef -corner $corner $build/$from.spef
   }
 }
 
 proc register_means {} {
   set registers [registers_below [[[ord::get_db_block] findBTerm clk] getNet]]
-  return [list [mean [lmap iterm $registers {arrival $iterm}]] [mean [lmap iterm $registers {early_arrival $iterm}]]]
+  return [list [mean [lmap iterm $registers {arrival $iterm}]] [mean [lmap iterm $registers {fast_arrival $iterm}]]]
 }
 
 # Each macro clock pin with its buffer and its offsets from the register
-# mean, late at the slow corner and early at the fast one
+# mean, at the slow corner and at the fast one
 proc macro_offsets {means} {
   lassign $means late_mean early_mean
   set offsets {}
@@ -40,7 +41,7 @@ proc macro_offsets {means} {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         lappend offsets [list $inst $iterm [expr {[arrival $iterm] - $late_mean}] \
-          [expr {[early_arrival $iterm] - $early_mean}]]
+          [expr {[fast_arrival $iterm] - $early_mean}]]
       }
     }
   }
@@ -82,7 +83,7 @@ proc keep_routed {channel reason} {
   exit
 }
 
-if {$setup >= 0 && $hold >= $eco_hold_target && $slews == 0 && $caps == 0 && $macro_worst <= $clock_macro_window} {
+if {$setup >= $eco_setup_target && $hold >= $eco_hold_target && $slews == 0 && $caps == 0 && $macro_worst <= $clock_macro_window} {
   keep_routed $out "nothing to repair"
 }
 
@@ -100,83 +101,6 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-
-# MACRO CLOCKS
-# Each pin outside the window takes the size of its buffer that brings it
-# closest at both corners. The buffer keeps its net, so the extracted
-# wires stay valid while the sizes are tried. A trial without a delay
-# buffer changes a net, whose new load is then judged without its wire.
-if {$macro_worst > $clock_macro_window} {
-  read_routed_mode func
-  set db [ord::get_db]
-  lassign $means late_mean early_mean
-  foreach entry $offsets {
-    lassign $entry inst iterm late early
-    set error [expr {max(abs($late), abs($early))}]
-    if {$error <= $clock_macro_aim} {
-      continue
-    }
-    set best [[$inst getMaster] getName]
-    set floor [slew_floor $inst $clock_macro_sizes]
-    foreach size [lrange $clock_macro_sizes $floor end] {
-      edit_kept [list $inst] {
-        $inst swapMaster [$db findMaster $size]
-      }
-      set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([early_arrival $iterm] - $early_mean))}]
-      if {$trial_error < $error} {
-        set error $trial_error
-        set best $size
-      }
-    }
-    edit_kept [list $inst] {
-      $inst swapMaster [$db findMaster $best]
-    }
-
-    # A pin still early takes a delay buffer in front of its own buffer.
-    set input [$inst findITerm A]
-    if {$error > $clock_macro_window && $late < 0} {
-      set name [$inst getName]
-      edit_kept [list $inst [$input getNet]] {
-        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/A] \
-          -buffer_name ${name}_eco_delay -net_name ${name}_eco_delay_net
-      }
-      set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([early_arrival $iterm] - $early_mean))}]
-      puts $out [format "%s: delay buffer added, %.1f ps from the mean, was %.1f ps" $name $trial_error $error]
-      continue
-    }
-
-    # A pin still late that has a delay buffer in front of its own buffer
-    # tries without it, and keeps whichever comes closer.
-    set driver [driver_of [$input getNet]]
-    if {$error <= $clock_macro_window || $late < 0 || $driver eq "NULL"} {
-      continue
-    }
-    set delay [$driver getInst]
-    set delay_output [$input getNet]
-    set delay_input [[$delay findITerm A] getNet]
-    if {![string match clock_*_delay* [$delay getName]] || [llength [$delay_output getITerms]] != 2} {
-      continue
-    }
-    edit_kept [list $inst $delay $delay_output $delay_input] {
-      $input disconnect
-      $input connect $delay_input
-    }
-    set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([early_arrival $iterm] - $early_mean))}]
-    if {$trial_error < $error} {
-      $delay setDoNotTouch 0
-      $delay_output setDoNotTouch 0
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $delay_output
-      puts $out [format "%s: delay buffer taken out, %.1f ps from the mean" [$inst getName] $trial_error]
-    } else {
-      edit_kept [list $inst $delay_input $delay_output] {
-        $input disconnect
-        $input connect $delay_output
-      }
-    }
-  }
-  puts $out [format "macro clocks within %.1f ps after sizing" [farthest_macro [macro_offsets $means]]]
-}
 
 # TIMING AND SLEWS
 # The scan-enable tree is kept from the placement repairs, which would
@@ -198,7 +122,7 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
 read_routed_mode func
 # The margin covers the change that the new wires bring, a few ps once
 # they are routed and extracted.
-if {[sta::worst_slack -max -corner slow] < 0} {
+if {[sta::worst_slack -max -corner slow] < $eco_setup_target} {
   repair_timing -setup -setup_margin $setup_margin
 }
 
@@ -207,7 +131,7 @@ if {[sta::worst_slack -max -corner slow] < 0} {
 read_routed_mode func 1
 if {[sta::worst_slack -min -corner fast] < $eco_hold_target} {
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   set index 0
   foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_target \
       -group_path_count 100 -endpoint_path_count 1] {
@@ -216,6 +140,85 @@ if {[sta::worst_slack -min -corner fast] < $eco_hold_target} {
     incr index
   }
   set_dont_use $hold_cells
+}
+
+# MACRO CLOCKS
+# The timing repairs come first, while every net has its routed wires.
+# Each macro clock pin outside the window then takes the size of its buffer
+# that brings it closest at both corners. The buffer keeps its net, so the
+# extracted wires stay valid while the sizes are tried. A trial without a
+# delay buffer changes a net, whose new load is then judged without its
+# wire.
+if {$macro_worst > $clock_macro_window} {
+  read_routed_mode func
+  set db [ord::get_db]
+  lassign $means late_mean early_mean
+  foreach entry $offsets {
+    lassign $entry inst iterm late early
+    set error [expr {max(abs($late), abs($early))}]
+    if {$error <= $clock_macro_aim} {
+      continue
+    }
+    set best [[$inst getMaster] getName]
+    set floor [slew_floor $inst $clock_macro_sizes]
+    foreach size [lrange $clock_macro_sizes $floor end] {
+      edit_kept [list $inst] {
+        $inst swapMaster [$db findMaster $size]
+      }
+      set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+      if {$trial_error < $error} {
+        set error $trial_error
+        set best $size
+      }
+    }
+    edit_kept [list $inst] {
+      $inst swapMaster [$db findMaster $best]
+    }
+
+    # A pin still early takes a delay buffer in front of its own buffer.
+    set input [$inst findITerm A]
+    if {$error > $clock_macro_window && $late < 0} {
+      set name [$inst getName]
+      edit_kept [list $inst [$input getNet]] {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/A] \
+          -buffer_name ${name}_eco_delay -net_name ${name}_eco_delay_net
+      }
+      set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+      puts $out [format "%s: delay buffer added, %.1f ps from the mean, was %.1f ps" $name $trial_error $error]
+      continue
+    }
+
+    # A pin still late that has a delay buffer in front of its own buffer
+    # tries without it, and keeps whichever comes closer.
+    set driver [driver_of [$input getNet]]
+    if {$error <= $clock_macro_window || $late < 0 || $driver eq "NULL"} {
+      continue
+    }
+    set delay [$driver getInst]
+    set delay_output [$input getNet]
+    set delay_input [[$delay findITerm A] getNet]
+    if {![string match clock_*_delay* [$delay getName]] || [llength [$delay_output getITerms]] != 2} {
+      continue
+    }
+    edit_kept [list $inst $delay $delay_output $delay_input] {
+      $input disconnect
+      $input connect $delay_input
+    }
+    set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+    if {$trial_error < $error} {
+      $delay setDoNotTouch 0
+      $delay_output setDoNotTouch 0
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_output
+      puts $out [format "%s: delay buffer taken out, %.1f ps from the mean" [$inst getName] $trial_error]
+    } else {
+      edit_kept [list $inst $delay_input $delay_output] {
+        $input disconnect
+        $input connect $delay_output
+      }
+    }
+  }
+  puts $out [format "macro clocks within %.1f ps after sizing" [farthest_macro [macro_offsets $means]]]
 }
 
 # LEGALIZE

@@ -25,11 +25,12 @@ $(FLOW_BUILD)/stamps/%.sha: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Each stage reads the database of the one before and writes its own, with a log and its run time.
+# Each stage reads the database of the one before and writes its own, with a log and its run time. A third
+# argument names another program for the stage.
 define flow_stage
 	@mkdir -p $(FLOW_BUILD)
 	@start=$$(date +%s); \
-	$(PNR) -exit -no_init $(1) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	$(or $(3),$(PNR)) -exit -no_init $(1) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
 	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(FLOW_BUILD)/times.log; \
 	if [ $$status -ne 0 ]; then tail -20 $(FLOW_BUILD)/$(2).log; exit 1; fi
 endef
@@ -121,24 +122,43 @@ $(FLOW_BUILD)/8_2_route.odb: $(call flow_stamp,8_2_route)
 	$(call flow_stage,flow/route.tcl,8_2_route)
 $(call flow_stamp,8_2_route): flow/route.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_1_groute.odb
 
+# EXTRACTION
+# Each routed stage's parasitics come from its DEF, in OpenROAD's extractor with the kit's via resistances, as
+# sign-off extracts them (tools/README.rst says why).
+define extract_stage
+$(FLOW_BUILD)/$(1).spef: export EXTRACT_STAGE = $(1)
+$(FLOW_BUILD)/$(1).spef: $(call flow_stamp,$(1)_spef)
+	$$(call flow_stage,flow/extract.tcl,$(1)_spef,$(OPENROAD))
+$(call flow_stamp,$(1)_spef): flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(1).def
+endef
+$(foreach stage,8_2_route 8_3_eco final,$(eval $(call extract_stage,$(stage))))
+
 # Two ECO rounds: the second judges the first one's buffers on their routed wires.
 $(FLOW_BUILD)/8_3_eco.odb: export ECO_FROM = 8_2_route
 $(FLOW_BUILD)/8_3_eco.odb: export ECO_TO = 8_3_eco
 $(FLOW_BUILD)/8_3_eco.odb: $(call flow_stamp,8_3_eco)
 	$(call flow_stage,flow/eco.tcl,8_3_eco)
-$(call flow_stamp,8_3_eco): flow/eco.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD)/8_2_route.odb $(FLOW_SDC)
+$(call flow_stamp,8_3_eco): flow/eco.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD)/8_2_route.odb \
+	$(FLOW_BUILD)/8_2_route.spef $(FLOW_SDC)
 
 $(FLOW_BUILD)/8_4_eco.odb: export ECO_FROM = 8_3_eco
 $(FLOW_BUILD)/8_4_eco.odb: export ECO_TO = 8_4_eco
 $(FLOW_BUILD)/8_4_eco.odb: $(call flow_stamp,8_4_eco)
 	$(call flow_stage,flow/eco.tcl,8_4_eco)
-$(call flow_stamp,8_4_eco): flow/eco.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD)/8_3_eco.odb $(FLOW_SDC)
+$(call flow_stamp,8_4_eco): flow/eco.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD)/8_3_eco.odb \
+	$(FLOW_BUILD)/8_3_eco.spef $(FLOW_SDC)
 
 $(FLOW_BUILD)/final.odb: $(call flow_stamp,9_final)
 	$(call flow_stage,flow/finish.tcl,9_final)
 $(call flow_stamp,9_final): flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_4_eco.odb
 
-$(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
+
+# Timing of the final layout on its own parasitics, with the worst endpoints of each corner
+$(FLOW_BUILD)/9_final.rpt: $(call flow_stamp,9_report)
+	$(call flow_stage,flow/report.tcl,9_report)
+$(call flow_stamp,9_report): flow/report.tcl $(FLOW_COMMON) flow/corners.tcl $(FLOW_BUILD)/final.odb \
+	$(FLOW_BUILD)/final.spef $(FLOW_SDC)
 
 # The fakeram and fakeregfile macros have no layout, so they stay empty black boxes in the GDS.
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
@@ -154,7 +174,7 @@ flow-cts: $(FLOW_BUILD)/7_cts.odb
 flow-groute: $(FLOW_BUILD)/8_1_groute.odb
 flow-route: $(FLOW_BUILD)/8_2_route.odb
 flow-eco: $(FLOW_BUILD)/8_4_eco.odb
-flow-final: $(FLOW_BUILD)/final.odb
+flow-final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/9_final.rpt
 flow-gds: $(FLOW_BUILD)/final.gds
 
 layout-picture: doc/layout.png

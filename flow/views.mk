@@ -10,6 +10,7 @@ VIEWS_ODB ?= $(FLOW_BUILD)/final.odb
 VIEWS_DEF ?= $(FLOW_BUILD)/final.def
 VIEWS_GDS ?= $(FLOW_BUILD)/final.gds
 VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl $(FLOW_COMMON)
+VIEWS_SPEF ?= $(FLOW_BUILD)/final.spef
 
 VIEWS_FILES := $(VIEWS_DIR)/rbu.gds $(VIEWS_DIR)/rbu.lef $(VIEWS_DIR)/rbu.v $(VIEWS_DIR)/rbu_pins.csv \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rbu_$(corner).lib $(VIEWS_DIR)/rbu_$(corner).spef) \
@@ -29,7 +30,7 @@ define views_session
 endef
 
 # TIMING AND PARASITICS, ONE CORNER A SESSION
-$(VIEWS_DIR)/rbu_%.lib $(VIEWS_DIR)/rbu_%.spef: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(VIEWS_SDC)
+$(VIEWS_DIR)/rbu_%.lib $(VIEWS_DIR)/rbu_%.spef: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC)
 	$(call views_session,VIEWS_VIEW=timing VIEWS_CORNER=$*,timing_$*)
 
 $(addprefix views-,$(VIEWS_CORNERS)): views-%: $(VIEWS_DIR)/rbu_%.lib

@@ -30,11 +30,9 @@ open_corner_stage final
 
 switch -- $view {
   timing {
-    # EXTRACTION
-    # The platform's rules hold a single model, which every corner takes.
-    define_process_corner -ext_model_index 0 rcx
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/rbu_$corner.spef
+    # PARASITICS
+    # The final layout's extraction, whose single model every corner takes
+    file copy -force $build/final.spef $views/rbu_$corner.spef
     read_spef -corner $corner $views/rbu_$corner.spef
 
     # TIMING MODEL
@@ -42,6 +40,7 @@ switch -- $view {
     # port buffers to every arc of the model.
     set sdc [env_or VIEWS_SDC build/views/rbu.sdc]
     read_mode func
+    read_spef -corner $corner $views/rbu_$corner.spef
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -corner $corner -library_name rbu_$corner -cell_name rbu $views/rbu_$corner.lib

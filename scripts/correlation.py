@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Compares the flow's slack with sign-off's at sign-off's worst setup and hold endpoints."""
+import argparse
+import csv
+import os
+import sys
+
+
+def signoff_slacks(path, kind):
+    """Endpoint slacks in ps of one kind (max or min) from sign-off's timing facts."""
+    slacks = {}
+    with open(path) as facts:
+        for line in facts:
+            words = line.rstrip("\n").split("\t")
+            if words[0] != "slack" or words[1] != kind:
+                continue
+            if len(words) < 6:
+                raise ValueError(f"{path}: unread slack line: {line.strip()}")
+            endpoint = words[5]
+            slack = 1000.0 * float(words[4])
+            slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+    if not slacks:
+        raise ValueError(f"{path}: no {kind} slacks")
+    return slacks
+
+
+def flow_slacks(path, check):
+    slacks = {}
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            if row["check"] == check:
+                slacks[row["endpoint"]] = min(float(row["slack_ps"]), slacks.get(row["endpoint"], float("inf")))
+    if not slacks:
+        raise ValueError(f"{path}: no {check} endpoints")
+    return slacks
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("endpoints", help="the flow's worst endpoints (9_final_endpoints.tsv)")
+    parser.add_argument("signoff", help="sign-off's timing folder of the main mode")
+    parser.add_argument("--paths", type=int, default=20)
+    parser.add_argument("--setup-ps", type=float, default=2.0)
+    parser.add_argument("--hold-ps", type=float, default=0.5)
+    args = parser.parse_args()
+
+    failed = []
+    for check, corner, kind, limit in (("setup", "SS", "max", args.setup_ps), ("hold", "FF", "min", args.hold_ps)):
+        reference = signoff_slacks(os.path.join(args.signoff, corner, "sta.tsv"), kind)
+        flow = flow_slacks(args.endpoints, check)
+        worst = sorted(reference.items(), key=lambda item: item[1])[:args.paths]
+        print(f"{check} at {corner}, sign-off's {len(worst)} worst endpoints")
+        print(f"  {'sign-off':>9} {'flow':>9} {'flow - sign-off':>15}  endpoint")
+        gaps = []
+        for endpoint, slack in worst:
+            if endpoint not in flow:
+                print(f"  {slack:9.2f} {'-':>9} {'-':>15}  {endpoint}")
+                failed.append(f"{check}: {endpoint} is not among the flow's worst endpoints")
+                continue
+            gap = flow[endpoint] - slack
+            gaps.append(abs(gap))
+            print(f"  {slack:9.2f} {flow[endpoint]:9.2f} {gap:+15.2f}  {endpoint}")
+            if abs(gap) > limit:
+                failed.append(f"{check}: {endpoint} differs by {gap:+.2f} ps, over {limit:g} ps")
+        if gaps:
+            print(f"  largest gap {max(gaps):.2f} ps, limit {limit:g} ps")
+    for line in failed:
+        print(f"FAIL {line}")
+    print("correlation: " + ("FAIL" if failed else "pass"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
