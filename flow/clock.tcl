@@ -81,9 +81,14 @@ proc slew {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
 }
 
-# The early arrival is the fast corner's, with the early derate.
-proc early_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
+# The fast corner's arrival as the clock report reads it, with the late
+# derate. A session with both corners gives the fast corner only with the
+# early derate, and every cell and net of the clock network carries the
+# constraints' derates, so the early arrival is scaled by their ratio.
+proc fast_arrival {iterm} {
+  global clock_fast_late_scale
+  return [expr {$clock_fast_late_scale *
+    [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]}]
 }
 
 proc net_slew {net} {
@@ -273,8 +278,8 @@ proc balance_taps {estimate} {
 
 # MACRO CLOCKS
 # Each macro clock pin is aimed at the register mean at both corners, the
-# slow one with the late derate and the fast one with the early derate. Its
-# buffer's delay is read in place at every size that keeps the wire across
+# slow one and the fast one, both with the late derate as the clock report
+# reads them. Its buffer's delay is read in place at every size that keeps the wire across
 # the channel within the clock slew limit. The buffer then takes the
 # ungated tree net near by, the size, and a delay buffer in front or none,
 # that together bring the pin closest, and each round measures again. The
@@ -332,7 +337,7 @@ proc trim_macro_clocks {estimate} {
   for {set round 0} {$round < $clock_macro_rounds} {incr round} {
     strengthen_macro_sources
     set late_mean [mean [lmap iterm $registers {arrival $iterm}]]
-    set early_mean [mean [lmap iterm $registers {early_arrival $iterm}]]
+    set early_mean [mean [lmap iterm $registers {fast_arrival $iterm}]]
     lassign [delay_guess] late_step early_step
     set changed 0
     set worst 0
@@ -347,7 +352,7 @@ proc trim_macro_clocks {estimate} {
       set delayed [expr {$delay ne "NULL"}]
       set feed [expr {$delayed ? [$delay findITerm A] : $input}]
       set source [$feed getNet]
-      set error [expr {max(abs([arrival $iterm] - $late_mean), abs([early_arrival $iterm] - $early_mean))}]
+      set error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
       set worst [expr {max($worst, $error)}]
       set seen($name,[$source getName],$size,$delayed) $error
       if {$error <= $clock_macro_aim || [info exists settled($name)]} {
@@ -362,11 +367,11 @@ proc trim_macro_clocks {estimate} {
           $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
         }
         lappend sizes [list $index [expr {[arrival $iterm] - [arrival $here]}] \
-          [expr {[early_arrival $iterm] - [early_arrival $here]}]]
+          [expr {[fast_arrival $iterm] - [fast_arrival $here]}]]
       }
       if {$delayed} {
         set late_step [expr {[arrival $input] - [arrival $feed]}]
-        set early_step [expr {[early_arrival $input] - [early_arrival $feed]}]
+        set early_step [expr {[fast_arrival $input] - [fast_arrival $feed]}]
       }
 
       set best_net $source
@@ -385,7 +390,7 @@ proc trim_macro_clocks {estimate} {
           foreach with_delay {0 1} {
             set shift [expr {$with_delay - $delayed}]
             set guess [expr {max(abs([arrival $driver] + $late_delay + $shift * $late_step - $late_mean),
-              abs([early_arrival $driver] + $early_delay + $shift * $early_step - $early_mean))}]
+              abs([fast_arrival $driver] + $early_delay + $shift * $early_step - $early_mean))}]
             if {$guess < $error - 0.5} {
               set error $guess
               set best_net $net
@@ -426,6 +431,63 @@ proc trim_macro_clocks {estimate} {
     detailed_placement
     estimate_parasitics $estimate
   }
+
+  # MEASURED CHOICES
+  # The rounds guess without the wire into the buffer and can settle off the
+  # aim. Such a pin then tries every size, with and without its delay
+  # buffer, on its own tree net and on the three nearest others with room,
+  # each measured in place, and keeps the closest.
+  set late_mean [mean [lmap iterm $registers {arrival $iterm}]]
+  set early_mean [mean [lmap iterm $registers {fast_arrival $iterm}]]
+  set block [ord::get_db_block]
+  foreach entry $buffers {
+    lassign $entry inst iterm
+    set error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+    if {$error <= $clock_macro_aim} {
+      continue
+    }
+    set name [$inst getName]
+    set delay [$block findInst ${name}_delay]
+    set delayed [expr {$delay ne "NULL"}]
+    set source [[expr {$delayed ? [$delay findITerm A] : [$inst findITerm A]}] getNet]
+    set start $error
+    set best [list $source [lsearch $clock_macro_sizes [[$inst getMaster] getName]] $delayed $error]
+    lassign [centre_of $inst] x y
+    set near {}
+    foreach candidate $tree_nets {
+      lassign $candidate net places
+      set distance [distance_to $x $y $places]
+      if {$net ne $source && $distance <= $clock_macro_reach && [macro_buffers_on $net] < $clock_macro_share} {
+        lappend near [list $distance $net]
+      }
+    }
+    set candidates [concat [list $source] [lmap pair [lrange [lsort -real -index 0 $near] 0 2] {lindex $pair 1}]]
+    foreach net $candidates {
+      foreach with_delay {0 1} {
+        set_macro_source $inst $net $with_delay
+        estimate_parasitics $estimate
+        for {set index $floor($name)} {$index < [llength $clock_macro_sizes]} {incr index} {
+          edit_kept [list $inst] {
+            $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
+          }
+          set trial [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+          if {$trial < [lindex $best 3]} {
+            set best [list $net $index $with_delay $trial]
+          }
+        }
+      }
+    }
+    lassign $best net index with_delay error
+    set_macro_source $inst $net $with_delay
+    edit_kept [list $inst] {
+      $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
+    }
+    estimate_parasitics $estimate
+    puts [format "macro clocks: %s measured, %.1f ps from the mean, was %.1f ps" $name $error $start]
+  }
+  strengthen_macro_sources
+  detailed_placement
+  estimate_parasitics $estimate
 }
 
 proc macro_buffers {} {
@@ -440,7 +502,7 @@ proc delay_guess {} {
   set early {}
   foreach inst [insts_named clock_*_delay*] {
     lappend late [expr {[arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
-    lappend early [expr {[early_arrival [$inst findITerm Y]] - [early_arrival [$inst findITerm A]]}]
+    lappend early [expr {[fast_arrival [$inst findITerm Y]] - [fast_arrival [$inst findITerm A]]}]
   }
   if {$late eq {}} {
     return [list [expr {2.0 * $clock_balance_step}] $clock_balance_step]
@@ -517,7 +579,7 @@ proc strengthen_macro_sources {} {
 # its branch. A gate whose net is over the limit steps up through the
 # sizes until it is within it, and never steps down.
 proc strengthen_clock_gates {} {
-  global clock_gate_sizes clock_slew_max
+  global clock_gate_sizes clock_slew_max clock_gate_reach
   set db [ord::get_db]
   foreach inst [[ord::get_db_block] getInsts] {
     set size [lsearch $clock_gate_sizes [[$inst getMaster] getName]]
@@ -530,6 +592,31 @@ proc strengthen_clock_gates {} {
         $inst swapMaster [$db findMaster [lindex $clock_gate_sizes $size]]
       }
     }
+
+    # A gate whose registers lie on both sides of the log field drives its
+    # branch across it, a wire that the estimate reads well under its routed
+    # slew. Such a gate moves to the middle of its loads, which halves the
+    # longest wire.
+    set places [lmap iterm [[$output getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [centre_of [$iterm getInst]] : [continue]}}]
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    lassign [centre_of $inst] gate_x gate_y
+    set x [mean $xs]
+    set y [mean $ys]
+    set reach [tcl::mathfunc::max {*}[lmap px $xs py $ys {expr {abs($px - $gate_x) + abs($py - $gate_y)}}]]
+    if {$reach > $clock_gate_reach} {
+      edit_kept [list $inst] {
+        $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] \
+          [dbu [expr {$y - [um [[$inst getMaster] getHeight]] / 2}]]
+      }
+      lappend moved $inst
+      puts [format "clock gates: %s moved to %.1f %.1f um, its farthest load was %.1f um away" \
+        [$inst getName] $x $y $reach]
+    }
+  }
+  if {[info exists moved]} {
+    detailed_placement
   }
 }
 
@@ -540,7 +627,7 @@ proc report_macro_clocks {channel} {
     set below [registers_below [[$tap findITerm Y] getNet]]
     set arrivals [lmap iterm $below {arrival $iterm}]
     lappend registers {*}$arrivals
-    lappend early {*}[lmap iterm $below {early_arrival $iterm}]
+    lappend early {*}[lmap iterm $below {fast_arrival $iterm}]
     puts $channel [format "%s %s: registers %.1f to %.1f ps, mean %.1f ps, slew %.1f ps" [$tap getName] \
       [[$tap getMaster] getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals] \
       [net_slew [[$tap findITerm Y] getNet]]]
@@ -554,10 +641,10 @@ proc report_macro_clocks {channel} {
   foreach inst [macro_buffers] {
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        puts $channel [format "%s/%s by %s %s: %+.1f ps from the register mean of %.1f ps (early %+.1f ps), slew %.1f ps" \
+        puts $channel [format "%s/%s by %s %s: %+.1f ps from the register mean of %.1f ps (fast %+.1f ps), slew %.1f ps" \
           [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$inst getName] [[$inst getMaster] getName] \
           [expr {[arrival $iterm] - $register_mean}] $register_mean \
-          [expr {[early_arrival $iterm] - $register_early_mean}] [slew $iterm]]
+          [expr {[fast_arrival $iterm] - $register_early_mean}] [slew $iterm]]
       }
     }
   }

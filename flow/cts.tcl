@@ -311,4 +311,9 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} >> $report
 
+# The tree's estimated wires, one file for each corner, for the clock
+# report's reading after the tree
+read_mode func
+estimate_parasitics -placement -spef_file $build/7_cts.spef
+
 save_stage 7_cts

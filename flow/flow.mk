@@ -200,7 +200,32 @@ $(MEASURE_DIR)/clock_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/final.def $(F
 		$(PNR) -exit -no_init scripts/clock_report.tcl > $(MEASURE_DIR)/clock_$*.log 2>&1 \
 		|| (tail -5 $(MEASURE_DIR)/clock_$*.log; exit 1)
 
-measure: $(MEASURE_TABLES) scripts/clock_report.py scripts/area_report.py
+# The macro clock pins are also read after the tree, on its estimated wires, and after routing ahead of the ECO,
+# at the slow and fast corners. Only the window is judged there: the tree must bring every pin into it, so that
+# the ECO only trims. The reading after routing is printed and not judged.
+MEASURE_STAGE_CORNERS := slow fast
+MEASURE_STAGE_TABLES := $(foreach stage,tree route,$(foreach corner,$(MEASURE_STAGE_CORNERS),\
+	$(MEASURE_DIR)/clock_$(stage)_$(corner).tsv))
+
+$(MEASURE_DIR)/clock_tree_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/7_cts.odb $(FLOW_SDC)
+	@mkdir -p $(MEASURE_DIR)
+	MEASURE_CORNER=$* MEASURE_MODE=func MEASURE_CLOCK=clk MEASURE_DEF=$(FLOW_BUILD)/7_cts.def \
+	MEASURE_SPEF=$(FLOW_BUILD)/7_cts_$*.spef MEASURE_TSV=$@ \
+		$(PNR) -exit -no_init scripts/clock_report.tcl > $(MEASURE_DIR)/clock_tree_$*.log 2>&1 \
+		|| (tail -5 $(MEASURE_DIR)/clock_tree_$*.log; exit 1)
+
+$(MEASURE_DIR)/clock_route_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/8_2_route.spef $(FLOW_SDC)
+	@mkdir -p $(MEASURE_DIR)
+	MEASURE_CORNER=$* MEASURE_MODE=func MEASURE_CLOCK=clk MEASURE_DEF=$(FLOW_BUILD)/8_2_route.def \
+	MEASURE_SPEF=$(FLOW_BUILD)/8_2_route.spef MEASURE_TSV=$@ \
+		$(PNR) -exit -no_init scripts/clock_report.tcl > $(MEASURE_DIR)/clock_route_$*.log 2>&1 \
+		|| (tail -5 $(MEASURE_DIR)/clock_route_$*.log; exit 1)
+
+measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scripts/area_report.py
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --macros-only \
+		$(foreach corner,$(MEASURE_STAGE_CORNERS),tree:$(corner):func:$(MEASURE_DIR)/clock_tree_$(corner).tsv) \
+		$(foreach corner,$(MEASURE_STAGE_CORNERS),route:$(corner):func:$(MEASURE_DIR)/clock_route_$(corner).tsv) \
+		--unjudged route | tee $(MEASURE_DIR)/clock_stages.rpt
 	set -o pipefail; $(PYTHON) scripts/clock_report.py --clock-slew-max $(CLOCK_SLEW_MAX) \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt

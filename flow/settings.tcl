@@ -80,11 +80,13 @@ set clock_max_skew 20
 set clock_slew_max 45              ;# ps at SS on estimated wires; routed wires came out 44% slower
 set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_gate_reach 60.0         ;# um from a clock gate to its farthest load, past which it moves to their middle
 set clock_balance_rounds 6
 set clock_balance_step 10          ;# ps ahead of the aim after sizing that takes a delay buffer, about half of one
 set clock_balance_trim 3           ;# ps off the aim that a tap may stay
 set clock_macro_buffer BUFx6f_ASAP7_75t_L
 set clock_macro_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_fast_late_scale [expr {1.05 / 0.95}]   ;# late over early derate of the constraints
 set clock_macro_window 10.0        ;# ps from the register mean allowed to a macro clock pin
 set clock_macro_aim 4              ;# ps from the register mean that the trim aims for
 set clock_macro_reach 40.0         ;# um from its buffer to a net that may feed a macro clock

@@ -50,7 +50,10 @@ def clock_slew_limit(sdc_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("tables", nargs="+", help="CORNER:MODE:FILE, from clock_report.tcl")
+    parser.add_argument("tables", nargs="+", help="[STAGE:]CORNER:MODE:FILE, from clock_report.tcl")
+    parser.add_argument("--macros-only", action="store_true",
+                        help="judge the macro window alone, as for a stage before the final layout")
+    parser.add_argument("--unjudged", action="append", default=[], help="a stage that is printed and not judged")
     parser.add_argument("--platform", default=PLATFORM)
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "rbu.sdc"))
     parser.add_argument("--skew-max", type=float, default=60.0, help="ps, the specification's skew limit")
@@ -63,14 +66,21 @@ def main():
     args = parser.parse_args()
 
     slew_limit = clock_slew_limit(args.sdc)
-    corners = [entry.split(":", 2)[0] for entry in args.tables]
+    entries = []
+    for entry in args.tables:
+        parts = entry.split(":", 3)
+        if len(parts) == 3:
+            parts = ["final"] + parts
+        if len(parts) != 4:
+            parser.error(f"unread table entry {entry}")
+        entries.append(parts)
+    corners = [corner for _, corner, _, _ in entries]
     slew_corners = ["typical"] if "typical" in corners else sorted(set(corners))
     failed = []
     latencies = {}
-    print(f"{'corner':7} {'mode':5} {'flops':>6} {'macros':>6} {'mean':>7} {'min':>7} {'max':>7} "
-          f"{'skew':>6} {'insertion':>9} {'macro offset':>14} {'clock slew':>10}")
-    for entry in args.tables:
-        corner, mode, path = entry.split(":", 2)
+    print(f"{'stage':6} {'corner':7} {'mode':5} {'flops':>6} {'macros':>6} {'mean':>7} {'min':>7} {'max':>7} "
+          f"{'skew':>6} {'insertion':>9} {'macro offsets':>15} {'clock slew':>10}")
+    for stage, corner, mode, path in entries:
         with open(path) as table:
             rows = list(csv.DictReader(table, delimiter="\t"))
         flops = [float(r["late_ps"]) for r in rows if r["kind"] == "flop"]
@@ -96,13 +106,18 @@ def main():
         insertion = max(sinks)
         slews = [float(r["slew_ps"]) for r in rows]
         worst_offset = max(offsets, key=lambda o: abs(o[0]))
-        print(f"{corner:7} {mode:5} {len(flops):6d} {len(macros):6d} {mean:7.1f} {min(sinks):7.1f} {max(sinks):7.1f} "
-              f"{skew:6.1f} {insertion:9.1f} {worst_offset[0]:+14.1f} {max(slews):10.1f}")
+        spread = f"{min(o[0] for o in offsets):+.1f} {max(o[0] for o in offsets):+.1f}"
+        print(f"{stage:6} {corner:7} {mode:5} {len(flops):6d} {len(macros):6d} {mean:7.1f} {min(sinks):7.1f} {max(sinks):7.1f} "
+              f"{skew:6.1f} {insertion:9.1f} {spread:>15} {max(slews):10.1f}")
+        if stage in args.unjudged:
+            continue
         outside = [o for o in offsets if abs(o[0]) > args.macro_window]
         if outside:
-            failed.append(f"{corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
+            failed.append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
                           f"{args.macro_window:g} ps from the register mean, the farthest {worst_offset[1]} at "
                           f"{worst_offset[0]:+.1f} ps")
+        if args.macros_only:
+            continue
         if skew > args.skew_max:
             failed.append(f"{corner} {mode}: skew {skew:.1f} ps over {args.skew_max:g} ps")
         if insertion > args.insertion_max:
@@ -122,7 +137,10 @@ def main():
 
     models = ", ".join(f"{m}/{p} {v:g} ps" for (m, p), v in sorted(latencies.items()))
     print(f"macro clock latency from Liberty: {models}")
-    if args.clock_slew_max is not None:
+    if args.macros_only:
+        print(f"macro pins judged against the {args.macro_window:g} ps window alone"
+              + (f"; not judged: {', '.join(args.unjudged)}" if args.unjudged else ""))
+    elif args.clock_slew_max is not None:
         print(f"clock slew: every pin of the network held to {args.clock_slew_max:g} ps at "
               f"{' and '.join(slew_corners)}")
     elif slew_limit is None:
