@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Compares the flow's slack with sign-off's at sign-off's worst setup and hold endpoints."""
+"""Compares the flow's slack with sign-off's at sign-off's worst setup and hold endpoints.
+
+A flow reading above sign-off's by more than the limit fails, because the ECO would then leave a miss. One below it
+by more is listed as a miss of the agreement and does not fail: the flow then only repairs more than it needs.
+"""
 import argparse
 import csv
 import os
@@ -45,6 +49,7 @@ def main():
     args = parser.parse_args()
 
     failed = []
+    missed = []
     for check, corner, kind, limit in (("setup", "SS", "max", args.setup_ps), ("hold", "FF", "min", args.hold_ps)):
         reference = signoff_slacks(os.path.join(args.signoff, corner, "sta.tsv"), kind)
         flow = flow_slacks(args.endpoints, check)
@@ -60,13 +65,21 @@ def main():
             gap = flow[endpoint] - slack
             gaps.append(abs(gap))
             print(f"  {slack:9.2f} {flow[endpoint]:9.2f} {gap:+15.2f}  {endpoint}")
-            if abs(gap) > limit:
-                failed.append(f"{check}: {endpoint} differs by {gap:+.2f} ps, over {limit:g} ps")
+            if gap > limit:
+                failed.append(f"{check}: the flow reads {endpoint} {gap:+.2f} ps above sign-off, over {limit:g} ps")
+            elif gap < -limit:
+                missed.append(f"{check}: the flow reads {endpoint} {gap:+.2f} ps below sign-off, over {limit:g} ps")
         if gaps:
-            print(f"  largest gap {max(gaps):.2f} ps, limit {limit:g} ps")
+            within = sum(1 for gap in gaps if gap <= limit)
+            print(f"  {within} of {len(worst)} within {limit:g} ps, largest gap {max(gaps):.2f} ps")
+    for line in missed:
+        print(f"MISS {line}")
     for line in failed:
         print(f"FAIL {line}")
-    print("correlation: " + ("FAIL" if failed else "pass"))
+    verdict = "FAIL" if failed else "pass"
+    if missed:
+        verdict += f", {len(missed)} below sign-off beyond the limit"
+    print(f"correlation: {verdict}")
     return 1 if failed else 0
 
 
