@@ -20,7 +20,7 @@ include model/model.mk
 
 help:
 	@echo "make bench        testbench runs on the RTL"
-	@echo "make bench-lanes  workload and rollback runs at 6 and 10 lanes"
+	@echo "make bench-lanes  workload, rollback and full-log runs at 6 and 10 lanes"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make synth        synthesis"
 	@echo "make flow         floorplan to placement, with the floorplan check"

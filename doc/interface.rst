@@ -275,7 +275,9 @@ complete and ``resolve_commit_step`` has reached that checkpoint's step.
 The freeing takes effect 2 to 4 cycles after that condition holds, and at
 most one slot is freed every 4 cycles. The live-slot count of the
 ``COMMIT`` register shows a free one cycle after it takes effect.
-Each lane's log then releases the records before that checkpoint's mark.
+Each lane's log releases the records before that checkpoint's mark two
+cycles after the freeing takes effect, so a full log's ``capture_ready``
+rises three cycles after the freeing takes effect.
 No checkpoint is freed from the cycle in which a rollback target is chosen
 up to the cycle before ``resolve_resume``; a free can take effect in the
 resume cycle.

@@ -14,8 +14,9 @@ variant and expects it to fail.
 
 The Python reference model (``model/rbu_model.py``) follows the pipeline
 model register for register at full size, with data, SEC-DED, counters and
-protocol errors, and adds the two timing details that the pipeline model
-leaves out (the settle count on frees and the walk credits).
+protocol errors, and adds the three timing details that the pipeline model
+leaves out (the settle count on frees, the log release two cycles after a
+free, and the walk credits).
 ``tests/test_rbu_model.py`` runs it.
 
 Sizes
@@ -132,11 +133,14 @@ side, resets after the start, counters, protocol-error inputs (the lanes,
 the cluster and the link keep every rule), and the address field. The
 pipeline model also leaves out a third slot, logs deeper than two records
 and credits for a full-rate walk, so throughput is not checked there. It
-frees exactly two cycles after the free condition holds, and leaves out the
-RTL's settle count, which holds frees off for two cycles after an
-allocation, a free or a squash. That count only delays a free. With
-two-beat images it would bind after an allocation, and at 16 beats it never
-does. The reference model and the testbench cover those.
+frees exactly two cycles after the free condition holds and releases the
+log records in the cycle of the free. It also leaves out the RTL's settle
+count, which holds frees off for two cycles after an allocation, a free or
+a squash. That count only delays a free, and it binds at 16 beats too. A
+further image whose beat 0 is accepted one cycle before the free condition
+holds moves the free from two cycles after the condition to four, and one
+accepted two cycles before moves it to three. The reference model and the
+testbench cover those.
 
 Properties
 ----------
@@ -387,5 +391,5 @@ What was not checked
 - Liveness under the cluster's own schedule: rumur's liveness proves that a
   quiet state can be reached, not that it is reached under every fair
   schedule.
-- The RTL's settle count on frees, which the pipeline model leaves out. The
-  reference model has it.
+- The RTL's settle count on frees and the delay of the log release after a
+  free, which the pipeline model leaves out. The reference model has both.

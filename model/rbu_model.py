@@ -12,6 +12,7 @@ WINDOW = 64
 SPACING = 128
 COMMIT_SPAN = 192
 WALK_CREDITS = 5
+RELEASE_DELAY = 2
 
 PREDICTION = 0
 VALUE = 1
@@ -164,6 +165,7 @@ class RbuModel:
         self.reached = False
         self.free_ready = False
         self.free_settle = 0
+        self.release: Optional[tuple] = None
         self.phase = RUNNING
         self.target: Optional[int] = None
         self.squash = False
@@ -377,12 +379,19 @@ class RbuModel:
                         and self.rel(self.commit) >= self.rel(self.slot[successor].step))
         next_ready = (self.free_settle == 0 and not free and successor is not None
                       and self.complete(successor) and self.reached)
-        if free:
-            if successor is not None:
+        if self.release is not None:
+            marks, wait = self.release
+            if wait > 1:
+                self.release = (marks, wait - 1)
+            else:
+                self.release = None
                 for l, lane in enumerate(self.lane):
-                    while (lane.head - lane.used) % (2 * LOG) != self.slot[successor].marks[l]:
+                    while (lane.head - lane.used) % (2 * LOG) != marks[l]:
                         lane.log[(lane.head - lane.used) % LOG] = None
                         lane.used -= 1
+        if free:
+            if successor is not None:
+                self.release = (list(self.slot[successor].marks), RELEASE_DELAY)
                 self.base = self.slot[successor].step
             self.slot[old] = Slot()
         self.reached = next_reached

@@ -20,6 +20,7 @@
   localparam int FREE_MIN = 2;            // a freeing takes effect 2 to 4 cycles after its condition
   localparam int FREE_MAX = 4;
   localparam int FREE_GAP = 4;            // and at most one slot is freed every 4 cycles
+  localparam int RELEASE_DELAY = 3;       // a full log's capture_ready rises three cycles after a freeing
   localparam int COMMIT_SHOWN = 2;        // the first image's step shows two cycles after its beat 0
   localparam int COUNTERS = LANES + 8;     // CAPTURED per lane, then the eight unit counters
   localparam int HISTORY = 256;
@@ -306,6 +307,13 @@
   mismatch_t mismatches[$];
   int last_free_early = -1000;
   int last_free_late = -1000;
+  bit release_pending = 1'b0;             // a freeing whose log release the lanes have not yet shown
+  int release_early = 0;
+  int release_late = 0;
+  int release_tail[LANES];
+`ifdef RBU_TB_INTERNAL_CHECKS
+  int design_frees[$];                    // freeings seen inside the design that the bench has not yet made
+`endif
   int capture_low_cycle = -1;
   bit [2:0] status_expected = '0;
 
@@ -516,6 +524,10 @@
     mismatches.delete();
     last_free_early = -1000;
     last_free_late = -1000;
+    release_pending = 1'b0;
+`ifdef RBU_TB_INTERNAL_CHECKS
+    design_frees.delete();
+`endif
     capture_low_cycle = -1;
     status_expected = '0;
     inject_active = 1'b0;
@@ -754,6 +766,7 @@
     end
 
     // capture_ready
+    check_release();
     for (int l = 0; l < LANES; l++) begin
       bit must_low;
       bit may_low;
@@ -1348,18 +1361,80 @@
   endfunction
 
   // FREEING
+  // The log release of a freeing reaches capture_ready RELEASE_DELAY cycles after the freeing.
+  // At the ports the bench knows the freeing only as a window of cycles. Its own runs take the
+  // cycle from inside the design and check it against that window.
   function automatic void free_oldest();
     int b;
+    int step;
     b = slots[1].buffer;
+    step = slots[0].step;
     buffer_busy[slots[0].buffer] = 1'b0;
     if (verbose) note($sformatf("free slot %0d, new oldest %0d, lane 0 tail %0d head %0d",
                                slots[0].step, slots[1].step, slot_mark[b][0], head[0]));
     void'(slots.pop_front());
     ring_oldest = (ring_oldest + 1) % SLOTS;
     if (eager_freed > 0) eager_freed--;
-    for (int l = 0; l < LANES; l++) begin
-      tail_lazy[l] = slot_mark[b][l];
-      log_first[l] = tail_lazy[l];
+    for (int l = 0; l < LANES; l++) log_first[l] = slot_mark[b][l];
+`ifdef RBU_TB_INTERNAL_CHECKS
+    if (design_frees.size() > 0) begin
+      int at;
+      at = design_frees.pop_front();
+      if (at < last_free_early || at > last_free_late)
+        fail($sformatf("slot %0d freed in cycle %0d, expected in cycles %0d to %0d", step, at, last_free_early, last_free_late));
+      return;
+    end
+    fail($sformatf("slot %0d not freed by cycle %0d", step, last_free_late));
+`endif
+    if (release_pending) apply_release();
+    release_pending = 1'b1;
+    release_early = last_free_early;
+    release_late = last_free_late;
+    for (int l = 0; l < LANES; l++) release_tail[l] = slot_mark[b][l];
+  endfunction
+
+`ifdef RBU_TB_INTERNAL_CHECKS
+  // The freeing strobe is sampled before the bench drives this cycle's inputs. It depends on
+  // registers only.
+  function automatic void sample_design_free();
+    int b;
+    if (dut.u_checkpoint.free !== 1'b1) return;
+    if (slots.size() < design_frees.size() + 2) begin
+      fail($sformatf("freeing with %0d live slots in the bench", slots.size() - design_frees.size()));
+      return;
+    end
+    b = slots[design_frees.size() + 1].buffer;
+    if (release_pending) apply_release();
+    release_pending = 1'b1;
+    release_early = cycle;
+    release_late = cycle;
+    for (int l = 0; l < LANES; l++) release_tail[l] = slot_mark[b][l];
+    design_frees.push_back(cycle);
+  endfunction
+`endif
+
+  function automatic void apply_release();
+    for (int l = 0; l < LANES; l++) tail_lazy[l] = release_tail[l];
+    release_pending = 1'b0;
+  endfunction
+
+  // A full lane that opens inside the window fixes the cycle of the freeing, so every other
+  // full lane must open in the same cycle.
+  function automatic void check_release();
+    bit opened;
+    opened = 1'b0;
+    if (unit_rollback || release_edges <= RELEASE_SLACK || cycle == capture_low_cycle) return;
+    for (int l = 0; l < LANES; l++)
+      if (live_records_lazy(l) >= LOG_RECORDS && live_records_eager(l) < LOG_RECORDS && seen_capture_ready[l] === 1'b1)
+        opened = 1'b1;
+    if (!opened) return;
+    if (release_pending) begin
+      if (verbose) note($sformatf("logs open, freeing taken as cycle %0d (window %0d to %0d)",
+                                  cycle - RELEASE_DELAY, release_early, release_late));
+      apply_release();
+    end else if (slots.size() >= 2) begin
+      if (verbose) note($sformatf("logs open, freeing of slot %0d taken as cycle %0d", slots[0].step, cycle - RELEASE_DELAY));
+      for (int l = 0; l < LANES; l++) tail_lazy[l] = slot_mark[slots[1].buffer][l];
     end
   endfunction
 
@@ -1396,6 +1471,7 @@
       last_free_late = late;
       free_oldest();
     end
+    if (release_pending && cycle + 1 >= release_late + RELEASE_DELAY) apply_release();
     eager_freed = 0;
     previous = last_free_early;
     while (eager_freed + 1 < slots.size() && slots[eager_freed+1].reach_cycle > 0 &&
@@ -1403,8 +1479,19 @@
       previous = free_early(eager_freed + 1, previous);
       eager_freed++;
     end
-    for (int l = 0; l < LANES; l++)
-      tail_eager[l] = eager_freed > 0 ? slot_mark[slots[eager_freed].buffer][l] : tail_lazy[l];
+
+    // the tail that capture_ready may show from the next cycle on
+    for (int l = 0; l < LANES; l++) tail_eager[l] = tail_lazy[l];
+`ifndef RBU_TB_INTERNAL_CHECKS
+    if (release_pending && cycle + 1 >= release_early + RELEASE_DELAY)
+      for (int l = 0; l < LANES; l++) tail_eager[l] = release_tail[l];
+    previous = last_free_early;
+    for (int i = 1; i < slots.size() && slots[i].reach_cycle > 0; i++) begin
+      previous = free_early(i, previous);
+      if (cycle + 1 < previous + RELEASE_DELAY) break;
+      for (int l = 0; l < LANES; l++) tail_eager[l] = slot_mark[slots[i].buffer][l];
+    end
+`endif
   endfunction
 
   // CYCLE
@@ -1451,6 +1538,9 @@
       return;
     end
 
+`ifdef RBU_TB_INTERNAL_CHECKS
+    sample_design_free();
+`endif
     check_outputs();
     if (release_edges >= start_edges) decide_inputs();
     else begin
@@ -1562,7 +1652,7 @@
       if (commit_started && commit_abs != oldest_unreceived) busy = 1'b1;
       if (commit_jump_pending) busy = 1'b1;
       if (slots.size() > 1 && slots[1].complete && oldest_unreceived >= slots[1].step) busy = 1'b1;
-      if (eager_freed > 0) busy = 1'b1;
+      if (eager_freed > 0 || release_pending) busy = 1'b1;
     end while (busy && cycle < start + limit);
     if (busy) begin
       dump_state();

@@ -1,7 +1,7 @@
 # Top-level testbench, built once in Verilator and run once per entry of TB_RUNS.
 # make bench            every run, as many at a time as make -j allows
 # make bench RUN=name   one run
-# make bench-lanes      the workload and one rollback run at 6 and at 10 lanes
+# make bench-lanes      the workload, one rollback and the full-log run at 6 and at 10 lanes
 
 TB_DIR ?= build/tb
 TB_OBJ := $(TB_DIR)/obj
@@ -80,7 +80,7 @@ bench-throughput: $(TB_DIR)/run-workload
 # LANE COUNTS
 # The ends of the accepted range, each built in its own folder beside TB_DIR.
 TB_LANE_COUNTS := 6 10
-TB_LANE_RUNS := workload rollback1
+TB_LANE_RUNS := workload rollback1 logfull
 
 .PHONY: bench-lanes $(addprefix bench-lanes,$(TB_LANE_COUNTS))
 bench-lanes: $(addprefix bench-lanes,$(TB_LANE_COUNTS)) bench-throughput-bad

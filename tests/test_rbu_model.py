@@ -281,6 +281,54 @@ def test_r3_breach_is_a_protocol_error_and_logged():
     assert driver.model.captured[0] == LIMIT + 1
 
 
+# LOG RELEASE AFTER A FREE
+
+# An allocation holds a free off for two cycles, so a beat 0 one or two cycles before the commit
+# port reaches the checkpoint moves the free later.
+@pytest.mark.parametrize("beat_0, settle_delay", [(0, 0), (-1, 2), (-2, 1), (-3, 0)])
+def test_full_log_reopens_three_cycles_after_the_free(beat_0, settle_delay):
+    driver = started(0)
+    for step in (0, 1):
+        if step:
+            driver.image(step, rows(step))
+            driver.step()
+        for lane in range(LANES):
+            for index in range(LIMIT):
+                driver.record(lane, index, step, index)
+        driver.run_until(lambda d: not any(d.records), limit=1000)
+    driver.run_until(lambda d: not d.beats)
+    for lane in range(LANES):
+        driver.record(lane, 0, 2, 0)
+    driver.run(5)
+    assert all(lane.used == LOG for lane in driver.model.lane)
+
+    # value for step 0, then image 2 around the cycle the commit port shows step 1
+    value = driver.cycle
+    reach = value + 3
+    driver.value(0, 0)
+    while driver.cycle < reach + beat_0:
+        driver.step()
+    driver.image(2, rows(2))
+    live = {}
+    while driver.cycle < reach + 12:
+        live[driver.cycle] = live_slots(driver)
+        driver.step()
+
+    # the live-slot count shows the free one cycle after it takes effect
+    trace = {cycle: (outputs, moved) for cycle, outputs, moved in driver.trace if cycle >= value}
+    assert min(c for c in trace if trace[c][1].image_in is not None) == reach + beat_0
+    assert min(c for c in trace if trace[c][0].resolve_commit_step == 1) == reach
+    allocated = min(c for c in live if live[c] == 3)
+    freed = min(c for c in live if c > allocated and live[c] == 2) - 1
+    assert freed == reach + 2 + settle_delay
+
+    opened = min(c for c in trace if any(trace[c][0].capture_ready))
+    assert opened == freed + 3
+    assert all(trace[opened][0].capture_ready)
+    assert [lane.used for lane in driver.model.lane] == [LIMIT + 1] * LANES
+    assert errors(driver) == 0
+
+
 # R4: PREDICTIONS NEVER ALIAS
 
 def test_r4_prediction_window_and_valid_entry():
