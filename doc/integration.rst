@@ -80,7 +80,9 @@ the first VSS bump at (36.269, 30.855) um; ``signoff/bumps.toml`` lists every
 feed point. The M9 mesh has a strap of each rail every 8 um, so a bump array
 at another offset still lands on its rail's straps. The bump pitch is a
 planning value: a coarser pitch raises the drop above the 3% limit, first
-at the east prediction register files. In a
+at the east prediction register files. The assumed array gives VDD 35 bumps
+and VSS 24, and no VSS column over the east resolve strip, which is why VSS
+drops more. No other array was analysed. In a
 hierarchy the drop limit is shared between the levels, because their drops
 add.
 
@@ -92,7 +94,10 @@ rest on them and are estimates:
 
 - every path into or out of an SRAM, taken with a 10% derate,
 - the macros' clock pin latency used in the skew figures,
-- power and static drop, which take 4 mW for each macro,
+- power and static drop, in which each macro takes its Liberty view's
+  power at the workload's activity plus 4 mW, about 8 mW for an SRAM and
+  12 mW for a register file, some twice the 4 mW that the specification
+  plans for each macro,
 - the macros' hold requirement of 50 ps at every corner.
 
 Hand-off views

@@ -349,6 +349,19 @@ prediction register file, 20 um from the nearest VSS bump. The mesh puts a
 strap of each rail under the centre of each of its bumps. The limit is 3% of
 the supply on each rail.
 
+The grid is the same for both rails, but the feed is not. With the rails
+staggered by half a pitch in both directions, the 13 by 9 bump sites over
+the core give VDD the outer rows and columns, 35 bumps against 24 for VSS,
+and the prediction register files at the east edge lie under a VDD column
+and 11 to 19 um east of the centre of the last VSS column. Each VSS bump then carries 1.46 times the current of a
+VDD bump, and the worst VSS drop sits at the east prediction register file.
+The drop figures count the sign-off's workload power, in which each macro
+takes the power of its Liberty view at the workload's activity (about
+4.0 mW for an SRAM and 7.7 mW for a register file, whose two clock pins
+both toggle) plus the 4 mW of the specification's estimate, so the macros
+count 310.9 mW against the 152 mW planned. Both the macro power and the
+drop are estimates.
+
 Threshold voltages
 ------------------
 
