@@ -985,6 +985,7 @@
     read_expect(A_STATUS, 32'h4, 32'h6, "STATUS ecc_corrected");
     repeat (20) @(negedge hclk);
     if (irq !== 1'b1) fail("irq low with ecc_corrected enabled");
+    read_expect(A_IRQ_STATUS, 32'h8000_0004, 32'h8000_0007, "IRQ_STATUS ecc_corrected");
     write_ok(A_STATUS, 32'h4, "STATUS clear");
     status_expected[2] = 1'b0;
     read_expect(A_STATUS, 32'h0, 32'h6, "STATUS after clear");
@@ -1291,6 +1292,7 @@
   task automatic test_registers();
     bit [31:0] data;
     bit error;
+    bit [31:0] ecc_status;
     bit [11:0] unmapped[10] = '{12'h00c, 12'h010, 12'h0fc, 12'h10c, 12'h130, 12'h13c, A_CAPTURED + 12'(4 * LANES),
                                 12'h1fc, 12'h200, 12'hffc};
     bring_up();
@@ -1375,21 +1377,25 @@
     write_ok(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
     send_raw_at(1'b1, oldest_unreceived - 1, random128(), cycle + 1);
     tick(20);
-    read_expect(A_STATUS, 32'h1, 32'h1, "STATUS protocol_error");
-    read_expect(A_IRQ_STATUS, 32'h1, 32'h8000_0007, "IRQ_STATUS with irq disabled");
+
+    // A rollback in the traffic above can walk the injected record, which sets
+    // ecc_corrected, so the two ECC bits are taken from the model.
+    ecc_status = {29'd0, status_expected[2:1], 1'b0};
+    read_expect(A_STATUS, ecc_status | 32'h1, 32'h7, "STATUS protocol_error");
+    read_expect(A_IRQ_STATUS, ecc_status | 32'h1, 32'h8000_0007, "IRQ_STATUS with irq disabled");
     if (irq !== 1'b0) fail("irq high with every enable clear");
     write_ok(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
     repeat (4) @(negedge hclk);
     if (irq !== 1'b1) fail("irq low with protocol_error enabled");
-    read_expect(A_IRQ_STATUS, 32'h8000_0001, 32'h8000_0007, "IRQ_STATUS with irq");
+    read_expect(A_IRQ_STATUS, ecc_status | 32'h8000_0001, 32'h8000_0007, "IRQ_STATUS with irq");
     write_ok(A_STATUS, 32'h0, "STATUS write zero");
-    read_expect(A_STATUS, 32'h1, 32'h1, "STATUS after writing zero");
+    read_expect(A_STATUS, ecc_status | 32'h1, 32'h7, "STATUS after writing zero");
     write_ok(A_STATUS, 32'h1, "STATUS clear");
     status_expected[0] = 1'b0;
-    read_expect(A_STATUS, 32'h0, 32'h1, "STATUS after clear");
+    read_expect(A_STATUS, ecc_status, 32'h7, "STATUS after clear");
     repeat (20) @(negedge hclk);
     if (irq !== 1'b0) fail("irq high after protocol_error was cleared");
-    read_expect(A_IRQ_STATUS, 32'h0, 32'h8000_0007, "IRQ_STATUS after clear");
+    read_expect(A_IRQ_STATUS, ecc_status, 32'h8000_0007, "IRQ_STATUS after clear");
     final_checks();
   endtask
 
