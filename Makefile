@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/views.mk
 include tb/tb.mk
 include model/model.mk
+include formal/formal.mk
 
 .PHONY: help function quality early model-tests flow-eq check-route check-route-bad correlation correlation-bad ci signoff \
 	check-final bumps
@@ -22,6 +23,7 @@ help:
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make bench-lanes  workload, rollback and full-log runs at 6 and 10 lanes"
 	@echo "make model        protocol models (outside CI)"
+	@echo "make proofs       proofs of the AHB mutants that the bench cannot tell apart"
 	@echo "make synth        synthesis"
 	@echo "make flow         floorplan to placement, with the floorplan check"
 	@echo "make flow-final   through routing and fill; make flow-gds merges the GDS"
@@ -90,6 +92,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) bench-lanes
 	$(MAKE) quality
+	$(MAKE) proofs
 	$(MAKE) synth
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-bad

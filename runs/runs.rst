@@ -144,3 +144,13 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,385
      - ``review_cases.rst``
+   * - ``ahb-mutants``
+     - testbench case for an AHB reset across a core write, proofs of two
+       AHB mutants; mutants 30 of 30 and 20 of 20 (second draw 29 and 19)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ahb_mutants.rst``

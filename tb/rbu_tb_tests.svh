@@ -1110,6 +1110,94 @@
     if (okay_after == 0) fail("torn read sweep took no read data after the core reset had cleared the core");
   endtask
 
+  // Lane 14 arms nothing and positions 72 and 73 flip nothing. Neither this
+  // nor TORN_READ_VALUE is zero, which the bench's master drives on hwdata
+  // while hresetn is low.
+  localparam bit [31:0] CUT_WRITE_VALUE = 32'h00e0_4948;
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  // Time from the hclk edge that raises the request of a write whose address
+  // is presented at this falling hclk edge to the next rising clk edge. The
+  // request rises at the second rising hclk edge from here.
+  function automatic int request_lag_ps();
+    realtime now;
+    realtime rise;
+    int period_ps;
+    int request_ps;
+    now = $realtime;
+    rise = clk_rise_time;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    request_ps = $rtoi(now * 1000.0 + 0.5) + $rtoi(1.5 * hclk_period_ns * 1000.0 + 0.5);
+    return period_ps - (request_ps - $rtoi(rise * 1000.0 + 0.5)) % period_ps;
+  endfunction
+
+  // An AHB reset that falls offset_ps after the request of an INJECT write
+  // has risen, with the write placed so that the first clk edge after the
+  // request comes lag_low_ps to lag_high_ps later. The interface lets a
+  // write that was already requested take effect, so INJECT must hold either
+  // its old value or the written one, never the hwdata of the reset.
+  task automatic cut_write(input int lag_low_ps, input int lag_high_ps, input int offset_ps, output bit took);
+    bit [31:0] data;
+    bit error;
+    int lag;
+    int waits;
+    write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      lag = request_lag_ps();
+      waits++;
+    end while ((lag < lag_low_ps || lag > lag_high_ps) && waits < 40);
+    if (waits >= 40) fail($sformatf("no hclk edge placed a request %0d to %0d ps before a clk edge", lag_low_ps, lag_high_ps));
+    ahb_now = 1'b1;
+    fork
+      begin
+        ahb_queue(1'b1, A_INJECT, CUT_WRITE_VALUE);
+        ahb_execute();
+      end
+      begin
+        #(1.5 * hclk_period_ns + real'(offset_ps) / 1000.0);
+        hresetn = 1'b0;
+        #8.0;
+        hresetn = 1'b1;
+      end
+    join
+    while (hresetn !== 1'b1) @(negedge hclk);
+    repeat (4) @(negedge hclk);
+    ahb_read(A_INJECT, data, error);
+    took = (data & 32'h80f1_7f7f) === CUT_WRITE_VALUE;
+    if (error)
+      fail($sformatf("INJECT read after an AHB reset %0d ps into a write got ERROR", offset_ps));
+    else if (!took && (data & 32'h80f1_7f7f) !== TORN_READ_VALUE)
+      fail($sformatf("INJECT reads %h after an AHB reset fell %0d ps after its write was requested (lag %0d ps), not %h or %h",
+                     data, offset_ps, lag, TORN_READ_VALUE, CUT_WRITE_VALUE));
+    write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
+  endtask
+
+  // The reset swept across the write at each phase of the core clock, in
+  // six windows of 118 ps. In the last one the core serves the request after
+  // the hclk edge at which the master first drives the reset's hwdata.
+  task automatic cut_write_sweep();
+    int offsets[6] = '{100, 500, 900, 1500, 2500, 4000};
+    int taken;
+    int kept;
+    bit took;
+    quiesce();
+    taken = 0;
+    kept = 0;
+    for (int window = 0; window < 6; window++)
+      foreach (offsets[i]) begin
+        cut_write(window * 118 + 4, window * 118 + 114, offsets[i], took);
+        if (took) taken++;
+        else kept++;
+      end
+    note($sformatf("cut write sweep: %0d writes took effect, %0d left INJECT as it was", taken, kept));
+    if (taken == 0) fail("cut write sweep: no write requested before the AHB reset took effect");
+  endtask
+
   // Judges a read after a reset ends by the hclk edge that took its address.
   function automatic void judge_after_reset(bit error, bit [31:0] data, bit [31:0] expected, int sampled_edge,
                                             bit [11:0] address, string after);
@@ -1269,6 +1357,9 @@
 
     // a core reset between the acknowledge of a read and the capture of its data
     torn_read_sweep();
+
+    // an AHB reset just after a core write was requested
+    cut_write_sweep();
 
     // the first transfer on each port after a core reset
     quiesce();
