@@ -478,7 +478,11 @@ not decoded. Addresses 0x000 to 0x0FF are ``hclk`` registers, answered with
 no wait state. Addresses 0x100 to 0x1FF are core registers, reached through
 a request and acknowledge handshake with ``hreadyout`` low meanwhile. An
 unmapped address reads 0 and ignores writes. An ERROR response takes two
-cycles, as AHB-Lite defines.
+cycles, as AHB-Lite defines. As AHB-Lite also requires, ``hready`` equals
+this slave's ``hreadyout`` from the edge that takes an address of this
+slave to the end of its data phase, and masters drive IDLE while
+``hresetn`` is low. The handshake's timing holds for clocks that each keep
+within 5% of their nominal period.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +639,12 @@ While ``hresetn`` is low, ``hreadyout`` rises within 3 ``hclk`` edges. A
 read that the core reset cuts short ends with ERROR, or with OKAY and the
 whole, correct data if the acknowledge had already been given. It never
 ends OKAY with partial data. A core write that was already requested may
-still take effect within 4 ``clk`` cycles after an AHB reset begins.
+still take effect within 4 ``clk`` cycles after an AHB reset begins. An AHB
+reset that begins after the address phase of a core register write and
+before its data phase can let that write take effect with the ``hwdata``
+that the bus carries during the reset, because the slave sees the reset
+only through its synchronizer. Software that resets the bus in the middle
+of a core register write must write that register again.
 
 Scan
 ----
