@@ -167,3 +167,32 @@ the test or run that covers it.
      - sign-off timing with the port delays from the mean arrival; the views'
        latency check; run ``views-latency`` (from the clock pins every side
        fails by 131 to 199 ps at SS)
+   * - C1
+     - The macro clock pins come out of routing up to 22.6 ps from the
+       register mean, and only the ECO's trim brings them into the 10 ps
+       window; a change of the grid moved a pin out of it twice.
+     - moderate
+     - The clock tree stage ends the macro trim with measured choices and
+       reads both corners as the clock report does; clock gates whose loads
+       lie on both sides of the log field move to their middle.
+     - clock report after the tree, after routing and after the ECO
+       (``make measure``); ``runs/closure.rst``
+   * - C2
+     - A full log reopens three cycles after a free takes effect, and a
+       beat 0 of a third image can delay the free to four cycles after its
+       condition; the bench allowed five cycles after the condition and
+       failed at some seeds.
+     - moderate
+     - The interface states the release: two cycles after the freeing
+       takes effect, with ``capture_ready`` of a full log rising in the
+       cycle after.
+     - testbench run ``logfull`` (the exact cycle in the bench's own
+       build); reference model tests
+   * - C3
+     - An AHB reset that begins between the address and data phases of a
+       core register write lets the write take effect with the data that
+       the bus carries in reset.
+     - moderate
+     - Not fixed in the RTL. The interface states it, and software must
+       write the register again after such a reset.
+     - stated in the interface; a probe of run ``ahb-mutants`` shows it

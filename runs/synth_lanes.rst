@@ -34,3 +34,47 @@ registers (+6.9 ps), a lane's head pointer into ``capture_ready`` (+8.3
 ps) and the checkpoint store's commit comparison (+11.2 ps). A plain timing
 with no wires and no repair showed one weak full adder driving both tag
 macros' check-byte inputs (-115 ps), which placement repair buffers.
+
+Lane range
+----------
+
+``make synth-lanes`` (run ``synth-range``, commit ``a85dc46``) synthesizes
+the RTL at both ends of the accepted range with the same script and
+constraints. The block itself stays at 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Macros
+     - Area with macros (um2)
+     - Slack (estimate)
+   * - 6
+     - 29,211
+     - 8,252
+     - 30
+     - 23,484
+     - +11 ps
+   * - 8
+     - 36,070
+     - 10,272
+     - 38
+     - 28,698
+     - +18 ps
+   * - 10
+     - 42,367
+     - 12,288
+     - 46
+     - 33,882
+     - +17 ps
+
+The 8-lane row is the synthesis of run ``trial-closure``. At every count
+the latest estimated path runs from a lane's log head pointer to its
+``capture_ready`` register, except at 8 lanes, where it is the
+``resolve_squash`` output. The testbench and the reference model follow
+``LANES``, and ``make bench-lanes`` (in CI) runs the workload and one
+rollback run at 6 and at 10 lanes; each workload run sustains exactly one
+record per lane per cycle for capture and for restore (6.000 and 10.000).
+The ``logfull`` run is not part of those runs; see the closure record.
