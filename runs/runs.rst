@@ -154,3 +154,32 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``ahb_mutants.rst``
+   * - ``synth-range``
+     - synthesis at 6 and 10 lanes, for the record
+     - +11 / +17 (estimate)
+     - 0
+     -
+     -
+     -
+     - 23,484 / 33,882 with macros
+     - ``synth_lanes.rst``
+   * - ``trial-closure``
+     - the flow with the new extraction and clock tree, sign-off's logic,
+       layout and timing groups; flow against sign-off
+     - +4.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 7,352
+     - ``closure.rst``
+   * - ``signoff-closure``
+     - ``make signoff --record`` on a clean clone of ``9f7126c`` beside the
+       lock, whole sign-off passes
+     - +4.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 7,352
+     - ``signoff_closure.rst``
