@@ -17,7 +17,7 @@ include model/model.mk
 include formal/formal.mk
 
 .PHONY: help function quality early model-tests flow-eq check-route check-route-bad correlation correlation-bad ci signoff \
-	check-final bumps
+	check-final bumps release
 
 help:
 	@echo "make bench        testbench runs on the RTL"
@@ -33,6 +33,8 @@ help:
 	@echo "make views        hand-off views in build/views, with their consistency check"
 	@echo "make eq           equivalence of the synthesized netlist with the RTL"
 	@echo "make signoff      every stage, the project's own checks and the sign-off"
+	@echo "make release      make signoff with the sign-off at its release bars"
+	@echo "make release-views  copy the released views from build/views into views/"
 	@echo "make ci           what CI runs"
 
 # SIGN-OFF GROUPS RUN IN CI
@@ -131,3 +133,13 @@ signoff:
 	for check in correlation correlation-bad; do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check ran; the sign-off's verdict is in build/signoff/rbu/report.json"
+
+# RELEASE
+# One whole make signoff with the sign-off at its release bars, where nothing may be open. The verdict line is
+# read as well, so that an open item fails the release even where the sign-off exits 0.
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="$(strip $(SIGNOFF_FLAGS) --release)"
+	@verdict=$$($(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		print(report["verdict"], "release" if report["release"] is True else "not-release")' $(SIGNOFF_OUT)/report.json); \
+	echo "release verdict: $$verdict"; \
+	[ "$$verdict" = "PASS release" ]

@@ -77,12 +77,14 @@ views: $(VIEWS_FILES) scripts/check_views.py $(VIEWS_DEF)
 		> $(VIEWS_DIR)/check.log; status=$$?; cat $(VIEWS_DIR)/check.log; exit $$status
 
 # The check must fail on a copy of the views whose LEF lacks one pin, on one whose slow and fast Liberty are
-# swapped, and on one whose functional SDC counts port delays from the clock pins.
+# swapped, on one whose functional SDC counts port delays from the clock pins, and on one whose pin order has
+# lost its header.
 views-bad: views
 	rm -rf $(VIEWS_BAD_DIR)
-	mkdir -p $(VIEWS_BAD_DIR)/missing_pin $(VIEWS_BAD_DIR)/swapped_corners $(VIEWS_BAD_DIR)/pin_reference
+	mkdir -p $(VIEWS_BAD_DIR)/missing_pin $(VIEWS_BAD_DIR)/swapped_corners $(VIEWS_BAD_DIR)/pin_reference \
+		$(VIEWS_BAD_DIR)/unstamped
 	for name in $(notdir $(VIEWS_FILES)); do \
-		for case in missing_pin swapped_corners pin_reference; do \
+		for case in missing_pin swapped_corners pin_reference unstamped; do \
 			ln -s $(abspath $(VIEWS_DIR))/$$name $(VIEWS_BAD_DIR)/$$case/$$name; \
 		done; \
 	done
@@ -95,9 +97,37 @@ views-bad: views
 	sed '0,/^set_output_delay .*-reference_pin/s/-reference_pin \[get_pins {[^}]*}\] //' $(VIEWS_DIR)/rbu_func.sdc \
 		> $(VIEWS_BAD_DIR)/pin_reference/rbu_func.sdc
 	! cmp -s $(VIEWS_DIR)/rbu_func.sdc $(VIEWS_BAD_DIR)/pin_reference/rbu_func.sdc
-	@for case in missing_pin swapped_corners pin_reference; do \
+	rm $(VIEWS_BAD_DIR)/unstamped/rbu_pins.csv
+	sed '1d' $(VIEWS_DIR)/rbu_pins.csv > $(VIEWS_BAD_DIR)/unstamped/rbu_pins.csv
+	@for case in missing_pin swapped_corners pin_reference unstamped; do \
 		if $(PYTHON) scripts/check_views.py $(VIEWS_BAD_DIR)/$$case --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) \
 			> $(VIEWS_BAD_DIR)/$$case.log; then \
 			echo "check_views.py passed the $$case case"; exit 1; \
 		else grep FAIL $(VIEWS_BAD_DIR)/$$case.log; fi; \
 	done
+
+# RELEASED VIEWS
+# views/ holds the abstract views that chip integration reads. Sign-off's rebuilt check holds each equal to the
+# one in VIEWS_DIR, so the copy is renewed only from a build of the commit that it is released with.
+RELEASED_VIEWS := rbu.lef rbu_pins.csv $(foreach corner,$(VIEWS_CORNERS),rbu_$(corner).lib) \
+	$(foreach mode,$(VIEWS_MODES),rbu_$(mode).sdc)
+
+.PHONY: release-views
+release-views: views
+	mkdir -p views
+	for name in $(RELEASED_VIEWS); do cp $(VIEWS_DIR)/$$name views/$$name; done
+
+# POWER OF EACH MODE
+# Estimates at TT for the integration notes: the functional mode with its clocks alone running (activity 0), and
+# shift with every net toggling every other cycle (activity 0.5). Sign-off's figure for the workload stands apart.
+VIEWS_POWER := $(VIEWS_DIR)/power/func_0.rpt $(VIEWS_DIR)/power/shift_0.5.rpt
+
+.PHONY: power-modes
+power-modes: $(VIEWS_POWER)
+	@for report in $^; do head -1 $$report; grep -E '^(Sequential|Combinational|Clock|Macro|Pad|Total)' $$report; done
+
+$(VIEWS_DIR)/power/func_0.rpt: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(VIEWS_SPEF)
+	$(call views_session,VIEWS_VIEW=power VIEWS_CORNER=typical VIEWS_MODE=func VIEWS_ACTIVITY=0,power_func)
+
+$(VIEWS_DIR)/power/shift_0.5.rpt: $(VIEWS_SCRIPTS) $(VIEWS_ODB) $(VIEWS_SPEF)
+	$(call views_session,VIEWS_VIEW=power VIEWS_CORNER=typical VIEWS_MODE=shift VIEWS_ACTIVITY=0.5,power_shift)

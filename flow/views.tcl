@@ -6,7 +6,7 @@ set corner [env_or VIEWS_CORNER slow]
 set mode [env_or VIEWS_MODE func]
 set views [env_or VIEWS_DIR build/views]
 set_thread_count [env_or VIEWS_THREADS 4]
-file mkdir $views
+file mkdir $views $views/power
 
 # CORNERS
 # Every view but the mode SDC loads its own corner alone, so that no view
@@ -28,6 +28,27 @@ foreach name $loaded {
 }
 open_corner_stage final
 
+# RELEASED VIEW HEADER
+# The writers' own leading comments are replaced by one header, so that a
+# released view compares equal whichever build wrote it.
+proc stamp_view {path} {
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+  while {[llength $lines] && [regexp {^\s*(#|/\*.*\*/\s*$)} [lindex $lines 0]]} {
+    set lines [lrange $lines 1 end]
+  }
+  set text "[file tail $path]: written by make views (flow/views.tcl) from the routed layout; do not edit."
+  if {[file extension $path] eq ".lib"} {
+    set header "/* $text */"
+  } else {
+    set header "# $text"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join [linsert $lines 0 $header] \n]
+  close $handle
+}
+
 switch -- $view {
   timing {
     # PARASITICS
@@ -44,6 +65,7 @@ switch -- $view {
     report_worst_slack -max
     report_worst_slack -min
     write_timing_model -corner $corner -library_name rbu_$corner -cell_name rbu $views/rbu_$corner.lib
+    stamp_view $views/rbu_$corner.lib
   }
   latency {
     # CLOCK LATENCY AT THE PORTS
@@ -92,9 +114,16 @@ switch -- $view {
 
     # Worst slack of each side's ports, setup at outputs and hold at inputs
     set handle [open $views/rbu_pins.csv]
-    gets $handle
     set groups {}
+    set columns {}
     while {[gets $handle line] >= 0} {
+      if {[string match "#*" $line]} {
+        continue
+      }
+      if {$columns eq ""} {
+        set columns $line
+        continue
+      }
       lassign [split $line ,] name direction side
       dict lappend groups "$side $direction" $name
     }
@@ -134,6 +163,7 @@ switch -- $view {
   }
   abstract {
     write_abstract_lef -bloat_occupied_layers $views/rbu.lef
+    stamp_view $views/rbu.lef
   }
   netlist {
     write_verilog -remove_cells $physical_cells $views/rbu.v
@@ -154,6 +184,7 @@ switch -- $view {
     set handle [open $views/rbu_$mode.sdc w]
     puts -nonewline $handle $text
     close $handle
+    stamp_view $views/rbu_$mode.sdc
   }
   pins {
     set block [ord::get_db_block]
@@ -205,8 +236,26 @@ switch -- $view {
       puts $out [lindex $row 2]
     }
     close $out
+    stamp_view $views/rbu_pins.csv
+  }
+  power {
+    # POWER OF A MODE, AN ESTIMATE
+    # Every net but the clocks switches with one activity, in toggles per
+    # cycle of the mode's clk. The clocks pass every clock gate, and the
+    # macros take their Liberty power only.
+    set activity [env_or VIEWS_ACTIVITY 0.5]
+    read_spef -corner $corner $build/final.spef
+    read_mode $mode
+    read_spef -corner $corner $build/final.spef
+    set_power_activity -global -activity $activity -duty 0.5
+    set_power_activity -input -activity $activity -duty 0.5
+    with_output_to_variable report [list report_power -corner $corner -digits 4]
+    set out [open $views/power/${mode}_$activity.rpt w]
+    puts $out "mode $mode, corner $corner, activity $activity"
+    puts $out $report
+    close $out
   }
   default {
-    error "unknown view $view, expected timing, latency, abstract, netlist, sdc or pins"
+    error "unknown view $view, expected timing, latency, abstract, netlist, sdc, pins or power"
   }
 }

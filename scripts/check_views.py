@@ -381,6 +381,19 @@ def main():
     if absent:
         return 1
 
+    # RELEASED HEADERS
+    # Each view that is committed starts with the header naming its generator.
+    released = [f"{top}.lef", f"{top}_pins.csv", f"{top}_func.sdc", f"{top}_shift.sdc"]
+    released += [f"{top}_{corner}.lib" for corner in args.corners]
+    unstamped = []
+    for name in released:
+        with open(path(name)) as handle:
+            first = handle.readline()
+        if not re.match(r"^(#|/\*) " + re.escape(f"{name}: written by make views "), first):
+            unstamped.append(name)
+    check.judge(not unstamped, "headers", f"{len(released) - len(unstamped)} of {len(released)} released views "
+                "name their generator" + (f"; not so: {', '.join(unstamped)}" if unstamped else ""))
+
     # NETLIST
     netlist, unloaded = read_netlist(path(f"{top}.v"), top)
     check.judge(bool(netlist), "netlist", f"module {top} with {len(netlist)} ports, {len(unloaded)} input bits "
@@ -418,7 +431,7 @@ def main():
 
     # PIN ORDER
     with open(path(f"{top}_pins.csv")) as handle:
-        rows = list(csv.DictReader(handle))
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
     columns = ["name", "direction", "side", "layer", "x_um", "y_um", "width_um"]
     check.judge(bool(rows) and list(rows[0].keys()) == columns, "csv columns", ", ".join(rows[0].keys()))
     compare_ports(check, "csv pins", reference, group_ports({row["name"]: row["direction"] for row in rows}))

@@ -10,6 +10,36 @@ synth = "build/synth/rbu.v"
 def = "build/$flow/final.def"
 gds = "build/$flow/final.gds"
 
+# RELEASED VIEWS
+# The abstract views in views/, which make release-views copies from the views that make views writes.
+[[rebuilt]]
+committed = "views/rbu.lef"
+built = "build/views/rbu.lef"
+
+[[rebuilt]]
+committed = "views/rbu_pins.csv"
+built = "build/views/rbu_pins.csv"
+
+[[rebuilt]]
+committed = "views/rbu_slow.lib"
+built = "build/views/rbu_slow.lib"
+
+[[rebuilt]]
+committed = "views/rbu_typical.lib"
+built = "build/views/rbu_typical.lib"
+
+[[rebuilt]]
+committed = "views/rbu_fast.lib"
+built = "build/views/rbu_fast.lib"
+
+[[rebuilt]]
+committed = "views/rbu_func.sdc"
+built = "build/views/rbu_func.sdc"
+
+[[rebuilt]]
+committed = "views/rbu_shift.sdc"
+built = "build/views/rbu_shift.sdc"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
