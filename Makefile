@@ -17,7 +17,7 @@ include model/model.mk
 include formal/formal.mk
 
 .PHONY: help function quality early model-tests flow-eq check-route check-route-bad correlation correlation-bad ci signoff \
-	check-final bumps release
+	check-final bumps release integration-tables integration-tables-check integration-tables-bad
 
 help:
 	@echo "make bench        testbench runs on the RTL"
@@ -31,6 +31,7 @@ help:
 	@echo "make scan-sim     scan shift simulation of the routed netlist"
 	@echo "make reset-sim    four-state reset simulation of the RTL and the synthesized netlist"
 	@echo "make views        hand-off views in build/views, with their consistency check"
+	@echo "make integration-tables  pin, latency, layer and scan tables of doc/integration.rst from a build"
 	@echo "make eq           equivalence of the synthesized netlist with the RTL"
 	@echo "make signoff      every stage, the project's own checks and the sign-off"
 	@echo "make release      make signoff with the sign-off at its release bars"
@@ -114,6 +115,46 @@ bumps: $(FLOW_BUILD)/ir.rpt scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --vdd $(FLOW_BUILD)/ir_VDD.vsrc --vss $(FLOW_BUILD)/ir_VSS.vsrc \
 		--output signoff/bumps.toml
 
+# INTEGRATION TABLES
+# The generated tables of doc/integration.rst. The inputs are not make prerequisites, so that the target can read
+# another build's files without trying to rebuild them. The script fails on a missing one.
+INTEGRATION_VIEWS ?= $(VIEWS_DIR)
+INTEGRATION_PINS ?= $(INTEGRATION_VIEWS)/rbu_pins.csv
+INTEGRATION_LATENCY ?= SS=$(INTEGRATION_VIEWS)/rbu_slow_latency.csv TT=$(INTEGRATION_VIEWS)/rbu_typical_latency.csv \
+	FF=$(INTEGRATION_VIEWS)/rbu_fast_latency.csv
+INTEGRATION_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/rbu.lef
+INTEGRATION_RUN ?=
+INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_BAD_DIR ?= build/integration-bad
+
+integration-tables: scripts/integration_tables.py
+	$(PYTHON) scripts/integration_tables.py --pins $(INTEGRATION_PINS) --latency $(INTEGRATION_LATENCY) \
+		--chains $(INTEGRATION_CHAINS) --lef $(INTEGRATION_LEF) --run "$(INTEGRATION_RUN)" --output $(INTEGRATION_TABLES)
+
+# The committed tables against those of this build, all but the generated header line.
+integration-tables-check: scripts/integration_tables.py
+	mkdir -p $(INTEGRATION_BAD_DIR)
+	$(MAKE) --no-print-directory integration-tables INTEGRATION_TABLES=$(INTEGRATION_BAD_DIR)/rebuilt_tables.rst
+	@if diff <(tail -n +2 doc/integration_tables.rst) <(tail -n +2 $(INTEGRATION_BAD_DIR)/rebuilt_tables.rst) \
+		> $(INTEGRATION_BAD_DIR)/tables.diff; then echo "PASS integration tables: equal to this build's"; \
+	else head -20 $(INTEGRATION_BAD_DIR)/tables.diff; echo "FAIL integration tables: differ from this build's"; exit 1; fi
+
+# The generator must fail on a copy of the pin order whose first pin stands on an unknown side.
+integration-tables-bad: scripts/integration_tables.py
+	rm -rf $(INTEGRATION_BAD_DIR)
+	mkdir -p $(INTEGRATION_BAD_DIR)
+	awk -F, -v OFS=, '/^#/ { print; next } !header { header = 1; print; next } !done { $$3 = "top"; done = 1 } { print }' \
+		$(INTEGRATION_PINS) > $(INTEGRATION_BAD_DIR)/rbu_pins.csv
+	grep -q '^[^,]*,[^,]*,top,' $(INTEGRATION_BAD_DIR)/rbu_pins.csv
+	@if $(PYTHON) scripts/integration_tables.py --pins $(INTEGRATION_BAD_DIR)/rbu_pins.csv --latency $(INTEGRATION_LATENCY) \
+		--chains $(INTEGRATION_CHAINS) --lef $(INTEGRATION_LEF) --output $(INTEGRATION_BAD_DIR)/integration_tables.rst \
+		> $(INTEGRATION_BAD_DIR)/check.log 2>&1; then \
+		echo "integration_tables.py passed a pin on an unknown side"; exit 1; \
+	elif ! grep "unknown side 'top'" $(INTEGRATION_BAD_DIR)/check.log; then \
+		echo "integration_tables.py failed for another reason:"; cat $(INTEGRATION_BAD_DIR)/check.log; exit 1; \
+	fi
+
 check-final: $(FLOW_BUILD)/final.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE)
 
@@ -122,7 +163,7 @@ check-final: $(FLOW_BUILD)/final.odb
 # Each check runs even when one before it failed; the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-final check-floorplan-bad check-route check-route-bad measure measure-bad \
-	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad bench
+	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad integration-tables-check integration-tables-bad bench
 
 signoff:
 	$(MAKE) synth

@@ -1,90 +1,414 @@
 Integration notes
 =================
 
-These notes are for the cluster integration owner. The block is delivered as
-GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin order, all
-built by ``make`` from this repository.
+The ``rbu`` block is one flat ASAP7 macro of 272.565 um by 181.710 um with
+two clocks, ``clk`` at 709 ps and ``hclk`` at 2.0 ns. Its signal pins sit on
+all four edges, its supplies are M9 straps, and it obstructs every metal
+layer over its outline. The chip carries 24 instances, one per evaluation
+cluster. These notes are for the cluster integration owner. They give what
+the block expects at its boundary and what the hand-off views contain.
 
-Pin order
----------
+Every figure comes from run ``signoff-closure`` (a clean clone of commit
+``9f7126c`` that ended in SIGNOFF PASS) unless the text names another run.
+The layout has not changed since. The generated tables are written by
+``make integration-tables`` (``scripts/integration_tables.py``) from that
+run's pin order, latency files, scan chain list and LEF, and ``make
+signoff`` fails if its own build gives other tables
+(``make integration-tables-check``).
 
-.. list-table::
-   :header-rows: 1
+Pins
+----
 
-   * - Edge
-     - Ports, in order
-   * - North, west to east
-     - lane 0 to lane 7, each lane's 180 pins within its own 36 um slice
-       above its log column: ``capture_valid``, ``capture_ready``,
-       ``capture_record``, ``restore_valid``, ``restore_ready``,
-       ``restore_record``
-   * - South, west to east
-     - ``image_in_*``, then ``clk`` and ``rst_n`` at the centre, then
-       ``image_out_*``
-   * - East, south to north
-     - ``resolve_*`` inputs, then outputs
-   * - West, south to north
-     - AHB-Lite ports, ``hclk``, ``hresetn``, ``irq``, then the scan ports
+Every signal pin is a single rectangle at the die edge, 0.024 um wide along
+the edge and 0.192 um deep. The north and south pins are on M5 and the east
+and west pins on M4. Most north pins stand at a 0.192 um pitch, the least
+pitch being 0.144 um on the north and south edges, 0.336 um on the east and
+0.480 um on the west.
 
-``make views`` writes the exact order, with each pin's layer and position,
-to ``build/views/rbu_pins.csv``, which is part of the hand-off (see
-Hand-off views).
+Each lane owns a slice of 180 north pins, 32.3 um wide, above its own log
+column, with lane 0 at the west end and a new slice every 33.5 um. ``clk``
+and ``rst_n`` sit near the centre of the south edge, about 2 um from the
+image buses on either side. The east and west pins take only the lowest
+62 um of their edges, next to the resolve unit and the AHB slave.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-pins
+   :end-before: .. end-pins
+
+Routing layers and blockages
+----------------------------
+
+Inside the block, signals route on M2 to M7 and the clock trees on M4 to M7.
+The power grid has rails on M1 and M2, straps on M5, M6 and M7, and a mesh
+on M8 and M9.
+
+The abstract obstructs M1 to M9 over the whole outline, together with the
+threshold-voltage layers. The chip therefore routes nothing across the block
+and takes its channels around it. It reaches the signal pins at the edges
+on M4 and M5, and joins the supplies on the M9 straps from above, under the
+bumps over the block (see Supply feed). The LEF carries no antenna data, so
+a chip-level antenna check does not count the gate area behind the block's
+pins.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-abstract
+   :end-before: .. end-abstract
 
 Clock latency at the ports
 --------------------------
 
-Port delays in the block's SDC count from the mean clock arrival at the
-block's registers, not from the ``clk`` pin. The hand-off SDC names one
-register's clock pin for each clock (``-reference_pin``), the one nearest the
-mean at both corners, so chip-level timing computes the latency at every
-corner from the block's own parasitics. A neighbour that is balanced to the
-``clk`` pin instead would see the block's outputs late by that latency and
-its inputs early. The chip's tree must therefore deliver the clock to the
-neighbours' port registers with the block's mean register latency, and
-chip-level timing checks it with the hand-off SDC.
+The port budgets count from the mean clock arrival at the block's
+registers, not from the ``clk`` and ``hclk`` pins. The hand-off SDC names
+one register clock pin for each clock (``-reference_pin``), the one nearest
+the mean at both corners, so that chip-level timing computes the latency at
+every corner from the block's own netlist and parasitics. The chip's tree
+must deliver each clock to the neighbours' port registers at the block's
+mean register arrival below. A neighbour balanced to the ``clk`` pin
+instead would see the block's outputs late and its inputs early by the
+whole latency, about 256 ps at SS, which is more than the 248 ps that the
+east budget leaves inside the block.
 
-``make views`` writes the latency of each corner to
-``build/views/rbu_CORNER_latency.csv``. On the final layout of run
-``signoff-final`` it was:
+.. include:: integration_tables.rst
+   :start-after: .. begin-latency
+   :end-before: .. end-latency
 
-.. list-table::
+Sign-off's own mean arrival agrees with the table within 0.1 ps at every
+corner. Its port registers lie within 23.0 ps of the ``clk`` mean at SS
+(sign-off's port skew, limit 35.45 ps) and within 0.7 ps of the ``hclk``
+mean at every corner, so a single port register may see its clock up to
+that far from the reference.
+
+Chip-level timing
+~~~~~~~~~~~~~~~~~
+
+The budgets and the timing models hold only if the chip delivers the clocks
+as above, and chip-level flat timing must confirm it. Flat timing reads the
+block's netlist (``rbu.v``) with its parasitics at each corner
+(``rbu_CORNER.spef``) and the hand-off SDC of each mode without its port
+delays, which the chip's own paths replace. The block's exceptions stay:
+the bounds between ``clk`` and ``hclk``, the bounds on the reset pins, the
+hold false paths, ``scan_en`` at its mode's value and the 10% derate on the
+SRAM arcs. The flat run must show:
+
+- the arrival at the two reference pins and the register means within the
+  chip's skew allowance of the neighbours' port registers, at SS, TT and FF,
+- setup at SS and hold at FF on every path across the block's edge, set
+  beside the slack left in Port budgets,
+- hold at FF on every path inside the block, set beside sign-off's worst
+  figures, +7.9 ps between two flops (a scan shift between neighbouring log
+  entries of lane 0) and +7.4 ps from ``hwdata[8]``.
+
+Hold inside a block can read worse in flat timing than in the block's own
+sign-off, because the chip applies its own derates, uncertainty and
+extraction. We allow 4 to 6 ps for this, which would leave the worst hold
+path inside the block with about 2 ps. A negative flat reading comes back
+to the block as an ECO, because the repair is a hold buffer inside it. The
+block has not yet been timed flat inside a chip. Where the timing models and
+flat timing disagree, flat timing is the reference.
+
+Port budgets
+------------
+
+Every budgeted port takes a share of its clock's period as external delay,
+counted from the reference pin of that clock, and the block keeps the rest.
+Inputs and outputs of a group take the same share. The minimum external
+delay is 0 on every port in both modes, so an input may change at the
+reference arrival and an output changes no earlier than it. The shares
+are the specification's limits, and the SDC applies them as below.
+
+.. list-table:: External delay by edge and mode
    :header-rows: 1
 
-   * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk``
-     - 257.8
-     - 189.6
-     - 151.1
-   * - ``hclk``
-     - 54.8
-     - 40.2
-     - 31.9
+   * - Edge
+     - Ports
+     - Clock
+     - ``func`` external
+     - ``func`` left inside
+     - ``shift`` external
+   * - North
+     - ``capture_*``, ``restore_*``
+     - ``clk``
+     - 45%, 319.1 ps
+     - 390.0 ps
+     - 50%, 5.0 ns
+   * - East
+     - ``resolve_*``
+     - ``clk``
+     - 65%, 460.9 ps
+     - 248.2 ps
+     - 50%, 5.0 ns
+   * - South
+     - ``image_*``
+     - ``clk``
+     - 50%, 354.5 ps
+     - 354.5 ps
+     - 50%, 5.0 ns
+   * - West
+     - AHB-Lite (``hsel`` to ``irq``)
+     - ``hclk``
+     - 50%, 1000 ps
+     - 1000 ps
+     - 50%, 5.0 ns
+   * - West
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 50%, 354.5 ps
+     - 354.5 ps
+     - 50%, 5.0 ns
+   * - West
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 50%, 1000 ps
+     - 1000 ps
+     - 50%, 5.0 ns
 
-The reference pins lie within 0.3 ps of these means. The sign-off's own
-figure for ``clk`` at SS, on its own extraction, is 256.6 ps. With the same budgets
-counted from the clock pins at zero latency (``make port-reference``), every
-side of the block fails at SS by 131 to 199 ps, for example setup at
-``resolve_commit_step`` by 194.8 ps and hold at ``resolve_value`` by 192.7 ps,
-where the hand-off SDC gives +60.0 ps and +47.6 ps.
+The specification budgets the scan ports in shift mode only. In ``func``
+they keep the shift share of their clock's period. ``rst_n`` and
+``hresetn`` have no external delay. Each reaches only its reset
+synchronizer, its wire is bounded to one period of its clock (709 ps and
+2.0 ns in ``func``, 10 ns in ``shift``), and it has no hold check because
+the synchronizer retimes it. ``scan_en`` is held at 0 in ``func`` and at 1
+in ``shift``, so neither mode times it. Every input is driven by a
+``BUFx2_ASAP7_75t_L``, the clocks by a ``BUFx4_ASAP7_75t_L``, and every
+output drives 4 fF.
 
-Power feed
-----------
+Slack left
+~~~~~~~~~~
 
-The static drop was judged with each rail fed on the block's M9 straps under
-16 um bump pads at a 40 um pitch, the two rails staggered by half a pitch in
-both directions. The first VDD bump is centred at (16.269, 10.855) um and
-the first VSS bump at (36.269, 30.855) um; ``signoff/bumps.toml`` lists every
-feed point. The M9 mesh has a strap of each rail every 8 um, so a bump array
-at another offset still lands on its rail's straps. The bump pitch is a
-planning value: a coarser pitch raises the drop above the 3% limit, first
-at the east prediction register files. The assumed array gives VDD 35 bumps
-and VSS 24, and no VSS column over the east resolve strip, which is why VSS
-drops more. No other array was analysed. In a
+The table gives the worst port of each edge with the budgets above in
+place, in ``func`` mode. Input hold and output setup come from the views'
+latency sessions, which time the hand-off SDC on the block alone. Those
+sessions write no input setup, so that column is sign-off's, taken over the
+endpoints whose worst path starts at an input of the edge.
+
+.. list-table:: Slack left at the ports, ``func``, run ``signoff-closure`` (ps)
+   :header-rows: 1
+
+   * - Edge
+     - Input setup, SS (sign-off)
+     - Input hold, SS
+     - Input hold, FF
+     - Output setup, SS
+   * - North
+     - +4.9 (``capture_valid[3]``)
+     - +40.1 (``capture_valid[5]``)
+     - +18.0 (``capture_record[223]``)
+     - +136.0 (``capture_ready[7]``)
+   * - East
+     - +20.5 (``resolve_valid``)
+     - +42.8 (``resolve_step[0]``)
+     - +13.8 (``resolve_step[0]``)
+     - +43.5 (``resolve_commit_step[2]``)
+   * - South
+     - +17.6 (``image_in_valid``)
+     - +43.3 (``image_in_data[236]``)
+     - +11.8 (``image_in_data[255]``)
+     - +71.6 (``image_out_data[200]``)
+   * - West
+     - +27.2 (``scan_in[12]``)
+     - +29.9 (``scan_in[15]``)
+     - +7.4 (``hwdata[8]``)
+     - +88.1 (``scan_out[4]``)
+
+The hand-off SDC reads output setup 18 to 29 ps lower than sign-off does at
+SS (for example +43.5 against +68.5 ps at ``resolve_commit_step[2]``), so
+the table errs on the safe side there. Input hold agrees with sign-off's
+within 2 ps.
+
+Resets
+------
+
+``rst_n`` resets the core domain (``clk``) and ``hresetn`` the AHB bus side
+(``hclk``). Every flop takes a synchronous reset from its domain's reset
+synchronizer, because no ASAP7 scan flop has an asynchronous reset, so both
+clocks must run during either reset. Each reset pin is sampled by two flops
+on its own clock (``u_core_reset`` and ``u_ahb_reset``), and each reset
+reaches the other domain through a further two-flop synchronizer there, so
+that either reset clears both ends of the core register handshake.
+
+Each reset must be held low for at least 4 cycles of each clock, which is
+8 ns at the nominal clocks. The core reset reaches the core flops within 2
+``clk`` edges and clears them on the third, and its copy needs up to 3
+``hclk`` edges to pass the ``hclk`` synchronizer. The fourth cycle covers an
+edge that falls in a synchronizer's aperture.
+
+At power-up both resets are asserted together and held for at least 4
+cycles of each clock with both clocks running, then released in either
+order. Either reset may also be asserted alone at any time, mid-traffic
+included. While ``scan_en`` is high both synchronizers hold their resets
+inactive, so neither reset acts in shift mode.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * -
+     - ``rst_n`` alone
+     - ``hresetn`` alone
+   * - Clears
+     - logs, slots, predictions, commit step, rollback state, counters,
+       ``STATUS``, ``INJECT``, the core end of the handshake
+     - ``IRQ_ENABLE``, the ``hclk`` end of the handshake, a pending access
+   * - Keeps
+     - ``IRQ_ENABLE`` and the ``hclk`` side
+     - all core state and traffic, counters included
+   * - Its own ports
+     - Every core output is at its reset value (valid, ready, squash and
+       resume low) within 4 ``clk`` edges of ``rst_n`` falling. The first
+       transfer is accepted in the second cycle after the core reset ends,
+       or later.
+     - ``hreadyout`` rises within 3 ``hclk`` edges of ``hresetn`` falling.
+       After ``hresetn`` rises, any register access gets ERROR at ``hclk``
+       edges 1 and 2, ERROR or OKAY with correct data at edge 3, and OKAY
+       from edge 4.
+   * - The other side
+     - The ``hclk`` registers answer OKAY throughout. A core register access
+       gets ERROR from the first ``hclk`` edge that sees the core reset
+       until the handshake is idle. After ``rst_n`` rises it gets ERROR at
+       ``hclk`` edges 1 and 2, ERROR or OKAY with correct data at edge 3,
+       and OKAY from edge 4.
+     - The core runs on. A core write that was already requested may still
+       take effect within 4 ``clk`` cycles after ``hresetn`` falls.
+
+A read that a core reset cuts short ends with ERROR, or with OKAY and the
+whole, correct data if the acknowledge had already been given, and never
+with partial data. Both resets together clear everything.
+
+One weakness is known and stays in the RTL. An AHB reset that begins after
+the address phase of a core register write and before its data phase can let
+that write take effect with the ``hwdata`` that the bus carries during the
+reset, because the slave sees the reset only through its synchronizer.
+Software that resets the bus in the middle of a core register write must
+write that register again. The interface document (Interface of the
+speculation and rollback unit, section Resets) states this, and the design
+review lists it as case C3.
+
+Scan
+----
+
+The block is full scan with 16 chains, stitched after global placement,
+each chain taking a band of the die. Chains 0 to 14 hold the ``clk`` flops
+and chain 15 holds the ``hclk`` flops alone, so no chain crosses clocks, and
+no chain ends on a synchronizer's first stage. All scan ports are on the west
+edge. The flow's chain list (``scan_chains.txt`` in the flow's build) gives
+each chain's flops in shift order.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin-scan
+   :end-before: .. end-scan
+
+In shift mode ``scan_en`` is high and both clocks run at 10 ns, ``clk``
+shifting chains 0 to 14 and ``hclk`` chain 15. ``scan_en`` is a mode pin
+that the tester holds for the whole of a mode, and each mode's SDC holds it
+at its value. It also keeps both resets inactive, as above.
+
+Each flop's ``QN`` drives the next flop's ``SI``, so every stage inverts. A
+bit shifted in reaches ``scan_out`` after as many shifts as its chain has
+flops, inverted when that number is odd. The chains of 679 and 81 flops
+therefore invert and the chains of 680 do not. The flop at position ``j``
+(0 next to ``scan_in``) holds the bit inverted ``j`` times. The scan shift
+simulation of the routed netlist (``make scan-sim``) shifts a walking one,
+a random segment and a walking zero through every chain and checks every
+flop and every ``scan_out`` bit. All 16 chains passed in run
+``signoff-closure``.
+
+``rbu_shift.sdc`` times shift mode. Both clocks are at 10 ns with the
+uncertainty (21 ps setup, 8 ps hold) and derates of ``func``. Every port's
+external delay is 50% of the period from the same reference pins, with a
+minimum of 0, and the bounds between the clocks and on the reset pins are
+10 ns. Sign-off reads +4.52 ns of setup at SS and +7.4 ps of hold at FF in
+shift mode (the same ``hwdata[8]`` path as in ``func``). Shift mode has no
+timing model, so the chip times it flat with the netlist, the parasitics
+and ``rbu_shift.sdc``.
+
+Supply feed
+-----------
+
+The static drop was judged with each rail fed on the block's M9 straps
+under 16 um bump pads at a 40 um pitch in both directions, the two rails
+staggered by half a pitch. This array puts VDD on the outer rows and
+columns of the bump sites over the core.
+
+.. list-table:: Assumed bumps and drop, workload power at TT
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - First bump centre (um)
+     - Worst static drop
+     - At
+   * - VDD
+     - 35 (7 columns by 5 rows)
+     - (16.269, 10.855)
+     - 12.0 mV, 1.72%
+     - a cell at the south edge, (76.5, 5.1) um
+   * - VSS
+     - 24 (6 columns by 4 rows)
+     - (36.269, 30.855)
+     - 18.1 mV, 2.58%
+     - the east prediction register file, (251.1, 17.2) um
+
+The limit is 3% of the supply on each rail. Sign-off feeds each bump at
+three points along each strap of its rail under the pad, and
+``signoff/bumps.toml`` lists every point. A strap of each rail lies every
+8 um, so an array at another offset still lands on its rail's straps. VSS
+drops more because each VSS bump carries 1.46 times the current of a VDD
+bump and no VSS column lies over the east resolve strip. The pitch and the
+positions are planning values, and no other array was analysed, so a chip
+bump plan that differs must be analysed again on the block's grid. In a
 hierarchy the drop limit is shared between the levels, because their drops
 add.
+
+Power
+-----
+
+.. list-table:: Power by mode at TT (mW)
+   :header-rows: 1
+
+   * - Mode and activity
+     - Total
+     - Macros
+     - Internal
+     - Switching
+     - Leakage
+     - Run
+   * - ``func``, workload activity (sign-off)
+     - 338.5
+     - 310.9
+     - 166.8
+     - 14.7
+     - 5.0
+     - ``signoff-closure``
+   * - ``func``, clocks alone (estimate)
+     - 183.5 (335.5)
+     - 156.7 (308.7)
+     - 171.9
+     - 6.7
+     - 4.9
+     - ``views-release``
+   * - ``shift`` at 10 ns, activity 0.5 (estimate)
+     - 21.7 (173.7)
+     - 15.9 (167.9)
+     - 13.9
+     - 2.8
+     - 4.9
+     - ``views-release``
+
+The workload is the testbench's sustained run, 13.8 us of traffic at 8
+records per cycle. Internal, switching and leakage power (186.5 mW in all)
+are what the Liberty views give, the macros' own Liberty power included.
+Sign-off's macro column adds the specification's estimate of 4 mW for each
+of the 38 macros to their Liberty power, so its total is 186.5 mW plus
+152.0 mW. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The two estimates come from ``make power-modes``, which runs the router's
+power report on the final layout and its extraction at TT with one activity
+on every net but the clocks. ``func`` with an activity of 0 is the block
+idle with its clocks running. ``shift`` toggles every net every other cycle
+of the 10 ns shift clock, which bounds a random scan load. The macros take
+only their Liberty power there, and the figures in brackets add the same
+152.0 mW as sign-off does. The report takes every clock gate as open, so
+the idle figure lies above the workload's logic power.
 
 Estimates
 ---------
@@ -92,23 +416,32 @@ Estimates
 The SRAM views are abstract and have a typical view only. These figures
 rest on them and are estimates:
 
-- every path into or out of an SRAM, taken with a 10% derate,
-- the macros' clock pin latency used in the skew figures,
-- power and static drop, in which each macro takes its Liberty view's
-  power at the workload's activity plus 4 mW, about 8 mW for an SRAM and
-  12 mW for a register file, some twice the 4 mW that the specification
-  plans for each macro,
-- the macros' hold requirement of 50 ps at every corner.
+- every path into or out of an SRAM, and every arc of the timing models
+  through one, timed on the typical view with a 10% derate at every corner,
+- the macros' clock pin latency in the skew figures,
+- the macros' hold requirement of 50 ps at every corner,
+- power and static drop, in which each macro takes its Liberty power at the
+  workload's activity (about 4.0 mW for an SRAM and 7.7 mW for a register
+  file) plus 4 mW, so that the macros count 310.9 mW against the 152 mW
+  that the specification plans.
 
 Hand-off views
 --------------
 
-``make views`` writes the views that chip integration takes into
-``build/views/``. Every view comes from the final layout of the flow
-(``build/flow/final.odb`` with its DEF and merged GDS). Each is written by
-``flow/views.tcl`` in a session of its own, with OpenROAD commands run
-through the router, and the target ends with ``scripts/check_views.py``,
-which checks that the views agree with each other.
+``make views`` writes the views into ``build/views/`` from the final layout
+of the flow (``build/flow/final.odb`` with its DEF and merged GDS). Each
+view is written by ``flow/views.tcl`` in a session of its own, and the
+target ends with ``scripts/check_views.py``, which checks that the views
+agree with each other.
+
+Seven files are committed in ``views/``. Sign-off's ``rebuilt`` check holds
+each of them equal to the file that ``make views`` rebuilds, with the
+Liberty figures within 1%. The GDS, the netlist and the parasitics are not
+committed, because the project commits no layout, netlist or parasitics.
+They are products of the routed database, and they are large (92 MB of GDS
+and 88 MB of SPEF for each corner in run ``signoff-closure``). The chip
+takes them from a build of the released commit (``make flow-final flow-gds
+views``).
 
 .. list-table::
    :header-rows: 1
@@ -116,68 +449,66 @@ which checks that the views agree with each other.
    * - View
      - Files
      - Use
+     - In ``views/``
      - How it is made
-   * - Layout
-     - ``rbu.gds``
-     - chip assembly
-     - a copy of the flow's merged GDS (``make flow-gds``)
    * - Abstract
      - ``rbu.lef``
      - chip floorplan and routing
+     - yes
      - ``write_abstract_lef -bloat_occupied_layers``
    * - Timing models
-     - ``rbu_slow.lib``, ``rbu_fast.lib``, ``rbu_typical.lib``
-     - chip timing at SS, FF and TT
+     - ``rbu_slow.lib``, ``rbu_typical.lib``, ``rbu_fast.lib``
+     - chip timing at SS, TT and FF
+     - yes
      - ``write_timing_model``, one session a corner with only that
        corner's libraries and parasitics loaded
-   * - Netlist
-     - ``rbu.v``
-     - chip netlist, LVS and gate-level simulation
-     - ``write_verilog`` without taps and fillers, with the stitched scan
-       ports
-   * - Parasitics
-     - ``rbu_slow.spef``, ``rbu_fast.spef``, ``rbu_typical.spef``
-     - flat timing of the block inside the chip
-     - ``extract_parasitics`` in the corner's session, as the flow's final
-       stage runs it
    * - Constraints
      - ``rbu_func.sdc``, ``rbu_shift.sdc``
      - the block's sign-off constraints in each mode
+     - yes
      - ``constraints/rbu.sdc`` read on the final layout with the mode set,
        then ``write_sdc``
-   * - Clock latency
-     - ``rbu_slow_latency.csv``, ``rbu_fast_latency.csv``,
-       ``rbu_typical_latency.csv``
-     - clock balancing of the neighbours
-     - the reference pins' arrival and the registers' mean arrival, in the
-       corner's session with the functional SDC
    * - Pin order
      - ``rbu_pins.csv``
      - chip floorplan and pin planning
+     - yes
      - the pin shapes of the final layout
+   * - Layout
+     - ``rbu.gds``
+     - chip assembly
+     - no
+     - a copy of the flow's merged GDS (``make flow-gds``)
+   * - Netlist
+     - ``rbu.v``
+     - chip netlist, LVS and gate-level simulation
+     - no
+     - ``write_verilog`` without taps and fillers, with the stitched scan
+       ports
+   * - Parasitics
+     - ``rbu_slow.spef``, ``rbu_typical.spef``, ``rbu_fast.spef``
+     - flat timing of the block inside the chip
+     - no
+     - the final layout's extraction, which every corner takes
+   * - Clock latency
+     - ``rbu_slow_latency.csv``, ``rbu_typical_latency.csv``,
+       ``rbu_fast_latency.csv``
+     - clock balancing of the neighbours
+     - no
+     - the reference pins' arrival and the registers' mean arrival, in the
+       corner's session with the functional SDC
 
-``rbu.sdc`` in the same folder is only the input of the timing models and
-is not handed off. The views follow the layout that they are made from,
-which is not signed off yet.
-
-Abstract
-~~~~~~~~
-
-The LEF outline is the die. Each signal pin has one shape, on M5 at the
-north and south edges and on M4 at the east and west edges. VDD and VSS are
-the grid's M9 straps. Every layer that the block uses, M1 to M9, is an
-obstruction over the whole outline, so the chip routes no signal across the
-block and joins its supplies on M9 only.
+``rbu.sdc`` in the build folder is only the input of the timing models and
+is not handed off.
 
 Timing models
 ~~~~~~~~~~~~~
 
-The models are written with the functional mode's constraints less the
-driving cells (``make views-sdc``), because a driving cell would add the
-slow library's port buffer to every arc. Each model has setup and hold
-checks at the inputs, clock-to-output arcs at the outputs, and the least
-and greatest clock insertion at ``clk`` and ``hclk``. Some ports have fewer
-arcs:
+The models are written with the functional constraints less the driving
+cells (``make views-sdc``), because a driving cell would add the slow
+library's port buffer to every arc. Each model has setup and hold checks at
+the inputs, clock-to-output arcs at the outputs, and the least and greatest
+insertion at ``clk`` and ``hclk``, in all 1,176 setup, 1,174 hold and 1,056
+clock-to-output arcs. Some ports have fewer arcs:
 
 - ``scan_en`` has none, because the functional mode holds it at 0.
 - ``rst_n`` and ``hresetn`` have setup only, because the SDC removes their
@@ -186,38 +517,35 @@ arcs:
   ``haddr[1:0]``, ``hsize[2:0]``, ``htrans[0]`` and ``hwdata`` bits 7, 15,
   17 to 19 and 24 to 30.
 
-The model leaves out the bounds between ``clk`` and ``hclk``, which only
-concern paths inside the block. Shift mode has no model. The chip times the
-scan ports in shift mode from the netlist, the parasitics and
-``rbu_shift.sdc``.
-
-Note that the model sessions have ideal drivers at the inputs. In the run
-below, the worst hold slack of the slow session was -12.0 ps, from
-``scan_in[10]`` to its first flop. The model carries this as a hold
-requirement at the pin, which the chip's driver and wire must meet.
+The models leave out the bounds between ``clk`` and ``hclk``, which concern
+only paths inside the block. The model sessions have ideal drivers at the
+inputs, and their worst hold slack was +12.6 ps at SS, +6.0 ps at TT and
++2.6 ps at FF, below sign-off's +7.4 ps at FF because the inputs have no
+drivers there. The models carry this as a hold requirement at each pin,
+which the chip's driver and wire must meet.
 
 Constraints and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rbu_func.sdc`` and ``rbu_shift.sdc`` are the sign-off SDC resolved for
 each mode, read after the clock tree with the slow and fast corners loaded.
-Port delays count from the clock pin of one register (``-reference_pin``),
-the one nearest the mean clock arrival at both corners, so the files need no
-script of the block's. The driving cells stay, without the library name
-that ``write_sdc`` gives them, so that each file reads at any corner. Times
-are in ps and capacitances in fF, as in the Liberty files.
+Port delays count from the reference pins, so the files need no script of
+the block's. The driving cells stay, without the library name that
+``write_sdc`` gives them, so that each file reads at any corner. Times are
+in ps and capacitances in fF, as in the Liberty files.
 
 The platform's extraction rules hold a single model, so the three SPEF
-files carry the same wires. Only the cells change between corners. Wire
-delay at FF is therefore that of nominal wires, which is optimistic for
-hold.
+files carry the same wires (93.6 pF of wire capacitance) and only the cells
+change between corners. Wire delay at FF is therefore that of nominal
+wires, which is optimistic for hold.
 
-Pin order
-~~~~~~~~~
+Pin order file
+~~~~~~~~~~~~~~
 
-``rbu_pins.csv`` has one row for each signal pin. Rows run by side in the
-order north, east, south, west, and along each side from west to east or
-from south to north.
+``rbu_pins.csv`` has one row for each signal pin after a header row. Lines
+that begin with ``#`` are comments. Rows run by edge in the order north,
+east, south and west, and along each edge from west to east or from south
+to north.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +569,7 @@ Consistency check
 ~~~~~~~~~~~~~~~~~
 
 ``scripts/check_views.py`` prints a PASS or FAIL line for each item and
-fails on any FAIL, or on a file that it can't read:
+fails on any FAIL, or on a file that it cannot read:
 
 - Every view is present and non-empty.
 - Every port of the netlist is in the LEF, each Liberty file, each SPEF
@@ -251,7 +579,7 @@ fails on any FAIL, or on a file that it can't read:
 - The LEF's size equals the die of the final DEF. Each signal pin has one
   shape on M1 to M7, the supplies lie on M9, and M1 to M7 are blocked over
   the whole outline.
-- Each pin-order row matches its LEF shape in layer, centre, width and
+- Each pin order row matches its LEF shape in layer, centre, width and
   side, and the rows are in order.
 - Each SDC holds ``scan_en`` at its mode's value, and the functional clocks
   have the periods of ``design.json``. Every port delay of each SDC has a
@@ -265,41 +593,23 @@ fails on any FAIL, or on a file that it can't read:
   is lower at FF than at TT, and lower at TT than at SS.
 - The GDS has the single top cell ``rbu``, within the die.
 
-``make views-bad`` runs the check on three broken copies, a LEF without
-``scan_in[3]``, a set with the slow and fast Liberty files swapped, and a
-functional SDC whose port delays count from the clock pins, and fails if any
-passes.
+- Each released view begins with the header that names ``make views`` as
+  its generator.
 
-We built the views with ``make views`` on the routed layout of commit
-``0cdabd7``. Every check passed, and both broken copies failed. The latency
-files and the third copy came later, on the layout of run ``signoff-final``
-(run ``views-latency``), where every check passed and all three copies
-failed.
+``make views-bad`` runs the check on four broken copies, a LEF without
+``scan_in[3]``, a set with the slow and fast Liberty files swapped, a
+functional SDC whose port delays count from the clock pins, and a pin order
+without its header, and fails if any passes. In run ``signoff-closure``
+every item passed and each of the first three copies failed. The header
+and the fourth copy came with the released views, and passed and failed
+as they should on the same layout in run ``views-release``.
 
-.. list-table::
-   :header-rows: 1
+Open points
+~~~~~~~~~~~
 
-   * - Session
-     - Run time
-   * - abstract, netlist, pin order
-     - 1 s each
-   * - timing model and parasitics, each corner
-     - 8 to 12 s
-   * - constraints, each mode
-     - 2 to 4 s
-   * - check
-     - 6 s
-
-Estimates and open points
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- Every arc of the timing models that passes through an SRAM rests on the
-  macros' typical-only Liberty with a 10% derate, at every corner.
 - The GDS holds the SRAMs as empty black boxes with their LEF pins, so the
-  chip's DRC and LVS don't see inside them.
+  chip's DRC and LVS do not see inside them.
 - The wires of every corner are the nominal extraction, as above.
-- The LEF has no antenna data, so a chip-level antenna check doesn't count
-  the gate area behind the block's pins.
-- The models have not been compared with flat timing of the block inside a
-  chip. Where they differ, flat timing with the netlist and the SPEF files
-  is the reference.
+- The LEF has no antenna data.
+- The timing models have not been compared with flat timing of the block
+  inside a chip.

@@ -306,8 +306,8 @@ the outline is fixed at RTL freeze.
   with the intake and replay registers in the channels between them.
 
 Macros are never rotated by 90 degrees, because their pins are M4 stubs on
-one edge. The north edge carries 1,440 pins, about 0.2 um each, so lane pins
-use two vertical layers. The south edge carries 534, the east 157 and the
+one edge. The north edge carries 1,440 pins on M5, 0.144 to 0.192 um apart within
+a lane's slice. The south edge carries 534, the east 157 and the
 west 122.
 
 Clock tree
