@@ -367,3 +367,404 @@ Threshold voltages
 
 Flops and clock buffers are LVT. RVT is used where slack allows. SLVT is
 left to timing repair and stays under 25% of cells.
+
+Test plan
+---------
+
+We list below each item that verification must show, the run that shows it
+and the check that fails when the item is not met. Bench runs are named as
+``make bench RUN=name`` takes them. ``rollback1`` and ``rollback2`` are the
+test ``rollback`` at seeds 1 and 2, and every other run is the test of its
+own name at the seed that the design description gives it. A bench run fails
+on any ``BENCH FAIL`` line and on a last line other than ``BENCH PASS``. The
+bench checks every port against its own model in every cycle of every run,
+so a check named for one item also runs wherever the same situation comes up
+(every squash is timed, and every rollback is compared at resume).
+
+The column Where gives ``make ci`` (CI), ``make signoff`` (sign-off) or a run
+by hand. CI runs the bench twice: as ``make bench``, whose build also reaches
+inside the design, and as sign-off's own bench check, which keeps to the
+ports. ``make signoff`` runs both again, and sign-off's netlist simulation
+repeats every run on the synthesized and the final netlist. Two checks reach
+inside the design and so run in ``make bench`` only: the assertion on the AHB
+read-data crossing and the exact cycle of a checkpoint freeing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 46 14
+
+   * - Item
+     - Runs
+     - Check that fails
+     - Where
+   * - Capture at 8 records per cycle
+     - bench ``workload``, ``make bench-lanes``
+     - Records accepted over the measured cycles, with images back to back,
+       must be exactly ``LANES`` a cycle. ``make bench-throughput`` and
+       sign-off's goal read the same figure.
+     - CI, sign-off
+   * - Restore at 8 records per cycle
+     - bench ``workload``, ``make bench-lanes``
+     - In six uncontended rollbacks with ``restore_ready`` high, the restore
+       records from the first transfer to the last must be exactly
+       ``LANES`` a cycle.
+     - CI, sign-off
+   * - Squash within 4 cycles of a mismatching value
+     - every bench run
+     - Each ``resolve_squash``, retargets included, must come exactly 4
+       cycles after its value and carry the expected target.
+     - CI, sign-off
+   * - First restore record within 6 cycles of squash
+     - every bench run, ``cases`` (counterexample case 17)
+     - In every uncontended rollback ``restore_valid`` must rise exactly 5
+       cycles after the squash on each lane with records, and never on a
+       lane without.
+     - CI, sign-off
+   * - Lane memories bit-exact after injected mismatches
+     - every bench run with rollbacks
+     - Each restore record must equal the logged address, step and old data,
+       newest first, down to the target's mark. At resume each lane's 64
+       locations must equal the target checkpoint.
+     - CI, sign-off
+   * - Register images bit-exact after injected mismatches
+     - every bench run with rollbacks
+     - Each replayed beat must equal the image sent, in order and with the
+       target's step. At resume the cluster's 16 beats must equal the
+       checkpoint.
+     - CI, sign-off
+   * - SEC-DED, single-bit errors
+     - bench ``ecc``
+     - Every lane takes a fault at each of the 72 codeword bits. The restore
+       record must carry the original data, and ``ECC_CORRECTED``,
+       ``STATUS`` bit 2 and ``irq`` must follow.
+     - CI, sign-off
+   * - SEC-DED, double-bit errors
+     - bench ``ecc``
+     - 163 double faults on every lane (each data bit with two check bits,
+       every pair of check bits, pairs one index bit apart) and 72 pairs
+       spread over the lanes. The record must carry the data bits as read, and
+       ``ECC_UNCORRECTABLE`` and ``STATUS`` bit 1 must follow with bit 2
+       clear. Not all 2,556 pairs are run.
+     - CI, sign-off
+   * - Error-injection register
+     - bench ``ecc``
+     - Positions past 71, ``a`` equal to ``b``, a write while armed, a zero
+       written to ``armed`` and a lane past the last must act as stated. A
+       faulted record that is not restored must set no status bit, and
+       uncorrected data must survive a second rollback.
+     - CI, sign-off
+   * - Core reset alone in mid-traffic
+     - bench ``reset``
+     - Four 8 ns pulses in random traffic with mismatches. Outputs must be at
+       their reset values from the fourth edge, counters must read 0 and
+       ``IRQ_ENABLE`` must keep its value. Traffic after it is checked
+       against a reset model.
+     - CI, sign-off
+   * - AHB reset alone in mid-traffic
+     - bench ``reset``
+     - Two 8 ns pulses with core traffic running. ``IRQ_ENABLE`` must read 0,
+       every counter must be unchanged and ``hreadyout`` must rise within 3
+       ``hclk`` edges.
+     - CI, sign-off
+   * - AHB access in the first cycle after each reset
+     - bench ``reset``, ``make reset-sim``
+     - A read is taken at each of ``hclk`` edges 1 to 5 after each reset, of
+       a core and of an ``hclk`` register, and judged by the edge table in
+       section Resets of the interface.
+     - CI, sign-off
+   * - Port transfer in the first cycle after the core reset
+     - bench ``reset``
+     - Every lane offers a record, and the cluster an image beat 0 and a
+       value, from the first cycle. All three readies must be low in that
+       cycle.
+     - CI, sign-off
+   * - Each reset at its minimum length, alone and together, from a random
+       start state
+     - bench ``reset``, ``make reset-sim``
+     - Every pulse lasts 8 ns, which is 4 ``hclk`` cycles. The bench applies
+       them alone and together in traffic. The four-state run applies both
+       from an unknown start, then each alone after traffic, and fails a
+       pulse under 4 edges of either clock. Partial, see below.
+     - CI, sign-off
+   * - A reset in each cycle of a transfer between the clocks
+     - bench ``reset``
+     - A core register read is cut by ``rst_n``, ``hresetn`` and both at 24
+       points 400 to 1000 ps apart, and by ``rst_n`` alone at 281 points
+       50 ps apart. A write is cut by ``hresetn`` at 36 points after its
+       request. A read must end with ERROR or with OKAY and whole data, and
+       a write must leave the old or the written value. Partial, see below.
+     - CI, sign-off
+   * - Four-state reset of the RTL and the synthesized netlist
+     - ``make reset-sim``, ``make reset-sim-bad``
+     - No control output, and no data under its valid, may be unknown from
+       the fourth edge of the first reset. A rollback follows the first
+       reset and register reads follow each. The RTL with the reset of ``image_out_valid``
+       removed must fail.
+     - CI, sign-off
+   * - Scan shift through all 16 chains
+     - ``make scan-sim``, ``make scan-sim-bad``
+     - A walking one, a random segment and a walking zero pass through each
+       chain of the routed netlist, with every flop compared between
+       segments and ``scan_out`` at every shift. All 16 chains must pass, and a copy
+       with chain 7 broken must fail on that chain alone.
+     - CI, sign-off
+   * - Protocol models and their broken variants
+     - ``make model``
+     - Both models must end with no error within 300 s, and each broken
+       variant must fail on the check that section Results of Protocol
+       models gives it.
+     - by hand
+   * - Counterexample cases 1, 3, 5 to 8, 12, 13 and 17 to 21
+     - bench ``cases``
+     - Each case follows Directed cases from the protocol model
+       counterexamples, at the bench's own steps. Where a case gives cycles,
+       the squash, resume, commit step, restore transfers and ``image_out``
+       are compared in each of them.
+     - CI, sign-off
+   * - Counterexample case 2
+     - bench ``logfull``, ``protocol``
+     - A record past the 256th after the newest mark must be logged and
+       count one protocol error. Full logs must reopen after a freeing and
+       drain.
+     - CI, sign-off
+   * - Counterexample case 4
+     - bench ``protocol``
+     - A prediction in a rollback must count one protocol error and be
+       ignored. Partial: it comes four cycles after the squash, not in the
+       cycle after it.
+     - CI, sign-off
+   * - Counterexample case 9
+     - bench ``cases``
+     - The commit step must stop 191 steps past the base while the next
+       image is partial, and move on after its 16th beat.
+     - CI, sign-off
+   * - Counterexample cases 10 and 14
+     - bench ``images``
+     - A squash with five beats of an image in (review case 2), and one with
+       beat 0 in cycle 3. The target, ``image_in_ready`` low from the squash
+       and the next image taken from beat 0 are checked.
+     - CI, sign-off
+   * - Counterexample cases 11 and 16
+     - every rollback
+     - No directed case. Records accepted in a beat-0 cycle and in cycle 3
+       are checked through the restore records against the marks.
+     - CI, sign-off
+   * - Counterexample case 15
+     - bench ``retarget``, ``cases`` (review case 4)
+     - A prediction in the squash cycle must be dropped without error.
+       Partial: the value follows in cycle 8, not in cycle 5.
+     - CI, sign-off
+   * - R1, partial image as target
+     - bench ``images``, ``cases`` (case 1)
+     - A mismatch at every beat of an image in flight, and with 1, 8, 14 or
+       15 beats in, must target the newest complete checkpoint, whose image
+       must be replayed.
+     - CI, sign-off
+   * - R2, handshake ends and resets
+     - bench ``reset``
+     - A core register read is cut by each reset and by both, and reads
+       follow from the first edge after a reset, as in the reset rows above.
+     - CI, sign-off
+   * - R3, full log deadlock
+     - bench ``logfull``, ``make bench-lanes``
+     - Logs fill at full rate with values 700 to 860 cycles late and must
+       drain without deadlock. A breach of 258 records must count a
+       protocol error.
+     - CI, sign-off
+   * - R4, prediction aliasing
+     - bench ``window``
+     - Predictions reach the window's edge with the oldest step held back.
+       One write past it must count a protocol error, and the held step
+       must match its own prediction.
+     - CI, sign-off
+   * - R5, tag wrap
+     - bench ``window``, ``cases`` (case 3)
+     - Step tags wrap four times with images 128 steps apart, and each
+       mismatch near the wrap must target the right checkpoint.
+     - CI, sign-off
+   * - R6, predictions during a rollback
+     - bench ``rollback1``, ``rollback2``, ``protocol``
+     - Values arrive during a long walk and predictions follow on
+       re-execution, judged by the counters. A prediction in a rollback
+       must count a protocol error.
+     - CI, sign-off
+   * - R7, older mismatch during a rollback
+     - bench ``retarget``, ``cases``
+     - An older mismatch in the walk, after five replay beats, at the held
+       last beat, with the last beat taken in the squash cycle and around
+       the resume must retarget or start a new rollback, and a younger one
+       must be dropped.
+     - CI, sign-off
+   * - R8, records in the beat-0 cycle
+     - bench ``workload``, ``images``
+     - Capture must hold 8 records per cycle with images back to back, and a
+       rollback to each of 16 live checkpoints must restore exactly.
+     - CI, sign-off
+   * - R9, drop over the log field
+     - sign-off ``ir``
+     - The static drop on each rail at the workload's power must stay within
+       3%. The macro power in it is an estimate.
+     - sign-off
+   * - R10, early macro clocks
+     - ``make measure``, sign-off ``clocks`` and ``slack``
+     - Skew over flops and macro pins must stay within 60 ps, every macro
+       clock pin within 10 ps of the flop mean and hold buffers under 7% of
+       cell area, and hold must be met at FF.
+     - sign-off
+   * - R11, clock root on the log field
+     - sign-off ``placement``, ``make measure``
+     - Every clock buffer must be placed legally and insertion must stay
+       within 380 ps. Partial: the root's position is not checked.
+     - sign-off
+   * - R12, 40 macro clock pins
+     - ``make measure``
+     - The clock tables list the macro clock pins that the tree reaches.
+       Partial: their count is printed, not judged.
+     - sign-off
+   * - S1, values received before a rollback
+     - bench ``cases`` (review case 1)
+     - V(C+12) comes before, in and after the squash cycle. The commit step
+       must show C+11 through the rollback and reach C+21 with neither value
+       sent again.
+     - CI, sign-off
+   * - S2, squash in mid-image
+     - bench ``images`` (review case 2)
+     - Five beats are in at the squash, and the rest are offered through the
+       rollback or withdrawn. No beat may be taken, and the next image must
+       start at beat 0 and replay as its own 16 rows.
+     - CI, sign-off
+   * - S3, image completing as the target is chosen
+     - bench ``images`` (review case 3), ``cases`` (case 13)
+     - The 16th beat comes in cycle 1, 2 or 3. The target must be C+8 for
+       cycle 1 only, and must stay live through the rollback.
+     - CI, sign-off
+   * - S4, prediction in the squash cycle
+     - bench ``cases`` (review case 4)
+     - A prediction in each of cycles 1 to 4. A value during the rollback
+       must count as having no prediction, and a new prediction after resume
+       must be taken without error.
+     - CI, sign-off
+   * - S5, AHB read cut by a core reset
+     - bench ``reset``, ``make bench``
+     - A core reset swept across a read of ``INJECT`` in 50 ps steps must
+       never give OKAY with other data. The assertion on ``host_rdata`` runs
+       in ``make bench`` only.
+     - CI, sign-off
+   * - S6, port budgets and clock latency
+     - sign-off ``sdc``, ``clocks`` and ``slack``, ``make views``,
+       ``make views-bad``
+     - Sign-off's timing counts the port budgets from the mean register
+       arrival. The views' check must fail an SDC whose port delays have no
+       reference pin.
+     - sign-off
+   * - C1, macro clock pins after routing
+     - ``make measure``
+     - Every macro clock pin must lie within 10 ps of the flop mean after the
+       tree and on the final layout, at both corners.
+     - sign-off
+   * - C2, log release after a freeing
+     - bench ``logfull`` in ``make bench``, ``make model-tests``
+     - A full log's ``capture_ready`` must rise exactly three cycles after
+       the freeing, whose cycle is read inside the design.
+     - CI, sign-off
+   * - C3, AHB reset inside a core write
+     - none
+     - Miss, see below.
+     - none
+   * - AHB register map
+     - bench ``registers``
+     - The run checks reset values, read-write fields and masks, read-only
+       registers that ignore writes, unmapped addresses, ``hsize``, idle,
+       busy and unselected transfers, pipelined accesses to both domains and
+       counters read in traffic. Every ERROR must take two cycles. Partial,
+       see below.
+     - CI, sign-off
+   * - IRQ
+     - bench ``registers``, ``ecc``, ``protocol``, ``reset``
+     - ``irq`` must follow each status bit and its enable, ``IRQ_STATUS``
+       must show them with bit 31, and a write of 1 to ``STATUS`` must clear
+       them. A core reset must keep ``IRQ_ENABLE`` and an AHB reset clear
+       it.
+     - CI, sign-off
+   * - Protocol errors
+     - bench ``protocol``, ``logfull``, ``window``, ``cases``
+     - Each breach in section Protocol errors of the interface must count
+       once in ``PROTOCOL_ERRORS``, set ``STATUS`` bit 0 and be ignored
+       where the section says so.
+     - CI, sign-off
+   * - Requests that meet on one resource
+     - bench ``cases``
+     - Each row of section Resources that two requests can meet on, in the
+       interface, is run and its outcome checked.
+     - CI, sign-off
+   * - Handshakes, readies and commit step
+     - every bench run
+     - No output may be withdrawn or changed before it is accepted. The
+       readies must be low and high where the interface says, and the commit
+       step is checked in every cycle.
+     - CI, sign-off
+   * - ``LANES`` from 6 to 10
+     - ``make bench-lanes``, ``make model-tests``
+     - ``workload``, ``rollback1`` and ``logfull`` at 6 and 10 lanes, with the
+       throughput equal to the lane count. ``make bench-throughput-bad`` must
+       refuse the 10-lane figures as 8 lanes. Other runs use 8 lanes.
+     - CI
+   * - Reference model
+     - ``make model-tests``
+     - The Python model's tests at 6, 8 and 10 lanes, the review cases among
+       them. They judge the model, not the RTL.
+     - CI
+   * - Bench on netlists
+     - sign-off ``gatesim``
+     - Every bench run must pass on the synthesized and the final netlist,
+       from three random starts and from all ones.
+     - sign-off
+   * - Coverage
+     - sign-off ``coverage`` (``make quality``)
+     - All runs together must reach 90% of the RTL's lines and of its
+       branches.
+     - CI, sign-off
+   * - Mutants
+     - sign-off ``mutants`` (``make quality``), ``make proofs``
+     - 26 of 30 mutants and 14 of 20 in control logic must be caught. Two
+       survivors of the second draw are answered by proofs, which sign-off
+       does not read.
+     - CI, sign-off
+   * - Equivalence
+     - ``make flow-eq``, sign-off ``equiv`` and ``rtl``
+     - The routed netlist must be proved equal to the RTL, and the final
+       netlist to the synthesized one.
+     - CI, sign-off
+   * - Clock-domain crossings
+     - sign-off ``crossings``, ``make bench``
+     - Every crossing must have its listed scheme and structure, and the
+       read-data assertion must hold.
+     - CI, sign-off
+   * - Activity for power
+     - bench ``workload``, sign-off ``power`` and ``ir``
+     - The workload run gives the activity at which power and the static
+       drop are judged.
+     - sign-off
+
+These items are not shown, or only in part:
+
+- Neither reset alone is applied at its minimum length from a random or
+  unknown start state. The bench's first reset starts from random values but
+  lasts 20 ns or more, as it also does in sign-off's netlist runs from random
+  starts. The four-state run starts only the two resets together from an
+  unknown state.
+- A reset in every ``clk`` cycle of a transfer between the clocks is shown
+  only for ``rst_n`` alone across a read. The cuts by ``hresetn`` and by both
+  come 400 to 1000 ps apart and can pass over a 709 ps ``clk`` cycle. No core
+  register write is cut by ``rst_n`` or by both resets.
+- No prediction in the cycle after a squash is run. Counterexample case 4
+  sends it four cycles after the squash, and review case 4 stops at the
+  squash cycle. Counterexample case 15 sends its value in cycle 8, not in
+  cycle 5.
+- No counter is run to its 32-bit wrap, and no status event meets a write of
+  1 to its ``STATUS`` bit in the same cycle.
+- R11 and R12 are read from the layout, not judged. No script checks the
+  clock root's position or that the tree reaches 40 macro clock pins.
+- C3 is not fixed and no run shows it. An AHB reset between the address and
+  data phases of a core write was seen once, in a probe of run
+  ``ahb-mutants``, and the bench's cut writes all begin after the request.

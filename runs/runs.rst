@@ -183,3 +183,14 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,352
      - ``signoff_closure.rst``
+   * - ``views-release``
+     - the flow, ``make views``, ``views-bad`` and ``power-modes`` at
+       ``f3f3ad0``, database identical to that of ``signoff-closure``; released
+       views written, power of each mode estimated
+     - +4.5 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 0
+     - 7,352
+     - ``doc/integration.rst``
