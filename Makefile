@@ -17,7 +17,7 @@ include model/model.mk
 include formal/formal.mk
 
 .PHONY: help function quality early model-tests flow-eq check-route check-route-bad correlation correlation-bad ci signoff \
-	check-final bumps release integration-tables integration-tables-check integration-tables-bad
+	check-final check-root-bad bumps release integration-tables integration-tables-check integration-tables-bad
 
 help:
 	@echo "make bench        testbench runs on the RTL"
@@ -100,8 +100,9 @@ ci:
 	$(MAKE) reset-sim
 	$(MAKE) reset-sim-bad
 	$(MAKE) flow-final
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) --clock-root
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-root-bad
 	$(MAKE) check-route
 	$(MAKE) check-route-bad
 	$(MAKE) scan-sim
@@ -156,13 +157,24 @@ integration-tables-bad: scripts/integration_tables.py
 	fi
 
 check-final: $(FLOW_BUILD)/final.odb
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) --clock-root
+
+# The floorplan check must fail on a copy of the final layout with the clock root moved to the die centre.
+check-root-bad: $(FLOW_BUILD)/final.odb
+	mkdir -p $(FLOW_BUILD)/bad
+	awk '/^    - clock_root / && !done { sub(/\( [0-9]+ [0-9]+ \)/, "( 136000 90000 )"); done = 1 } { print }' \
+		$(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/moved_root.def
+	grep -q '^    - clock_root .*( 136000 90000 )' $(FLOW_BUILD)/bad/moved_root.def
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/moved_root.def --outline $(FLOW_OUTLINE) --clock-root \
+		> $(FLOW_BUILD)/bad/moved_root.log; then \
+		echo "check_floorplan.py passed a clock root on the log field"; exit 1; \
+	else grep FAIL $(FLOW_BUILD)/bad/moved_root.log; fi
 
 # SIGN-OFF
 # Every stage from the sources, the project's own checks, then the sign-off in both modes at every corner.
 # Each check runs even when one before it failed; the target fails if any did.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := check-final check-floorplan-bad check-route check-route-bad measure measure-bad \
+SIGNOFF_CHECKS := check-final check-floorplan-bad check-root-bad check-route check-route-bad measure measure-bad \
 	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad integration-tables-check integration-tables-bad bench
 
 signoff:

@@ -232,8 +232,9 @@ measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scrip
 	$(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def | tee $(MEASURE_DIR)/area.rpt
 
 # Each report must fail on a bad input: a copy of the slow table with one macro clock pin made 100 ps late,
-# another with one macro clock pin 15 ps after the register mean, a copy of the typical table with one
-# register clock pin at 75 ps of slew, and the final layout held to limits that it can't meet.
+# another with one macro clock pin 15 ps after the register mean, another without one macro clock pin, a copy
+# of the typical table with one register clock pin at 75 ps of slew, and the final layout held to limits that
+# it can't meet.
 measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_func.tsv
 	awk -F'\t' -v OFS='\t' '$$1 == "macro" && !done { $$4 += 100; done = 1 } { print }' $< > $(MEASURE_DIR)/bad_late_macro.tsv
 	@if $(PYTHON) scripts/clock_report.py slow:func:$(MEASURE_DIR)/bad_late_macro.tsv > $(MEASURE_DIR)/bad_clock.log; then \
@@ -245,6 +246,11 @@ measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_fun
 		|| ! grep -q 'macro pins lie over' $(MEASURE_DIR)/bad_offset.log; then \
 		echo "clock_report.py passed a macro clock 15 ps from the register mean"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_offset.log; fi
+	awk -F'\t' '$$1 == "macro" && !done { done = 1; next } { print }' $< > $(MEASURE_DIR)/bad_missing_macro.tsv
+	@if $(PYTHON) scripts/clock_report.py slow:func:$(MEASURE_DIR)/bad_missing_macro.tsv > $(MEASURE_DIR)/bad_missing.log \
+		|| ! grep -q 'macro clock pins, expected' $(MEASURE_DIR)/bad_missing.log; then \
+		echo "clock_report.py passed a tree that misses a macro clock pin"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_missing.log; fi
 	awk -F'\t' -v OFS='\t' '$$1 == "flop" && !done { $$6 = 75; done = 1 } { print }' $(word 2,$^) > $(MEASURE_DIR)/bad_clock_slew.tsv
 	@if $(PYTHON) scripts/clock_report.py --clock-slew-max $(CLOCK_SLEW_MAX) typical:func:$(MEASURE_DIR)/bad_clock_slew.tsv \
 		> $(MEASURE_DIR)/bad_slew.log || ! grep -q 'of slew' $(MEASURE_DIR)/bad_slew.log; then \

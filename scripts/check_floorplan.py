@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--outline", default=os.path.join(ROOT, "flow", "outline.tcl"))
     parser.add_argument("--platform", default=PLATFORM)
+    parser.add_argument("--clock-root", action="store_true",
+                        help="the layout has its clock tree, whose root must stand in the middle band")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -314,6 +316,23 @@ def main():
     far = [p for p in ("clk", "rst_n") if p not in design.pins or design.pins[p].x is None
            or abs(design.pins[p].x - centre) > reach]
     result.check("clock and reset pins", not far, f"within {reach} um of the south edge's centre, off: {far}")
+
+    # CLOCK ROOT
+    # The die centre lies on the log field, so the root stands in the middle band between the image macros and
+    # the log field, clear of every macro's halo.
+    if args.clock_root:
+        root = design.components.get("clock_root")
+        images_top = max((b[3] for n, b in boxes.items() if macros[n].master == "fakeram7_64x256"), default=None)
+        field_bottom = min((b[1] for n, b in boxes.items() if macros[n].master in ("fakeram_256x64", "fakeram7_256x32")),
+                           default=None)
+        if root is None or root.x is None or images_top is None or field_bottom is None:
+            result.check("clock root", False, "no placed clock_root, or no image or log macros to bound the band")
+        else:
+            in_band = images_top + halo <= root.y <= field_bottom - halo
+            clear = not inside_any(root.x + 0.01, root.y + 0.01, keepouts)
+            result.check("clock root", in_band and clear,
+                         f"clock_root at ({root.x:.1f}, {root.y:.1f}) um, middle band {images_top + halo:.1f} to "
+                         f"{field_bottom - halo:.1f} um, {'clear of' if clear else 'inside'} the macro keep-outs")
 
     # ROUTING LAYERS
     top = settings["top_signal_layer"]

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "rbu.sdc"))
     parser.add_argument("--skew-max", type=float, default=60.0, help="ps, the specification's skew limit")
     parser.add_argument("--insertion-max", type=float, default=380.0, help="ps, the specification's insertion limit")
+    parser.add_argument("--macro-pins", type=int, default=40,
+                        help="clock pins of the macros that the tree must reach, the register files' two each")
     parser.add_argument("--macro-window", type=float, default=10.0,
                         help="ps, how far the plan lets a macro pin lie from the register mean")
     parser.add_argument("--clock-slew-max", type=float,
@@ -111,6 +113,8 @@ def main():
               f"{skew:6.1f} {insertion:9.1f} {spread:>15} {max(slews):10.1f}")
         if stage in args.unjudged:
             continue
+        if len(macros) != args.macro_pins:
+            failed.append(f"{stage} {corner} {mode}: {len(macros)} macro clock pins, expected {args.macro_pins}")
         outside = [o for o in offsets if abs(o[0]) > args.macro_window]
         if outside:
             failed.append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
