@@ -91,27 +91,33 @@ the test or run that covers it.
      - serious
      - Feeds on the M9 straps under 16 um pads at 40 um per rail, stated in
        the integration notes; M8 and M9 widened over the log field.
-     - IR read of run ``place-first``; not yet judged by sign-off
+     - sign-off ``ir`` on the bump feed of ``signoff/bumps.toml``, run
+       ``signoff-closure`` (VDD 1.72%, VSS 2.58% against 3%)
    * - R10
      - Macro clock pins 20 to 40 ps early leave the flops 20 ps of the 60 ps
        skew window, and fast-corner hold at the macros is still short.
      - serious
      - Macro pins within 10 ps of the flop mean; fast-corner hold at macro
        inputs closed with delay cells.
-     - clock report of run ``route-8lanes`` (skew 57.2 ps; 6 of 40 macro pins over 10 ps: open)
+     - ``make measure``, run ``signoff-closure`` (skew 48.8 ps at SS, every
+       macro pin within 10 ps after the tree and at the end; hold buffers
+       4.41% of cell area)
    * - R11
      - The die centre lies on the log field, where no root buffer can
        stand.
      - minor
      - Root in the middle band near (145, 66), last trunk buffers for the
        north taps in the north band.
-     - clock tree of run ``route-first``
+     - the floorplan check's ``clock root`` item on the final layout
+       (``make check-final``, ``check-root-bad``); the root stands at
+       (136.6, 55.9) um
    * - R12
      - The register files have read and write clocks, so the tree has 40
        macro clock pins, not 38.
      - minor
      - Scripts find clock pins by the Liberty clock attribute.
-     - clock report of run ``route-8lanes`` (40 macro pins)
+     - ``make measure``, which fails unless the tree reaches 40 macro
+       clock pins (``measure-bad``)
    * - S1
      - Value 10 mismatches (target 0) and value 12 arrives during the
        rollback with no prediction. If commit waits for values 10 and 12
