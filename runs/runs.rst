@@ -194,3 +194,13 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,352
      - ``doc/integration.rst``
+   * - ``release-trial``
+     - ``make release`` on a clean clone of ``f3f3ad0`` beside the lock,
+       sign-off at its release bars passes with the released views rebuilt
+     - +4.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 7,352
+     - ``release_trial.rst``
