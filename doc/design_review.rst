@@ -35,7 +35,8 @@ the test or run that covers it.
      - Four-phase handshake whose ends are both cleared by either reset;
        ERROR until the handshake is idle after a reset; a core reset long
        enough for the ``hclk`` synchronizer.
-     - testbench run ``reset`` (a reset in each cycle of a core-register read)
+     - testbench run ``reset`` (each reset and both in each cycle of a
+       core-register read and write)
    * - R3
      - Lane 5 logs 512 records within one checkpoint interval, its ready
        falls, the next image cannot be sent, and the oldest checkpoint can
@@ -201,4 +202,6 @@ the test or run that covers it.
      - moderate
      - Not fixed in the RTL. The interface states it, and software must
        write the register again after such a reset.
-     - stated in the interface; a probe of run ``ahb-mutants`` shows it
+     - stated in the interface; testbench run ``reset`` (an AHB reset
+       every 100 ps between the write's address and data edges, which lets
+       the write take the ``hwdata`` of the reset at every point)

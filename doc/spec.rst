@@ -385,9 +385,10 @@ The column Where gives ``make ci`` (CI), ``make signoff`` (sign-off) or a run
 by hand. CI runs the bench twice: as ``make bench``, whose build also reaches
 inside the design, and as sign-off's own bench check, which keeps to the
 ports. ``make signoff`` runs both again, and sign-off's netlist simulation
-repeats every run on the synthesized and the final netlist. Two checks reach
+repeats every run on the synthesized and the final netlist. Three checks reach
 inside the design and so run in ``make bench`` only: the assertion on the AHB
-read-data crossing and the exact cycle of a checkpoint freeing.
+read-data crossing, the exact cycle of a checkpoint freeing, and a status
+event in the cycle of a write of 1 to its bit.
 
 .. list-table::
    :header-rows: 1
@@ -455,44 +456,71 @@ read-data crossing and the exact cycle of a checkpoint freeing.
      - CI, sign-off
    * - Core reset alone in mid-traffic
      - bench ``reset``
-     - Four 8 ns pulses in random traffic with mismatches. Outputs must be at
-       their reset values from the fourth edge, counters must read 0 and
-       ``IRQ_ENABLE`` must keep its value. Traffic after it is checked
-       against a reset model.
+     - Two 8 ns pulses at random points of random traffic with mismatches,
+       with every port offering a transfer through the reset. Outputs must
+       be at their reset values from the fourth edge. Afterwards the
+       counters, ``STATUS`` and the commit step must match the bench's
+       model, which the reset clears, ``INJECT`` must read 0,
+       ``IRQ_ENABLE`` must keep its value, and ``IRQ_STATUS`` and ``irq``
+       must follow. In one pulse ``IRQ_ENABLE`` must answer during the
+       reset and a core register read taken at its third ``hclk`` edge
+       must get ERROR. Traffic after it is checked against the model.
      - CI, sign-off
    * - AHB reset alone in mid-traffic
      - bench ``reset``
-     - Two 8 ns pulses with core traffic running. ``IRQ_ENABLE`` must read 0,
-       every counter must be unchanged and ``hreadyout`` must rise within 3
-       ``hclk`` edges.
+     - Two 8 ns pulses at random points with core traffic running, which the
+       bench checks in every cycle. ``IRQ_ENABLE`` must read 0, every
+       counter, ``STATUS`` and ``INJECT`` must be unchanged, ``irq`` must
+       fall and ``hreadyout`` must rise within 3 ``hclk`` edges. The bench's
+       master is idle from the moment ``hresetn`` falls.
      - CI, sign-off
    * - AHB access in the first cycle after each reset
      - bench ``reset``, ``make reset-sim``
-     - A read is taken at each of ``hclk`` edges 1 to 5 after each reset, of
-       a core and of an ``hclk`` register, and judged by the edge table in
-       section Resets of the interface.
+     - A read is taken at each of ``hclk`` edges 1 to 5 after each reset in a
+       quiet unit, of a core and of an ``hclk`` register, and at edge 1
+       after the resets in traffic and in the sweeps below. Each is judged
+       by the edge table in section Resets of the interface.
      - CI, sign-off
    * - Port transfer in the first cycle after the core reset
-     - bench ``reset``
-     - Every lane offers a record, and the cluster an image beat 0 and a
-       value, from the first cycle. All three readies must be low in that
-       cycle.
+     - every bench run, bench ``reset``
+     - After every core reset the readies must be low for the transfers at
+       the first three ``clk`` edges after ``rst_n`` rises and high at the
+       fourth. The bench takes the core reset to end at the second edge,
+       where the two-flop synchronizer releases the core, so the fourth
+       edge is the second cycle after it. In the resets in traffic every
+       lane offers a record, and the cluster an image beat 0 and in half
+       of them a value, from the release on, and all of them must be taken
+       at the fourth edge.
      - CI, sign-off
    * - Each reset at its minimum length, alone and together, from a random
        start state
      - bench ``reset``, ``make reset-sim``
-     - Every pulse lasts 8 ns, which is 4 ``hclk`` cycles. The bench applies
-       them alone and together in traffic. The four-state run applies both
-       from an unknown start, then each alone after traffic, and fails a
-       pulse under 4 edges of either clock. Partial, see below.
+     - Every pulse lasts 4 cycles of the slower clock, 8 ns. Run ``reset``
+       starts from Verilator's random values with both resets high, applies
+       both for exactly 8 ns once both clocks run, and then every register
+       must read its reset value before traffic starts. Each reset alone
+       and both are then applied twice at random points of random traffic,
+       as in the rows above. The four-state run applies both from an unknown
+       start, then each alone after traffic, and fails a pulse under 4
+       edges of either clock.
      - CI, sign-off
    * - A reset in each cycle of a transfer between the clocks
      - bench ``reset``
-     - A core register read is cut by ``rst_n``, ``hresetn`` and both at 24
-       points 400 to 1000 ps apart, and by ``rst_n`` alone at 281 points
-       50 ps apart. A write is cut by ``hresetn`` at 36 points after its
-       request. A read must end with ERROR or with OKAY and whole data, and
-       a write must leave the old or the written value. Partial, see below.
+     - A read and a write of ``INJECT`` are each cut by ``rst_n``,
+       ``hresetn`` and both, at 85 points 177 ps (a quarter ``clk`` cycle)
+       apart, from the falling ``hclk`` edge that presents the address to
+       3 ``hclk`` cycles past the end of an uncut access. That spans 22
+       ``clk`` and 8 ``hclk`` cycles, and the run fails if a reset falls in
+       none of the points of one of them. A read must end with ERROR or with
+       OKAY and whole data. After a core reset ``INJECT`` must read 0. After
+       an AHB reset alone a write must leave the old value if the reset fell
+       before the address edge, the old or the written value if it fell
+       after the data edge, and one of those or the ``hwdata`` of the reset
+       in between (C3). The next access, to another core register, is taken
+       at the first ``hclk`` edge after the reset and judged by the edge
+       table. The read is also cut by ``rst_n`` alone at 281 points 50 ps
+       apart (S5), and the write by ``hresetn`` at 36 points after its
+       request.
      - CI, sign-off
    * - Four-state reset of the RTL and the synthesized netlist
      - ``make reset-sim``, ``make reset-sim-bad``
@@ -528,10 +556,13 @@ read-data crossing and the exact cycle of a checkpoint freeing.
        drain.
      - CI, sign-off
    * - Counterexample case 4
-     - bench ``protocol``
-     - A prediction in a rollback must count one protocol error and be
-       ignored. Partial: it comes four cycles after the squash, not in the
-       cycle after it.
+     - bench ``cases``, ``protocol``
+     - A prediction in c5, the cycle after the squash, must count one
+       protocol error and be ignored, so that its step's value in c6 counts
+       without a prediction. After resume a new prediction must be taken
+       without error and its value counted as a match. The squash cycle and
+       the counters are checked, and run ``protocol`` sends another
+       prediction four cycles after a squash.
      - CI, sign-off
    * - Counterexample case 9
      - bench ``cases``
@@ -550,9 +581,12 @@ read-data crossing and the exact cycle of a checkpoint freeing.
        are checked through the restore records against the marks.
      - CI, sign-off
    * - Counterexample case 15
-     - bench ``retarget``, ``cases`` (review case 4)
-     - A prediction in the squash cycle must be dropped without error.
-       Partial: the value follows in cycle 8, not in cycle 5.
+     - bench ``cases``, ``retarget``
+     - A prediction in the squash cycle c4 must be dropped without error, so
+       that its step's value in c5 counts without a prediction. After resume
+       a prediction for that step must count one protocol error, because its
+       value was received, and one for the next step none. Run ``retarget``
+       and review case 4 send such predictions with the value later.
      - CI, sign-off
    * - R1, partial image as target
      - bench ``images``, ``cases`` (case 1)
@@ -562,8 +596,9 @@ read-data crossing and the exact cycle of a checkpoint freeing.
      - CI, sign-off
    * - R2, handshake ends and resets
      - bench ``reset``
-     - A core register read is cut by each reset and by both, and reads
-       follow from the first edge after a reset, as in the reset rows above.
+     - A core register read and write are cut by each reset and by both in
+       every cycle of the handshake, and reads follow from the first edge
+       after a reset, as in the reset rows above.
      - CI, sign-off
    * - R3, full log deadlock
      - bench ``logfull``, ``make bench-lanes``
@@ -612,14 +647,17 @@ read-data crossing and the exact cycle of a checkpoint freeing.
        cell area, and hold must be met at FF.
      - sign-off
    * - R11, clock root on the log field
-     - sign-off ``placement``, ``make measure``
-     - Every clock buffer must be placed legally and insertion must stay
-       within 380 ps. Partial: the root's position is not checked.
-     - sign-off
+     - floorplan check on the final layout, ``make check-root-bad``,
+       sign-off ``placement``, ``make measure``
+     - The root must stand in the middle band, clear of every macro's halo,
+       and a copy with the root moved onto the log field must fail. Every
+       clock buffer must be placed legally and insertion must stay within
+       380 ps.
+     - CI, sign-off
    * - R12, 40 macro clock pins
-     - ``make measure``
-     - The clock tables list the macro clock pins that the tree reaches.
-       Partial: their count is printed, not judged.
+     - ``make measure``, ``make measure-bad``
+     - The tree must reach exactly 40 macro clock pins at every stage that
+       is judged, and a table without one of them must fail.
      - sign-off
    * - S1, values received before a rollback
      - bench ``cases`` (review case 1)
@@ -668,9 +706,14 @@ read-data crossing and the exact cycle of a checkpoint freeing.
        the freeing, whose cycle is read inside the design.
      - CI, sign-off
    * - C3, AHB reset inside a core write
-     - none
-     - Miss, see below.
-     - none
+     - bench ``reset``
+     - An AHB reset falls between the edge that takes the address of an
+       ``INJECT`` write and the edge that takes its data, at 80 points
+       100 ps apart over 4 phases of ``clk``. ``INJECT`` must then hold the
+       old value, the written one or the ``hwdata`` that the master drives
+       in the reset. Every point of run ``reset`` took the ``hwdata`` of
+       the reset, which the interface allows.
+     - CI, sign-off
    * - AHB register map
      - bench ``registers``
      - The run checks reset values, read-write fields and masks, read-only
@@ -685,6 +728,16 @@ read-data crossing and the exact cycle of a checkpoint freeing.
        must show them with bit 31, and a write of 1 to ``STATUS`` must clear
        them. A core reset must keep ``IRQ_ENABLE`` and an AHB reset clear
        it.
+     - CI, sign-off
+   * - A status event in the cycle of a write of 1 to its ``STATUS`` bit
+     - bench ``registers``, ``make bench``
+     - The event of each bit (a protocol error, and a double and a single
+       error read by a walk) is swept in one-cycle steps across a write of 1
+       to that bit, 24 offsets at a fixed phase of ``hclk`` to ``clk``, two
+       phases for bit 0. The bit must read 0 after the write up to one
+       offset and 1 from the next on. In the bench's own build, a bit whose
+       event reaches ``STATUS`` in the cycle in which the write takes effect
+       must stay set, and each sweep must bring that about at least once.
      - CI, sign-off
    * - Protocol errors
      - bench ``protocol``, ``logfull``, ``window``, ``cases``
@@ -748,23 +801,7 @@ read-data crossing and the exact cycle of a checkpoint freeing.
 
 These items are not shown, or only in part:
 
-- Neither reset alone is applied at its minimum length from a random or
-  unknown start state. The bench's first reset starts from random values but
-  lasts 20 ns or more, as it also does in sign-off's netlist runs from random
-  starts. The four-state run starts only the two resets together from an
-  unknown state.
-- A reset in every ``clk`` cycle of a transfer between the clocks is shown
-  only for ``rst_n`` alone across a read. The cuts by ``hresetn`` and by both
-  come 400 to 1000 ps apart and can pass over a 709 ps ``clk`` cycle. No core
-  register write is cut by ``rst_n`` or by both resets.
-- No prediction in the cycle after a squash is run. Counterexample case 4
-  sends it four cycles after the squash, and review case 4 stops at the
-  squash cycle. Counterexample case 15 sends its value in cycle 8, not in
-  cycle 5.
-- No counter is run to its 32-bit wrap, and no status event meets a write of
-  1 to its ``STATUS`` bit in the same cycle.
-- R11 and R12 are read from the layout, not judged. No script checks the
-  clock root's position or that the tree reaches 40 macro clock pins.
-- C3 is not fixed and no run shows it. An AHB reset between the address and
-  data phases of a core write was seen once, in a probe of run
-  ``ahb-mutants``, and the bench's cut writes all begin after the request.
+- No counter is run to its 32-bit wrap, which would take 2^32 events.
+- Sign-off's bench keeps to the ports, where a status event that meets a
+  write of 1 to its ``STATUS`` bit in one cycle cannot be told from one a
+  cycle later. Only ``make bench`` checks that cycle.

@@ -32,6 +32,7 @@
   } ahb_result_t;
 
   bit ahb_now = 1'b0;                     // present the first address at once, the caller being at a falling edge
+  bit [31:0] ahb_reset_hwdata = '0;       // hwdata that the master drives while hresetn is low
 
   ahb_op_t ahb_ops[$];
   ahb_result_t ahb_results[$];
@@ -93,7 +94,7 @@
       if (hresetn !== 1'b1) begin
         for (int i = 0; i < ahb_ops.size(); i++) if (!ahb_results[i].done) ahb_results[i].aborted = 1'b1;
         ahb_idle();
-        hwdata = '0;
+        hwdata = ahb_reset_hwdata;
         break;
       end
       if (data_op >= 0) hwdata = ahb_ops[data_op].wdata;
@@ -220,6 +221,12 @@
     read_expect(A_COMMIT, expected, 32'h001f_00ff, "COMMIT");
   endtask
 
+  // The master is reset at once, so that no hclk edge in the reset sees a transfer.
+  always @(negedge hresetn) begin
+    ahb_idle();
+    hwdata = ahb_reset_hwdata;
+  end
+
   // hreadyout rises within three hclk edges of hresetn falling
   always @(negedge hclk)
     if (hresetn === 1'b0 && hclk_reset_edges >= 3 && hreadyout !== 1'b1) fail("hreadyout low in an AHB reset");
@@ -256,6 +263,23 @@
     crossing_reset = dut.u_regs.core_reset;
     crossing_sampled = 1'b1;
   end
+
+  // STATUS CLEAR AGAINST EVENTS
+  // A status event in the cycle in which a write of 1 to its bit takes effect leaves the bit set.
+  int status_collisions[3] = '{0, 0, 0};
+  bit [2:0] status_kept = '0;
+
+  always @(posedge clk) begin
+    status_kept = '0;
+    if (reset_acted && rst_n === 1'b1 && dut.u_regs.serve === 1'b1 && dut.u_regs.host_write === 1'b1 &&
+        dut.u_regs.host_address === 6'h00)
+      status_kept = dut.u_regs.host_wdata[2:0] & dut.u_regs.status_set;
+    for (int i = 0; i < 3; i++) if (status_kept[i]) status_collisions[i]++;
+  end
+
+  always @(negedge clk)
+    if ((status_kept & ~dut.u_regs.status_bits) != '0)
+      fail($sformatf("STATUS bits %b cleared by a write in the cycle of their events", status_kept & ~dut.u_regs.status_bits));
 `endif
 
   // Quiet-state check of every counter and status register.

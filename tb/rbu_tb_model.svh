@@ -17,6 +17,7 @@
   localparam int COMMIT_DELAY = 3;        // commit passes a step three cycles after its value at the earliest
   localparam int RESUME_DELAY = 2;        // resume two cycles after the 16th beat
   localparam int RESET_EDGES = 4;         // outputs at reset values within this many edges
+  localparam int FIRST_TRANSFER_EDGE = 4; // first clk edge after rst_n rises that takes a transfer
   localparam int FREE_MIN = 2;            // a freeing takes effect 2 to 4 cycles after its condition
   localparam int FREE_MAX = 4;
   localparam int FREE_GAP = 4;            // and at most one slot is freed every 4 cycles
@@ -26,7 +27,7 @@
   localparam int HISTORY = 256;
   localparam int TRACE = 1024;
 
-  localparam int RELEASE_SLACK = 8;       // readies may stay low this long after the reset ends
+  localparam int RELEASE_SLACK = FIRST_TRANSFER_EDGE - 2;  // readies low up to this many edges after rst_n rises
   localparam int COMMIT_SLACK = 12;       // cycles the commit step may lag the values received
   localparam int COUNTER_LAG = 12;        // core cycles a counter may lag its port event
 
@@ -196,6 +197,8 @@
   bit hold_replay = 1'b0;                 // image_out_ready low
   bit replay_ready_next = 1'b0;           // image_out_ready high in the next cycle, whatever the draw
   bit offer_abandoned = 1'b0;             // a partial image stays offered from squash to resume
+  bit offer_in_reset = 1'b0;              // every port offers a transfer while the core is in reset
+  bit directed_in_rollback = 1'b0;        // directed predictions stay queued through a squash
 
   // LANE STATE
   // Each lane's log is a ring indexed by log position, not a queue: an array
@@ -576,6 +579,20 @@
     resolve_value = '0;
   endfunction
 
+  function automatic void offer_everything();
+    capture_valid = '1;
+    for (int l = 0; l < LANES; l++) capture_record[RECORD_BITS*l +: RECORD_BITS] = 88'({random32(), random64()});
+    restore_ready = '1;
+    image_in_valid = 1'b1;
+    image_in_step = 8'(random32());
+    image_in_data = random256();
+    image_out_ready = 1'b1;
+    resolve_valid = 1'b1;
+    resolve_kind = 1'(random32());
+    resolve_step = 8'(random32());
+    resolve_value = random128();
+  endfunction
+
   // RESET CHECKS
   function automatic void check_reset_outputs();
     if (seen_capture_ready !== '0) fail($sformatf("capture_ready %b in reset", seen_capture_ready));
@@ -745,7 +762,9 @@
   // OUTPUT CHECKS
   function automatic void check_outputs();
     bit reset_window;
-    reset_window = release_edges <= 1;
+    bit first_transfer;
+    reset_window = release_edges < FIRST_TRANSFER_EDGE - 1;
+    first_transfer = release_edges == FIRST_TRANSFER_EDGE - 1;
     squash_this_cycle = 1'b0;
     resume_this_cycle = 1'b0;
     check_known();
@@ -763,6 +782,14 @@
     if (unit_rollback && replay_done_cycle >= 0 && !resume_this_cycle && cycle > replay_done_cycle + RESUME_DELAY) begin
       fail("no resolve_resume after the 16th replay beat");
       replay_done_cycle = cycle;
+    end
+
+    // The two-flop synchronizer releases the core at the second clk edge after rst_n rises, and the
+    // readies are low in the cycle after that only.
+    if (first_transfer) begin
+      if (seen_capture_ready !== '1) fail($sformatf("capture_ready %b in the second cycle after the core reset", seen_capture_ready));
+      if (seen_image_in_ready !== 1'b1) fail("image_in_ready low in the second cycle after the core reset");
+      if (seen_resolve_ready !== 1'b1) fail("resolve_ready low in the second cycle after the core reset");
     end
 
     // capture_ready
@@ -1032,8 +1059,9 @@
       image_state = IMAGE_IDLE;
       image_valid_held = 1'b0;
       enter_pending = 1'b0;
-      for (int i = directed_q.size() - 1; i >= 0; i--)
-        if (directed_q[i].kind == 1'b0) directed_q.delete(i);
+      if (!directed_in_rollback)
+        for (int i = directed_q.size() - 1; i >= 0; i--)
+          if (directed_q[i].kind == 1'b0) directed_q.delete(i);
     end
     if (cluster_resume_seen) begin
       cluster_resume_seen = 1'b0;
@@ -1524,6 +1552,7 @@
       end
       reset_model();
       drive_idle();
+      if (offer_in_reset) offer_everything();
       if (reset_edges >= RESET_EDGES) begin
         reset_acted = 1'b1;
         check_reset_outputs();

@@ -1022,33 +1022,44 @@
   endtask
 
   // RESETS
-  // A core-register read cut by a reset at offset_ps must end with ERROR, or OKAY with a whole value.
-  task automatic read_under_reset(input bit core, input bit fabric, input int offset_ps, input bit [11:0] address,
-                                  input bit [31:0] previous, input bit [31:0] after);
-    fork
-      begin
-        ahb_queue(1'b0, address, '0);
-        ahb_execute();
-      end
-      begin
-        @(negedge hclk);
-        #(real'(offset_ps) / 1000.0);
-        if (core) rst_n = 1'b0;
-        if (fabric) hresetn = 1'b0;
-        #8.0;
-        if (core) rst_n = 1'b1;
-        if (fabric) hresetn = 1'b1;
-      end
-    join
-    if (!ahb_results[0].aborted && !ahb_results[0].error &&
-        ahb_results[0].rdata !== previous && ahb_results[0].rdata !== after)
-      fail($sformatf("read cut by a reset at %0d ps returned OKAY with %h (previous %h, after %h)",
-                     offset_ps, ahb_results[0].rdata, previous, after));
-  endtask
-
   // Lane 15 arms nothing and bit positions of 72 or more flip nothing, so this
   // INJECT value is harmless and differs from the reset value in 19 bits.
   localparam bit [31:0] TORN_READ_VALUE = 32'h00f1_7f7f;
+  localparam bit [31:0] INJECT_FIELDS = 32'h80f1_7f7f;
+
+  // The master drives this on hwdata in an AHB reset during the sweeps. Lane 13 arms nothing, as above.
+  localparam bit [31:0] RESET_HWDATA = 32'h00d0_7d7e;
+
+  // Each reset at its minimum length: four cycles of the slower clock, 8 ns at the nominal clocks.
+  function automatic real reset_min_ns();
+    return 4.0 * (hclk_period_ns > period_ns ? hclk_period_ns : period_ns);
+  endfunction
+
+  // Both resets at their minimum length from the random power-up state, once both clocks run.
+  task automatic power_up_reset();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    ahb_idle();
+    repeat (3) @(posedge hclk);
+    #(real'(below(2000)) / 1000.0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(reset_min_ns());
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (4) @(negedge hclk);
+  endtask
+
+  task automatic reset_values(string after);
+    read_expect(A_ID, ID_VALUE, 32'hffff_ffff, {"ID ", after});
+    read_expect(A_IRQ_ENABLE, 32'h0, 32'h7, {"IRQ_ENABLE ", after});
+    read_expect(A_IRQ_STATUS, 32'h0, 32'h8000_0007, {"IRQ_STATUS ", after});
+    read_expect(A_INJECT, 32'h0, INJECT_FIELDS, {"INJECT ", after});
+    check_status();
+    check_commit_register();
+    check_all_counters();
+    if (irq !== 1'b0) fail($sformatf("irq %b %s", irq, after));
+  endtask
 
   // A core reset swept in 50 ps steps across a read of INJECT, from the address
   // phase to past the capture of the read data. INJECT holds TORN_READ_VALUE
@@ -1260,39 +1271,364 @@
     repeat (8) @(negedge hclk);
   endtask
 
-  task automatic core_reset_pulse(int length_ps);
-    #(real'(below(700)) / 1000.0);
-    rst_n = 1'b0;
-    #(real'(length_ps) / 1000.0);
-    rst_n = 1'b1;
+  // Reads from the first hclk edge that can take an address after the resets end, until an OKAY, each read judged
+  // by the edge that took its address. With core_alone the edges count from rst_n rising, else from hresetn rising.
+  // first_edge is clear where an access that the reset cut is still running, and the read follows it.
+  task automatic read_from_first_edge(input bit core_alone, input bit [11:0] address, input bit [31:0] expected,
+                                      input bit [31:0] mask, input string after, input bit first_edge = 1'b1);
+    int tries;
+    bit done;
+    wait (rst_n === 1'b1 && hresetn === 1'b1);
+    if (hclk === 1'b1) @(negedge hclk);
+    ahb_now = 1'b1;
+    tries = 0;
+    do begin
+      int sampled_edge;
+      bit error;
+      ahb_queue(1'b0, address, '0);
+      ahb_execute();
+      error = ahb_results[0].error || ahb_results[0].aborted;
+      sampled_edge = core_alone ? ahb_results[0].core_edge : ahb_results[0].fabric_edge;
+      if (tries == 0 && first_edge && sampled_edge != 1)
+        fail($sformatf("bench took the first address after %s at edge %0d", after, sampled_edge));
+      if (core_alone && !core_address(address)) begin
+        if (error) fail($sformatf("hclk register %h got ERROR at edge %0d after %s", address, sampled_edge, after));
+        else if ((ahb_results[0].rdata & mask) !== (expected & mask))
+          fail($sformatf("hclk register %h reads %h at edge %0d after %s, expected %h", address, ahb_results[0].rdata,
+                         sampled_edge, after, expected));
+      end else judge_after_reset(error, ahb_results[0].rdata & mask, expected & mask, sampled_edge, address, after);
+      done = !error;
+      tries++;
+    end while (!done && tries < 10);
+    if (!done) fail($sformatf("reads of %h after %s never ended OKAY", address, after));
   endtask
 
-  task automatic fabric_reset_pulse(int length_ps);
-    #(real'(below(2000)) / 1000.0);
-    hresetn = 1'b0;
-    #(real'(length_ps) / 1000.0);
-    hresetn = 1'b1;
+  // With the core reset alone low, an hclk register answers at the second hclk edge of the reset, and a core
+  // register read whose address the third edge takes gets ERROR.
+  task automatic accesses_in_core_reset(string what);
+    @(negedge rst_n);
+    @(posedge hclk);
+    @(negedge hclk);
+    ahb_now = 1'b1;
+    ahb_queue(1'b0, A_IRQ_ENABLE, '0);
+    ahb_queue(1'b0, A_COMMIT, '0);
+    ahb_execute();
+    if (ahb_results[0].error || ahb_results[0].rdata[2:0] !== 3'h7)
+      fail($sformatf("IRQ_ENABLE read in %s: error %0d, data %h", what, ahb_results[0].error, ahb_results[0].rdata));
+    if (!ahb_results[1].error) fail($sformatf("COMMIT read at the third hclk edge of %s ended OKAY", what));
+  endtask
+
+  // A reset of minimum length at a random point of random traffic: kind 0 the core reset, 1 the AHB reset, 2 both.
+  // Every port offers a transfer through a core reset, and from its release on every lane and the image port, and
+  // in variant 0 the resolve port too. The first AHB access after the reset is taken at its first hclk edge, except
+  // in variant 0 of the core reset alone, which makes its accesses while the reset is low.
+  task automatic min_reset_case(int kind, int variant);
+    bit core;
+    bit fabric;
+    bit [2:0] enable;
+    bit irq_expected;
+    string what;
+    core = kind != 1;
+    fabric = kind != 0;
+    if (core && fabric) what = "both resets";
+    else if (core) what = "the core reset";
+    else what = "the AHB reset";
+    note($sformatf("%s at the minimum length, variant %0d", what, variant));
+
+    // traffic, with STATUS and irq set by a protocol error
+    random_profile(below(3));
+    mismatch_percent = 4;
+    resume_traffic();
+    write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
+    write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
+    send_raw_at(1'b1, window_base() + WINDOW + 8 + below(32), random128(), cycle + 1);
+    tick(pick(200, 900));
+    if (irq !== 1'b1) fail($sformatf("irq low before %s, with protocol_error set and enabled", what));
+
+    offer_in_reset = core;
+    if (core) begin
+      start_edges = 0;
+      records_before_image = 1'b1;
+      lane_percent = 100;
+    end
+    fork
+      // the reset, at a random point of an hclk cycle
+      begin
+        #(real'(pick(1, 1999)) / 1000.0);
+        if (core) rst_n = 1'b0;
+        if (fabric) hresetn = 1'b0;
+        #(reset_min_ns());
+        if (core) rst_n = 1'b1;
+        if (fabric) hresetn = 1'b1;
+      end
+
+      // the AHB side
+      begin
+        if (core && !fabric && variant == 0) begin
+          accesses_in_core_reset(what);
+          access_after_reset(12'(counter_address(C_ROLLBACKS)), 32'd0);
+        end else begin
+          @(negedge (core ? rst_n : hresetn));
+          if (core && !fabric) read_from_first_edge(1'b1, 12'(counter_address(C_ROLLBACKS)), 32'd0, '1, what);
+          else if ((kind == 1) == (variant == 0)) read_from_first_edge(1'b0, A_IRQ_ENABLE, 32'd0, 32'h7, what);
+          else read_from_first_edge(1'b0, A_INJECT, core ? 32'd0 : TORN_READ_VALUE, INJECT_FIELDS, what);
+        end
+      end
+
+      // the core side, in the second cycle after the synchronizer releases the core
+      begin
+        if (core) begin
+          int first;
+          int waited;
+          @(negedge rst_n);
+          wait (rst_n === 1'b1);
+          waited = 0;
+          while (release_edges != FIRST_TRANSFER_EDGE - 2 && waited < 10) begin
+            tick();
+            waited++;
+          end
+          if (variant == 0) send_raw_at(1'b1, cur_step, random128(), cycle + 1);
+          first = cycle + 1;
+          tick();
+          if (cycle != first || release_edges != FIRST_TRANSFER_EDGE - 1) fail($sformatf("bench missed the first cycle after %s", what));
+          if (capture_valid !== '1 || image_in_valid !== 1'b1 || resolve_valid !== (variant == 0))
+            fail($sformatf("bench offered capture %b, image %b, resolve %b in the first cycle after %s", capture_valid,
+                           image_in_valid, resolve_valid, what));
+          if (slots.size() != 1 || image_state != IMAGE_BEATS || expected_count[C_PROTOCOL] != (variant == 0 ? 1 : 0))
+            fail($sformatf("the first cycle after %s took %0d beats and %0d resolve transfers", what, slots.size(),
+                           expected_count[C_PROTOCOL]));
+          for (int l = 0; l < LANES; l++)
+            if (expected_count[l] != 1) fail($sformatf("lane %0d took %0d records in the first cycle after %s", l, expected_count[l], what));
+        end
+      end
+    join
+    offer_in_reset = 1'b0;
+    start_edges = 2;
+    records_before_image = 1'b0;
+
+    // what the reset cleared and what it kept
+    tick(20);
+    check_all_counters();
+    read_expect(A_INJECT, core ? 32'd0 : TORN_READ_VALUE, INJECT_FIELDS, {"INJECT after ", what});
+    check_status();
+    enable = fabric ? 3'h0 : 3'h7;
+    read_expect(A_IRQ_ENABLE, 32'(enable), 32'h7, {"IRQ_ENABLE after ", what});
+    repeat (6) @(negedge hclk);
+    irq_expected = |(status_expected & enable);
+    read_expect(A_IRQ_STATUS, {irq_expected, 28'd0, status_expected}, 32'h8000_0007, {"IRQ_STATUS after ", what});
+    if (irq !== irq_expected) fail($sformatf("irq %b after %s, STATUS %b and IRQ_ENABLE %b", irq, what, status_expected, enable));
+  endtask
+
+  // RESETS ACROSS A CORE-REGISTER ACCESS
+  int hclk_count = 0;
+
+  always @(posedge hclk) hclk_count++;
+
+  function automatic int now_ps();
+    realtime now;
+    now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
+  endfunction
+
+  function automatic int clk_lag_ps();
+    realtime rise;
+    int period_ps;
+    rise = clk_rise_time;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    return period_ps - (now_ps() - $rtoi(rise * 1000.0 + 0.5)) % period_ps;
+  endfunction
+
+  // Waits for a falling hclk edge from which the next rising clk edge is lag_low_ps to lag_low_ps + 117 ps away.
+  task automatic align_to_clk(int lag_low_ps);
+    int waits;
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      waits++;
+    end while ((clk_lag_ps() < lag_low_ps || clk_lag_ps() > lag_low_ps + 117) && waits < 40);
+    if (waits >= 40) fail($sformatf("no falling hclk edge lies %0d ps before a rising clk edge", lag_low_ps));
+  endtask
+
+  // An access to INJECT, presented at a falling hclk edge placed by align_to_clk, with the resets falling offset_ps
+  // later for their minimum length. Returns the clk and hclk cycles, counted from the address, in which they fell,
+  // and whether the master was free when they rose.
+  task automatic cut_access(input bit write, input bit core, input bit fabric, input int offset_ps, input int lag_low_ps,
+                            output int clk_index, output int hclk_index, output bit master_free);
+    int start_cycle;
+    int start_hclk;
+    bit free;
+    write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
+    align_to_clk(lag_low_ps);
+    start_cycle = cycle;
+    start_hclk = hclk_count;
+    free = 1'b0;
+    ahb_now = 1'b1;
+    fork
+      begin
+        ahb_queue(write, A_INJECT, write ? CUT_WRITE_VALUE : 32'd0);
+        ahb_execute();
+        free = 1'b1;
+      end
+      begin
+        #(real'(offset_ps) / 1000.0);
+        clk_index = cycle - start_cycle;
+        hclk_index = hclk_count - start_hclk;
+        if (core) rst_n = 1'b0;
+        if (fabric) hresetn = 1'b0;
+        #(reset_min_ns());
+        master_free = free;
+        if (core) rst_n = 1'b1;
+        if (fabric) hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // A reset swept across a read or write of INJECT in steps of a quarter clk cycle, from the falling hclk edge that
+  // presents the address to three hclk cycles past the end of an uncut access, which covers the return of the
+  // handshake. A read must end with ERROR or with the whole value. After a core reset INJECT must read 0. After an
+  // AHB reset alone it must hold the old value if the reset fell before the address edge (the master is idle at that
+  // edge), the old or the written value if it fell after the data edge, and one of those or the hwdata of the reset
+  // if it fell between the two (C3). The next access, to another core register, is taken at the first hclk edge.
+  task automatic handshake_sweep(input bit write, input bit core, input bit fabric, input int lag_low_ps);
+    string what;
+    int start_ps;
+    int span_ps;
+    int step_ps;
+    int points;
+    int clk_hits[64];
+    int hclk_hits[32];
+    int clk_last;
+    int hclk_last;
+    int errors;
+    int okays;
+    int outcomes[4];                      // old, written, hwdata of the reset, cleared
+    bit [31:0] data;
+    bit error;
+    if (core && fabric) what = "both resets";
+    else if (core) what = "rst_n";
+    else what = "hresetn";
+    if (write) what = {"INJECT write cut by ", what};
+    else what = {"INJECT read cut by ", what};
+    quiesce();
+    ahb_reset_hwdata = RESET_HWDATA;
+    foreach (clk_hits[i]) clk_hits[i] = 0;
+    foreach (hclk_hits[i]) hclk_hits[i] = 0;
+    foreach (outcomes[i]) outcomes[i] = 0;
+    clk_last = 0;
+    hclk_last = 0;
+    errors = 0;
+    okays = 0;
+    points = 0;
+
+    // the length of an access that no reset cuts
+    write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
+    align_to_clk(lag_low_ps);
+    start_ps = now_ps();
+    ahb_now = 1'b1;
+    ahb_queue(write, A_INJECT, write ? CUT_WRITE_VALUE : 32'd0);
+    ahb_execute();
+    span_ps = ahb_results[0].end_ps - start_ps + $rtoi(3000.0 * hclk_period_ns + 0.5);
+    step_ps = $rtoi(250.0 * period_ns + 0.5);
+
+    for (int offset = 0; offset <= span_ps; offset += step_ps) begin
+      int clk_index;
+      int hclk_index;
+      bit master_free;
+      cut_access(write, core, fabric, offset, lag_low_ps, clk_index, hclk_index, master_free);
+      points++;
+      if (clk_index < 64) clk_hits[clk_index]++;
+      if (hclk_index < 32) hclk_hits[hclk_index]++;
+      if (clk_index > clk_last) clk_last = clk_index;
+      if (hclk_index > hclk_last) hclk_last = hclk_index;
+      if (ahb_results[0].done && !ahb_results[0].error) begin
+        okays++;
+        if (!write && ahb_results[0].rdata !== TORN_READ_VALUE)
+          fail($sformatf("%s at %0d ps ended OKAY with %h, not %h", what, offset, ahb_results[0].rdata, TORN_READ_VALUE));
+      end else errors++;
+
+      // the next access, then INJECT
+      read_from_first_edge(core && !fabric, 12'(counter_address(C_ROLLBACKS)), core ? 32'd0 : expected_count[C_ROLLBACKS],
+                           '1, $sformatf("%s at %0d ps", what, offset), master_free);
+      ahb_read(A_INJECT, data, error);
+      data = data & INJECT_FIELDS;
+      if (error) fail($sformatf("INJECT read after %s at %0d ps got ERROR", what, offset));
+      else if (core) begin
+        if (data !== 32'd0) fail($sformatf("INJECT reads %h after %s at %0d ps, not 0", data, what, offset));
+        outcomes[3]++;
+      end else if (!write || hclk_index == 0) begin
+        if (data !== TORN_READ_VALUE)
+          fail($sformatf("INJECT reads %h after %s at %0d ps (hclk cycle %0d), not %h", data, what, offset, hclk_index,
+                         TORN_READ_VALUE));
+        outcomes[0]++;
+      end else if (data === TORN_READ_VALUE) outcomes[0]++;
+      else if (data === CUT_WRITE_VALUE) outcomes[1]++;
+      else if (data === RESET_HWDATA && hclk_index == 1) outcomes[2]++;
+      else fail($sformatf("INJECT reads %h after %s at %0d ps (hclk cycle %0d), not %h or %h%s", data, what, offset,
+                          hclk_index, TORN_READ_VALUE, CUT_WRITE_VALUE,
+                          hclk_index == 1 ? $sformatf(" or the hwdata of the reset %h", RESET_HWDATA) : ""));
+    end
+
+    // every cycle of each clock from the address on
+    for (int i = 0; i <= clk_last && i < 64; i++)
+      if (clk_hits[i] == 0) fail($sformatf("%s: no reset fell in clk cycle %0d of the access", what, i));
+    for (int i = 0; i <= hclk_last && i < 32; i++)
+      if (hclk_hits[i] == 0) fail($sformatf("%s: no reset fell in hclk cycle %0d of the access", what, i));
+    note($sformatf("%s: %0d points %0d ps apart over %0d clk and %0d hclk cycles, %0d ERROR or cut, %0d OKAY; INJECT old %0d, written %0d, hwdata of the reset %0d, cleared %0d",
+                   what, points, step_ps, clk_last + 1, hclk_last + 1, errors, okays, outcomes[0], outcomes[1],
+                   outcomes[2], outcomes[3]));
+    ahb_reset_hwdata = '0;
+  endtask
+
+  // C3: an AHB reset between the edge that takes the address of an INJECT write and the edge that takes its data,
+  // in 100 ps steps at four phases of clk. INJECT must then hold the old value, the written one or the hwdata that the
+  // bus carries in the reset.
+  task automatic c3_sweep();
+    int outcomes[3];
+    int half_ps;
+    bit [31:0] data;
+    bit error;
+    half_ps = $rtoi(500.0 * hclk_period_ns + 0.5);
+    quiesce();
+    ahb_reset_hwdata = RESET_HWDATA;
+    foreach (outcomes[i]) outcomes[i] = 0;
+    for (int phase = 0; phase < 4; phase++)
+      for (int offset = half_ps + 50; offset < 3 * half_ps; offset += 100) begin
+        int clk_index;
+        int hclk_index;
+        bit master_free;
+        cut_access(1'b1, 1'b0, 1'b1, offset, phase * 177, clk_index, hclk_index, master_free);
+        if (hclk_index != 1) fail($sformatf("C3: bench placed the AHB reset in hclk cycle %0d of the write", hclk_index));
+        read_from_first_edge(1'b0, 12'(counter_address(C_ROLLBACKS)), expected_count[C_ROLLBACKS], '1,
+                             $sformatf("C3, an AHB reset %0d ps into a write", offset));
+        ahb_read(A_INJECT, data, error);
+        data = data & INJECT_FIELDS;
+        if (error) fail($sformatf("C3: INJECT read after an AHB reset %0d ps into a write got ERROR", offset));
+        else if (data === TORN_READ_VALUE) outcomes[0]++;
+        else if (data === CUT_WRITE_VALUE) outcomes[1]++;
+        else if (data === RESET_HWDATA) outcomes[2]++;
+        else fail($sformatf("C3: INJECT reads %h after an AHB reset %0d ps into a write (clk lag %0d ps), not %h, %h or %h",
+                            data, offset, phase * 177, TORN_READ_VALUE, CUT_WRITE_VALUE, RESET_HWDATA));
+      end
+    note($sformatf("C3: INJECT old %0d, written %0d, hwdata of the reset %0d", outcomes[0], outcomes[1], outcomes[2]));
+    ahb_reset_hwdata = '0;
   endtask
 
   task automatic test_reset();
     bit [31:0] data;
-    bit [31:0] previous;
     bit error;
-    bring_up();
+
+    // both resets at their minimum length from the power-up state
+    power_up_reset();
+    reset_values("after the power-up reset");
     random_profile(0);
     mismatch_percent = 3;
     cluster_enable = 1'b1;
-    write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
     tick(600);
+    check_all_counters();
+    check_status();
 
-    // core reset alone in mid-traffic, at the minimum length
-    for (int i = 0; i < 4; i++) begin
-      tick(pick(50, 900));
-      core_reset_pulse(8000);
-      access_after_reset(12'(counter_address(C_ROLLBACKS)), 32'd0);
-      read_expect(A_IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE kept through a core reset");
-      tick(pick(300, 900));
-    end
+    // each reset alone and both, at their minimum length in random traffic
+    for (int i = 0; i < 6; i++) min_reset_case(i % 3, i / 3);
 
     // accesses while the core is held in reset
     rst_n = 1'b0;
@@ -1304,26 +1640,9 @@
     access_after_reset(12'(counter_address(C_ROLLBACKS)), 32'd0);
     tick(600);
 
-    // AHB reset alone in mid-traffic keeps every core counter
-    for (int i = 0; i < 2; i++) begin
-      fabric_reset_pulse(8000);
-      access_after_reset(A_IRQ_ENABLE, 32'h0);
-      check_all_counters();
-      write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
-      tick(pick(200, 600));
-    end
-
-    // both resets together
-    fork
-      core_reset_pulse(8000);
-      fabric_reset_pulse(8000);
-    join
-    access_after_reset(12'(counter_address(C_ROLLBACKS)), 32'd0);
-    read_expect(A_IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE after both resets");
-    tick(500);
-
     // the response by edge after each reset, core and hclk registers
     quiesce();
+    write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
     for (int sampled_edge = 1; sampled_edge <= 5; sampled_edge++) begin
       read_at_edge(1'b0, sampled_edge, A_IRQ_ENABLE, 32'd0);
       write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
@@ -1335,51 +1654,105 @@
       read_at_edge(1'b1, sampled_edge, A_ID, ID_VALUE);
     end
 
-    // a reset in each cycle of a core-register read, core alone, AHB alone and both
+    // a reset in each cycle of a core-register read and write, each reset alone and both
     steady_profile();
-    auto_steps = 1'b1;
-    auto_checkpoints = 1'b1;
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int offset = 0; offset < 24; offset++) begin
-        bit core;
-        bit fabric;
-        core = kind != 1;
-        fabric = kind != 0;
-        resume_traffic();
-        tick(pick(20, 60));
-        quiesce();
-        previous = expected_count[0];
-        read_under_reset(core, fabric, offset * 700 + below(300), A_CAPTURED, previous, core ? 32'd0 : previous);
-        access_after_reset(A_CAPTURED, core ? 32'd0 : previous);
-        if (fabric) write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
-      end
-    end
-
-    // a core reset between the acknowledge of a read and the capture of its data
     torn_read_sweep();
+    handshake_sweep(1'b0, 1'b1, 1'b0, 590);
+    handshake_sweep(1'b0, 1'b0, 1'b1, 0);
+    handshake_sweep(1'b0, 1'b1, 1'b1, 236);
+    handshake_sweep(1'b1, 1'b1, 1'b0, 118);
+    handshake_sweep(1'b1, 1'b0, 1'b1, 354);
+    handshake_sweep(1'b1, 1'b1, 1'b1, 472);
 
-    // an AHB reset just after a core write was requested
+    // an AHB reset just after a core write was requested, and C3
     cut_write_sweep();
+    c3_sweep();
 
-    // the first transfer on each port after a core reset
-    quiesce();
-    start_edges = 0;
-    records_before_image = 1'b1;
-    rst_n = 1'b0;
-    #8.0;
-    @(negedge clk);
-    rst_n = 1'b1;
-    send_raw_at(1'b1, cur_step, random128(), 0);
-    resume_traffic();
-    tick(40);
-    start_edges = 2;
-    records_before_image = 1'b0;
     random_profile(0);
+    resume_traffic();
     tick(2000);
     final_checks();
   endtask
 
   // REGISTERS
+  // A write of 1 to one STATUS bit, some hclk cycles after a falling hclk edge at a fixed phase to clk, and a transfer
+  // that leads to that bit's event offset cycles after the same edge: a protocol error for bit 0, and for bits 1 and 2
+  // the mismatching value of a rollback whose walk reads a record with a double or a single error first. The walk
+  // corrects that record eight cycles after the value, so the write comes later for those bits. Returns the bit as
+  // read after both.
+  task automatic status_point(int status_bit, int phase, int offset, output bit set_after);
+    int start;
+    int a;
+    int planned;
+    bit [31:0] data;
+    bit error;
+    if (status_bit != 0) begin
+      catch_up();
+      checkpoint_now(a);
+      set_plan(a + 1, PLAN_WRONG | PLAN_HOLD);
+      enter_plain_step(planned);
+      inject(0, 5, 40, status_bit == 1);
+      lanes_on = '0;
+    end
+    align_to_clk(phase * 354);
+    start = cycle;
+    if (status_bit == 0) send_raw_at(1'b1, commit_abs - 1, random128(), start + 1 + offset);
+    else send_value_at(planned, start + 1 + offset);
+    repeat (status_bit == 0 ? 2 : 6) @(negedge hclk);
+    ahb_now = 1'b1;
+    ahb_queue(1'b1, A_STATUS, 32'd1 << status_bit);
+    ahb_execute();
+    if (ahb_results[0].error) fail("STATUS write got ERROR");
+    wait_cycle(start + offset + 2);
+    wait_rollback_done();
+    tick(16);
+    ahb_read(A_STATUS, data, error);
+    if (error) fail("STATUS read got ERROR");
+    set_after = data[status_bit];
+    status_expected[status_bit] = set_after;
+  endtask
+
+  // The event of one STATUS bit swept in one-cycle steps across a write of 1 to that bit, from before its address
+  // phase. After the write the bit reads 0 only where the event came before the write took effect, so over the sweep
+  // it must read 0 up to one offset and 1 from the next on. An event that reaches STATUS in the cycle in which the
+  // write takes effect must leave the bit set, which the bench's own build checks inside the design.
+  task automatic status_clear_sweep(int status_bit, int phases);
+    steady_profile();
+    quiesce();
+    lanes_on = '0;
+    resume_traffic();
+    for (int phase = 0; phase < phases; phase++) begin
+      int first_set;
+      int cleared;
+      first_set = -1;
+      cleared = 0;
+      for (int offset = 0; offset < 24; offset++) begin
+        bit set_after;
+        status_point(status_bit, phase, offset, set_after);
+        if (set_after && first_set < 0) first_set = offset;
+        if (!set_after) cleared++;
+        if (!set_after && first_set >= 0)
+          fail($sformatf("STATUS bit %0d cleared by a write with its event %0d cycles after the edge, but set with one %0d cycles after",
+                         status_bit, offset, first_set));
+      end
+      if (cleared == 0 || first_set < 0)
+        fail($sformatf("status sweep of bit %0d at phase %0d: the write cleared the bit at %0d of 24 offsets", status_bit,
+                       phase, cleared));
+      note($sformatf("status sweep of bit %0d at phase %0d: cleared with the event at offsets 0 to %0d, set from %0d on",
+                     status_bit, phase, first_set - 1, first_set));
+    end
+`ifdef RBU_TB_INTERNAL_CHECKS
+    if (status_collisions[status_bit] == 0)
+      fail($sformatf("status sweep: no event of bit %0d reached STATUS in the cycle of a clear", status_bit));
+    else note($sformatf("status sweep: the clear of bit %0d met its event in the same cycle %0d times",
+                        status_bit, status_collisions[status_bit]));
+`endif
+    check_counter(C_PROTOCOL);
+    check_counter(C_ECC_UNCORRECTABLE);
+    check_counter(C_ECC_CORRECTED);
+    lanes_on = '1;
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     bit error;
@@ -1487,6 +1860,11 @@
     repeat (20) @(negedge hclk);
     if (irq !== 1'b0) fail("irq high after protocol_error was cleared");
     read_expect(A_IRQ_STATUS, ecc_status, 32'h8000_0007, "IRQ_STATUS after clear");
+
+    // each status event in the cycle of a write of 1 to its bit
+    status_clear_sweep(0, 2);
+    status_clear_sweep(1, 1);
+    status_clear_sweep(2, 1);
     final_checks();
   endtask
 
@@ -1616,9 +1994,8 @@
   endtask
 
   // PROTOCOL MODEL COUNTEREXAMPLES
-  // Cases 1, 3, 5 to 8, 12, 13 and 17 to 21 run here with their cycles checked. Case 2 runs in logfull
-  // and protocol, 4 in protocol, 9 at the end of this run, 10 and 14 in images, 11 and 16 in every
-  // rollback, and 15 in retarget.
+  // Cases 1, 3 to 8, 12, 13, 15 and 17 to 21 run here with their cycles checked. Case 2 runs in logfull
+  // and protocol, 9 at the end of this run, 10 and 14 in images, and 11 and 16 in every rollback.
   int case_c0 = 0;
   bit [SLOTS-1:0] older_slots = '0;       // slot indices of a first target that an older mismatch retargeted
   bit [SLOTS-1:0] younger_slots = '0;     // and of a first target that a younger mismatch left alone
@@ -2052,6 +2429,137 @@
     release_all_values();
   endtask
 
+  // case 4: P(a) and P(a+1) before the mismatching V(a), P(a+1) again in c5, one cycle after the squash, and V(a+1)
+  // in c6, then after resume P(a+2), two idle cycles and V(a+2)
+  task automatic rollback_prediction_case();
+    int a;
+    int b;
+    int e;
+    int c0;
+    int sent;
+    int unsigned matches_before;
+    int unsigned unpredicted_before;
+    int unsigned mismatches_before;
+    int unsigned errors_before;
+    string what;
+    what = "case 4";
+    case_start();
+    begin_image(PLAN_NO_INPUT | PLAN_HOLD, a);
+    end_image();
+    set_plan(a + 1, PLAN_NO_INPUT | PLAN_HOLD);
+    set_plan(a + 2, PLAN_NO_INPUT | PLAN_HOLD);
+    enter_plain_step(b);
+    enter_plain_step(e);
+    tick(4);
+    matches_before = expected_count[C_MATCHES];
+    unpredicted_before = expected_count[C_NO_PREDICTION];
+    mismatches_before = expected_count[C_MISMATCHES];
+    errors_before = expected_count[C_PROTOCOL];
+    c0 = cycle + 4;
+    case_c0 = c0;
+    directed_in_rollback = 1'b1;
+    send_raw_at(1'b0, a, ~step_value[ring(a)], c0 - 3);
+    send_raw_at(1'b0, b, step_value[ring(b)], c0 - 2);
+    send_value_at(a, c0);
+    send_raw_at(1'b0, b, ~step_value[ring(b)], c0 + 5);
+    send_value_at(b, c0 + 6);
+    wait_cycle(c0 + 6);
+    directed_in_rollback = 1'b0;
+    wait_rollback_done();
+    expect_squashes(what, c0, cycle, c0 + 4, a);
+    if (counted_since(C_MISMATCHES, mismatches_before) != 1 || counted_since(C_PROTOCOL, errors_before) != 1 ||
+        counted_since(C_NO_PREDICTION, unpredicted_before) != 1 || counted_since(C_MATCHES, matches_before) != 0)
+      fail($sformatf("%s: the bench counted %0d mismatches, %0d protocol errors, %0d values without prediction and %0d matches, the case needs 1, 1, 1 and 0",
+                     what, counted_since(C_MISMATCHES, mismatches_before), counted_since(C_PROTOCOL, errors_before),
+                     counted_since(C_NO_PREDICTION, unpredicted_before), counted_since(C_MATCHES, matches_before)));
+    tick(4);
+    review_counter(what, C_MISMATCHES);
+    review_counter(what, C_PROTOCOL);
+    review_counter(what, C_NO_PREDICTION);
+    review_counter(what, C_MATCHES);
+
+    // after resume the prediction is taken again
+    catch_up();
+    sent = cycle + 1;
+    send_raw_at(1'b0, e, step_value[ring(e)], sent);
+    send_value_at(e, sent + 3);
+    wait_cycle(sent + 3 + SQUASH_LIMIT + 2);
+    if (counted_since(C_MATCHES, matches_before) != 1 || counted_since(C_PROTOCOL, errors_before) != 1)
+      fail($sformatf("%s: after resume the bench counted %0d matches and %0d protocol errors, the case needs 1 and 1", what,
+                     counted_since(C_MATCHES, matches_before), counted_since(C_PROTOCOL, errors_before)));
+    review_counter(what, C_MATCHES);
+    review_counter(what, C_PROTOCOL);
+    release_all_values();
+  endtask
+
+  // case 15: P(a) before the mismatching V(a), P(a+1) in the squash cycle c4 and V(a+1) in c5, then after resume a
+  // prediction for a+1, which is a protocol error only because V(a+1) was received, or for a+2, which is not one
+  task automatic squash_cycle_prediction_case(bit other_step);
+    int a;
+    int b;
+    int e;
+    int c0;
+    int sent;
+    int unsigned matches_before;
+    int unsigned unpredicted_before;
+    int unsigned mismatches_before;
+    int unsigned errors_before;
+    string what;
+    if (other_step) what = "case 15, P(a+2) after resume";
+    else what = "case 15, P(a+1) after resume";
+    case_start();
+    begin_image(PLAN_NO_INPUT | PLAN_HOLD, a);
+    end_image();
+    set_plan(a + 1, PLAN_NO_INPUT | PLAN_HOLD);
+    set_plan(a + 2, PLAN_NO_INPUT | PLAN_HOLD);
+    enter_plain_step(b);
+    enter_plain_step(e);
+    tick(4);
+    matches_before = expected_count[C_MATCHES];
+    unpredicted_before = expected_count[C_NO_PREDICTION];
+    mismatches_before = expected_count[C_MISMATCHES];
+    errors_before = expected_count[C_PROTOCOL];
+    c0 = cycle + 4;
+    case_c0 = c0;
+    send_raw_at(1'b0, a, ~step_value[ring(a)], c0 - 2);
+    send_value_at(a, c0);
+    send_raw_at(1'b0, b, step_value[ring(b)], c0 + 4);
+    send_value_at(b, c0 + 5);
+    wait_cycle(c0 + 5);
+    wait_rollback_done();
+    expect_squashes(what, c0, cycle, c0 + 4, a);
+    if (counted_since(C_MISMATCHES, mismatches_before) != 1 || counted_since(C_PROTOCOL, errors_before) != 0 ||
+        counted_since(C_NO_PREDICTION, unpredicted_before) != 1 || counted_since(C_MATCHES, matches_before) != 0)
+      fail($sformatf("%s: the bench counted %0d mismatches, %0d protocol errors, %0d values without prediction and %0d matches, the case needs 1, 0, 1 and 0",
+                     what, counted_since(C_MISMATCHES, mismatches_before), counted_since(C_PROTOCOL, errors_before),
+                     counted_since(C_NO_PREDICTION, unpredicted_before), counted_since(C_MATCHES, matches_before)));
+    tick(4);
+    review_counter(what, C_MISMATCHES);
+    review_counter(what, C_PROTOCOL);
+    review_counter(what, C_NO_PREDICTION);
+
+    // a prediction after resume, two idle cycles, and V(a+1) is not sent again
+    catch_up();
+    sent = cycle + 1;
+    if (other_step) begin
+      send_raw_at(1'b0, e, step_value[ring(e)], sent);
+      send_value_at(e, sent + 3);
+    end else send_raw_at(1'b0, b, ~step_value[ring(b)], sent);
+    wait_cycle(sent + 3 + SQUASH_LIMIT + 2);
+    if (counted_since(C_PROTOCOL, errors_before) != (other_step ? 0 : 1) ||
+        counted_since(C_MATCHES, matches_before) != (other_step ? 1 : 0))
+      fail($sformatf("%s: the bench counted %0d protocol errors and %0d matches, the case needs %0d and %0d", what,
+                     counted_since(C_PROTOCOL, errors_before), counted_since(C_MATCHES, matches_before),
+                     other_step ? 0 : 1, other_step ? 1 : 0));
+    if (counted_since(C_NO_PREDICTION, unpredicted_before) != 1)
+      fail($sformatf("%s: the bench counted %0d values without prediction, so V(a+1) was sent again", what,
+                     counted_since(C_NO_PREDICTION, unpredicted_before)));
+    review_counter(what, C_PROTOCOL);
+    review_counter(what, C_NO_PREDICTION);
+    review_counter(what, C_MATCHES);
+    release_all_values();
+  endtask
+
   task automatic counterexample_cases();
     int a;
     int z;
@@ -2104,6 +2612,11 @@
     commit_case(7);
     commit_case(12);
     commit_case(13);
+
+    // cases 4 and 15, at their own cycles
+    rollback_prediction_case();
+    squash_cycle_prediction_case(1'b0);
+    squash_cycle_prediction_case(1'b1);
 
     // cases 17 and 18
     first_restore_case();
