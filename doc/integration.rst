@@ -254,8 +254,8 @@ inactive, so neither reset acts in shift mode.
    * - Its own ports
      - Every core output is at its reset value (valid, ready, squash and
        resume low) within 4 ``clk`` edges of ``rst_n`` falling. The first
-       transfer is accepted in the second cycle after the core reset ends,
-       or later.
+       transfer is accepted at the fourth ``clk`` edge after ``rst_n``
+       rises, or later.
      - ``hreadyout`` rises within 3 ``hclk`` edges of ``hresetn`` falling.
        After ``hresetn`` rises, any register access gets ERROR at ``hclk``
        edges 1 and 2, ERROR or OKAY with correct data at edge 3, and OKAY
@@ -278,7 +278,10 @@ the address phase of a core register write and before its data phase can let
 that write take effect with the ``hwdata`` that the bus carries during the
 reset, because the slave sees the reset only through its synchronizer.
 Software that resets the bus in the middle of a core register write must
-write that register again. The interface document (Interface of the
+write that register again. Masters must drive IDLE from the moment
+``hresetn`` falls, as AHB-Lite requires. A master that goes IDLE only at the
+next ``hclk`` edge lets a write whose address edge comes after the fall take
+effect with the data that it drives then. The interface document (Interface of the
 speculation and rollback unit, section Resets) states this, and the design
 review lists it as case C3.
 

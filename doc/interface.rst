@@ -605,9 +605,12 @@ domain, and each clears both ends of the core register handshake.
 Both clocks run during either reset. Each reset must be held low for at
 least 4 cycles of each clock, which is 8 ns at the nominal clocks. Within
 4 ``clk`` edges of ``rst_n`` falling every core output is at its reset
-value: all valid, ready, squash and resume outputs low. The first record,
-image beat or resolve transfer is accepted in the second cycle after the
-core reset ends, or later.
+value: all valid, ready, squash and resume outputs low. Inside the unit
+the core reset ends at the second ``clk`` edge after ``rst_n`` rises, where
+its synchronizer releases it. The first record, image beat or resolve
+transfer is accepted in the second cycle after that, at the fourth ``clk``
+edge after ``rst_n`` rises, or later. The readies are low at the first
+three edges and high at the fourth when nothing else holds them low.
 
 An access to a core register gets an ERROR response while the core is in
 reset as seen from ``hclk``, which holds from the first ``hclk`` edge at
