@@ -204,3 +204,13 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,352
      - ``release_trial.rst``
+   * - ``release-1.0``
+     - ``make release`` on a clean clone of ``b30b3c9`` (tag ``v1.0``)
+       beside the lock, sign-off at its release bars passes
+     - +4.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 7,352
+     - ``release_1_0.rst``
