@@ -10,7 +10,8 @@ the block expects at its boundary and what the hand-off views contain.
 
 Every figure comes from run ``signoff-closure`` (a clean clone of commit
 ``9f7126c`` that ended in SIGNOFF PASS) unless the text names another run.
-The layout has not changed since. The generated tables are written by
+The layout has not changed since, and the release run of release 1.0
+(run ``release-1.0``) gave the same figures and the same tables. The generated tables are written by
 ``make integration-tables`` (``scripts/integration_tables.py``) from that
 run's pin order, latency files, scan chain list and LEF, and ``make
 signoff`` fails if its own build gives other tables
