@@ -1,13 +1,13 @@
 # FOUR-STATE RESET SIMULATION
-RESET_SIM_DIR ?= build/reset-sim
+RESET_SIM_DIR ?= $(BUILD)/reset-sim
 RESET_SIM_THREADS ?= 4
 RESET_SIM_TIMEOUT ?= 300
 RESET_SIM_BENCH := tests/reset/rbu_reset_tb.sv
 RESET_SIM_MACROS := $(wildcard tb/macros/*.v)
 RESET_SIM_NETLIST_MACROS := $(filter-out %/ICGx1_ASAP7_75t_L.v,$(RESET_SIM_MACROS))
-RESET_SIM_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),build/synth/rbu.v)
+RESET_SIM_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 RESET_SIM_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-RESET_SIM_DESIGN_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RESET_SIM_DESIGN_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 
 # The removed reset leaves image_out_valid unknown until the first replay.
 RESET_SIM_BAD_DIR := $(RESET_SIM_DIR)/bad

@@ -1,10 +1,10 @@
 # SCAN SHIFT SIMULATION
 # The routed netlist runs in the simulator with the kit's cell models (renamed for each threshold voltage,
 # written into the run folder) and the project's macro and clock gate models.
-SCAN_NETLIST ?= build/flow/final.v
-SCAN_CHAINS ?= build/flow/scan_chains.txt
-SCAN_DIR ?= build/scan-sim
-SCAN_BAD_DIR ?= build/scan-sim-bad
+SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+SCAN_DIR ?= $(BUILD)/scan-sim
+SCAN_BAD_DIR ?= $(BUILD)/scan-sim-bad
 SCAN_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_THREADS ?= 4
 SCAN_TIMEOUT ?= 300

@@ -6,6 +6,7 @@ EQCHECK ?= eqcheck
 export SYNTH EQCHECK
 
 TOP ?= rbu
+BUILD ?= build
 DESIGN_JSON ?= design.json
 THREADS ?= 8
 
@@ -15,7 +16,7 @@ RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(call design_field,files))
 RTL_INCLUDE = $(if $(wildcard $(DESIGN_JSON)),$(call design_field,inc))
 
 # SYNTHESIS
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= constraints/rbu.sdc
 SYNTH_PARAMETERS ?=
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -35,15 +36,15 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(DESIGN_JSON) $(RTL_FILES)
 .PHONY: synth-lanes
 synth-lanes:
 	for lanes in 6 10; do \
-	    $(MAKE) --no-print-directory synth SYNTH_DIR=build/synth-lanes$$lanes SYNTH_PARAMETERS=LANES=$$lanes || exit 1; \
-	    grep -m 1 -E '^Note: \[FLOW-04[0-6]\]' build/synth-lanes$$lanes/synth.log || true; \
+	    $(MAKE) --no-print-directory synth SYNTH_DIR=$(BUILD)/synth-lanes$$lanes SYNTH_PARAMETERS=LANES=$$lanes || exit 1; \
+	    grep -m 1 -E '^Note: \[FLOW-04[0-6]\]' $(BUILD)/synth-lanes$$lanes/synth.log || true; \
 	done
 
 # EQUIVALENCE
 # Against the synthesized netlist by default; for a layout netlist give EQ_NETLIST and EQ_DIR. The synthesis
 # stages can guide the search (EQ_HINTS=build/synth/stages), but with them the checker reported a difference on
 # rbu that its own witness does not show, where the search without them ends in a checked proof.
-EQ_DIR ?= build/eq
+EQ_DIR ?= $(BUILD)/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= none
 EQ_BUDGET_S ?= 3600
