@@ -6,6 +6,33 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 .DEFAULT_GOAL := help
 
+# LEVELS
+# LEVEL picks the level that a target builds: rbu, the eight-lane block, or rbu10, the ten-lane configuration. Each
+# level has its own design file, outline, supply feed, settings, build folder and views, so that a build of one
+# never rewrites a file of the other.
+LEVEL ?= rbu
+LEVELS := rbu rbu10
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS), not $(LEVEL))
+endif
+TOP := $(LEVEL)
+ifeq ($(LEVEL),rbu)
+BUILD := build
+DESIGN_JSON := design.json
+LEVEL_SUFFIX :=
+THREADS ?= 8
+else
+BUILD := build/$(LEVEL)
+DESIGN_JSON := designs/$(LEVEL).json
+LEVEL_SUFFIX := _$(LEVEL)
+THREADS ?= 6
+endif
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+FLOW_OUTLINE := flow/outline$(LEVEL_SUFFIX).tcl
+FLOW_LEVEL_SETTINGS := $(wildcard flow/settings$(LEVEL_SUFFIX).tcl)
+BUMPS_FILE := signoff/bumps$(LEVEL_SUFFIX).toml
+export LEVEL TOP
+
 include tools/tools.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
@@ -30,30 +57,32 @@ help:
 	@echo "make measure      clock and area figures on the final layout"
 	@echo "make scan-sim     scan shift simulation of the routed netlist"
 	@echo "make reset-sim    four-state reset simulation of the RTL and the synthesized netlist"
-	@echo "make views        hand-off views in build/views, with their consistency check"
+	@echo "make views        hand-off views in BUILD/views, with their consistency check"
 	@echo "make integration-tables  pin, latency, layer and scan tables of doc/integration.rst from a build"
 	@echo "make eq           equivalence of the synthesized netlist with the RTL"
 	@echo "make signoff      every stage, the project's own checks and the sign-off"
 	@echo "make release      make signoff with the sign-off at its release bars"
-	@echo "make release-views  copy the released views from build/views into views/"
-	@echo "make ci           what CI runs"
+	@echo "make release-views  copy the released views from BUILD/views into views/"
+	@echo "make ci           what CI runs, for both levels"
+	@echo "Each target builds the level that LEVEL names: rbu (the default, 8 lanes) or rbu10 (10 lanes)."
+	@echo "BUILD is build for rbu and build/rbu10 for rbu10."
 
 # SIGN-OFF GROUPS RUN IN CI
 function:
-	$(SIGNOFF) run signoff/rbu.toml --only lock,design,bench --out build/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function
 
 quality:
-	$(SIGNOFF) run signoff/rbu.toml --only coverage,mutants --out build/signoff-quality
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage,mutants --out $(BUILD)/signoff-quality
 
 early: $(FLOW_BUILD)/6_place.def
-	$(SIGNOFF) run signoff/rbu.toml --early $(FLOW_BUILD)/6_place.def --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff-early
 
 model-tests:
 	$(PYTHON) -m pytest -q tests
 
 # The routed netlist against the RTL.
 flow-eq: $(FLOW_BUILD)/final.odb
-	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=build/eq-final EQ_HINTS=none
+	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/eq-final EQ_HINTS=none
 
 check-route: $(FLOW_BUILD)/9_final.rpt
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending
@@ -73,7 +102,7 @@ check-route-bad: $(FLOW_BUILD)/9_final.rpt
 # FLOW AGAINST SIGN-OFF
 # The flow's slack at sign-off's 20 worst setup and hold endpoints of the main mode. The check must fail on a
 # copy of the flow's endpoints with the worst hold slack raised by 1 ps.
-SIGNOFF_OUT ?= build/signoff/rbu
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 correlation: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(MEASURE_DIR)
@@ -114,7 +143,7 @@ ci:
 # Sign-off's feed points come from the bump list of the IR stage; the generated file is committed.
 bumps: $(FLOW_BUILD)/ir.rpt scripts/bump_sources.py
 	$(PYTHON) scripts/bump_sources.py --vdd $(FLOW_BUILD)/ir_VDD.vsrc --vss $(FLOW_BUILD)/ir_VSS.vsrc \
-		--output signoff/bumps.toml
+		--output $(BUMPS_FILE)
 
 # INTEGRATION TABLES
 # The generated tables of doc/integration.rst. The inputs are not make prerequisites, so that the target can read
@@ -127,7 +156,7 @@ INTEGRATION_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/rbu.lef
 INTEGRATION_RUN ?=
 INTEGRATION_TABLES ?= doc/integration_tables.rst
-INTEGRATION_BAD_DIR ?= build/integration-bad
+INTEGRATION_BAD_DIR ?= $(BUILD)/integration-bad
 
 integration-tables: scripts/integration_tables.py
 	$(PYTHON) scripts/integration_tables.py --pins $(INTEGRATION_PINS) --latency $(INTEGRATION_LATENCY) \
@@ -182,10 +211,10 @@ signoff:
 	$(MAKE) flow-final flow-gds
 	@failed=; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	$(SIGNOFF) run signoff/rbu.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
 	for check in correlation correlation-bad; do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every check ran; the sign-off's verdict is in build/signoff/rbu/report.json"
+	echo "make signoff: every check ran; the sign-off's verdict is in $(SIGNOFF_OUT)/report.json"
 
 # RELEASE
 # One whole make signoff with the sign-off at its release bars, where nothing may be open. The verdict line is

@@ -1,7 +1,7 @@
 # CONSTRAINTS FOR THE TIMING VIEWS
 # The views of each corner are written without the port drivers, which name the slow library and would count
 # into every arc of the model.
-VIEWS_SDC = build/views/rbu.sdc
+VIEWS_SDC = $(BUILD)/views/$(TOP).sdc
 
 .PHONY: views-sdc
 views-sdc: $(VIEWS_SDC)

@@ -8,9 +8,16 @@ proc env_or {name default} {
   return $default
 }
 
+# A level other than the eight-lane block overrides some settings in a file of its own.
+set level_settings [env_or FLOW_LEVEL_SETTINGS ""]
+if {$level_settings ne ""} {
+  source $level_settings
+}
+
+set top [env_or FLOW_TOP rbu]
 set platform [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set build [env_or FLOW_BUILD build/flow]
-set netlist [env_or FLOW_NETLIST build/synth/rbu.v]
+set netlist [env_or FLOW_NETLIST build/synth/$top.v]
 set sdc [env_or FLOW_SDC constraints/rbu.sdc]
 source [env_or FLOW_OUTLINE $flow_dir/outline.tcl]
 file mkdir $build

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
 read_verilog $netlist
-link_design rbu
+link_design $top
 
 # OUTLINE
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site

@@ -4,13 +4,14 @@ PNR ?= openroad
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_BUILD ?= build/flow
-FLOW_NETLIST ?= build/synth/rbu.v
+FLOW_BUILD ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
 FLOW_SDC ?= constraints/rbu.sdc
 FLOW_OUTLINE ?= flow/outline.tcl
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_OUTLINE
+FLOW_TOP := $(TOP)
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_OUTLINE FLOW_LEVEL_SETTINGS FLOW_TOP
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_OUTLINE)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_LEVEL_SETTINGS) $(FLOW_OUTLINE)
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten only when a hash
@@ -40,7 +41,7 @@ endef
 	flow-cts flow-groute flow-route flow-eco flow-final flow-gds layout-picture measure measure-bad
 
 outline: $(FLOW_NETLIST) flow/outline.py flow/settings.tcl
-	$(PYTHON) flow/outline.py $(FLOW_NETLIST) --output flow/outline.tcl
+	$(PYTHON) flow/outline.py $(FLOW_NETLIST) --output $(FLOW_OUTLINE)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call flow_stamp,1_floorplan)
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)
@@ -187,7 +188,7 @@ doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
 # Clock arrivals at every corner and mode, read on the final layout and its extracted parasitics, then judged
 # with the cell areas against the specification's limits. Sign-off holds clock slew to 60 ps at the typical
 # corner, and the report holds every pin of the clock network to that limit there.
-MEASURE_DIR ?= build/measure
+MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_CORNERS := slow typical fast
 CLOCK_SLEW_MAX ?= 60
 MEASURE_MODES := func shift

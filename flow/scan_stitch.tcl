@@ -121,7 +121,7 @@ foreach inst [$block getInsts] {
 proc first_stage {inst} {
   global domain
   set name [$inst getName]
-  if {[regexp {^(u_core_reset|u_ahb_reset)\.} $name]} {
+  if {[regexp {(^|\.)(u_core_reset|u_ahb_reset)\.} $name]} {
     return 1
   }
   set pending [list [list [[$inst findITerm D] getNet] 0]]

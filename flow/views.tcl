@@ -53,19 +53,19 @@ switch -- $view {
   timing {
     # PARASITICS
     # The final layout's extraction, whose single model every corner takes
-    file copy -force $build/final.spef $views/rbu_$corner.spef
-    read_spef -corner $corner $views/rbu_$corner.spef
+    file copy -force $build/final.spef $views/${top}_$corner.spef
+    read_spef -corner $corner $views/${top}_$corner.spef
 
     # TIMING MODEL
     # The views SDC has no driving cells, which would add the slow library's
     # port buffers to every arc of the model.
-    set sdc [env_or VIEWS_SDC build/views/rbu.sdc]
+    set sdc [env_or VIEWS_SDC $views/$top.sdc]
     read_mode func
-    read_spef -corner $corner $views/rbu_$corner.spef
+    read_spef -corner $corner $views/${top}_$corner.spef
     report_worst_slack -max
     report_worst_slack -min
-    write_timing_model -corner $corner -library_name rbu_$corner -cell_name rbu $views/rbu_$corner.lib
-    stamp_view $views/rbu_$corner.lib
+    write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+    stamp_view $views/${top}_$corner.lib
   }
   latency {
     # CLOCK LATENCY AT THE PORTS
@@ -74,8 +74,8 @@ switch -- $view {
     # the clock ports at zero latency, as a neighbour balanced to the clock
     # pins would see them.
     set reference [env_or VIEWS_REFERENCE register]
-    read_spef -corner $corner $views/rbu_$corner.spef
-    set handle [open $views/rbu_func.sdc]
+    read_spef -corner $corner $views/${top}_$corner.spef
+    set handle [open $views/${top}_func.sdc]
     set text [read $handle]
     close $handle
     set pattern {-reference_pin \[get_pins \{([^\}]+)\}\] }
@@ -92,7 +92,7 @@ switch -- $view {
       puts -nonewline $handle $text
       close $handle
     } else {
-      set sdc $views/rbu_func.sdc
+      set sdc $views/${top}_func.sdc
     }
     read_sdc $sdc
     source $platform/setRC.tcl
@@ -100,7 +100,7 @@ switch -- $view {
     set ::clock_tree_built 1
 
     if {$reference eq "register"} {
-      set out [open $views/rbu_${corner}_latency.csv w]
+      set out [open $views/${top}_${corner}_latency.csv w]
       puts $out "clock,reference_pin,reference_ps,mean_ps"
       foreach pin $references {
         with_output_to_variable arrival [list report_arrival $pin]
@@ -113,7 +113,7 @@ switch -- $view {
     }
 
     # Worst slack of each side's ports, setup at outputs and hold at inputs
-    set handle [open $views/rbu_pins.csv]
+    set handle [open $views/${top}_pins.csv]
     set groups {}
     set columns {}
     while {[gets $handle line] >= 0} {
@@ -162,29 +162,29 @@ switch -- $view {
     close $out
   }
   abstract {
-    write_abstract_lef -bloat_occupied_layers $views/rbu.lef
-    stamp_view $views/rbu.lef
+    write_abstract_lef -bloat_occupied_layers $views/$top.lef
+    stamp_view $views/$top.lef
   }
   netlist {
-    write_verilog -remove_cells $physical_cells $views/rbu.v
+    write_verilog -remove_cells $physical_cells $views/$top.v
   }
   sdc {
     foreach name $loaded {
-      read_spef -corner $name $views/rbu_$name.spef
+      read_spef -corner $name $views/${top}_$name.spef
     }
     read_mode $mode
-    write_sdc $views/rbu_$mode.sdc
+    write_sdc $views/${top}_$mode.sdc
 
     # write_sdc ties each driving cell to the slow library by name. The name
     # is dropped so that the file reads at any corner, as the source does.
-    set handle [open $views/rbu_$mode.sdc]
+    set handle [open $views/${top}_$mode.sdc]
     set text [read $handle]
     close $handle
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-    set handle [open $views/rbu_$mode.sdc w]
+    set handle [open $views/${top}_$mode.sdc w]
     puts -nonewline $handle $text
     close $handle
-    stamp_view $views/rbu_$mode.sdc
+    stamp_view $views/${top}_$mode.sdc
   }
   pins {
     set block [ord::get_db_block]
@@ -230,13 +230,13 @@ switch -- $view {
     }
 
     # North, east, south, west, each from its low end
-    set out [open $views/rbu_pins.csv w]
+    set out [open $views/${top}_pins.csv w]
     puts $out "name,direction,side,layer,x_um,y_um,width_um"
     foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
       puts $out [lindex $row 2]
     }
     close $out
-    stamp_view $views/rbu_pins.csv
+    stamp_view $views/${top}_pins.csv
   }
   power {
     # POWER OF A MODE, AN ESTIMATE
