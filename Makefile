@@ -118,26 +118,31 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 		echo "correlation.py passed a hold slack 1 ps off"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
 
+# CONTINUOUS INTEGRATION
+# The checks that need no level run first. The two levels' chains then run side by side, rbu at 8 threads and
+# rbu10 at 6, each into its own log, which is printed with the time of every step once both have ended.
+CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
+	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
+	early flow-eq
+
+.PHONY: ci-level
+
 ci:
 	$(MAKE) model-tests
-	$(MAKE) function
-	$(MAKE) bench
-	$(MAKE) bench-lanes
-	$(MAKE) quality
 	$(MAKE) proofs
-	$(MAKE) synth
-	$(MAKE) reset-sim
-	$(MAKE) reset-sim-bad
-	$(MAKE) flow-final
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) --clock-root
-	$(MAKE) check-floorplan-bad
-	$(MAKE) check-root-bad
-	$(MAKE) check-route
-	$(MAKE) check-route-bad
-	$(MAKE) scan-sim
-	$(MAKE) scan-sim-bad
-	$(MAKE) early
-	$(MAKE) flow-eq
+	@mkdir -p build/rbu10; status=0; \
+	$(MAKE) --no-print-directory ci-level LEVEL=rbu > build/ci.log 2>&1 & rbu=$$!; \
+	$(MAKE) --no-print-directory ci-level LEVEL=rbu10 > build/rbu10/ci.log 2>&1 & rbu10=$$!; \
+	wait $$rbu || status=1; wait $$rbu10 || status=1; \
+	echo "=== rbu"; cat build/ci.log; echo "=== rbu10"; cat build/rbu10/ci.log; \
+	grep -h '^ci-step' build/ci.log build/rbu10/ci.log; exit $$status
+
+ci-level:
+	@for step in $(CI_LEVEL_STEPS); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || { echo "ci-step $(LEVEL) $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+		echo "ci-step $(LEVEL) $$step $$(( $$(date +%s) - start )) s"; \
+	done
 
 # SUPPLY FEED POINTS
 # Sign-off's feed points come from the bump list of the IR stage; the generated file is committed.
@@ -155,7 +160,7 @@ INTEGRATION_LATENCY ?= SS=$(INTEGRATION_VIEWS)/rbu_slow_latency.csv TT=$(INTEGRA
 INTEGRATION_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/rbu.lef
 INTEGRATION_RUN ?=
-INTEGRATION_TABLES ?= doc/integration_tables.rst
+INTEGRATION_TABLES ?= doc/integration_tables$(LEVEL_SUFFIX).rst
 INTEGRATION_BAD_DIR ?= $(BUILD)/integration-bad
 
 integration-tables: scripts/integration_tables.py
