@@ -18,13 +18,24 @@ Component = collections.namedtuple("Component", "name master status x y orient h
 Pin = collections.namedtuple("Pin", "name net x y layer use")
 
 
-def read_settings(path):
+def read_settings(*paths):
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
+
+
+# A level that wraps the unit puts a prefix such as u_rbu. before every instance name, so names are matched
+# from any hierarchy level, never from the start.
+def in_hierarchy(pattern):
+    return re.compile(r"(?:^|\.)" + pattern)
+
+
+LANE = in_hierarchy(r"g_lane\[(\d+)\]\.")
+RESET_SYNCHRONIZER = in_hierarchy(r"(?:u_core_reset|u_ahb_reset)\.")
 
 
 def read_lef(paths):
@@ -160,14 +171,15 @@ def inside_any(x, y, boxes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings, then a level's own; a later file overrides an earlier one")
     parser.add_argument("--outline", default=os.path.join(ROOT, "flow", "outline.tcl"))
     parser.add_argument("--platform", default=PLATFORM)
     parser.add_argument("--clock-root", action="store_true",
                         help="the layout has its clock tree, whose root must stand in the middle band")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(*(args.settings or [os.path.join(ROOT, "flow", "settings.tcl")]))
     outline = read_settings(args.outline)
     lef_dir = os.path.join(args.platform, "lef")
     sizes, outputs, sequential, single = read_lef(
@@ -211,7 +223,10 @@ def main():
 
     # MACROS
     rotated = [n for n, c in macros.items() if c.orient in ROTATED]
-    result.check("macro orientation", not rotated, f"{len(macros)} macros, turned by 90 degrees: {rotated[:3]}")
+    synthesized = int(outline["outline_macros"])
+    result.check("macro orientation", not rotated and len(macros) == synthesized,
+                 f"{len(macros)} macros, turned by 90 degrees: {rotated[:3]}"
+                 + ("" if len(macros) == synthesized else f", synthesis gave {synthesized}"))
     # Log bank 0: data mirrored about y (FN), tag unturned (N); bank 1 is also flipped
     # about x (data S, tag FS) so that its control pins face the middle band.
     expected = {("fakeram_256x64", "0"): "FN", ("fakeram7_256x32", "0"): "N",
@@ -293,12 +308,15 @@ def main():
         if len(wanted) != 1 or wanted[0] != side:
             wrong.append(f"{pin_name} on {side}")
     result.check("pin sides", not wrong and sides, f"{len(sides)} pins, misplaced: {wrong[:4]}")
+    # The lane count is the width of the lane ports; every lane holds as many macros as lane 0.
     lanes = collections.defaultdict(list)
     for name, box in boxes.items():
-        match = re.match(r"g_lane\[(\d+)\]", name)
+        match = LANE.search(name)
         if match:
             lanes[int(match.group(1))].append(box)
-    record = len([p for p in design.pins if p.startswith("capture_record[")]) // max(1, len(lanes))
+    port_lanes = len([p for p in design.pins if re.fullmatch(r"capture_valid\[\d+\]", p)])
+    uneven = sorted(lane for lane in lanes if len(lanes[lane]) != len(lanes.get(0, [])))
+    record = len([p for p in design.pins if p.startswith("capture_record[")]) // max(1, port_lanes)
     outside = []
     for pin in design.pins.values():
         match = re.match(r"(capture|restore)_(valid|ready|record)\[(\d+)\]$", pin.name)
@@ -309,8 +327,11 @@ def main():
         high = max(b[2] for b in lanes[lane]) if lane in lanes else None
         if low is None or not low <= pin.x <= high:
             outside.append(pin.name)
-    result.check("lane slices", len(lanes) > 0 and not outside,
-                 f"{len(lanes)} lanes of {record}-bit records, pins outside their slice: {outside[:3]}")
+    counted = sorted(lanes) == list(range(port_lanes)) and not uneven
+    result.check("lane slices", len(lanes) > 0 and counted and not outside,
+                 f"{len(lanes)} lanes of {record}-bit records, pins outside their slice: {outside[:3]}"
+                 + ("" if counted else f"; the ports have {port_lanes} lanes, the macros lanes {sorted(lanes)}, "
+                    f"lanes with another macro count than lane 0: {uneven}"))
     centre = (die_x0 + die_x1) / 2
     reach = float(settings["clock_pin_span"]) + 1.0
     far = [p for p in ("clk", "rst_n") if p not in design.pins or design.pins[p].x is None
@@ -319,19 +340,22 @@ def main():
 
     # CLOCK ROOT
     # The die centre lies on the log field, so the root stands in the middle band between the image macros and
-    # the log field, clear of every macro's halo.
+    # the log field, clear of every macro's halo. The root is the one cell that the clk port drives.
     if args.clock_root:
-        root = design.components.get("clock_root")
+        clock_net = next((net for net, terminals in design.nets.items() if ("PIN", "clk") in terminals), None)
+        loads = [component for component, _ in design.nets.get(clock_net, []) if component != "PIN"]
+        root = design.components.get(loads[0]) if len(loads) == 1 else None
         images_top = max((b[3] for n, b in boxes.items() if macros[n].master == "fakeram7_64x256"), default=None)
         field_bottom = min((b[1] for n, b in boxes.items() if macros[n].master in ("fakeram_256x64", "fakeram7_256x32")),
                            default=None)
         if root is None or root.x is None or images_top is None or field_bottom is None:
-            result.check("clock root", False, "no placed clock_root, or no image or log macros to bound the band")
+            result.check("clock root", False, f"the clk port drives {len(loads)} cells, not one placed root, "
+                         "or no image or log macros bound the band")
         else:
             in_band = images_top + halo <= root.y <= field_bottom - halo
             clear = not inside_any(root.x + 0.01, root.y + 0.01, keepouts)
             result.check("clock root", in_band and clear,
-                         f"clock_root at ({root.x:.1f}, {root.y:.1f}) um, middle band {images_top + halo:.1f} to "
+                         f"{root.name} at ({root.x:.1f}, {root.y:.1f}) um, middle band {images_top + halo:.1f} to "
                          f"{field_bottom - halo:.1f} um, {'clear of' if clear else 'inside'} the macro keep-outs")
 
     # ROUTING LAYERS
@@ -391,7 +415,7 @@ def check_scan(design, settings, outputs, sequential, single, result):
     # A synchronizer's first stage sees a flop of the other clock at most two gates
     # before its D, buffers and inverters not counted.
     def first_stage(flop):
-        if re.match(r"(u_core_reset|u_ahb_reset)\.", flop):
+        if RESET_SYNCHRONIZER.search(flop):
             return True
         pending, seen = [(pin_net.get((flop, "D")), 0)], 0
         while pending and seen < 100:
