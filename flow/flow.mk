@@ -222,15 +222,17 @@ $(MEASURE_DIR)/clock_route_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/8_2_rou
 		$(PNR) -exit -no_init scripts/clock_report.tcl > $(MEASURE_DIR)/clock_route_$*.log 2>&1 \
 		|| (tail -5 $(MEASURE_DIR)/clock_route_$*.log; exit 1)
 
+# Every table must hold each macro clock pin of the layout that it was read on, and no other.
 measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scripts/area_report.py
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --macros-only \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/7_cts.def --macros-only \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),tree:$(corner):func:$(MEASURE_DIR)/clock_tree_$(corner).tsv) \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),route:$(corner):func:$(MEASURE_DIR)/clock_route_$(corner).tsv) \
 		--unjudged route | tee $(MEASURE_DIR)/clock_stages.rpt
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --clock-slew-max $(CLOCK_SLEW_MAX) \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --clock-slew-max $(CLOCK_SLEW_MAX) \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt
-	$(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def | tee $(MEASURE_DIR)/area.rpt
+	set -o pipefail; $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
+		| tee $(MEASURE_DIR)/area.rpt
 
 # Each report must fail on a bad input: a copy of the slow table with one macro clock pin made 100 ps late,
 # another with one macro clock pin 15 ps after the register mean, another without one macro clock pin, a copy
@@ -238,26 +240,28 @@ measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scrip
 # it can't meet.
 measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_func.tsv
 	awk -F'\t' -v OFS='\t' '$$1 == "macro" && !done { $$4 += 100; done = 1 } { print }' $< > $(MEASURE_DIR)/bad_late_macro.tsv
-	@if $(PYTHON) scripts/clock_report.py slow:func:$(MEASURE_DIR)/bad_late_macro.tsv > $(MEASURE_DIR)/bad_clock.log; then \
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def slow:func:$(MEASURE_DIR)/bad_late_macro.tsv > $(MEASURE_DIR)/bad_clock.log; then \
 		echo "clock_report.py passed a macro clock 100 ps late"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_clock.log; fi
 	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
 		$$1 == "macro" && !done { $$4 = sum / count + 15; done = 1 } { print }' $< $< > $(MEASURE_DIR)/bad_macro_offset.tsv
-	@if $(PYTHON) scripts/clock_report.py slow:func:$(MEASURE_DIR)/bad_macro_offset.tsv > $(MEASURE_DIR)/bad_offset.log \
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def slow:func:$(MEASURE_DIR)/bad_macro_offset.tsv > $(MEASURE_DIR)/bad_offset.log \
 		|| ! grep -q 'macro pins lie over' $(MEASURE_DIR)/bad_offset.log; then \
 		echo "clock_report.py passed a macro clock 15 ps from the register mean"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_offset.log; fi
 	awk -F'\t' '$$1 == "macro" && !done { done = 1; next } { print }' $< > $(MEASURE_DIR)/bad_missing_macro.tsv
-	@if $(PYTHON) scripts/clock_report.py slow:func:$(MEASURE_DIR)/bad_missing_macro.tsv > $(MEASURE_DIR)/bad_missing.log \
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def slow:func:$(MEASURE_DIR)/bad_missing_macro.tsv > $(MEASURE_DIR)/bad_missing.log \
 		|| ! grep -q 'macro clock pins, expected' $(MEASURE_DIR)/bad_missing.log; then \
 		echo "clock_report.py passed a tree that misses a macro clock pin"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_missing.log; fi
 	awk -F'\t' -v OFS='\t' '$$1 == "flop" && !done { $$6 = 75; done = 1 } { print }' $(word 2,$^) > $(MEASURE_DIR)/bad_clock_slew.tsv
-	@if $(PYTHON) scripts/clock_report.py --clock-slew-max $(CLOCK_SLEW_MAX) typical:func:$(MEASURE_DIR)/bad_clock_slew.tsv \
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --clock-slew-max $(CLOCK_SLEW_MAX) \
+		typical:func:$(MEASURE_DIR)/bad_clock_slew.tsv \
 		> $(MEASURE_DIR)/bad_slew.log || ! grep -q 'of slew' $(MEASURE_DIR)/bad_slew.log; then \
 		echo "clock_report.py passed a register clock pin at 75 ps of slew"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_slew.log; fi
-	@if $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --hold-share-max 0.1 --slvt-share-max 0.1 \
+	@if $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
+		--hold-share-max 0.1 --slvt-share-max 0.1 \
 		> $(MEASURE_DIR)/bad_area.log; then \
 		echo "area_report.py passed shares over tightened limits"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_area.log; fi

@@ -6,11 +6,10 @@ import os
 import re
 import sys
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-HOLD_BUFFER = re.compile(r"^hold\d+$")          # the names that hold repair gives its cells
+HOLD_BUFFER = re.compile(r"(?:^|\.)hold\d+$")    # the names that hold repair gives its cells, at any level
 THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 
@@ -56,7 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--platform", default=PLATFORM)
-    parser.add_argument("--outline", default=os.path.join(ROOT, "flow", "outline.tcl"))
+    parser.add_argument("--outline", required=True, help="the level's outline, for its core area")
     parser.add_argument("--hold-share-max", type=float, default=7.0,
                         help="percent of cell area, the specification's limit on hold buffers")
     parser.add_argument("--slvt-share-max", type=float, default=25.0,

@@ -36,6 +36,64 @@ def liberty_latency(path, pins):
     return latency
 
 
+def group_body(text, start):
+    """The text between the brace that opens at start and the one that closes it."""
+    depth = 0
+    for end in range(start, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return text[start + 1:end]
+    raise ValueError(f"unclosed group at character {start}")
+
+
+def liberty_clock_pins(path):
+    """Pins that the model marks with clock : true."""
+    text = open(path).read()
+    pins = []
+    for start in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{", text):
+        if re.search(r"\bclock\s*:\s*\"?true\b", group_body(text, start.end() - 1)):
+            pins.append(start.group(1))
+    return pins
+
+
+def block_masters(lef_dir):
+    """LEF macros of class BLOCK in the platform, the SRAM and register file models."""
+    blocks = set()
+    for name in sorted(os.listdir(lef_dir)):
+        if not name.endswith(".lef"):
+            continue
+        macro = None
+        for line in open(os.path.join(lef_dir, name)):
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) == 2:
+                macro = words[1]
+            elif macro and words[:2] == ["CLASS", "BLOCK"]:
+                blocks.add(macro)
+    return blocks
+
+
+def design_macro_clock_pins(def_path, platform):
+    """Every clock pin of every macro in the layout, by the Liberty clock attribute of its model."""
+    text = open(def_path).read()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{def_path}: no COMPONENTS section")
+    blocks = block_masters(os.path.join(platform, "lef"))
+    clock_pins = {}
+    expected = set()
+    for name, master in re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M):
+        if master not in blocks:
+            continue
+        if master not in clock_pins:
+            clock_pins[master] = liberty_clock_pins(os.path.join(platform, "lib", "NLDM", f"{master}.lib"))
+            if not clock_pins[master]:
+                raise ValueError(f"{master}: the model marks no pin as a clock")
+        expected |= {f"{name.replace(chr(92), '')}/{pin}" for pin in clock_pins[master]}
+    if not expected:
+        raise ValueError(f"{def_path}: no macro of class BLOCK")
+    return expected
+
+
 def clock_slew_limit(sdc_path):
     """The SDC's set_max_transition on clock paths, if any, in its own units."""
     for line in open(sdc_path):
@@ -58,8 +116,9 @@ def main():
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "rbu.sdc"))
     parser.add_argument("--skew-max", type=float, default=60.0, help="ps, the specification's skew limit")
     parser.add_argument("--insertion-max", type=float, default=380.0, help="ps, the specification's insertion limit")
-    parser.add_argument("--macro-pins", type=int, default=40,
-                        help="clock pins of the macros that the tree must reach, the register files' two each")
+    parser.add_argument("--def", dest="def_file", required=True,
+                        help="the layout whose macro clock pins the tree must reach, every one that the macro's "
+                             "Liberty model marks as a clock")
     parser.add_argument("--macro-window", type=float, default=10.0,
                         help="ps, how far the plan lets a macro pin lie from the register mean")
     parser.add_argument("--clock-slew-max", type=float,
@@ -68,6 +127,7 @@ def main():
     args = parser.parse_args()
 
     slew_limit = clock_slew_limit(args.sdc)
+    design_pins = design_macro_clock_pins(args.def_file, args.platform)
     entries = []
     for entry in args.tables:
         parts = entry.split(":", 3)
@@ -113,8 +173,13 @@ def main():
               f"{skew:6.1f} {insertion:9.1f} {spread:>15} {max(slews):10.1f}")
         if stage in args.unjudged:
             continue
-        if len(macros) != args.macro_pins:
-            failed.append(f"{stage} {corner} {mode}: {len(macros)} macro clock pins, expected {args.macro_pins}")
+        reached = [row["pin"] for row in macros]
+        if sorted(reached) != sorted(design_pins):
+            missing = sorted(design_pins - set(reached))
+            extra = sorted(set(reached) - design_pins)
+            failed.append(f"{stage} {corner} {mode}: {len(macros)} macro clock pins, expected {len(design_pins)} "
+                          f"from {os.path.basename(args.def_file)}; unreached: {missing[:3]}, not in the design "
+                          f"or twice: {(extra or sorted(p for p in set(reached) if reached.count(p) > 1))[:3]}")
         outside = [o for o in offsets if abs(o[0]) > args.macro_window]
         if outside:
             failed.append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
