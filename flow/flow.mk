@@ -97,13 +97,16 @@ flow-picture: $(FLOW_BUILD)/6_place.odb
 	PICTURE_DEF=$(FLOW_BUILD)/4_grid.def PICTURE_PNG=$(FLOW_BUILD)/grid.png PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init flow/picture.tcl >> $(FLOW_BUILD)/picture.log 2>&1
 
+# A level's own settings file overrides the common one, as in the flow.
+FLOORPLAN_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(FLOW_LEVEL_SETTINGS))
+
 check-floorplan: $(FLOW_BUILD)/6_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/6_place.def --outline $(FLOW_OUTLINE)
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/6_place.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS)
 
 # The check must fail on a copy of the placed design with one log macro turned by 90 degrees.
 check-floorplan-bad: $(FLOW_BUILD)/6_place.odb
 	$(PYTHON) tests/cases/turn_macro.py $(FLOW_BUILD)/6_place.def $(FLOW_BUILD)/bad/turned_macro.def
-	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/turned_macro.def --outline $(FLOW_OUTLINE) \
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/turned_macro.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS) \
 		> $(FLOW_BUILD)/bad/turned_macro.log; then \
 		echo "check_floorplan.py passed a turned macro"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/turned_macro.log; fi
