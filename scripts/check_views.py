@@ -358,7 +358,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the final layout, for the die")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--top", default="rbu")
-    parser.add_argument("--design", default="design.json", help="clock periods, in ns")
+    parser.add_argument("--design", help="the level's design file, for the clock periods in ns; designs/TOP.json "
+                                          "where there is one, else design.json")
     parser.add_argument("--signal-layers", default="M1 M2 M3 M4 M5 M6 M7")
     parser.add_argument("--supply-layers", default="M9")
     parser.add_argument("--scan-ports", default="scan_en:1 scan_in:16 scan_out:16")
@@ -460,7 +461,14 @@ def main():
                 + (f"; out of order: {', '.join(disorder[:5])}" if disorder else ""))
 
     # CONSTRAINTS
-    periods = {clock["port"]: round(clock["period_ns"] * 1000, 3) for clock in json.load(open(args.design))["clocks"]}
+    design_file = args.design
+    if design_file is None:
+        level_file = os.path.join("designs", f"{top}.json")
+        design_file = level_file if os.path.isfile(level_file) else "design.json"
+    level = json.load(open(design_file))
+    if level.get("top") != top:
+        raise ValueError(f"{design_file} is the design file of {level.get('top')}, not of {top}")
+    periods = {clock["port"]: round(clock["period_ns"] * 1000, 3) for clock in level["clocks"]}
     sdc = {}
     for mode, scan_enable in (("func", "0"), ("shift", "1")):
         ports, clocks, constants, no_hold = read_sdc(path(f"{top}_{mode}.sdc"))
