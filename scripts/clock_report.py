@@ -175,11 +175,12 @@ def main():
             continue
         reached = [row["pin"] for row in macros]
         if sorted(reached) != sorted(design_pins):
-            missing = sorted(design_pins - set(reached))
-            extra = sorted(set(reached) - design_pins)
+            found = {"unreached": sorted(design_pins - set(reached)),
+                     "not in the layout": sorted(set(reached) - design_pins),
+                     "listed twice": sorted(pin for pin in set(reached) if reached.count(pin) > 1)}
             failed.append(f"{stage} {corner} {mode}: {len(macros)} macro clock pins, expected {len(design_pins)} "
-                          f"from {os.path.basename(args.def_file)}; unreached: {missing[:3]}, not in the design "
-                          f"or twice: {(extra or sorted(p for p in set(reached) if reached.count(p) > 1))[:3]}")
+                          f"from {os.path.basename(args.def_file)}; "
+                          + "; ".join(f"{label}: {', '.join(pins[:3])}" for label, pins in found.items() if pins))
         outside = [o for o in offsets if abs(o[0]) > args.macro_window]
         if outside:
             failed.append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
