@@ -2,7 +2,9 @@
 
 module rbu_tb;
 
-`ifdef RBU_TB_LANES
+`ifdef RBU_TB_RBU10
+  localparam int LANES = 10;
+`elsif RBU_TB_LANES
   localparam int LANES = `RBU_TB_LANES;
 `else
   localparam int LANES = 8;
@@ -65,9 +67,11 @@ module rbu_tb;
   // The only slave on the bus drives the bus ready.
   assign hready = hreadyout;
 
-  // The design gets a parameter only for a lane count given on the command line, so that the default
-  // bench also runs on a flat netlist, which has no parameters.
-`ifdef RBU_TB_LANES
+  // The design gets a parameter only for a lane count given on the command line. The eight-lane bench and
+  // the ten-lane one (top rbu10) override nothing, so that they also run on flat netlists.
+`ifdef RBU_TB_RBU10
+  rbu10 dut (
+`elsif RBU_TB_LANES
   rbu #(
     .LANES (LANES)
   ) dut (
@@ -116,6 +120,13 @@ module rbu_tb;
     .scan_in             (scan_in),
     .scan_out            (scan_out)
   );
+
+  // The checks that reach inside the design name the rbu instance through this macro.
+`ifdef RBU_TB_RBU10
+  `define RBU_TB_CORE dut.u_rbu
+`else
+  `define RBU_TB_CORE dut
+`endif
 
   `include "rbu_tb_model.svh"
   `include "rbu_tb_ahb.svh"

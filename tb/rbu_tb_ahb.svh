@@ -245,22 +245,22 @@
   // host_rdata changes only at a clk edge that serves a request, and then to
   // the value offered for it, never while the acknowledge is high.
   always @(posedge clk) begin
-    if (crossing_sampled && reset_acted && dut.u_regs.host_rdata !== crossing_rdata) begin
+    if (crossing_sampled && reset_acted && `RBU_TB_CORE.u_regs.host_rdata !== crossing_rdata) begin
       if (crossing_acknowledged)
         fail($sformatf("host_rdata changed from %h to %h while the acknowledge was high",
-                       crossing_rdata, dut.u_regs.host_rdata));
+                       crossing_rdata, `RBU_TB_CORE.u_regs.host_rdata));
       else if (!crossing_served)
         fail($sformatf("host_rdata changed from %h to %h in a cycle that served no request (core reset %0d)",
-                       crossing_rdata, dut.u_regs.host_rdata, crossing_reset));
-      else if (dut.u_regs.host_rdata !== crossing_offered)
+                       crossing_rdata, `RBU_TB_CORE.u_regs.host_rdata, crossing_reset));
+      else if (`RBU_TB_CORE.u_regs.host_rdata !== crossing_offered)
         fail($sformatf("host_rdata took %h for a request whose register read %h",
-                       dut.u_regs.host_rdata, crossing_offered));
+                       `RBU_TB_CORE.u_regs.host_rdata, crossing_offered));
     end
-    crossing_rdata = dut.u_regs.host_rdata;
-    crossing_offered = dut.u_regs.read_data;
-    crossing_served = dut.u_regs.serve;
-    crossing_acknowledged = dut.u_regs.host_acknowledge;
-    crossing_reset = dut.u_regs.core_reset;
+    crossing_rdata = `RBU_TB_CORE.u_regs.host_rdata;
+    crossing_offered = `RBU_TB_CORE.u_regs.read_data;
+    crossing_served = `RBU_TB_CORE.u_regs.serve;
+    crossing_acknowledged = `RBU_TB_CORE.u_regs.host_acknowledge;
+    crossing_reset = `RBU_TB_CORE.u_regs.core_reset;
     crossing_sampled = 1'b1;
   end
 
@@ -271,15 +271,15 @@
 
   always @(posedge clk) begin
     status_kept = '0;
-    if (reset_acted && rst_n === 1'b1 && dut.u_regs.serve === 1'b1 && dut.u_regs.host_write === 1'b1 &&
-        dut.u_regs.host_address === 6'h00)
-      status_kept = dut.u_regs.host_wdata[2:0] & dut.u_regs.status_set;
+    if (reset_acted && rst_n === 1'b1 && `RBU_TB_CORE.u_regs.serve === 1'b1 && `RBU_TB_CORE.u_regs.host_write === 1'b1 &&
+        `RBU_TB_CORE.u_regs.host_address === 6'h00)
+      status_kept = `RBU_TB_CORE.u_regs.host_wdata[2:0] & `RBU_TB_CORE.u_regs.status_set;
     for (int i = 0; i < 3; i++) if (status_kept[i]) status_collisions[i]++;
   end
 
   always @(negedge clk)
-    if ((status_kept & ~dut.u_regs.status_bits) != '0)
-      fail($sformatf("STATUS bits %b cleared by a write in the cycle of their events", status_kept & ~dut.u_regs.status_bits));
+    if ((status_kept & ~`RBU_TB_CORE.u_regs.status_bits) != '0)
+      fail($sformatf("STATUS bits %b cleared by a write in the cycle of their events", status_kept & ~`RBU_TB_CORE.u_regs.status_bits));
 `endif
 
   // Quiet-state check of every counter and status register.

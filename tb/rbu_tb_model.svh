@@ -1426,7 +1426,7 @@
   // registers only.
   function automatic void sample_design_free();
     int b;
-    if (dut.u_checkpoint.free !== 1'b1) return;
+    if (`RBU_TB_CORE.u_checkpoint.free !== 1'b1) return;
     if (slots.size() < design_frees.size() + 2) begin
       fail($sformatf("freeing with %0d live slots in the bench", slots.size() - design_frees.size()));
       return;

@@ -1,9 +1,10 @@
 # Top-level testbench, built once in Verilator and run once per entry of TB_RUNS.
-# make bench            every run, as many at a time as make -j allows
-# make bench RUN=name   one run
-# make bench-lanes      the workload, one rollback and the full-log run at 6 and at 10 lanes
+# make bench                every run at the level's lane count, as many at a time as make -j allows
+# make bench RUN=name       one run
+# make bench-lanes          the workload, one rollback and the full-log run of rbu at 6 lanes
 
-TB_DIR ?= build/tb
+BUILD ?= build
+TB_DIR ?= $(BUILD)/tb
 TB_OBJ := $(TB_DIR)/obj
 TB_BIN := $(TB_OBJ)/Vrbu_tb
 TB_PERIOD ?= 0.709
@@ -14,19 +15,30 @@ TB_JOBS ?= 4
 TB_DEFINES ?= +define+RBU_TB_INTERNAL_CHECKS
 TB_CFLAGS ?= -O0
 TB_SOURCES := tb/rbu_tb.sv $(wildcard tb/*.svh)
-TB_LANES ?= 8
-# Any other lane count reaches the bench and the design through this define, so the default build is unchanged.
-TB_LANE_DEFINE := $(if $(filter-out 8,$(TB_LANES)),+define+RBU_TB_LANES=$(TB_LANES))
 TB_MACROS := $(wildcard tb/macros/*.v)
 
-# Without rtl/rbu_files.f the bench builds against a port stub, which fails every run.
-ifneq ($(wildcard rtl/rbu_files.f),)
-TB_DESIGN := -f rtl/rbu_files.f $(TB_MACROS)
-TB_DESIGN_DEPS := rtl/rbu_files.f $(wildcard rtl/*.sv) $(TB_MACROS)
-else
-TB_DESIGN := $(TB_DIR)/rbu_stub.sv
-TB_DESIGN_DEPS := $(TB_DIR)/rbu_stub.sv
+# LEVEL AND LANES
+# The bench takes the defines of the level's design file, which give rbu10 its own top and lane count. The
+# lane count of rbu can be changed through a define that overrides the parameter, so the default build and
+# rbu10's carry no override. TB_LANES is what the throughput check expects.
+TB_LEVEL_LANES_rbu := 8
+TB_LEVEL_LANES_rbu10 := 10
+TB_LEVEL_LANES := $(TB_LEVEL_LANES_$(LEVEL))
+TB_LANES ?= $(TB_LEVEL_LANES)
+TB_LEVEL_DEFINES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
+	defines = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; \
+	print(" ".join(f"+define+{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON)))
+ifneq ($(TB_LANES),$(TB_LEVEL_LANES))
+ifneq ($(LEVEL),rbu)
+$(error the bench of $(LEVEL) runs at $(TB_LEVEL_LANES) lanes only; other lane counts build with LEVEL=rbu)
 endif
+endif
+TB_LANE_DEFINE := $(if $(filter-out $(TB_LEVEL_LANES),$(TB_LANES)),+define+RBU_TB_LANES=$(TB_LANES))
+
+# The design files are those of the level's design file.
+TB_RTL := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+TB_DESIGN := $(TB_RTL) $(TB_MACROS)
+TB_DESIGN_DEPS := $(DESIGN_JSON) $(TB_RTL) $(TB_MACROS)
 
 TB_RUNS := workload rollback1 rollback2 images retarget window logfull ecc reset registers protocol cases
 
@@ -43,16 +55,20 @@ TB_ARGS_registers := +test=registers +seed=9
 TB_ARGS_protocol  := +test=protocol +seed=10
 TB_ARGS_cases     := +test=cases +seed=11
 
-# The lane count is kept in a file that changes only with it, so that a new count rebuilds the bench.
+# The lane count and the level's defines are kept in a file that changes only with them, so that a new count
+# rebuilds the bench.
+TB_LANE_STAMP := $(strip $(TB_LANES) $(TB_LEVEL_DEFINES))
+
 $(TB_DIR)/lanes: tb-always
 	@mkdir -p $(TB_DIR)
-	@echo $(TB_LANES) | cmp -s - $@ || echo $(TB_LANES) > $@
+	@echo $(TB_LANE_STAMP) | cmp -s - $@ || echo $(TB_LANE_STAMP) > $@
 
 $(TB_BIN): $(TB_SOURCES) $(TB_DESIGN_DEPS) $(TB_DIR)/lanes
+	@test -n "$(TB_RTL)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(TB_OBJ)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module rbu_tb -Itb -j $(TB_JOBS) --output-split-cfuncs 3000 --Mdir $(TB_OBJ) -o Vrbu_tb \
-	  $(TB_DEFINES) $(TB_LANE_DEFINE) -CFLAGS $(TB_CFLAGS) \
+	  $(TB_DEFINES) $(TB_LEVEL_DEFINES) $(TB_LANE_DEFINE) -CFLAGS $(TB_CFLAGS) \
 	  $(TB_DESIGN) tb/rbu_tb.sv > $(TB_DIR)/build.log 2>&1 || (tail -n 40 $(TB_DIR)/build.log; false)
 
 .PHONY: bench bench-build bench-throughput bench-throughput-bad tb-always
@@ -78,18 +94,20 @@ bench-throughput: $(TB_DIR)/run-workload
 	@$(call tb_throughput,$(TB_DIR)/workload.log,$(TB_LANES))
 
 # LANE COUNTS
-# The ends of the accepted range, each built in its own folder beside TB_DIR.
-TB_LANE_COUNTS := 6 10
+# The low end of the accepted range on rbu, built in its own folder beside TB_DIR. The high end is the level
+# rbu10, whose bench runs every test at ten lanes.
+TB_LANE_COUNTS := 6
 TB_LANE_RUNS := workload rollback1 logfull
 
 .PHONY: bench-lanes $(addprefix bench-lanes,$(TB_LANE_COUNTS))
 bench-lanes: $(addprefix bench-lanes,$(TB_LANE_COUNTS)) bench-throughput-bad
 
 $(addprefix bench-lanes,$(TB_LANE_COUNTS)): bench-lanes%:
+	@test "$(LEVEL)" = rbu || { echo "bench-lanes changes the lane count of rbu: run it with LEVEL=rbu"; exit 1; }
 	@$(MAKE) --no-print-directory bench TB_LANES=$* TB_DIR=$(TB_DIR)-lanes$* RUN="$(TB_LANE_RUNS)"
 
-# The check must refuse the 10-lane figures when it is told to expect 8 lanes.
-bench-throughput-bad: bench-lanes10
-	@if $(call tb_throughput,$(TB_DIR)-lanes10/workload.log,8) > $(TB_DIR)-lanes10/throughput-bad.log; then \
-		echo "throughput check passed 10-lane figures as 8 lanes"; exit 1; \
-	else echo "bench-throughput-bad: the check refused the 10-lane figures at 8 lanes"; fi
+# The check must refuse the 6-lane figures when it is told to expect 8 lanes.
+bench-throughput-bad: bench-lanes6
+	@if $(call tb_throughput,$(TB_DIR)-lanes6/workload.log,8) > $(TB_DIR)-lanes6/throughput-bad.log; then \
+		echo "throughput check passed 6-lane figures as 8 lanes"; exit 1; \
+	else echo "bench-throughput-bad: the check refused the 6-lane figures at 8 lanes"; fi
