@@ -211,8 +211,28 @@
     for (int i = 0; i < COUNTERS; i++) check_counter(i);
   endtask
 
+  // STATUS is sampled in the core in some cycle of the access, and in traffic a rollback can begin or end
+  // in that time, so the read may show the bits of any cycle from the start of the access, less the counter
+  // lag, to its end. In a quiet unit that is one value.
   task automatic check_status();
-    read_expect(A_STATUS, {28'd0, unit_rollback, status_expected}, 32'h0000_000f, "STATUS");
+    bit [31:0] data;
+    bit matched;
+    int first;
+    ahb_queue(1'b0, A_STATUS, '0);
+    ahb_execute();
+    data = ahb_results[0].rdata;
+    if (ahb_results[0].error || ahb_results[0].aborted) begin
+      fail($sformatf("STATUS read (%h) got ERROR", A_STATUS));
+      return;
+    end
+    matched = 1'b0;
+    first = ahb_results[0].start_cycle - COUNTER_LAG;
+    if (first < cycle - HISTORY + 1) first = cycle - HISTORY + 1;
+    for (int at = first; at <= ahb_results[0].end_cycle; at++)
+      if (data[3:0] == (at <= count_reset_cycle ? 4'd0 : status_history[at % HISTORY])) matched = 1'b1;
+    if (!matched)
+      fail($sformatf("STATUS reads %h, expected %h (mask 0000000f) in cycles %0d to %0d", data,
+                     {28'd0, unit_rollback, status_expected}, first, ahb_results[0].end_cycle));
   endtask
 
   task automatic check_commit_register();

@@ -323,6 +323,7 @@
   // COUNTERS
   int unsigned expected_count[COUNTERS];
   int unsigned count_history[COUNTERS][HISTORY];
+  bit [3:0] status_history[HISTORY];      // STATUS bits 3:0 as the bench expects them, one entry a cycle
   int count_reset_cycle = 0;
 
   // PORT TRACE, one entry a cycle for the directed cases
@@ -539,6 +540,7 @@
       expected_count[c] = 0;
       for (int h = 0; h < HISTORY; h++) count_history[c][h] = 0;
     end
+    for (int h = 0; h < HISTORY; h++) status_history[h] = '0;
     count_reset_cycle = cycle;
   endfunction
 
@@ -1592,6 +1594,7 @@
     // figures
     if (measure_capture && !unit_rollback && !cluster_rollback && !resume_this_cycle) capture_cycles++;
     for (int c = 0; c < COUNTERS; c++) count_history[c][cycle % HISTORY] = expected_count[c];
+    status_history[cycle % HISTORY] = {unit_rollback, status_expected};
     ->cycle_done;
   endtask
 
