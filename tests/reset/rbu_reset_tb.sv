@@ -2,7 +2,11 @@
 
 module rbu_reset_tb;
 
+`ifdef RBU_TB_RBU10
+  localparam int LANES = 10;
+`else
   localparam int LANES = 8;
+`endif
   localparam int RECORD_BITS = 88;
   localparam int RECORDS = 4;               // records per lane before the rollback
   localparam int BEATS = 16;
@@ -79,7 +83,12 @@ module rbu_reset_tb;
   // The unit is the only slave on the bus.
   assign hready = hreadyout;
 
+  // The ID register read below holds the design's lane count to the bench's.
+`ifdef RBU_TB_RBU10
+  rbu10 dut (
+`else
   rbu dut (
+`endif
     .clk                 (clk),
     .rst_n               (rst_n),
     .capture_valid       (capture_valid),
@@ -443,7 +452,8 @@ module rbu_reset_tb;
 
   // MAIN
   initial begin : main
-    $display("RESET-SIM control outputs, clk: capture_ready[7:0] restore_valid[7:0] image_in_ready image_out_valid resolve_ready resolve_squash resolve_resume resolve_commit_step[7:0] scan_out[15:0]");
+    $display("RESET-SIM control outputs, clk: capture_ready[%0d:0] restore_valid[%0d:0] image_in_ready image_out_valid resolve_ready resolve_squash resolve_resume resolve_commit_step[7:0] scan_out[15:0]",
+             LANES - 1, LANES - 1);
     $display("RESET-SIM control outputs, hclk: hreadyout hresp irq");
     $display("RESET-SIM qualified data: restore_record[L] by restore_valid[L], image_out_step and image_out_data by image_out_valid, resolve_squash_step by resolve_squash, hrdata by a read that ends OKAY");
 
