@@ -8,6 +8,10 @@ RESET_SIM_NETLIST_MACROS := $(filter-out %/ICGx1_ASAP7_75t_L.v,$(RESET_SIM_MACRO
 RESET_SIM_NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(TOP).v)
 RESET_SIM_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 RESET_SIM_DESIGN_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+# The bench defines of the design file pick the level's top and lane count in both benches.
+RESET_SIM_DEFINES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
+	defines = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; \
+	print(" ".join(f"+define+{name}={value}" for name, value in defines.items()))' $(DESIGN_JSON)))
 
 # The removed reset leaves image_out_valid unknown until the first replay.
 RESET_SIM_BAD_DIR := $(RESET_SIM_DIR)/bad
@@ -19,7 +23,7 @@ RESET_SIM_BAD_SIGNAL := image_out_valid
 define reset_sim_command
 mkdir -p $(1); \
 timeout $(RESET_SIM_TIMEOUT) $(SIM) sim --timescale 1ns/1ps --threads $(RESET_SIM_THREADS) --top rbu_reset_tb \
-  $(2) $(RESET_SIM_BENCH) > $(1)/sim.log 2>&1; \
+  $(RESET_SIM_DEFINES) $(2) $(RESET_SIM_BENCH) > $(1)/sim.log 2>&1; \
 echo $$? > $(1)/status
 endef
 
@@ -41,7 +45,7 @@ endef
 reset-sim: reset-sim-rtl reset-sim-netlist
 
 reset-sim-rtl: $(RESET_SIM_BENCH) $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS)
-	@test -n "$(RESET_SIM_DESIGN_FILES)" || { echo "RESET-SIM FAIL: no design files in design.json"; exit 1; }
+	@test -n "$(RESET_SIM_DESIGN_FILES)" || { echo "RESET-SIM FAIL: no design files in $(DESIGN_JSON)"; exit 1; }
 	@echo "reset simulation of the RTL"
 	@$(call reset_sim_command,$(RESET_SIM_DIR)/rtl,$(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS))
 	@$(call reset_sim_report,$(RESET_SIM_DIR)/rtl)
@@ -67,7 +71,7 @@ reset-sim-netlist: $(RESET_SIM_BENCH) $(RESET_SIM_NETLIST) $(RESET_SIM_DIR)/cell
 	@$(call reset_sim_passed,$(RESET_SIM_DIR)/netlist)
 
 reset-sim-bad: $(RESET_SIM_BENCH) $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS) tests/reset/drop_reset.py
-	@test -n "$(RESET_SIM_DESIGN_FILES)" || { echo "RESET-SIM FAIL: no design files in design.json"; exit 1; }
+	@test -n "$(RESET_SIM_DESIGN_FILES)" || { echo "RESET-SIM FAIL: no design files in $(DESIGN_JSON)"; exit 1; }
 	rm -rf $(RESET_SIM_BAD_DIR)
 	mkdir -p $(RESET_SIM_BAD_DIR)/rtl
 	cp $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_BAD_DIR)/rtl/
@@ -80,12 +84,12 @@ reset-sim-bad: $(RESET_SIM_BENCH) $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS) 
 	  { echo "the bad run failed without an unknown output"; $(call reset_sim_report,$(RESET_SIM_BAD_DIR)); exit 1; }
 
 # TESTBENCH UNDER THE SIMULATOR
-# The runs are the plusargs that design.json lists, named by test and seed. Each run compiles on
+# The runs are the plusargs that the design file lists, named by test and seed. Each run compiles on
 # its own with one thread, so make -j sets how many go at once.
 BENCH_POPPY_DIR ?= $(RESET_SIM_DIR)/bench
 BENCH_POPPY_TIMEOUT ?= 300
 BENCH_POPPY_COMMA := ,
-BENCH_POPPY_PLUSARGS := $(if $(wildcard design.json),$(shell python3 -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("design.json"))["bench"]["plusargs"]]'))
+BENCH_POPPY_PLUSARGS := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; [print(p.replace(" ", ",")) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(DESIGN_JSON)))
 bench_poppy_name = $(subst +test=,,$(word 1,$(subst $(BENCH_POPPY_COMMA), ,$(1))))-$(subst +seed=,,$(word 2,$(subst $(BENCH_POPPY_COMMA), ,$(1))))
 BENCH_POPPY_RUNS := $(foreach args,$(BENCH_POPPY_PLUSARGS),$(call bench_poppy_name,$(args)))
 
@@ -93,7 +97,7 @@ BENCH_POPPY_RUNS := $(foreach args,$(BENCH_POPPY_PLUSARGS),$(call bench_poppy_na
 
 # Every run is tried and leaves its result, and the summary fails if any run failed or left none.
 bench-poppy: $(addprefix $(BENCH_POPPY_DIR)/run-,$(BENCH_POPPY_RUNS))
-	@test -n "$(BENCH_POPPY_RUNS)" || { echo "no testbench runs in design.json"; exit 1; }
+	@test -n "$(BENCH_POPPY_RUNS)" || { echo "no testbench runs in $(DESIGN_JSON)"; exit 1; }
 	@failed=0; \
 	for run in $(BENCH_POPPY_RUNS); do \
 	  if [ ! -s $(BENCH_POPPY_DIR)/$$run.result ]; then echo "FAIL $$run: no result"; failed=1; \
@@ -106,7 +110,7 @@ define bench_poppy_rule
 $(BENCH_POPPY_DIR)/run-$(call bench_poppy_name,$(1)): bench-poppy-always
 	@mkdir -p $(BENCH_POPPY_DIR)
 	@name=$(call bench_poppy_name,$(1)); log=$(BENCH_POPPY_DIR)/$$$$name.log; rm -f $(BENCH_POPPY_DIR)/$$$$name.result; \
-	timeout $(BENCH_POPPY_TIMEOUT) $(SIM) sim --timescale 1ns/1ps --threads 1 --top rbu_tb -Itb \
+	timeout $(BENCH_POPPY_TIMEOUT) $(SIM) sim --timescale 1ns/1ps --threads 1 --top rbu_tb -Itb $(RESET_SIM_DEFINES) \
 	  $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS) tb/rbu_tb.sv $(subst $(BENCH_POPPY_COMMA), ,$(1)) \
 	  > $$$$log 2>&1; status=$$$$?; \
 	if [ $$$$status -eq 0 ] && [ "$$$$(grep -v '^- ' $$$$log | tail -n 1)" = "BENCH PASS" ] \
