@@ -154,11 +154,11 @@ bumps: $(FLOW_BUILD)/ir.rpt scripts/bump_sources.py
 # The generated tables of doc/integration.rst. The inputs are not make prerequisites, so that the target can read
 # another build's files without trying to rebuild them. The script fails on a missing one.
 INTEGRATION_VIEWS ?= $(VIEWS_DIR)
-INTEGRATION_PINS ?= $(INTEGRATION_VIEWS)/rbu_pins.csv
-INTEGRATION_LATENCY ?= SS=$(INTEGRATION_VIEWS)/rbu_slow_latency.csv TT=$(INTEGRATION_VIEWS)/rbu_typical_latency.csv \
-	FF=$(INTEGRATION_VIEWS)/rbu_fast_latency.csv
+INTEGRATION_PINS ?= $(INTEGRATION_VIEWS)/$(TOP)_pins.csv
+INTEGRATION_LATENCY ?= SS=$(INTEGRATION_VIEWS)/$(TOP)_slow_latency.csv TT=$(INTEGRATION_VIEWS)/$(TOP)_typical_latency.csv \
+	FF=$(INTEGRATION_VIEWS)/$(TOP)_fast_latency.csv
 INTEGRATION_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/rbu.lef
+INTEGRATION_LEF ?= $(INTEGRATION_VIEWS)/$(TOP).lef
 INTEGRATION_RUN ?=
 INTEGRATION_TABLES ?= doc/integration_tables$(LEVEL_SUFFIX).rst
 INTEGRATION_BAD_DIR ?= $(BUILD)/integration-bad
@@ -171,7 +171,7 @@ integration-tables: scripts/integration_tables.py
 integration-tables-check: scripts/integration_tables.py
 	mkdir -p $(INTEGRATION_BAD_DIR)
 	$(MAKE) --no-print-directory integration-tables INTEGRATION_TABLES=$(INTEGRATION_BAD_DIR)/rebuilt_tables.rst
-	@if diff <(tail -n +2 doc/integration_tables.rst) <(tail -n +2 $(INTEGRATION_BAD_DIR)/rebuilt_tables.rst) \
+	@if diff <(tail -n +2 $(INTEGRATION_TABLES)) <(tail -n +2 $(INTEGRATION_BAD_DIR)/rebuilt_tables.rst) \
 		> $(INTEGRATION_BAD_DIR)/tables.diff; then echo "PASS integration tables: equal to this build's"; \
 	else head -20 $(INTEGRATION_BAD_DIR)/tables.diff; echo "FAIL integration tables: differ from this build's"; exit 1; fi
 
@@ -191,16 +191,18 @@ integration-tables-bad: scripts/integration_tables.py
 	fi
 
 check-final: $(FLOW_BUILD)/final.odb
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) --clock-root
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS) --clock-root
 
 # The floorplan check must fail on a copy of the final layout with the clock root moved to the die centre.
 check-root-bad: $(FLOW_BUILD)/final.odb
 	mkdir -p $(FLOW_BUILD)/bad
-	awk '/^    - clock_root / && !done { sub(/\( [0-9]+ [0-9]+ \)/, "( 136000 90000 )"); done = 1 } { print }' \
-		$(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/moved_root.def
-	grep -q '^    - clock_root .*( 136000 90000 )' $(FLOW_BUILD)/bad/moved_root.def
-	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/moved_root.def --outline $(FLOW_OUTLINE) --clock-root \
-		> $(FLOW_BUILD)/bad/moved_root.log; then \
+	centre=$$(awk '/^DIEAREA / { printf "%d %d", ($$3 + $$7) / 2, ($$4 + $$8) / 2; exit }' $(FLOW_BUILD)/final.def) && \
+	test -n "$$centre" && \
+	awk -v centre="$$centre" '/^    - clock_root / && !done { sub(/\( [0-9]+ [0-9]+ \)/, "( " centre " )"); done = 1 } { print }' \
+		$(FLOW_BUILD)/final.def > $(FLOW_BUILD)/bad/moved_root.def && \
+	grep -q "^    - clock_root .*( $$centre )" $(FLOW_BUILD)/bad/moved_root.def
+	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/moved_root.def --outline $(FLOW_OUTLINE) \
+		$(FLOORPLAN_SETTINGS) --clock-root > $(FLOW_BUILD)/bad/moved_root.log; then \
 		echo "check_floorplan.py passed a clock root on the log field"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/moved_root.log; fi
 
