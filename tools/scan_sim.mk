@@ -1,6 +1,8 @@
 # SCAN SHIFT SIMULATION
 # The routed netlist runs in the simulator with the kit's cell models (renamed for each threshold voltage,
 # written into the run folder) and the project's macro and clock gate models.
+# The flow's folder as flow/flow.mk sets it, which is read after this file.
+FLOW_BUILD ?= $(BUILD)/flow
 SCAN_NETLIST ?= $(FLOW_BUILD)/final.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 SCAN_DIR ?= $(BUILD)/scan-sim
