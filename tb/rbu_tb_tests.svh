@@ -649,6 +649,32 @@
     record_limit = 255;
     record_threshold = 255;
     lanes_on = '1;
+
+    // breach on every lane, in the same cycles, so that each lane's count and their sum are seen
+    catch_up();
+    quiesce();
+    record_limit = 258;
+    record_threshold = 1000;
+    resume_traffic();
+    checkpoint_now(checkpoint_step);
+    set_plan(max_entered + 1, PLAN_WRONG | PLAN_HOLD);
+    enter_plain_step(planned);
+    begin
+      bit short;
+      do begin
+        tick();
+        short = 1'b0;
+        for (int l = 0; l < LANES; l++) if (head[l] - newest_mark[l] < 258) short = 1'b1;
+      end while (short && cycle < 100000);
+      if (short) fail("a lane did not log 258 records past its mark");
+    end
+    tick(10);
+    check_counter(C_PROTOCOL);
+    send_value_at(planned, cycle + 1);
+    wait_squash();
+    wait_rollback_done();
+    record_limit = 255;
+    record_threshold = 255;
     final_checks();
   endtask
 
@@ -747,6 +773,55 @@
     wait_squash();
     wait_rollback_done();
     tick(10);
+  endtask
+
+  // A fault armed while its lane offers a record in every cycle. INJECT first holds fields that flip nothing
+  // and arm nothing, so that a lane which took the fields held before the arming write would log no fault.
+  // The fault may land on a record accepted before the write ends on the bus, and the rollback restores all
+  // of them, so each lane must show exactly one correction.
+  task automatic inject_during_capture();
+    int a;
+    int planned;
+    int saved_percent;
+    saved_percent = lane_percent;
+    catch_up();
+    lanes_on = '0;
+    checkpoint_now(a);
+    set_plan(a + 1, PLAN_WRONG | PLAN_HOLD);
+    enter_plain_step(planned);
+    lane_percent = 100;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [31:0] value;
+      int start;
+      write_ok(A_INJECT, 32'h0001_7f7f, "INJECT fields that flip nothing");
+      lanes_on[lane] = 1'b1;
+      tick(4);
+      value = (32'd1 << 31) | (32'(lane) << 20) | 32'((11 * lane + 2) % 72);
+      write_ok(A_INJECT, value, "INJECT during capture");
+      inject_active = 1'b1;
+      inject_lane = lane;
+      inject_a = value[6:0];
+      inject_b = 7'd0;
+      inject_double = 1'b0;
+      start = cycle;
+      while (inject_active && cycle < start + 200) tick();
+      lanes_on[lane] = 1'b0;
+      if (inject_active) begin
+        fail($sformatf("lane %0d logged no record after INJECT %h", lane, value));
+        inject_active = 1'b0;
+      end
+      read_expect(A_INJECT, value & 32'h7fff_ffff, 32'h80f1_7f7f, "INJECT after an arm during capture");
+    end
+    lane_percent = saved_percent;
+    tick(5);
+    send_value_at(planned, cycle + 1);
+    wait_squash();
+    expect_target(a, "rollback over faults armed during capture");
+    wait_rollback_done();
+    tick(10);
+    check_counter(C_ECC_CORRECTED);
+    check_counter(C_ECC_UNCORRECTABLE);
+    lanes_on = '1;
   endtask
 
   // The first record past the mark of lane 2 gets a double error in its old data, and the lane writes
@@ -1013,6 +1088,7 @@
     // INJECT rules: positions past 71, a equal to b, writes while armed, lanes past the last
     resume_traffic();
     inject_rules();
+    inject_during_capture();
     uncorrected_twice();
     ecc_unrestored();
 
@@ -1034,6 +1110,43 @@
   function automatic real reset_min_ns();
     return 4.0 * (hclk_period_ns > period_ns ? hclk_period_ns : period_ns);
   endfunction
+
+  // A fault armed on a lane that logs nothing is cleared by a core reset. Each lane in turn is armed and the
+  // core reset while every lane is held off, then a rollback restores the first records of every lane, which
+  // must come back without a correction.
+  task automatic armed_across_reset();
+    int a;
+    int planned;
+    quiesce();
+    steady_profile();
+    lanes_on = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [31:0] value;
+      value = (32'd1 << 31) | (32'(lane) << 20) | 32'((5 * lane + 3) % 64);
+      write_ok(A_INJECT, value, "INJECT before a core reset");
+      read_expect(A_INJECT, value, INJECT_FIELDS, "INJECT armed before a core reset");
+      rst_n = 1'b0;
+      #(reset_min_ns());
+      rst_n = 1'b1;
+      access_after_reset(A_INJECT, 32'd0);
+    end
+    resume_traffic();
+    checkpoint_now(a);
+    set_plan(a + 1, PLAN_WRONG | PLAN_HOLD);
+    enter_plain_step(planned);
+    lanes_on = '1;
+    tick(20);
+    send_value_at(planned, cycle + 1);
+    wait_squash();
+    expect_target(a, "rollback after faults armed across core resets");
+    wait_rollback_done();
+    tick(10);
+    check_counter(C_ECC_CORRECTED);
+    check_counter(C_ECC_UNCORRECTABLE);
+    check_status();
+    random_profile(0);
+    mismatch_percent = 3;
+  endtask
 
   // Both resets at their minimum length from the random power-up state, once both clocks run.
   task automatic power_up_reset();
@@ -1629,6 +1742,7 @@
 
     // each reset alone and both, at their minimum length in random traffic
     for (int i = 0; i < 6; i++) min_reset_case(i % 3, i / 3);
+    armed_across_reset();
 
     // accesses while the core is held in reset
     rst_n = 1'b0;
@@ -1884,10 +1998,14 @@
     write_ok(A_IRQ_ENABLE, 32'h1, "IRQ_ENABLE");
     tick(10);
 
-    // prediction and value with no slot live
+    // prediction and value with no slot live, past the window of the reset commit step and inside it
     send_raw_at(1'b1, cur_step + 1, random128(), cycle + 1);
     send_raw_at(1'b0, cur_step + 2, random128(), cycle + 2);
     protocol_step("transfers with no slot live");
+    send_raw_at(1'b0, (cur_step & ~255) + 256 + 5, random128(), cycle + 1);
+    send_raw_at(1'b1, (cur_step & ~255) + 256 + 5, random128(), cycle + 2);
+    send_raw_at(1'b1, (cur_step & ~255) + 256 + 63, random128(), cycle + 3);
+    protocol_step("transfers with no slot live inside the window of step 0");
     repeat (8) @(negedge hclk);
     if (irq !== 1'b1) fail("irq low after a protocol error");
 
