@@ -286,7 +286,7 @@ proc balance_taps {estimate} {
 # delay buffer fills the gap between two levels of the tree.
 proc trim_macro_clocks {estimate} {
   global clock_macro_sizes clock_macro_rounds clock_macro_aim clock_macro_reach clock_macro_levels \
-    clock_macro_share
+    clock_macro_share clock_macro_window
   set db [ord::get_db]
   set registers {}
   set tree_nets {}
@@ -436,58 +436,68 @@ proc trim_macro_clocks {estimate} {
   # The rounds guess without the wire into the buffer and can settle off the
   # aim. Such a pin then tries every size, with and without its delay
   # buffer, on its own tree net and on the three nearest others with room,
-  # each measured in place, and keeps the closest.
-  set late_mean [mean [lmap iterm $registers {arrival $iterm}]]
-  set early_mean [mean [lmap iterm $registers {fast_arrival $iterm}]]
+  # each measured in place, and keeps the closest. Stronger tree buffers
+  # after that move the pins on their nets, so a pin that they push out of
+  # the window is measured again, up to two more times.
   set block [ord::get_db_block]
-  foreach entry $buffers {
-    lassign $entry inst iterm
-    set error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
-    if {$error <= $clock_macro_aim} {
-      continue
-    }
-    set name [$inst getName]
-    set delay [$block findInst ${name}_delay]
-    set delayed [expr {$delay ne "NULL"}]
-    set source [[expr {$delayed ? [$delay findITerm A] : [$inst findITerm A]}] getNet]
-    set start $error
-    set best [list $source [lsearch $clock_macro_sizes [[$inst getMaster] getName]] $delayed $error]
-    lassign [centre_of $inst] x y
-    set near {}
-    foreach candidate $tree_nets {
-      lassign $candidate net places
-      set distance [distance_to $x $y $places]
-      if {$net ne $source && $distance <= $clock_macro_reach && [macro_buffers_on $net] < $clock_macro_share} {
-        lappend near [list $distance $net]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set late_mean [mean [lmap iterm $registers {arrival $iterm}]]
+    set early_mean [mean [lmap iterm $registers {fast_arrival $iterm}]]
+    set bound [expr {$pass == 0 ? $clock_macro_aim : $clock_macro_window}]
+    set outside 0
+    foreach entry $buffers {
+      lassign $entry inst iterm
+      set error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+      if {$error <= $bound} {
+        continue
       }
-    }
-    set candidates [concat [list $source] [lmap pair [lrange [lsort -real -index 0 $near] 0 2] {lindex $pair 1}]]
-    foreach net $candidates {
-      foreach with_delay {0 1} {
-        set_macro_source $inst $net $with_delay
-        estimate_parasitics $estimate
-        for {set index $floor($name)} {$index < [llength $clock_macro_sizes]} {incr index} {
-          edit_kept [list $inst] {
-            $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
-          }
-          set trial [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
-          if {$trial < [lindex $best 3]} {
-            set best [list $net $index $with_delay $trial]
+      incr outside
+      set name [$inst getName]
+      set delay [$block findInst ${name}_delay]
+      set delayed [expr {$delay ne "NULL"}]
+      set source [[expr {$delayed ? [$delay findITerm A] : [$inst findITerm A]}] getNet]
+      set start $error
+      set best [list $source [lsearch $clock_macro_sizes [[$inst getMaster] getName]] $delayed $error]
+      lassign [centre_of $inst] x y
+      set near {}
+      foreach candidate $tree_nets {
+        lassign $candidate net places
+        set distance [distance_to $x $y $places]
+        if {$net ne $source && $distance <= $clock_macro_reach && [macro_buffers_on $net] < $clock_macro_share} {
+          lappend near [list $distance $net]
+        }
+      }
+      set candidates [concat [list $source] [lmap pair [lrange [lsort -real -index 0 $near] 0 2] {lindex $pair 1}]]
+      foreach net $candidates {
+        foreach with_delay {0 1} {
+          set_macro_source $inst $net $with_delay
+          estimate_parasitics $estimate
+          for {set index $floor($name)} {$index < [llength $clock_macro_sizes]} {incr index} {
+            edit_kept [list $inst] {
+              $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
+            }
+            set trial [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+            if {$trial < [lindex $best 3]} {
+              set best [list $net $index $with_delay $trial]
+            }
           }
         }
       }
+      lassign $best net index with_delay error
+      set_macro_source $inst $net $with_delay
+      edit_kept [list $inst] {
+        $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
+      }
+      estimate_parasitics $estimate
+      puts [format "macro clocks: %s measured, %.1f ps from the mean, was %.1f ps" $name $error $start]
     }
-    lassign $best net index with_delay error
-    set_macro_source $inst $net $with_delay
-    edit_kept [list $inst] {
-      $inst swapMaster [$db findMaster [lindex $clock_macro_sizes $index]]
+    if {$pass > 0 && $outside == 0} {
+      break
     }
+    strengthen_macro_sources
+    detailed_placement
     estimate_parasitics $estimate
-    puts [format "macro clocks: %s measured, %.1f ps from the mean, was %.1f ps" $name $error $start]
   }
-  strengthen_macro_sources
-  detailed_placement
-  estimate_parasitics $estimate
 }
 
 proc macro_buffers {} {

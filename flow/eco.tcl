@@ -153,6 +153,7 @@ if {$macro_worst > $clock_macro_window} {
   read_routed_mode func
   set db [ord::get_db]
   lassign $means late_mean early_mean
+  set late_pins {}
   foreach entry $offsets {
     lassign $entry inst iterm late early
     set error [expr {max(abs($late), abs($early))}]
@@ -194,6 +195,10 @@ if {$macro_worst > $clock_macro_window} {
     if {$error <= $clock_macro_window || $late < 0 || $driver eq "NULL"} {
       continue
     }
+    if {![string match clock_*_delay* [[$driver getInst] getName]]} {
+      lappend late_pins [list $inst $iterm]
+      continue
+    }
     set delay [$driver getInst]
     set delay_output [$input getNet]
     set delay_input [[$delay findITerm A] getNet]
@@ -211,11 +216,78 @@ if {$macro_worst > $clock_macro_window} {
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $delay_output
       puts $out [format "%s: delay buffer taken out, %.1f ps from the mean" [$inst getName] $trial_error]
+      set error $trial_error
     } else {
       edit_kept [list $inst $delay_input $delay_output] {
         $input disconnect
         $input connect $delay_output
       }
+    }
+    if {$error > $clock_macro_window} {
+      lappend late_pins [list $inst $iterm]
+    }
+  }
+
+  # A pin still late moves its buffer, or the delay buffer in front of it, to
+  # an earlier net of the register tree within reach that has room, the one
+  # whose driver is earlier by about the pin's lateness. The new wire is
+  # estimated here, and the next round reads it routed.
+  set tree_nets {}
+  if {$late_pins ne {}} {
+    foreach tap [taps] {
+      lappend tree_nets {*}[ungated_nets [[$tap findITerm Y] getNet]]
+    }
+  }
+  foreach entry $late_pins {
+    lassign $entry inst iterm
+    set input [$inst findITerm A]
+    set feeder [driver_of [$input getNet]]
+    if {$feeder ne "NULL" && [string match clock_*_delay* [[$feeder getInst] getName]]
+        && [llength [[$input getNet] getITerms]] == 2} {
+      set input [[$feeder getInst] findITerm A]
+    }
+    set source [$input getNet]
+    set here [arrival [driver_of $source]]
+    set error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+    set lateness [expr {[arrival $iterm] - $late_mean}]
+    lassign [centre_of $inst] x y
+    set best {}
+    set best_guess $error
+    foreach net $tree_nets {
+      set driver [driver_of $net]
+      if {$net eq $source || [$net isDoNotTouch] || $driver eq "NULL" || [string match clock_macro_* [[$driver getInst] getName]]
+          || [macro_buffers_on $net] >= $clock_macro_share} {
+        continue
+      }
+      set places [lmap load [$net getITerms] {centre_of [$load getInst]}]
+      if {[distance_to $x $y $places] > $clock_macro_reach} {
+        continue
+      }
+      set guess [expr {abs($lateness - ($here - [arrival $driver]))}]
+      if {$guess < $best_guess} {
+        set best $net
+        set best_guess $guess
+      }
+    }
+    if {$best eq {}} {
+      puts $out [format "%s: no earlier tree net within reach, %.1f ps from the mean" [$inst getName] $error]
+      continue
+    }
+    edit_kept [list [$input getInst] $source] {
+      $input disconnect
+      $input connect $best
+    }
+    set trial_error [expr {max(abs([arrival $iterm] - $late_mean), abs([fast_arrival $iterm] - $early_mean))}]
+    if {$trial_error < $error} {
+      puts $out [format "%s: moved to %s, %.1f ps from the mean, was %.1f ps" [$inst getName] [$best getName] \
+        $trial_error $error]
+    } else {
+      edit_kept [list [$input getInst] $best] {
+        $input disconnect
+        $input connect $source
+      }
+      puts $out [format "%s: kept on its net, %s gave %.1f ps, %.1f ps from the mean" [$inst getName] [$best getName] \
+        $trial_error $error]
     }
   }
   puts $out [format "macro clocks within %.1f ps after sizing" [farthest_macro [macro_offsets $means]]]

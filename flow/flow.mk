@@ -92,7 +92,7 @@ flow: flow-place check-floorplan
 
 flow-picture: $(FLOW_BUILD)/6_place.odb
 	mkdir -p doc
-	PICTURE_DEF=$(FLOW_BUILD)/6_place.def PICTURE_PNG=doc/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FLOW_BUILD)/6_place.def PICTURE_PNG=doc/layout_placed$(LEVEL_SUFFIX).png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	PICTURE_DEF=$(FLOW_BUILD)/4_grid.def PICTURE_PNG=$(FLOW_BUILD)/grid.png PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init flow/picture.tcl >> $(FLOW_BUILD)/picture.log 2>&1
@@ -181,9 +181,11 @@ flow-eco: $(FLOW_BUILD)/8_4_eco.odb
 flow-final: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/9_final.rpt
 flow-gds: $(FLOW_BUILD)/final.gds
 
-layout-picture: doc/layout.png
+LAYOUT_PICTURE := doc/layout$(LEVEL_SUFFIX).png
 
-doc/layout.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FLOW_BUILD)/final.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture_final.log 2>&1
 

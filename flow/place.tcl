@@ -12,6 +12,15 @@ buffer_ports -inputs -outputs
 # PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
 
+# The lane fences end here, so that repair and clock buffers may use the
+# whole north band.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN ENABLE TREE
 # The scan enable pins are split by place, the longer side first, into groups
 # of at most scan_enable_fanout, each driven by a buffer at its centre; the
