@@ -228,12 +228,15 @@ $(MEASURE_DIR)/clock_route_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/8_2_rou
 		|| (tail -5 $(MEASURE_DIR)/clock_route_$*.log; exit 1)
 
 # Every table must hold each macro clock pin of the layout that it was read on, and no other.
+# The macro window of a level is an open item while signoff/pending lists LEVEL.clock.macro_window.
+MEASURE_PENDING = --pending signoff/pending --key $(LEVEL).clock.macro_window
+
 measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scripts/area_report.py
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/7_cts.def --macros-only \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/7_cts.def --macros-only $(MEASURE_PENDING) \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),tree:$(corner):func:$(MEASURE_DIR)/clock_tree_$(corner).tsv) \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),route:$(corner):func:$(MEASURE_DIR)/clock_route_$(corner).tsv) \
 		--unjudged route | tee $(MEASURE_DIR)/clock_stages.rpt
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --clock-slew-max $(CLOCK_SLEW_MAX) \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING) --clock-slew-max $(CLOCK_SLEW_MAX) \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt
 	set -o pipefail; $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
@@ -241,8 +244,8 @@ measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scrip
 
 # Each report must fail on a bad input: a copy of the slow table with one macro clock pin made 100 ps late,
 # another with one macro clock pin 15 ps after the register mean, another without one macro clock pin, a copy
-# of the typical table with one register clock pin at 75 ps of slew, and the final layout held to limits that
-# it can't meet.
+# of the typical table with one register clock pin at 75 ps of slew, a pending row for the macro window over a
+# copy whose macro pins all lie on the mean, and the final layout held to limits that it can't meet.
 measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_func.tsv
 	awk -F'\t' -v OFS='\t' '$$1 == "macro" && !done { $$4 += 100; done = 1 } { print }' $< > $(MEASURE_DIR)/bad_late_macro.tsv
 	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def slow:func:$(MEASURE_DIR)/bad_late_macro.tsv > $(MEASURE_DIR)/bad_clock.log; then \
@@ -265,6 +268,16 @@ measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_fun
 		> $(MEASURE_DIR)/bad_slew.log || ! grep -q 'of slew' $(MEASURE_DIR)/bad_slew.log; then \
 		echo "clock_report.py passed a register clock pin at 75 ps of slew"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_slew.log; fi
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
+		$$1 == "macro" { $$4 = sum / count } { print }' $< $< > $(MEASURE_DIR)/bad_window_listed.tsv
+	printf '%s\n' '$(LEVEL).clock.macro_window  every macro pin of this copy lies on the mean' \
+		> $(MEASURE_DIR)/bad_window_pending
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --macros-only \
+		--pending $(MEASURE_DIR)/bad_window_pending --key $(LEVEL).clock.macro_window \
+		slow:func:$(MEASURE_DIR)/bad_window_listed.tsv > $(MEASURE_DIR)/bad_window.log \
+		|| ! grep -q 'every macro pin lies within the window' $(MEASURE_DIR)/bad_window.log; then \
+		echo "clock_report.py passed a pending row under which nothing fails"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_window.log; fi
 	@if $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
 		--hold-share-max 0.1 --slvt-share-max 0.1 \
 		> $(MEASURE_DIR)/bad_area.log; then \

@@ -121,10 +121,19 @@ def main():
                              "Liberty model marks as a clock")
     parser.add_argument("--macro-window", type=float, default=10.0,
                         help="ps, how far the plan lets a macro pin lie from the register mean")
+    parser.add_argument("--pending", help="signoff/pending, whose row KEY lists the macro window as an open item")
+    parser.add_argument("--key", default="clock.macro_window", help="the row of the pending list for the window")
     parser.add_argument("--clock-slew-max", type=float,
                         help="ps, a slew limit for every pin of the clock network, judged on the typical tables "
                              "where any are given and on every table otherwise")
     args = parser.parse_args()
+
+    listed = False
+    if args.pending:
+        if not os.path.exists(args.pending):
+            parser.error(f"no pending list at {args.pending}")
+        listed = any(line.split()[:1] == [args.key] for line in open(args.pending))
+    open_items = []
 
     slew_limit = clock_slew_limit(args.sdc)
     design_pins = design_macro_clock_pins(args.def_file, args.platform)
@@ -183,7 +192,7 @@ def main():
                           + "; ".join(f"{label}: {', '.join(pins[:3])}" for label, pins in found.items() if pins))
         outside = [o for o in offsets if abs(o[0]) > args.macro_window]
         if outside:
-            failed.append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
+            (open_items if listed else failed).append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
                           f"{args.macro_window:g} ps from the register mean, the farthest {worst_offset[1]} at "
                           f"{worst_offset[0]:+.1f} ps")
         if args.macros_only:
@@ -215,6 +224,10 @@ def main():
               f"{' and '.join(slew_corners)}")
     elif slew_limit is None:
         print("clock slew: no limit given and the SDC sets none on clock paths, so the slews above are not judged")
+    for line in open_items:
+        print(f"PENDING {args.key}: {line}")
+    if listed and not open_items:
+        failed.append(f"{args.key} is listed in {args.pending}, but every macro pin lies within the window")
     for line in failed:
         print(f"FAIL {line}")
     print("clock report: " + ("FAIL" if failed else "pass"))
