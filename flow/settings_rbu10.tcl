@@ -9,5 +9,5 @@ set threads 6
 # ports, so that the pipeline's clock gates fed registers on both sides of the field. The read data, tag and
 # syndrome registers and their clock gates are held in a fence at the bottom of the lane's north slice through
 # the global placements, and the rest of the pipeline follows them, as the eight-lane placement had it unasked.
-set lane_fence_registers {u_log.data* u_log.tag* u_log.syndrome* u_log.u_data_gate.* u_log.u_syndrome_gate.*}
+set lane_fence_registers {u_capture.* u_log.data* u_log.tag* u_log.syndrome* u_log.u_data_gate.* u_log.u_syndrome_gate.*}
 set lane_fence_depth 12.0
