@@ -48,7 +48,7 @@ include formal/formal.mk
 
 help:
 	@echo "make bench        testbench runs on the RTL"
-	@echo "make bench-lanes  workload, rollback and full-log runs at 6 and 10 lanes"
+	@echo "make bench-lanes  workload, rollback and full-log runs of rbu at 6 lanes"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make proofs       proofs of the AHB mutants that the bench cannot tell apart"
 	@echo "make synth        synthesis"

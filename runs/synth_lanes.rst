@@ -78,3 +78,7 @@ the latest estimated path runs from a lane's log head pointer to its
 rollback run at 6 and at 10 lanes; each workload run sustains exactly one
 record per lane per cycle for capture and for restore (6.000 and 10.000).
 The ``logfull`` run is not part of those runs; see the closure record.
+
+Since the ten-lane level ``rbu10`` was added, its own bench (``make bench
+LEVEL=rbu10``, every run at 10 lanes) has taken over the 10-lane runs, and
+``make bench-lanes`` keeps the 6-lane ones.
