@@ -4,8 +4,8 @@ PNR ?= openroad
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-FLOW_BUILD ?= $(BUILD)/flow
-FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).v
+FLOW_BUILD := $(BUILD)/flow
+FLOW_NETLIST := $(BUILD)/synth/$(TOP).v
 FLOW_SDC ?= constraints/rbu.sdc
 FLOW_OUTLINE ?= flow/outline.tcl
 FLOW_TOP := $(TOP)
