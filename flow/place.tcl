@@ -106,6 +106,40 @@ report_worst_slack -max
 report_tns -max
 repair_timing -setup
 detailed_placement
+
+# The setup repair may take out a port's buffer and feed logic from the port
+# directly. Such a port gets a buffer next to its pin again, in front of all
+# its loads.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports
+      || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  set logic [lmap iterm $loads {
+    expr {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+  if {$logic eq {}} {
+    continue
+  }
+  set name [$bterm getName]
+  insert_buffer -buffer_cell $port_buffer \
+    -load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+    -buffer_name port_buffer_$rebuffered -net_name port_buffer_net_$rebuffered
+  incr rebuffered
+  puts "ports: $name buffered again"
+}
+if {$rebuffered} {
+  detailed_placement
+}
+
 improve_placement
 check_placement
 

@@ -65,6 +65,7 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFL
 
 # PLACEMENT
 set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_R     ;# for a port whose buffer a repair took out
 set lane_fence_registers {}         ;# names under a lane held in its north slice, as string match patterns
 set lane_fence_depth 0.0            ;# um of the slice above the log field that the fence takes
 set threads 8
