@@ -228,15 +228,16 @@ $(MEASURE_DIR)/clock_route_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/8_2_rou
 		|| (tail -5 $(MEASURE_DIR)/clock_route_$*.log; exit 1)
 
 # Every table must hold each macro clock pin of the layout that it was read on, and no other.
-# The macro window of a level is an open item while signoff/pending lists LEVEL.clock.macro_window.
+# The macro window of a level, after the tree or on the final layout, is an open item while signoff/pending
+# lists LEVEL.clock.macro_window.tree or LEVEL.clock.macro_window.final.
 MEASURE_PENDING = --pending signoff/pending --key $(LEVEL).clock.macro_window
 
 measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scripts/area_report.py
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/7_cts.def --macros-only $(MEASURE_PENDING) \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/7_cts.def --macros-only $(MEASURE_PENDING).tree \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),tree:$(corner):func:$(MEASURE_DIR)/clock_tree_$(corner).tsv) \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),route:$(corner):func:$(MEASURE_DIR)/clock_route_$(corner).tsv) \
 		--unjudged route | tee $(MEASURE_DIR)/clock_stages.rpt
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING) --clock-slew-max $(CLOCK_SLEW_MAX) \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING).final --clock-slew-max $(CLOCK_SLEW_MAX) \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt
 	set -o pipefail; $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
