@@ -11,7 +11,9 @@ cluster.
 
 The block is one flat level in ASAP7 at 1.41 GHz, with every macro placed at
 the top. The sizing parameter is ``LANES``, planned at 8 and accepted from 6
-to 10. All figures below are for 8 lanes. What is seen at the ports and
+to 10. The unit is built at two levels from the same RTL: ``rbu`` with 8
+lanes, and the ten-lane configuration ``rbu10``. Figures are for ``rbu``
+unless the text names ``rbu10``. What is seen at the ports and
 registers, and the rules that the cluster keeps, are in the interface
 document (Interface of the speculation and rollback unit). This document is
 the plan behind it.
@@ -50,6 +52,71 @@ buffer share to 6.99% against the 7% limit at its first routed run
 planned 8 lanes and correct the planned size to about 36,000 cells at
 synthesis and 46,500 after layout (run ``route-8lanes``). Nothing was added
 to reach a size.
+
+Ten-lane level
+~~~~~~~~~~~~~~
+
+The ten-lane configuration ``rbu10`` is the unit's first derivative. It
+stands at the top of the accepted range, and so nearest the planned cell
+count. Its top module ``rbu10`` instantiates ``rbu`` with ``LANES`` = 10 and
+holds no other logic, so both levels share the frozen RTL of ``rbu``.
+Clocks, modes, port names, port budgets, Vt rules and scan are those of
+``rbu``. Each level has its own design file, sign-off configuration, limits,
+outline, layout settings, supply feed, build folder and views, chosen by
+``make TARGET LEVEL=rbu10``, so that a build of ``rbu10`` never rewrites a
+file of ``rbu``.
+
+.. list-table:: The two levels
+   :header-rows: 1
+
+   * - Figure
+     - ``rbu``
+     - ``rbu10``
+   * - Lanes, records per cycle (capture and restore)
+     - 8
+     - 10
+   * - Standard cells at synthesis
+     - 36,179
+     - 42,321
+   * - Registers
+     - 10,271
+     - 12,288
+   * - Cell area at scan-flop size (um2)
+     - 6,416.8
+     - 7,610.6
+   * - Macros, macro area (um2)
+     - 38, 23,546.3
+     - 46, 27,759.8
+   * - Macro clock pins
+     - 40
+     - 48
+   * - North pins
+     - 1,440
+     - 1,800
+   * - Die (um)
+     - 272.565 x 181.710
+     - 295.650 x 197.100
+   * - Core (um)
+     - 268.218 x 177.390
+     - 291.330 x 192.780
+   * - Starting utilization
+     - 63.0%
+     - 63.0%
+
+Both columns are those of the netlist that each outline was computed from:
+``rbu``'s at RTL freeze, and ``rbu10``'s first synthesis with scan flops,
+which gives 42,367 instances with the macros and which runs
+``route-rbu10-first`` and ``signoff-rbu10`` both used. The cells are counted
+before layout, and their count differs a little from the earlier trial of
+run ``synth-lanes`` above.
+
+``rbu10``'s outline is derived as ``rbu``'s was. Its 7,610.6 um2 of cells
+and 27,759.8 um2 of macros need 56,143 um2 of core at 63%. The outline script
+grows a 3:2 die with the 2.16 um margin by rows of 0.27 um until its core,
+cut to whole 0.054 um sites, holds that much. It stops at 714 rows, a core of
+291.330 x 192.780 um (56,163 um2, 62.98% used) in a die of
+295.650 x 197.100 um. The outline was fixed before the level's first routed
+run and stays fixed.
 
 Units
 -----
@@ -310,6 +377,47 @@ one edge. The north edge carries 1,440 pins on M5, 0.144 to 0.192 um apart withi
 a lane's slice. The south edge carries 534, the east 157 and the
 west 122.
 
+Ten log columns
+~~~~~~~~~~~~~~~
+
+``rbu10`` keeps the same plan with ten log columns. The macro script takes
+the column pitch as the core width over the lane count, cut to whole sites,
+which gives 29.106 um. The two macros of a column take 25.080 um, so each
+column's channel is 4.026 um wide. That is under the 14 um tap limit, so all
+10 channels are placement blockages and carry routes only. The log field
+keeps its depth of 84.9 um (78.048 to 162.912 um) under the 32 um north
+band. The taller core leaves a middle band of 27 um between the image macros
+and the field (50.0 to 77.0 um), against 11.6 um at eight lanes. The image
+pairs stand at 41.8 and 167.3 um with 20 um channels, and the prediction
+register files at x = 270.0 um, stacked from 11.0 to 69.2 um.
+
+- North band: ten lane slices of 29.1 um, 13% narrower than at eight lanes,
+  each with its port registers, encoder, decoder and restore buffer under its
+  own 180 pins. The north edge carries 1,800 pins on M5, 0.144 to 0.192 um
+  apart within a slice. The other edges carry the same pins as ``rbu``.
+- Lane fences: each lane's capture unit (port registers and encoder), its
+  read data, tag and syndrome registers and the clock gates in front of them
+  start in a fence along the bottom 12 um of the lane's north slice, between
+  its log column's edges and a halo above the field.
+
+The fences are there because of what the placer did without them. At ten
+lanes the timing-driven placer pulled most of each lane's read pipeline
+(read data, tag and syndrome registers, and the restore buffer behind them)
+into the taller middle band, across the field from the lane's restore ports.
+The pipeline's clock gates then fed registers on both sides of the field,
+and the clock nets that crossed it broke the 60 ps slew limit (see Clock
+tree). With the fenced registers in the slice, the rest of the pipeline
+follows them, as it did unasked at eight lanes. With the read pipeline alone
+in the fence, the placer then moved 791 of the 880 capture port registers
+across the field, and the scan enable nets that followed them broke the
+slew limit at their pins at SS, so the capture units joined the fence. The
+fences hold through the global placements and are removed after the
+incremental placement, so that repair and clock buffers may use the whole
+band. A fence takes only the
+bottom of the slice, because the placer keeps every cell that is not a
+member out of a fence, and a fence over the whole slice pushed the taps and
+port buffers across the field. ``rbu`` has no fences.
+
 Clock tree
 ----------
 
@@ -330,7 +438,66 @@ network is held to 60 ps of slew at the typical corner. Hold at
 the 3,196 macro inputs is closed at the fast corner with delay cells. The
 plan is 320 ps of insertion against the 380 ps limit, and skew within 40 ps
 against 60 ps. ``hclk`` has its own small tree from the west edge. Scripts
-find macro clock pins by their Liberty clock attribute.
+find macro clock pins by their Liberty clock attribute, never by a list. The
+query finds 40 at eight lanes and 48 at ten: one on each of the 4 log macros
+of a lane, one on each image macro, and a read and a write clock on each
+register file.
+
+``rbu10`` builds the same tree from a root at (147.9, 63.5) um in its middle
+band. The table gives its final layout in run ``signoff-rbu10``, from the
+clock and area reports of ``make measure``, beside the first ten-lane layout
+(run ``route-rbu10-first``), which had no lane fences.
+
+.. list-table:: Clock tree of ``rbu10``
+   :header-rows: 1
+
+   * - Figure
+     - ``route-rbu10-first``
+     - ``signoff-rbu10``
+     - Limit
+   * - Skew over registers and macro pins, SS / TT / FF
+     - 53.9 / 52.2 ps / not read
+     - 58.6 / 47.5 / 41.8 ps
+     - 60 ps
+   * - Insertion delay, SS
+     - 329.4 ps
+     - 307.5 ps
+     - 380 ps
+   * - Clock-network slew, worst pin at TT
+     - 64.4 ps, 10 pins over
+     - 50.8 ps
+     - 60 ps
+   * - Macro pins from the register mean after the tree, SS
+     - -15.1 to +8.8 ps
+     - -6.3 to +21.5 ps
+     - 10 ps
+   * - Macro pins from the register mean on the final layout, SS / FF
+     - -6.8 to +7.7 / -8.6 to +7.8 ps
+     - -8.4 to +9.6 / -9.1 to +7.9 ps
+     - 10 ps
+   * - Hold buffers, share of cell area
+     - 5.55%
+     - 3.89%
+     - 7%
+   * - SLVT, share of cells
+     - 5.51%
+     - 7.55%
+     - 25%
+
+Every macro clock pin of the final layout lies within 10 ps of the register
+mean at every corner. After the tree 2 of the 48 do not: the high
+prediction register file's write and read clocks reach +21.5 ps at SS and
++15.5 ps at FF. The miss stands as the open item
+``rbu10.clock.macro_window.tree``. With the lanes' pipelines in their north
+slices the register tree is about 30 ps shorter than at the first layout,
+and the trim finds no ungated tree net within reach whose arrival suits a
+25 fF macro clock pin at the east edge. The ECO brings both pins into the
+window on the routed layout. The skew of 58.6 ps at SS leaves 1.4 ps of the
+60 ps limit.
+
+The plan put the hold buffer share at 6% or less by placing the macro clock
+pins early in their window. The share came down to 3.89% through the
+shorter tree that the fences gave instead.
 
 Power
 -----
@@ -361,6 +528,20 @@ takes the power of its Liberty view at the workload's activity (about
 both toggle) plus the 4 mW of the specification's estimate, so the macros
 count 310.9 mW against the 152 mW planned. Both the macro power and the
 drop are estimates.
+
+``rbu10`` has 46 macros, 184 mW at the specification's estimate. Its feed
+keeps the pads, the 40 um pitch and the stagger, and is laid out anew on the
+wider core by its own IR stage, so that a build of one level never moves the
+other's feed. The 14 by 9 bump sites over its core give VDD 35 bumps (7
+columns by 5 rows, the outer rows and the west column) and VSS 28 (7 by 4,
+the east column among them). The prediction register files now lie under a
+VSS column, and each VSS bump carries 1.25 times the current of a VDD bump.
+The flow's IR stage read 1.34% on VDD and 1.03% on VSS on the level's first
+placed database (run ``route-rbu10-first``), with 4 mW for each macro.
+Sign-off's drop at the workload's power, with each macro's Liberty power
+plus 4 mW (375.2 mW of macros), was 2.10% on VDD at the bank 0 tag macro of
+lane 9 and 2.19% on VSS at the low prediction register file in run
+``signoff-rbu10``, against 3%.
 
 Threshold voltages
 ------------------
@@ -656,8 +837,9 @@ event in the cycle of a write of 1 to its bit.
      - CI, sign-off
    * - R12, 40 macro clock pins
      - ``make measure``, ``make measure-bad``
-     - The tree must reach exactly 40 macro clock pins at every stage that
-       is judged, and a table without one of them must fail.
+     - The tree must reach exactly the macro clock pins that the layout's
+       macros mark as clocks in their Liberty views, 40 for ``rbu``, at every
+       stage that is judged, and a table without one of them must fail.
      - sign-off
    * - S1, values received before a rollback
      - bench ``cases`` (review case 1)
@@ -757,10 +939,12 @@ event in the cycle of a write of 1 to its bit.
        step is checked in every cycle.
      - CI, sign-off
    * - ``LANES`` from 6 to 10
-     - ``make bench-lanes``, ``make model-tests``
-     - ``workload``, ``rollback1`` and ``logfull`` at 6 and 10 lanes, with the
-       throughput equal to the lane count. ``make bench-throughput-bad`` must
-       refuse the 10-lane figures as 8 lanes. Other runs use 8 lanes.
+     - ``make bench-lanes``, ``make model-tests``, ``rbu10``'s bench
+     - ``workload``, ``rollback1`` and ``logfull`` of ``rbu`` at 6 lanes,
+       with the throughput equal to the lane count. ``make
+       bench-throughput-bad`` must refuse the 6-lane figures as 8 lanes.
+       Ten lanes are the level ``rbu10``, whose bench runs every test (see
+       Ten-lane level below). Other runs of ``rbu`` use 8 lanes.
      - CI
    * - Reference model
      - ``make model-tests``
@@ -805,3 +989,124 @@ These items are not shown, or only in part:
 - Sign-off's bench keeps to the ports, where a status event that meets a
   write of 1 to its ``STATUS`` bit in one cycle cannot be told from one a
   cycle later. Only ``make bench`` checks that cycle.
+
+Ten-lane level
+~~~~~~~~~~~~~~
+
+Every item above holds for ``rbu10`` as well, at 10 lanes where it names 8.
+``make TARGET LEVEL=rbu10`` runs the same targets on the ten-lane level, and
+``make ci`` runs the chains of both levels side by side (``rbu10`` at 6
+threads). The table adds what the ten-lane level must show of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 46 14
+
+   * - Item
+     - Runs
+     - Check that fails
+     - Where
+   * - Capture and restore at 10 records per cycle
+     - bench ``workload`` of ``rbu10``, sign-off ``goals``
+     - Both figures of the workload must be exactly 10 records per cycle
+       (``make bench-throughput`` at 10 lanes), and sign-off's goals need at
+       least 10 of each, squash within 4 cycles and the first restore
+       record within 6.
+     - CI, sign-off
+   * - Every bench run at ten lanes without a parameter override
+     - the 12 bench runs of ``rbu10``, sign-off ``design`` and ``bench``
+     - The define of ``rbu10``'s design file selects ``rbu10`` as the
+       device under test and the bench's own lane count of 10. Sign-off's
+       design check must find no override of a design parameter, and every
+       run must end with ``BENCH PASS``.
+     - CI, sign-off
+   * - Bench on ``rbu10``'s netlists
+     - sign-off ``gatesim``
+     - Every bench run must pass on the synthesized and the final netlist of
+       ``rbu10``.
+     - sign-off
+   * - Coverage and mutants at ten lanes
+     - sign-off ``coverage`` and ``mutants`` (``make quality LEVEL=rbu10``)
+     - The bars of ``rbu`` apply to the ten-lane RTL and bench.
+     - CI, sign-off
+   * - Four-state reset of ``rbu10``
+     - ``make reset-sim LEVEL=rbu10``, ``reset-sim-bad``
+     - As for ``rbu``, on ``rbu10``'s RTL and synthesized netlist, with all
+       ten lanes' ``capture_ready`` and ``restore_valid`` among the control
+       outputs. The copy without the reset of ``image_out_valid`` must fail.
+     - CI, sign-off
+   * - Scan shift through ``rbu10``'s 16 chains
+     - ``make scan-sim LEVEL=rbu10``, ``scan-sim-bad``
+     - All 16 chains of the routed netlist (15 of 813 or 814 flops on
+       ``clk``, chain 15 of 81 on ``hclk``) must pass, and a copy with chain
+       7 broken must fail on that chain alone.
+     - CI, sign-off
+   * - Floorplan and scan targets of ``rbu10``
+     - ``make check-final LEVEL=rbu10``, ``check-floorplan-bad``,
+       ``check-root-bad``
+     - The check reads ``rbu10``'s outline and settings. The die must be 3:2
+       and equal to the generated outline, starting utilization 63%, placed
+       utilization 61% to 72%, no macro turned or wrongly faced, the 10 log
+       channels blocked, every lane's pins inside its slice, the clock root
+       in the middle band clear of the keep-outs, nothing above M7 and all
+       16 chains traced. The copies with a turned macro and with the root at
+       the die centre must fail.
+     - CI, sign-off
+   * - Clock tree of ``rbu10``
+     - ``make measure LEVEL=rbu10``, ``measure-bad``
+     - Skew over registers and the 48 macro clock pins within 60 ps,
+       insertion within 380 ps, every clock-network pin within 60 ps of slew
+       at TT, and every macro pin within 10 ps of the register mean after the
+       tree and on the final layout. The tree must reach all 48 macro clock
+       pins. The window after the tree is an open item (see below).
+     - sign-off
+   * - Area of ``rbu10``
+     - ``make measure LEVEL=rbu10``
+     - Hold buffers under 7% of cell area and SLVT at most 25% of cells on
+       the final layout.
+     - sign-off
+   * - Route of ``rbu10``
+     - ``make check-route LEVEL=rbu10``, ``check-route-bad``
+     - No router marker, and no negative slack at either corner in either
+       mode that the open items do not list.
+     - CI, sign-off
+   * - Early check of ``rbu10``
+     - ``make early LEVEL=rbu10``
+     - Sign-off's early check on ``rbu10``'s placed DEF must pass.
+     - CI
+   * - Equivalence of ``rbu10``
+     - ``make flow-eq LEVEL=rbu10``, sign-off ``equiv`` and ``rtl``
+     - The routed netlist must be proved equal to ``rbu10``'s RTL, and the
+       final netlist to the synthesized one.
+     - CI, sign-off
+   * - Supply drop of ``rbu10``
+     - sign-off ``ir`` on ``rbu10``'s own feed
+     - The static drop on each rail at the workload's power must stay within
+       3%.
+     - sign-off
+   * - Views and integration tables of ``rbu10``
+     - ``make views LEVEL=rbu10``, ``views-bad``,
+       ``integration-tables-check``, sign-off ``rebuilt``
+     - The views must agree with each other, the four broken copies must
+       fail, the committed tables must equal those of the build, and the
+       released views must equal the rebuilt ones.
+     - sign-off
+   * - Sign-off of ``rbu10``
+     - ``make signoff LEVEL=rbu10``
+     - Every check of ``signoff/rbu10.toml`` at both corners and in both
+       modes, with the project's checks above.
+     - sign-off
+   * - ``rbu`` unchanged by ``rbu10``
+     - sign-off ``goals`` and ``rebuilt`` of ``rbu`` after a ``rbu10`` build
+     - ``rbu``'s die area must stay on its locked figure and its released
+       views must equal the rebuilt ones.
+     - sign-off
+
+What run ``signoff-rbu10`` showed is given with each check in the design
+review (Design review, rows D1 to D5 and C4). These items are not shown,
+or only in part:
+
+- Every macro clock pin within 10 ps of the register mean after the tree.
+  2 of 48 lie outside the window there (up to +21.5 ps at SS), which the
+  open item ``rbu10.clock.macro_window.tree`` lists. On the final layout
+  every pin is inside it.
