@@ -17,6 +17,15 @@ run's pin order, latency files, scan chain list and LEF, and ``make
 signoff`` fails if its own build gives other tables
 (``make integration-tables-check``).
 
+The ten-lane configuration ``rbu10`` is handed off in the same way, as one
+flat macro of 295.650 um by 197.100 um with the same clocks, port names,
+layers and scan. Its lane ports are ten lanes wide (``capture_record`` and
+``restore_record`` are 880 bits). Each section below gives ``rbu10``'s
+figures after those of ``rbu``. They come from run ``signoff-rbu10`` (``make
+signoff LEVEL=rbu10`` on the checkout at commit ``5bcc028``) unless the text
+names another run, and its generated tables are written by ``make
+integration-tables LEVEL=rbu10`` from that run's views.
+
 Pins
 ----
 
@@ -33,6 +42,25 @@ image buses on either side. The east and west pins take only the lowest
 62 um of their edges, next to the resolve unit and the AHB slave.
 
 .. include:: integration_tables.rst
+   :start-after: .. begin-pins
+   :end-before: .. end-pins
+
+Ten lanes
+~~~~~~~~~
+
+``rbu10`` has the same pin shapes and layers, and the same order along each
+edge. Its north edge carries 1,800 pins, 180 for each lane in a slice above
+the lane's own log column, with lane 0 at the west end. A slice spans
+27.9 um from its first pin to its last, and a new slice begins every 29.1 um,
+so neighbouring slices are 1.15 to 1.20 um apart. Within a slice most pins
+stand at a 0.144 um pitch (1,338 of the 1,799 gaps along the edge) and the
+rest at 0.192 um, so the lane ports sit closer together than on ``rbu``.
+The south edge carries the same 534 pins at a least pitch of 0.240 um, with
+``clk`` and ``rst_n`` near its centre about 2 um from the image buses. The
+east pins take 11.1 to 69.0 um of their edge and the west pins 2.5 to
+76.7 um.
+
+.. include:: integration_tables_rbu10.rst
    :start-after: .. begin-pins
    :end-before: .. end-pins
 
@@ -55,6 +83,13 @@ pins.
    :start-after: .. begin-abstract
    :end-before: .. end-abstract
 
+``rbu10``'s abstract has the same layers and obstructions over its own
+outline. Its M9 carries 36 ``VDD`` and 35 ``VSS`` straps.
+
+.. include:: integration_tables_rbu10.rst
+   :start-after: .. begin-abstract
+   :end-before: .. end-abstract
+
 Clock latency at the ports
 --------------------------
 
@@ -70,6 +105,14 @@ whole latency, about 256 ps at SS, which is more than the 248 ps that the
 east budget leaves inside the block.
 
 .. include:: integration_tables.rst
+   :start-after: .. begin-latency
+   :end-before: .. end-latency
+
+For ``rbu10`` the reference pins and arrivals are these. Its mean register
+arrival of ``clk`` at SS is 263.2 ps, so the whole latency again exceeds the
+east budget.
+
+.. include:: integration_tables_rbu10.rst
    :start-after: .. begin-latency
    :end-before: .. end-latency
 
@@ -106,6 +149,19 @@ path inside the block with about 2 ps. A negative flat reading comes back
 to the block as an ECO, because the repair is a hold buffer inside it. The
 block has not yet been timed flat inside a chip. Where the timing models and
 flat timing disagree, flat timing is the reference.
+
+``rbu10`` is timed flat in the same way, from ``rbu10.v`` and
+``rbu10_CORNER.spef`` with the same exceptions. Sign-off's worst hold figures at FF
+inside it are +7.6 ps between two flops (a scan shift between neighbouring
+image output registers), +3.3 ps from a resolve port register into the low
+prediction register file and +2.9 ps from ``scan_in[15]``. With the
+allowance above the last two would read below zero in flat timing, so they
+are the first paths to check there.
+
+Sign-off's mean arrivals for ``rbu10`` agree with its table within 0.1 ps
+at every corner. Its port registers lie within 30.8 ps of the ``clk`` mean
+at SS (limit 35.45 ps) and within 0.5 ps of the ``hclk`` mean at every
+corner.
 
 Port budgets
 ------------
@@ -171,7 +227,8 @@ synchronizer, its wire is bounded to one period of its clock (709 ps and
 the synchronizer retimes it. ``scan_en`` is held at 0 in ``func`` and at 1
 in ``shift``, so neither mode times it. Every input is driven by a
 ``BUFx2_ASAP7_75t_L``, the clocks by a ``BUFx4_ASAP7_75t_L``, and every
-output drives 4 fF.
+output drives 4 fF. ``rbu10`` takes the same shares, drivers and loads,
+which its own limits hold as ``rbu``'s do.
 
 Slack left
 ~~~~~~~~~~
@@ -215,6 +272,40 @@ The hand-off SDC reads output setup 18 to 29 ps lower than sign-off does at
 SS (for example +43.5 against +68.5 ps at ``resolve_commit_step[2]``), so
 the table errs on the safe side there. Input hold agrees with sign-off's
 within 2 ps.
+
+.. list-table:: Slack left at the ports of ``rbu10``, ``func``, run ``signoff-rbu10`` (ps)
+   :header-rows: 1
+
+   * - Edge
+     - Input setup, SS (sign-off)
+     - Input hold, SS
+     - Input hold, FF
+     - Output setup, SS
+   * - North
+     - +41.5 (``restore_ready[3]``)
+     - +35.3 (``restore_ready[6]``)
+     - +6.0 (``capture_record[390]``)
+     - +112.9 (``capture_ready[8]``)
+   * - East
+     - +28.3 (``resolve_value[63]``)
+     - +23.8 (``resolve_step[5]``)
+     - +12.7 (``resolve_step[7]``)
+     - +37.0 (``resolve_squash_step[6]``)
+   * - South
+     - +21.4 (``image_out_ready``)
+     - +39.5 (``image_in_data[122]``)
+     - +15.3 (``image_in_data[122]``)
+     - +55.5 (``image_out_data[126]``)
+   * - West
+     - +89.1 (``scan_in[5]``)
+     - +18.8 (``scan_in[15]``)
+     - +3.0 (``scan_in[15]``)
+     - +82.7 (``scan_out[1]``)
+
+The columns are read as for ``rbu``. The hand-off SDC again reads output
+setup lower than sign-off does (+37.0 against +70.1 ps at
+``resolve_squash_step[6]``), and input hold at FF agrees with sign-off's
+within 0.1 ps at ``scan_in[15]``.
 
 Resets
 ------
@@ -315,6 +406,15 @@ a random segment and a walking zero through every chain and checks every
 flop and every ``scan_out`` bit. All 16 chains passed in run
 ``signoff-closure``.
 
+``rbu10`` has the same 16 chains on the same ports. Chains 0 to 14 hold
+813 or 814 ``clk`` flops each and chain 15 the 81 ``hclk`` flops, so chains
+0, 5, 10 and 15 invert and the others do not. All 16 chains passed the scan
+shift simulation of ``rbu10``'s routed netlist in run ``signoff-rbu10``.
+
+.. include:: integration_tables_rbu10.rst
+   :start-after: .. begin-scan
+   :end-before: .. end-scan
+
 ``rbu_shift.sdc`` times shift mode. Both clocks are at 10 ns with the
 uncertainty (21 ps setup, 8 ps hold) and derates of ``func``. Every port's
 external delay is 50% of the period from the same reference pins, with a
@@ -361,6 +461,36 @@ positions are planning values, and no other array was analysed, so a chip
 bump plan that differs must be analysed again on the block's grid. In a
 hierarchy the drop limit is shared between the levels, because their drops
 add.
+
+``rbu10`` has a feed of its own, laid out by its own IR stage on its wider
+core with the same pads, pitch and stagger. The 14 by 9 bump sites over its
+core give VDD the outer rows and the west column, and VSS the east column,
+so the prediction register files at the east edge now lie under a VSS
+column. Each VSS bump carries 1.25 times the current of a VDD bump.
+``signoff/bumps_rbu10.toml`` lists every point.
+
+.. list-table:: Assumed bumps and drop of ``rbu10``, workload power at TT, run ``signoff-rbu10``
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - First bump centre (um)
+     - Worst static drop
+     - At
+   * - VDD
+     - 35 (7 columns by 5 rows)
+     - (17.825, 18.550)
+     - 14.7 mV, 2.10%
+     - the bank 0 tag macro of lane 9, (289.1, 142.1) um
+   * - VSS
+     - 28 (7 columns by 4 rows)
+     - (37.825, 38.550)
+     - 15.3 mV, 2.19%
+     - the low prediction register file, (274.2, 24.9) um
+
+The worst VSS drop still sits at the low prediction register file,
+although a VSS column now lies over it. The pitch and positions are
+planning values here as well.
 
 Power
 -----
@@ -414,6 +544,46 @@ only their Liberty power there, and the figures in brackets add the same
 152.0 mW as sign-off does. The report takes every clock gate as open, so
 the idle figure lies above the workload's logic power.
 
+.. list-table:: Power of ``rbu10`` by mode at TT (mW)
+   :header-rows: 1
+
+   * - Mode and activity
+     - Total
+     - Macros
+     - Internal
+     - Switching
+     - Leakage
+     - Run
+   * - ``func``, workload activity (sign-off)
+     - 412.1
+     - 375.2
+     - 200.4
+     - 21.7
+     - 6.0
+     - ``signoff-rbu10``
+   * - ``func``, clocks alone (estimate)
+     - 220.5 (404.5)
+     - 188.1 (372.1)
+     - 206.5
+     - 8.0
+     - 6.0
+     - ``signoff-rbu10`` layout
+   * - ``shift`` at 10 ns, activity 0.5 (estimate)
+     - 26.7 (210.7)
+     - 19.2 (203.2)
+     - 16.8
+     - 3.9
+     - 6.0
+     - ``signoff-rbu10`` layout
+
+The workload is the same 13.8 us of traffic at 10 records per cycle.
+Internal, switching and leakage power come to 228.1 mW, and sign-off adds
+4 mW for each of the 46 macros, 184.0 mW. The two estimates are ``make
+power-modes LEVEL=rbu10`` on the layout of run ``signoff-rbu10``, rebuilt
+from a clean clone of commit ``5bcc028``, whose final timing report and
+endpoints were equal to the run's. The figures in brackets add the same
+184.0 mW.
+
 Estimates
 ---------
 
@@ -427,7 +597,8 @@ rest on them and are estimates:
 - power and static drop, in which each macro takes its Liberty power at the
   workload's activity (about 4.0 mW for an SRAM and 7.7 mW for a register
   file) plus 4 mW, so that the macros count 310.9 mW against the 152 mW
-  that the specification plans.
+  that the specification plans (375.2 mW against 184 mW for the 46
+  macros of ``rbu10``).
 
 Hand-off views
 --------------
@@ -503,6 +674,14 @@ views``).
 
 ``rbu.sdc`` in the build folder is only the input of the timing models and
 is not handed off.
+
+``make views LEVEL=rbu10`` writes the same views under ``rbu10`` names into
+``rbu10``'s own build folder, and the same seven files are committed in
+``views/`` under those names, which sign-off's ``rebuilt`` check of
+``rbu10`` holds equal to the rebuilt ones. Its timing models have 1,356
+setup, 1,354 hold and 1,236 clock-to-output arcs, with the same 18 input
+bits that drive nothing. In run ``signoff-rbu10`` every item of the views'
+check passed and each of the four broken copies failed.
 
 Timing models
 ~~~~~~~~~~~~~
