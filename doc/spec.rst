@@ -1110,3 +1110,12 @@ or only in part:
   2 of 48 lie outside the window there (up to +21.5 ps at SS), which the
   open item ``rbu10.clock.macro_window.tree`` lists. On the final layout
   every pin is inside it.
+- A whole ``make signoff LEVEL=rbu10`` that passes. In run
+  ``signoff-rbu10`` the sign-off itself ended in SIGNOFF PASS, but two of the
+  project's checks failed. The integration tables check compared with tables
+  of an earlier layout, which have since been written from this run. The
+  flow against sign-off failed because the flow read up to 2.03 ps more
+  setup slack and up to 1.15 ps more hold slack than sign-off at some of its
+  20 worst endpoints, against 2 ps and 0.5 ps.
+- ``rbu``'s ``goals`` and ``rebuilt`` after a ``rbu10`` build have not run
+  in a whole sign-off of ``rbu``.
