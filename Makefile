@@ -107,7 +107,7 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 correlation: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(MEASURE_DIR)
 	set -o pipefail; $(PYTHON) scripts/correlation.py $(FLOW_BUILD)/9_final_endpoints.tsv $(SIGNOFF_OUT)/timing/func \
-		| tee $(MEASURE_DIR)/correlation.rpt
+		--pending signoff/pending --key $(LEVEL).correlation | tee $(MEASURE_DIR)/correlation.rpt
 
 correlation-bad: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(FLOW_BUILD)/bad

@@ -102,6 +102,15 @@ Attempts
        across the field, and scan-enable groups spanned it. Now every
        capture, read and restore register of a lane is in its north
        slice, no slew is over its limit, skew 56.0 ps at SS; kept
+   * - ``trial-ports``
+     - a port whose buffer the placement's setup repair took out gets one
+       again
+     - sign-off's electrical check had failed ``trial-fence11``'s layout on
+       ``capture_valid[9]``, which fed logic with no buffer between. The
+       port and ``resolve_kind`` are buffered again at placement (``rbu``'s
+       placement needs none and is unchanged); setup +23.3 ps, and every
+       macro pin of the final layout inside the window; kept, the final
+       layout
 
 The fence is removed after the incremental placement, because the placer
 keeps every cell that is not a member out of a fence: with a fence over
@@ -117,54 +126,80 @@ Before and after
 
    * - Figure
      - ``route-rbu10-first``
-     - ``trial-fence11``, the final layout
+     - ``trial-ports``, the final layout
    * - Setup, hold (flow, SS and FF)
      - +18.2, +7.0 ps
-     - +12.6, +3.3 ps
+     - +23.3, +3.0 ps
    * - Skew, SS / TT
      - 53.9 / 52.2 ps
-     - 56.0 / 43.9 ps
+     - 58.6 / 47.5 ps
    * - Insertion delay, SS
      - 329.4 ps
-     - 299.3 ps
+     - 307.5 ps
    * - Clock-network slew, TT (limit 60)
      - 64.4 ps
-     - 52.5 ps
+     - 50.8 ps
    * - Macro pins after the tree, SS
      - -15.1 to +8.8 ps
-     - -18.4 to +10.0 ps
+     - -6.3 to +21.5 ps
    * - Macro pins after the ECO, SS / FF
      - -6.8 to +7.7 / -8.6 to +7.8 ps
-     - -8.1 to +11.6 / -10.3 to +8.9 ps
+     - -8.4 to +9.6 / -9.1 to +7.9 ps
    * - Hold buffers, SLVT
      - 5.55%, 5.51%
-     - 3.99%, 8.12%
+     - 3.89%, 7.55%
 
 What stays open
 ---------------
 
-The macro window is listed in ``signoff/pending`` as
-``rbu10.clock.macro_window``. With the lanes' pipelines in their north
-slices the register tree is about 30 ps shorter than at the first layout,
-and several macro buffers find no ungated tree net within reach whose
-arrival suits a 25 fF macro clock pin. The trim's choices (buffer size, a
-delay buffer, one of the nearest nets) move a pin in steps of 5 to 10 ps,
-and routing moves the macro pins by about 5 ps against the tree's
-estimate, so single pins land just outside the window on either side.
-The skew over registers and macro pins, 56.0 ps at SS, stays within the
-specification's 60 ps, so no timing limit rests on this miss; it is the
-plan's own rule for the macro branches that is not met.
+The macro window after the tree is listed in ``signoff/pending`` as
+``rbu10.clock.macro_window.tree``: two pins, the high prediction register
+file's write and read clocks, lie up to +21.5 ps from the register mean at
+SS. With the lanes' pipelines in their north slices the register tree is
+about 30 ps shorter than at the first layout, and the trim finds no
+ungated tree net within reach whose arrival suits a 25 fF macro clock pin
+at the east edge. Its choices (buffer size, a delay buffer, one of the
+nearest nets) move a pin in steps of 5 to 10 ps, and routing moves the
+macro pins by about 5 ps against the tree's estimate. The ECO brings
+every pin into the window on the routed layout, so the final layout meets
+the plan's rule; only the reading after the tree misses it.
 
-The hold buffer share, planned at 6% or less, is 3.99%. The lever was
+The hold buffer share, planned at 6% or less, is 3.89%. The lever was
 the shorter tree that the fences gave, not the early macro pins that the
 plan named: ``trial-fence7``, with the pins aimed early, gave 3.10% but
 broke the skew limit.
 
-A weakness of the ECO came out on the way: it reads slews and hold with
-the scan enable free, but the constraints read before that in the same
-session leave ``scan_en`` held at 0, so the scan-enable tree's slews are
-not seen there. The ECO of ``trial-fence10`` reported no slew violation
-where sign-off found four. The ECO is left as it is, because ``rbu``'s
-released layout depends on it; the project's floorplan of every capture
-and read register in its north slice keeps the scan-enable groups off the
-field.
+A weakness of the ECO came out on the way. It reads slews and hold with
+the scan enable free, after reading the constraints with the enable held
+at 0 in the same session. On ``trial-fence10``'s routed database it
+counted no slew violation, where sign-off found four on scan-enable pins
+and a session that read the constraints once, with the enable free,
+found the same four. The second reading most likely keeps the enable's
+case analysis from the first. The ECO is left as it is, because
+``rbu``'s released layout depends on it; the project's floorplan, with
+every capture and read register in its lane's north slice, keeps the
+scan-enable groups off the field.
+
+Flow against sign-off
+---------------------
+
+The whole sign-off of the final layout (run ``signoff-rbu10``, ``make
+signoff LEVEL=rbu10`` with ``--record``) ended in SIGNOFF PASS, setup
++21.4 ps and hold +2.9 ps. The comparison of the flow's slack with
+sign-off's failed:
+
+.. code-block:: text
+
+     13 of 20 within 2 ps, largest gap 2.03 ps
+   FAIL hold: the flow reads u_rbu.g_lane[4].u_lane.u_capture.record[21]$_DFF_P_/D +1.14 ps above sign-off, over 0.5 ps
+   FAIL hold: the flow reads u_rbu.u_resolve.u_prediction_low.u_rf/wdata_in[31] +0.77 ps above sign-off, over 0.5 ps
+
+The setup gaps are all on input port paths (the image and resolve port
+registers), where the budget counts from a reference register, and the
+flow reads them 1.8 to 2.0 ps better than sign-off. A trial that timed
+each corner in a session of its own, as sign-off does, left the hold gaps
+as they were and moved ``rbu``'s one pessimistic endpoint from -8.39 to
+-7.90 ps, so it was taken back. The cause is not found, and the item is
+listed as ``rbu10.correlation``. The correlation script refuses such a
+row once nothing fails under it; that was seen on ``rbu``'s endpoints
+with a copy of the pending list that named ``rbu.correlation``.

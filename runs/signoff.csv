@@ -17,3 +17,21 @@ rbu,setup_slack_ns,0.004942
 rbu,synth_cells,36032
 rbu,timed_endpoints,49445
 rbu,wire_length_um,570941
+rbu10,bench_capture_per_cycle,10
+rbu10,bench_cycles,18956
+rbu10,bench_restore_latency,5
+rbu10,bench_restore_per_cycle,10
+rbu10,bench_squash_latency,4
+rbu10,cell_area_um2,8961.28
+rbu10,core_area_um2,56162.6
+rbu10,die_area_um2,58272.6
+rbu10,excepted_endpoints,420
+rbu10,exceptions,9
+rbu10,hold_slack_ns,0.002949
+rbu10,max_delays_ns,12.709
+rbu10,period_ns,0.709
+rbu10,power_mw,412.135
+rbu10,setup_slack_ns,0.021418
+rbu10,synth_cells,42321
+rbu10,timed_endpoints,58825
+rbu10,wire_length_um,910409

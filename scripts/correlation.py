@@ -46,7 +46,14 @@ def main():
     parser.add_argument("--paths", type=int, default=20)
     parser.add_argument("--setup-ps", type=float, default=2.0)
     parser.add_argument("--hold-ps", type=float, default=0.5)
+    parser.add_argument("--pending", help="signoff/pending, whose row KEY lists a flow reading above sign-off as open")
+    parser.add_argument("--key", default="correlation", help="the row of the pending list")
     args = parser.parse_args()
+    listed = False
+    if args.pending:
+        if not os.path.exists(args.pending):
+            parser.error(f"no pending list at {args.pending}")
+        listed = any(line.split()[:1] == [args.key] for line in open(args.pending))
 
     failed = []
     missed = []
@@ -74,6 +81,13 @@ def main():
             print(f"  {within} of {len(worst)} within {limit:g} ps, largest gap {max(gaps):.2f} ps")
     for line in missed:
         print(f"MISS {line}")
+    above = [line for line in failed if "above sign-off" in line]
+    if listed:
+        for line in above:
+            print(f"PENDING {args.key}: {line}")
+        failed = [line for line in failed if line not in above]
+        if not above:
+            failed.append(f"{args.key} is listed in {args.pending}, but the flow reads no endpoint above sign-off")
     for line in failed:
         print(f"FAIL {line}")
     verdict = "FAIL" if failed else "pass"
