@@ -203,3 +203,50 @@ as they were and moved ``rbu``'s one pessimistic endpoint from -8.39 to
 listed as ``rbu10.correlation``. The correlation script refuses such a
 row once nothing fails under it; that was seen on ``rbu``'s endpoints
 with a copy of the pending list that named ``rbu.correlation``.
+
+CI with both levels
+-------------------
+
+``.ci/run`` on a clean clone of ``82d17b9``, with a cleared environment and
+an empty ``HOME`` (run ``ci-both``), passed in 17 minutes 9 seconds. The
+reference model's tests and the proofs ran first, then the two chains side
+by side. Seconds by step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``rbu``
+     - ``rbu10``
+   * - sign-off's lock, design and bench
+     - 114
+     - 159
+   * - the bench's own runs (and ``bench-lanes`` for ``rbu``)
+     - 111 + 90
+     - 124
+   * - coverage and mutants
+     - 212
+     - 262
+   * - synthesis, reset simulation and its bad case
+     - 8
+     - 10
+   * - flow to the final layout
+     - 197
+     - 258
+   * - floorplan, root and route checks with their bad cases
+     - 23
+     - 34
+   * - scan shift simulation and its bad case
+     - 9
+     - 10
+   * - early check
+     - 91
+     - 109
+   * - equivalence of the routed netlist
+     - 23
+     - 27
+
+An earlier clean-clone run, at ``b2b95e2``, stopped at ``rbu10``'s flow:
+the ``rbu`` make had exported its own build folder, which the child make
+of ``rbu10`` took from the environment. The flow's build folder and
+netlist now follow the level whatever the environment holds.

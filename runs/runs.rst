@@ -214,3 +214,45 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,352
      - ``release_1_0.rst``
+   * - ``route-rbu10-first``
+     - the unchanged flow on ``rbu10``'s first synthesis and outline,
+       through the ECO; sign-off's timing and layout groups pass, the clock
+       report fails on slew and the macro window
+     - +16.3 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 8,921
+     - ``rbu10_closure.rst``
+   * - ``trial-slew`` to ``trial-ports``
+     - eleven trials of ``rbu10``'s floorplan and clock tree, each to the
+       final layout or stopped at global route
+     - +11.6 to +31.1 (flow)
+     - 0
+     - +1.1 to +7.3 (flow)
+     - 0
+     - 0
+     -
+     - ``rbu10_closure.rst``
+   * - ``signoff-rbu10``
+     - ``make signoff LEVEL=rbu10`` with ``--record`` at ``5bcc028``:
+       SIGNOFF PASS; the integration tables and the flow against sign-off
+       fail
+     - +21.4 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0
+     - 8,961
+     - ``rbu10_closure.rst``
+   * - ``ci-both``
+     - ``.ci/run`` on a clean clone of ``82d17b9`` with an empty ``HOME``,
+       both levels side by side: passes in 17 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu10_closure.rst``
