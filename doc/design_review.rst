@@ -225,9 +225,9 @@ the test or run that covers it.
        (``make check-final LEVEL=rbu10``) read ``rbu10``'s outline and
        settings and passed its 21 items with 10 lanes in their slices; the
        clock report reached all 48 macro clock pins and
-       ``measure-bad`` failed a table without one. ``rbu``'s ``goals`` and
-       ``rebuilt`` after a ``rbu10`` build have not yet run in a whole
-       sign-off of ``rbu``
+       ``measure-bad`` failed a table without one; run ``release-1.1``:
+       ``rbu``'s ``goals`` and ``rebuilt`` passed after a ``rbu10`` build in
+       the same clone
    * - D2
      - The feed file held points for the 268 um core. On the 291 um core the
        old VDD points fall between straps or on VSS straps, and the east

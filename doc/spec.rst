@@ -1102,20 +1102,18 @@ threads). The table adds what the ten-lane level must show of its own.
        views must equal the rebuilt ones.
      - sign-off
 
-What run ``signoff-rbu10`` showed is given with each check in the design
-review (Design review, rows D1 to D5 and C4). These items are not shown,
-or only in part:
+What runs ``signoff-rbu10`` and ``release-1.1`` showed is given with each
+check in the design review (Design review, rows D1 to D5 and C4). In run
+``release-1.1`` the whole ``make release`` of each level passed on a clean
+clone, with ``rbu``'s ``goals`` and ``rebuilt`` run after a ``rbu10`` build
+in the same clone. These items are not shown, or only in part, and stand in
+``signoff/pending``:
 
 - Every macro clock pin within 10 ps of the register mean after the tree.
   2 of 48 lie outside the window there (up to +21.5 ps at SS), which the
   open item ``rbu10.clock.macro_window.tree`` lists. On the final layout
   every pin is inside it.
-- A whole ``make signoff LEVEL=rbu10`` that passes. In run
-  ``signoff-rbu10`` the sign-off itself ended in SIGNOFF PASS, but two of the
-  project's checks failed. The integration tables check compared with tables
-  of an earlier layout, which have since been written from this run. The
-  flow against sign-off failed because the flow read up to 2.03 ps more
-  setup slack and up to 1.15 ps more hold slack than sign-off at some of its
-  20 worst endpoints, against 2 ps and 0.5 ps.
-- ``rbu``'s ``goals`` and ``rebuilt`` after a ``rbu10`` build have not run
-  in a whole sign-off of ``rbu``.
+- The flow against sign-off within 2 ps of setup and 0.5 ps of hold over
+  the 20 worst endpoints. The flow reads up to 2.03 ps more setup slack and
+  up to 1.15 ps more hold slack than sign-off at some of them, which the
+  open item ``rbu10.correlation`` lists.

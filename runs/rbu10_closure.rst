@@ -194,9 +194,9 @@ sign-off's failed:
    FAIL hold: the flow reads u_rbu.g_lane[4].u_lane.u_capture.record[21]$_DFF_P_/D +1.14 ps above sign-off, over 0.5 ps
    FAIL hold: the flow reads u_rbu.u_resolve.u_prediction_low.u_rf/wdata_in[31] +0.77 ps above sign-off, over 0.5 ps
 
-The setup gaps are all on input port paths (the image and resolve port
-registers), where the budget counts from a reference register, and the
-flow reads them 1.8 to 2.0 ps better than sign-off. A trial that timed
+The setup gaps are at the image output registers and the resolve port
+registers, which the flow reads 1.8 to 2.0 ps better than sign-off, 19 of
+the 20. A trial that timed
 each corner in a session of its own, as sign-off does, left the hold gaps
 as they were and moved ``rbu``'s one pessimistic endpoint from -8.39 to
 -7.90 ps, so it was taken back. The cause is not found, and the item is

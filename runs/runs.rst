@@ -256,3 +256,14 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``rbu10_closure.rst``
+   * - ``release-1.1``
+     - ``make release`` for ``rbu`` and for ``rbu10`` on a clean clone of
+       ``b6ae994`` beside the lock, both at the release bars: SIGNOFF PASS
+       for each; ``rbu`` equal to release 1.0
+     - +4.9 / +21.4 (sign-off)
+     - 0
+     - +7.4 / +2.9 (sign-off)
+     - 0
+     - 0
+     - 7,352 / 8,961
+     - ``release_1_1.rst``
