@@ -96,3 +96,9 @@ max = 4
 [[goal]]
 figure = "bench_restore_latency"
 max = 6
+
+# OUTLINE, fixed from the first synthesis with scan flops: 295.650 um by 197.100 um, 3:2 at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 58272.0
+max = 58273.5

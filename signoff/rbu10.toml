@@ -57,14 +57,6 @@ model = ["tb/macros/fakeram7_64x256.v"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
 
-# OUTLINE
-# Fixed from the level's first synthesis with scan flops: 295.650 um by 197.100 um, 3:2 at 63% starting
-# utilization. The locked limits of this level do not hold it yet, so it stands here.
-[[goal]]
-figure = "die_area_um2"
-min = 58272.0
-max = 58273.5
-
 # PORT BUDGETS OF THE SCAN PORTS IN FUNCTIONAL MODE
 # The specification budgets the scan ports in shift mode only. In functional mode scan_out carries the last
 # flop of each chain and scan_in reaches no timed path, so they keep the shift budget's share of the period.
