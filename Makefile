@@ -9,35 +9,50 @@ export FLOW_HOME
 # LEVELS
 # LEVEL picks the level that a target builds: rbu, the eight-lane block, or rbu10, the ten-lane configuration. Each
 # level has its own design file, outline, supply feed, settings, build folder and views, so that a build of one
-# never rewrites a file of the other.
+# never rewrites a file of the other. A level named BASE_eco1 is the functional ECO eco1 on BASE's released routed
+# database: it takes BASE's outline, settings and supply feed, and has its own design file, build folder and views.
 LEVEL ?= rbu
-LEVELS := rbu rbu10
+LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS), not $(LEVEL))
 endif
-TOP := $(LEVEL)
-ifeq ($(LEVEL),rbu)
-BUILD := build
-DESIGN_JSON := design.json
-LEVEL_SUFFIX :=
+ECO := $(if $(filter %_eco1,$(LEVEL)),eco1)
+BASE_LEVEL := $(LEVEL:_eco1=)
+TOP := $(BASE_LEVEL)
+ifeq ($(BASE_LEVEL),rbu)
+BASE_BUILD := build
+BASE_DESIGN_JSON := design.json
+BASE_SUFFIX :=
 THREADS ?= 8
+else
+BASE_BUILD := build/$(BASE_LEVEL)
+BASE_DESIGN_JSON := designs/$(BASE_LEVEL).json
+BASE_SUFFIX := _$(BASE_LEVEL)
+THREADS ?= 6
+endif
+ifeq ($(ECO),)
+BUILD := $(BASE_BUILD)
+DESIGN_JSON := $(BASE_DESIGN_JSON)
+LEVEL_SUFFIX := $(BASE_SUFFIX)
 else
 BUILD := build/$(LEVEL)
 DESIGN_JSON := designs/$(LEVEL).json
 LEVEL_SUFFIX := _$(LEVEL)
-THREADS ?= 6
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-FLOW_OUTLINE := flow/outline$(LEVEL_SUFFIX).tcl
-FLOW_LEVEL_SETTINGS := $(wildcard flow/settings$(LEVEL_SUFFIX).tcl)
-BUMPS_FILE := signoff/bumps$(LEVEL_SUFFIX).toml
+FLOW_OUTLINE := flow/outline$(BASE_SUFFIX).tcl
+FLOW_LEVEL_SETTINGS := $(wildcard flow/settings$(BASE_SUFFIX).tcl)
+BUMPS_FILE := signoff/bumps$(BASE_SUFFIX).toml
 export LEVEL TOP
+
+include eco/eco.mk
 
 include tools/tools.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
 include constraints/constraints.mk
 include flow/flow.mk
+include eco/eco_flow.mk
 include flow/views.mk
 include tb/tb.mk
 include model/model.mk
@@ -68,10 +83,10 @@ help:
 	@echo "BUILD is build for rbu and build/rbu10 for rbu10."
 
 # SIGN-OFF GROUPS RUN IN CI
-function:
+function: $(ECO_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-function
 
-quality:
+quality: $(ECO_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage,mutants --out $(BUILD)/signoff-quality
 
 early: $(FLOW_BUILD)/6_place.def
@@ -84,18 +99,22 @@ model-tests:
 flow-eq: $(FLOW_BUILD)/final.odb
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/eq-final EQ_HINTS=none
 
+ROUTE_STAGES := $(if $(ECO),eco_patch eco_hold eco_setup,8_2_route 8_3_eco 8_4_eco)
+
 check-route: $(FLOW_BUILD)/9_final.rpt
-	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending
+	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending --stages $(ROUTE_STAGES)
 
 # The route check must fail on a copy of the final report with a fast-corner hold slack made negative.
 check-route-bad: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(FLOW_BUILD)/bad/route
-	cp $(FLOW_BUILD)/8_2_route_drc.rpt $(FLOW_BUILD)/8_3_eco.rpt $(FLOW_BUILD)/8_4_eco.rpt $(FLOW_BUILD)/bad/route/
-	for stage in 8_3_eco 8_4_eco; do \
+	cp $(FLOW_BUILD)/$(firstword $(ROUTE_STAGES))_drc.rpt $(FLOW_BUILD)/bad/route/
+	for stage in $(wordlist 2,3,$(ROUTE_STAGES)); do \
+		cp $(FLOW_BUILD)/$$stage.rpt $(FLOW_BUILD)/bad/route/; \
 		if [ -f $(FLOW_BUILD)/$${stage}_drc.rpt ]; then cp $(FLOW_BUILD)/$${stage}_drc.rpt $(FLOW_BUILD)/bad/route/; fi; \
 	done
 	sed -E 's/(fast setup [^,]*, hold )([0-9])/\1-\2/' $(FLOW_BUILD)/9_final.rpt > $(FLOW_BUILD)/bad/route/9_final.rpt
-	@if $(PYTHON) scripts/check_route.py $(FLOW_BUILD)/bad/route signoff/pending > $(FLOW_BUILD)/bad/route/check.log; then \
+	@if $(PYTHON) scripts/check_route.py $(FLOW_BUILD)/bad/route signoff/pending --stages $(ROUTE_STAGES) \
+		> $(FLOW_BUILD)/bad/route/check.log; then \
 		echo "check_route.py passed a negative hold slack"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/route/check.log; fi
 
@@ -119,11 +138,14 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
 
 # CONTINUOUS INTEGRATION
-# The checks that need no level run first. The two levels' chains then run side by side, rbu at 8 threads and
-# rbu10 at 6, each into its own log, which is printed with the time of every step once both have ended.
+# The checks that need no level run first. Two chains then run side by side, rbu and its ECO at 8 threads, and
+# rbu10 and its ECO at 6, each into its own log, which is printed with the time of every step once both have
+# ended. An ECO level's chain needs its base level's routed database, which the chain's first level builds.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq
+CI_ECO_STEPS = eco-src function bench synth flow-final check-route scan-sim reset-sim flow-eq
+CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(CI_LEVEL_STEPS))
 
 .PHONY: ci-level
 
@@ -131,14 +153,16 @@ ci:
 	$(MAKE) model-tests
 	$(MAKE) proofs
 	@mkdir -p build/rbu10; status=0; \
-	$(MAKE) --no-print-directory ci-level LEVEL=rbu > build/ci.log 2>&1 & rbu=$$!; \
-	$(MAKE) --no-print-directory ci-level LEVEL=rbu10 > build/rbu10/ci.log 2>&1 & rbu10=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
+		> build/ci.log 2>&1 & rbu=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 && $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
+		> build/rbu10/ci.log 2>&1 & rbu10=$$!; \
 	wait $$rbu || status=1; wait $$rbu10 || status=1; \
-	echo "=== rbu"; cat build/ci.log; echo "=== rbu10"; cat build/rbu10/ci.log; \
+	echo "=== rbu, rbu_eco1"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
 	grep -h '^ci-step' build/ci.log build/rbu10/ci.log; exit $$status
 
 ci-level:
-	@for step in $(CI_LEVEL_STEPS); do \
+	@for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step || { echo "ci-step $(LEVEL) $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 		echo "ci-step $(LEVEL) $$step $$(( $$(date +%s) - start )) s"; \

@@ -642,12 +642,58 @@ While ``hresetn`` is low, ``hreadyout`` rises within 3 ``hclk`` edges. A
 read that the core reset cuts short ends with ERROR, or with OKAY and the
 whole, correct data if the acknowledge had already been given. It never
 ends OKAY with partial data. A core write that was already requested may
-still take effect within 4 ``clk`` cycles after an AHB reset begins. An AHB
-reset that begins after the address phase of a core register write and
-before its data phase can let that write take effect with the ``hwdata``
-that the bus carries during the reset, because the slave sees the reset
-only through its synchronizer. Software that resets the bus in the middle
-of a core register write must write that register again.
+still take effect within 4 ``clk`` cycles after an AHB reset begins.
+
+AHB reset inside a core register write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The address edge of a core register write is the ``hclk`` edge that samples
+its address phase, and its data edge is the next one, where the slave
+samples ``hwdata``. The slave stores the write data at the data edge and at
+no other edge, and no reset acts on the stored bits. The request to the
+core rises no earlier than the third ``hclk`` edge after the data edge, and
+only while the synchronized AHB reset is deasserted. A core
+register write therefore holds ``hreadyout`` low three ``hclk`` cycles
+longer than a core register read. Reads are unchanged.
+
+The slave sees ``hresetn`` only through its two-flop synchronizer. A fall
+before the data edge and outside the first stage's setup window reaches the
+second stage at the first edge after the data edge. A fall inside that
+window can be missed by the first stage at the data edge, while the data
+edge may already take the ``hwdata`` that the master drives from the fall.
+The first stage then takes it one edge later, and the second stage at the
+second edge after the data edge. The request, which can rise only at the
+third edge, is held off in both cases, so no write takes effect with the
+data of the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hresetn`` falls
+     - Core register write
+   * - before the address edge
+     - not taken
+   * - after the address edge and before the data edge, outside the first
+       synchronizer stage's setup window
+     - never takes effect, the register keeps its old value
+   * - inside that window
+     - keeps the old value or takes the written data
+   * - after the data edge
+     - keeps the old value or takes the written data, never the ``hwdata``
+       of the reset
+
+A master that keeps a write going after ``hresetn`` falls, and drives IDLE
+late, can lose that write. ``IRQ_ENABLE`` takes the data of a write whose
+data phase the reset cuts, and the reset clears it two ``hclk`` edges after
+the fall, so ``irq`` can be high for at most those two edges while
+``hresetn`` is low.
+
+These rules hold for the ECO levels ``rbu_eco1`` and ``rbu10_eco1``. The
+layouts of ``rbu`` and ``rbu10`` in release 1.1 request a core write at
+the data edge, so an AHB reset between the address and data edges can let
+that write take effect with the ``hwdata`` that the bus carries during the
+reset. Software on those layouts that resets the bus in the middle of a
+core register write must write that register again.
 
 Scan
 ----

@@ -103,9 +103,12 @@ FLOORPLAN_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(FLOW_LEVEL_SET
 check-floorplan: $(FLOW_BUILD)/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/6_place.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS)
 
-# The check must fail on a copy of the placed design with one log macro turned by 90 degrees.
-check-floorplan-bad: $(FLOW_BUILD)/6_place.odb
-	$(PYTHON) tests/cases/turn_macro.py $(FLOW_BUILD)/6_place.def $(FLOW_BUILD)/bad/turned_macro.def
+# The check must fail on a copy of the placed design with one log macro turned by 90 degrees. An ECO level has
+# no placement stage of its own and turns a macro of its final layout.
+FLOORPLAN_BAD_STAGE := $(if $(ECO),final,6_place)
+
+check-floorplan-bad: $(FLOW_BUILD)/$(FLOORPLAN_BAD_STAGE).odb
+	$(PYTHON) tests/cases/turn_macro.py $(FLOW_BUILD)/$(FLOORPLAN_BAD_STAGE).def $(FLOW_BUILD)/bad/turned_macro.def
 	@if $(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/bad/turned_macro.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS) \
 		> $(FLOW_BUILD)/bad/turned_macro.log; then \
 		echo "check_floorplan.py passed a turned macro"; exit 1; \
@@ -137,6 +140,8 @@ $(call flow_stamp,$(1)_spef): flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(1)
 endef
 $(foreach stage,8_2_route 8_3_eco final,$(eval $(call extract_stage,$(stage))))
 
+# The released levels' own ECO rounds and fill. A functional ECO level has stages of its own in eco/eco_flow.mk.
+ifeq ($(ECO),)
 # Two ECO rounds: the second judges the first one's buffers on their routed wires.
 $(FLOW_BUILD)/8_3_eco.odb: export ECO_FROM = 8_2_route
 $(FLOW_BUILD)/8_3_eco.odb: export ECO_TO = 8_3_eco
@@ -155,6 +160,8 @@ $(call flow_stamp,8_4_eco): flow/eco.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUI
 $(FLOW_BUILD)/final.odb: $(call flow_stamp,9_final)
 	$(call flow_stage,flow/finish.tcl,9_final)
 $(call flow_stamp,9_final): flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/8_4_eco.odb
+
+endif
 
 $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb ;
 
@@ -210,8 +217,8 @@ $(MEASURE_DIR)/clock_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/final.def $(F
 # at the slow and fast corners. Only the window is judged there: the tree must bring every pin into it, so that
 # the ECO only trims. The reading after routing is printed and not judged.
 MEASURE_STAGE_CORNERS := slow fast
-MEASURE_STAGE_TABLES := $(foreach stage,tree route,$(foreach corner,$(MEASURE_STAGE_CORNERS),\
-	$(MEASURE_DIR)/clock_$(stage)_$(corner).tsv))
+MEASURE_STAGE_TABLES := $(if $(ECO),,$(foreach stage,tree route,$(foreach corner,$(MEASURE_STAGE_CORNERS),\
+	$(MEASURE_DIR)/clock_$(stage)_$(corner).tsv)))
 
 $(MEASURE_DIR)/clock_tree_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/7_cts.odb $(FLOW_SDC)
 	@mkdir -p $(MEASURE_DIR)
@@ -232,11 +239,16 @@ $(MEASURE_DIR)/clock_route_%.tsv: scripts/clock_report.tcl $(FLOW_BUILD)/8_2_rou
 # lists LEVEL.clock.macro_window.tree or LEVEL.clock.macro_window.final.
 MEASURE_PENDING = --pending signoff/pending --key $(LEVEL).clock.macro_window
 
+# An ECO level keeps its base level's tree, which the base level's own tables judge after the tree and routing.
 measure: $(MEASURE_TABLES) $(MEASURE_STAGE_TABLES) scripts/clock_report.py scripts/area_report.py
+ifeq ($(ECO),)
 	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/7_cts.def --macros-only $(MEASURE_PENDING).tree \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),tree:$(corner):func:$(MEASURE_DIR)/clock_tree_$(corner).tsv) \
 		$(foreach corner,$(MEASURE_STAGE_CORNERS),route:$(corner):func:$(MEASURE_DIR)/clock_route_$(corner).tsv) \
 		--unjudged route | tee $(MEASURE_DIR)/clock_stages.rpt
+else
+	@echo "clock after the tree and routing: judged at $(BASE_LEVEL) whose tree this level keeps"
+endif
 	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING).final --clock-slew-max $(CLOCK_SLEW_MAX) \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt

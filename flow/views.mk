@@ -113,9 +113,10 @@ RELEASED_VIEWS := $(TOP).lef $(TOP)_pins.csv $(foreach corner,$(VIEWS_CORNERS),$
 	$(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
 
 .PHONY: release-views
+# An ECO level's views keep the top's name inside and take the level's name in views/.
 release-views: views
 	mkdir -p views
-	for name in $(RELEASED_VIEWS); do cp $(VIEWS_DIR)/$$name views/$$name; done
+	for name in $(RELEASED_VIEWS); do cp $(VIEWS_DIR)/$$name views/$(LEVEL)$${name#$(TOP)}; done
 
 # POWER OF EACH MODE
 # Estimates at TT for the integration notes: the functional mode with its clocks alone running (activity 0), and

@@ -23,14 +23,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="the flow's build folder")
     parser.add_argument("pending", help="signoff/pending")
+    parser.add_argument("--stages", nargs="+", default=["8_2_route", "8_3_eco", "8_4_eco"],
+                        help="the routing stage, then the repair stages that may keep its database")
     args = parser.parse_args()
     listed = pending_keys(args.pending)
     failures = []
 
     # ROUTER MARKERS
     # Each ECO round routes again unless it keeps the routed database, and then its own report counts.
-    reports = [os.path.join(args.build, "8_2_route_drc.rpt")]
-    for stage in ("8_3_eco", "8_4_eco"):
+    reports = [os.path.join(args.build, f"{args.stages[0]}_drc.rpt")]
+    for stage in args.stages[1:]:
         eco = os.path.join(args.build, f"{stage}.rpt")
         if not os.path.exists(eco):
             sys.exit(f"FAIL no ECO report at {eco}")

@@ -14,7 +14,7 @@ TB_JOBS ?= 4
 # minutes with it.
 TB_DEFINES ?= +define+RBU_TB_INTERNAL_CHECKS
 TB_CFLAGS ?= -O0
-TB_SOURCES := tb/rbu_tb.sv $(wildcard tb/*.svh)
+TB_SOURCES := $(TB_SRC)/rbu_tb.sv $(wildcard $(TB_SRC)/*.svh) $(ECO_SOURCES)
 TB_MACROS := $(wildcard tb/macros/*.v)
 
 # LEVEL AND LANES
@@ -23,6 +23,8 @@ TB_MACROS := $(wildcard tb/macros/*.v)
 # rbu10's carry no override. TB_LANES is what the throughput check expects.
 TB_LEVEL_LANES_rbu := 8
 TB_LEVEL_LANES_rbu10 := 10
+TB_LEVEL_LANES_rbu_eco1 := 8
+TB_LEVEL_LANES_rbu10_eco1 := 10
 TB_LEVEL_LANES := $(TB_LEVEL_LANES_$(LEVEL))
 TB_LANES ?= $(TB_LEVEL_LANES)
 TB_LEVEL_DEFINES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
@@ -67,9 +69,9 @@ $(TB_BIN): $(TB_SOURCES) $(TB_DESIGN_DEPS) $(TB_DIR)/lanes
 	@test -n "$(TB_RTL)" || { echo "no design files in $(DESIGN_JSON)"; exit 1; }
 	@mkdir -p $(TB_OBJ)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module rbu_tb -Itb -j $(TB_JOBS) --output-split-cfuncs 3000 --Mdir $(TB_OBJ) -o Vrbu_tb \
+	  --top-module rbu_tb -I$(TB_SRC) -j $(TB_JOBS) --output-split-cfuncs 3000 --Mdir $(TB_OBJ) -o Vrbu_tb \
 	  $(TB_DEFINES) $(TB_LEVEL_DEFINES) $(TB_LANE_DEFINE) -CFLAGS $(TB_CFLAGS) \
-	  $(TB_DESIGN) tb/rbu_tb.sv > $(TB_DIR)/build.log 2>&1 || (tail -n 40 $(TB_DIR)/build.log; false)
+	  $(TB_DESIGN) $(TB_SRC)/rbu_tb.sv > $(TB_DIR)/build.log 2>&1 || (tail -n 40 $(TB_DIR)/build.log; false)
 
 .PHONY: bench bench-build bench-throughput bench-throughput-bad tb-always
 bench-build: $(TB_BIN)
