@@ -309,6 +309,42 @@ Scan is full scan with 16 chains. Chain 15 holds the ``hclk`` flops alone,
 so no chain crosses clocks, and no chain ends on a synchronizer's first
 stage. The scan ports stand in the RTL from the start.
 
+Core register writes and the AHB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the released layouts a core register write raises its request at the
+data edge, the ``hclk`` edge after the write's address edge, and takes
+``hwdata`` at the same edge. The slave sees ``hresetn`` only through its
+synchronizer, two edges late, so an AHB reset that falls between the
+address and data edges lets the write take effect with the ``hwdata`` that
+the master drives in reset (case C3 of the design review). The ECO ``eco1``
+fixes this in the slave alone. ``host_wdata`` is loaded once, at the data
+edge, by an enable that a two-bit counter set at the address edge gives,
+with no reset on any data bit. The request waits for the counter to run
+out and rises no earlier than the third edge after the data edge, and the
+synchronized reset still clears it.
+
+The third edge follows from the synchronizer. Let ``D`` be the data edge.
+
+- A fall before ``D`` and outside the first stage's setup window is taken
+  by the first stage at ``D`` and by the second at ``D+1``. The request at
+  ``D+2`` would already be held off.
+- A fall inside the window at ``D`` may be missed by the first stage there,
+  while ``host_wdata`` may take the data that the master drives from the
+  fall, since nothing bounds the ``hwdata`` path from below. The first
+  stage then takes the fall at ``D+1`` and the second at ``D+2``. A request
+  at ``D+2`` would rise with that data, so it waits for ``D+3``, where the
+  synchronized reset holds it off for every fall before ``D``.
+- A fall after ``D`` finds the written data already stored. The request may
+  rise or not, so the register keeps its old value or takes the written
+  word.
+
+A core register write therefore keeps ``hreadyout`` low three ``hclk``
+cycles longer than before, and reads are unchanged. The raw ``hresetn``
+still reaches only the reset synchronizer, so the crossings, constraints,
+scan structure and synchronizers stay as released. The interface gives the
+resulting table of outcomes.
+
 Port budgets
 ------------
 

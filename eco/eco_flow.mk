@@ -59,3 +59,15 @@ $(call flow_stamp,9_final): flow/eco_finish.tcl $(FLOW_COMMON) flow/corners.tcl 
 eco-patch: $(FLOW_BUILD)/eco_patch.odb
 eco-repair: $(FLOW_BUILD)/eco_setup.odb
 endif
+
+# SESSIONS OF ONE READING
+# The final layout read once with the scan enable free and once with it held at 0, each in a session of its own.
+ifneq ($(ECO),)
+.PHONY: eco-check
+eco-check: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/eco_check.tcl
+	ECO_CHECK_SCAN_FREE=1 ECO_CHECK_REPORT=$(FLOW_BUILD)/final_check_free.rpt ECO_CHECK_LIMITS=$(FLOW_BUILD)/final_limits_free.rpt \
+		$(PNR) -exit -no_init flow/eco_check.tcl > $(FLOW_BUILD)/eco_check_free.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_check_free.log; exit 1)
+	ECO_CHECK_SCAN_FREE=0 ECO_CHECK_REPORT=$(FLOW_BUILD)/final_check_held.rpt ECO_CHECK_LIMITS=$(FLOW_BUILD)/final_limits_held.rpt \
+		$(PNR) -exit -no_init flow/eco_check.tcl > $(FLOW_BUILD)/eco_check_held.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_check_held.log; exit 1)
+	@cat $(FLOW_BUILD)/final_check_free.rpt $(FLOW_BUILD)/final_check_held.rpt
+endif

@@ -86,7 +86,8 @@ foreach entry $eco_added_registers {
   if {![regexp {^([^_]+)(_.*)$} $master -> stem suffix] || ![info exists twin($stem)]} {
     error "no scan twin for $master"
   }
-  set inst [odb::dbInst_create $block [$db findMaster $twin($stem)$suffix] $name]
+  # The database keeps the brackets of a synthesized register's name escaped.
+  set inst [odb::dbInst_create $block [$db findMaster $twin($stem)$suffix] [string map {[ \\[ ] \\]} $name]]
   foreach pin {CLK SE} {
     attach [$inst findITerm $pin] [[$anchor findITerm $pin] getNet]
   }
@@ -460,9 +461,9 @@ foreach line $chain_lines {
   puts $chains $line
   if {$in_chain} {
     set stage [string trim $line]
-    if {$stage eq [$nearest getName]} {
+    if {$stage eq [string map {\\ {}} [$nearest getName]]} {
       foreach inst $added {
-        puts $chains "  [$inst getName]"
+        puts $chains "  [string map {\\ {}} [$inst getName]]"
       }
     }
   }

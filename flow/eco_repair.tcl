@@ -58,19 +58,23 @@ global_route -start_incremental
 # HOLD STEP: SLEWS, CAPACITANCE AND HOLD
 # The scan-enable tree keeps its buffers from placement, unless one of its
 # nets breaks a limit.
+proc repair_limits {} {
+  set scan_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [string match scan_en* [$net getName]]} {
+      $net setDoNotTouch 0
+      lappend scan_nets $net
+    }
+  }
+  repair_design
+  foreach net $scan_nets {
+    $net setDoNotTouch 1
+  }
+}
+
 if {$step eq "hold"} {
   if {$slews > 0 || $caps > 0} {
-    set scan_nets {}
-    foreach net [$block getNets] {
-      if {[$net isDoNotTouch] && [string match scan_en* [$net getName]]} {
-        $net setDoNotTouch 0
-        lappend scan_nets $net
-      }
-    }
-    repair_design
-    foreach net $scan_nets {
-      $net setDoNotTouch 1
-    }
+    repair_limits
   }
   if {$eco_hold_target ne {} && [sta::worst_slack -min -corner fast] < $eco_hold_target} {
     unset_dont_use $hold_cells
@@ -84,12 +88,23 @@ if {$step eq "hold"} {
     }
     set_dont_use $hold_cells
     puts $out "hold buffers added by hand after the repair: $index"
+
+    # A hold buffer in front of a macro pin can break the slew limit there.
+    set hold_slews [sta::max_slew_violation_count]
+    if {$hold_slews > 0 || [sta::max_capacitance_violation_count] > 0} {
+      repair_limits
+      puts $out "slew violations after the hold repair: $hold_slews, after a second limit repair: [sta::max_slew_violation_count]"
+    }
   }
 }
 
 # SETUP STEP
 if {$step eq "setup" && $setup < $eco_setup_target} {
   repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {$step eq "setup" && ([sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0)} {
+  repair_limits
+  puts $out "slew violations after a limit repair: [sta::max_slew_violation_count]"
 }
 
 # LEGALIZE
