@@ -203,11 +203,15 @@ the test or run that covers it.
        core register write lets the write take effect with the data that
        the bus carries in reset.
      - moderate
-     - Not fixed in the RTL. The interface states it, and software must
-       write the register again after such a reset.
-     - stated in the interface; testbench run ``reset`` (an AHB reset
-       every 100 ps between the write's address and data edges, which lets
-       the write take the ``hwdata`` of the reset at every point)
+     - Fixed by the functional ECO ``eco1`` on the released layouts
+       (``rbu_eco1``, ``rbu10_eco1``). The write data is stored once at the
+       data edge, and the request rises no earlier than the third ``hclk``
+       edge after it, only while the synchronized reset is low (rows E1 to
+       E5). The layouts of release 1.1 keep the fault, which the interface
+       states for them.
+     - testbench run ``reset`` of each ECO level, which holds the
+       interface's table at every cut point and fails on the released RTL
+       (``runs/eco1.rst``)
    * - D1
      - There was one outline file, which ``make outline`` always rewrote.
        Built on it, ``rbu10`` gets the 272.6 um die with 10 columns of
