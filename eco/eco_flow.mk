@@ -61,13 +61,19 @@ eco-repair: $(FLOW_BUILD)/eco_setup.odb
 endif
 
 # SESSIONS OF ONE READING
-# The final layout read once with the scan enable free and once with it held at 0, each in a session of its own.
+# A routed stage of the ECO (the final layout by default) read once with the scan enable free and once with it
+# held at 0, each in a session of its own, with the slew and capacitance violators of each reading.
 ifneq ($(ECO),)
+ECO_CHECK_STAGE ?= final
+ECO_CHECK_DIR := $(FLOW_BUILD)/check_$(ECO_CHECK_STAGE)
+
 .PHONY: eco-check
-eco-check: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/eco_check.tcl
-	ECO_CHECK_SCAN_FREE=1 ECO_CHECK_REPORT=$(FLOW_BUILD)/final_check_free.rpt ECO_CHECK_LIMITS=$(FLOW_BUILD)/final_limits_free.rpt \
-		$(PNR) -exit -no_init flow/eco_check.tcl > $(FLOW_BUILD)/eco_check_free.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_check_free.log; exit 1)
-	ECO_CHECK_SCAN_FREE=0 ECO_CHECK_REPORT=$(FLOW_BUILD)/final_check_held.rpt ECO_CHECK_LIMITS=$(FLOW_BUILD)/final_limits_held.rpt \
-		$(PNR) -exit -no_init flow/eco_check.tcl > $(FLOW_BUILD)/eco_check_held.log 2>&1 || (tail -5 $(FLOW_BUILD)/eco_check_held.log; exit 1)
-	@cat $(FLOW_BUILD)/final_check_free.rpt $(FLOW_BUILD)/final_check_held.rpt
+eco-check: $(FLOW_BUILD)/$(ECO_CHECK_STAGE).odb $(FLOW_BUILD)/$(ECO_CHECK_STAGE).spef flow/eco_check.tcl
+	@mkdir -p $(ECO_CHECK_DIR)
+	@for free in 1 0; do \
+		ECO_CHECK_STAGE=$(ECO_CHECK_STAGE) ECO_CHECK_SCAN_FREE=$$free ECO_CHECK_REPORT=$(ECO_CHECK_DIR)/free$$free.rpt \
+		ECO_CHECK_LIMITS=$(ECO_CHECK_DIR)/limits_free$$free.rpt $(PNR) -exit -no_init flow/eco_check.tcl \
+			> $(ECO_CHECK_DIR)/free$$free.log 2>&1 || { tail -5 $(ECO_CHECK_DIR)/free$$free.log; exit 1; }; \
+		cat $(ECO_CHECK_DIR)/free$$free.rpt; \
+	done
 endif

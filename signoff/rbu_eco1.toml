@@ -23,6 +23,21 @@ except = ["_63636_", "_46440_", "_46449_", "_46450_", "_46451_", "_46452_", "_46
           "u_ahb.write_wait[0]$_DFFE_PP_", "u_ahb.write_wait[1]$_DFFE_PP_"]
 reason = "the patch removes the gates of the changed registers' old cones, which drive nothing once the new cones are in, and adds two flops to the hclk tree and chain 15"
 
+# FROZEN FIGURES
+# No start cell moves. The cells that the ECO adds and removes are those that its record derives from the patch
+# and repair reports (runs/eco1.rst).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_added"
+max = 70
+
 # RELEASED VIEWS
 # The abstract views of the ECO, in views/ under eco1 names.
 [[rebuilt]]

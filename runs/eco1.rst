@@ -1,0 +1,186 @@
+eco1: the AHB reset fix on the released layouts of rbu and rbu10
+================================================================
+
+The ECO ``eco1`` fixes case C3 of the design review in the AHB slave alone
+(the specification, section Core register writes and the AHB reset). It is
+applied to the released routed databases before fill of both levels, and
+each result is signed off as a level of its own: ``rbu_eco1`` on ``rbu``'s
+8_4_eco database and ``rbu10_eco1`` on ``rbu10``'s. The released RTL,
+testbench, scripts and settings are unchanged, and both released levels
+still rebuild their release 1.1 layouts (final DEF and netlist byte-equal
+to run ``release-1.1``'s).
+
+Patch
+-----
+
+``eco/eco1/rtl.patch`` changes ``rtl/rbu_ahb.sv`` only. A two-bit counter
+``write_wait`` is loaded with 3 at a core write's address edge. The write
+data register ``host_wdata`` loads once, when the counter reads 3 (the data
+edge), and ``host_request`` rises only when the counter is 0, so no earlier
+than the third ``hclk`` edge after the data edge. ``eco/eco1/tb.patch``
+holds the bench's new ``reset`` cases. ``make eco-src LEVEL=rbu_eco1``
+applies both to a copy of ``rtl/`` and ``tb/`` in the level's build folder,
+which the ECO's design files name.
+
+The resynthesized netlist of the patched copy differs from the released one
+far beyond the slave (the cell count moved by 94 and most gate names), so the
+changed registers are named in the ECO's settings (``host_request``, the 20
+stored bits of ``host_wdata`` and the two new ``write_wait`` flops) and every
+other register keeps its released cone. Sign-off's ``equiv`` (against the
+resynthesized netlist) and ``rtl`` (against the patched RTL) then prove that
+nothing else changed.
+
+ECO stage
+---------
+
+``flow/eco_patch.tcl`` reads the cones that ``scripts/eco_cones.py`` takes
+from the resynthesized netlist (registers, ports and macro pins are the cone
+inputs; every gate becomes a new cell), builds the two new flops as scan
+flops on the clock tree net and scan-enable net of ``host_request``, moves
+each changed register's input to its new cone, removes every gate that then
+drives nothing, and stitches the new flops into chain 15 right after
+``host_request``. A cone input from a port takes one of the port's
+buffered copies, as the flow's placement stage has it. Only the new cells
+move in legalization, and only new nets and nets whose pins changed are
+routed again.
+
+.. code-block:: text
+
+   rbu_eco1:   cells added: 70 (2 flops); cells removed: 25; nets routed again: 150; router violations: 0
+   rbu10_eco1: cells added: 69 (2 flops); cells removed: 26; nets routed again: 149; router violations: 0
+
+The removed cells are the 20 data multiplexers of ``host_wdata``, the old
+request logic's gates and repair buffers that fed only them
+(``AO32x1`` 21, ``INVx1`` 3 or 4, ``AND2x2`` 1). The ``[frozen]`` table of
+each configuration names them and the two flops, and its goals hold the
+figures to this count and the repair's below.
+
+Two repair steps follow, each a session that reads the constraints once.
+The hold step leaves the scan enable free and mends slews and
+capacitance, and hold where the level has a target. The setup step reads
+the functional mode with the enable held at 0, as sign-off does. Fill,
+extraction, the timing report, the GDS and the views are the flow's own
+stages.
+
+Deciding runs
+-------------
+
+**eco1-first**, the first ECO of ``rbu``: the cones reached the ``hwdata``
+ports directly, where the released layout has a buffer behind every port,
+and hold at FF fell to +2.3 ps on ``hwdata[3]`` into ``host_wdata[3]``
+(released +7.4 ps). A cone input from a port now takes one of the port's
+buffered copies, and hold came back to +7.9 ps.
+
+**signoff-eco1-first**, sign-off of both first layouts: ``parasitics``
+failed on the seven nets of the two new flops. The flops were created with
+plain brackets in their names, where the database keeps a synthesized
+register's brackets escaped, so the names in the netlist and the DEF did
+not meet. The new flops now take escaped names, and ``parasitics`` passed.
+
+**signoff-eco1-second**, sign-off of ``rbu_eco1`` without a setup repair:
+setup +4.3 ps, below release 1.1's +4.9 ps, on the same path
+(``capture_valid[3]`` into ``g_lane[3]``'s ``capture_ready``). Nothing on
+that path had changed. The input delay counts from the register nearest
+the mean clock arrival, and the new wires moved that choice from
+``g_lane[5]``'s ``tag[14]`` (275.3 ps) to ``g_lane[2]``'s ``marks[8][1]``
+(275.9 ps). The ECO's setup target for ``rbu`` was raised to 6 ps. The
+setup step then swapped one buffer on that path to LVT
+(``RSZ-0051 Resized 1 instances: ... 1 VT``), in place, and the flow read
++16.7 ps.
+
+``rbu10_eco1``'s hold repair (target 7.2 ps at FF, margin 7.7 ps) added
+2,014 hold buffers and resized 95 cells, which took setup at SS from
++23.3 to -18.8 ps in the flow and left two slew violations at a macro pin
+behind a new hold buffer. The setup step mended both (setup +6.0 ps in the
+flow, no slew violation).
+
+Slews against sign-off
+----------------------
+
+The released ECO stage read slews after a reading of the constraints that
+held the scan enable at 0 in the same session. The ECO's stages read once
+a session. ``make eco-check LEVEL=rbu10_eco1 ECO_CHECK_STAGE=eco_hold``
+reads the database after the hold step:
+
+.. code-block:: text
+
+   eco_hold, scan enable free: setup -958.2 ps at SS, hold 9.1 ps at FF, 2 slew and 0 capacitance violations
+   eco_hold, scan enable held at 0: setup -18.8 ps at SS, hold 9.1 ps at FF, 2 slew and 0 capacitance violations
+
+Sign-off's ``electrical`` check of the same database (its DEF judged with
+``-D flow=eco-hold-check``, run ``eco1-slews``) finds the same two pins in
+each mode at SS, with slews within 0.4 ps of the flow's:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_rbu.g_lane[0].u_lane.u_capture.record[4]$_DFF_P_/SI 0.3707 ns (at most 0.32),
+        rebuffer13479/Y 0.3685 ns (at most 0.32)
+
+   flow, scan enable free: u_rbu.g_lane[0].u_lane.u_capture.record[4]$_DFF_P_/SI 370.34 ps, rebuffer13479/Y 368.17 ps
+
+The setup step mends both, and sign-off's ``electrical`` check passes on
+the final layout with no pin over a limit.
+
+Before and after
+----------------
+
+RESULT_TABLE
+
+Sign-off's five worst paths of every mode and corner are in
+``runs/worst_paths_rbu_eco1.rst`` and ``runs/worst_paths_rbu10_eco1.rst``,
+beside ``runs/worst_paths_rbu10.rst`` for ``rbu10`` in release 1.1.
+
+The released ECO stage
+----------------------
+
+The released stage (``flow/eco.tcl``) was rewritten in a trial so that
+each reading of timing had a session of its own, and both levels were
+rebuilt from a clean clone at their pinned thread counts. ``rbu10`` came
+out byte-equal to release 1.1. ``rbu`` did not. Its routed input
+(8_2_route) was equal, but the first round's cells routed 357 to 399 nets
+differently, because the router's incremental global route lives only in
+a session and cannot pass through a saved database. With the scan enable
+really free, the hold repair also saw false setup failures from the scan
+enable (11,607 endpoints, up to 762 ps) and put two buffers on other pins.
+The final layout had 15 hold buffers more and 20 fewer, and 224 nets
+connected differently (setup +5.1 ps, hold unchanged). So the released
+stage stays as it is, and ``rbu`` and ``rbu10`` keep their release 1.1
+layouts. The clock tree and global route stages of the released flow also
+read the functional mode and then the free enable in one session, which is
+listed as a weakness.
+
+The flow against sign-off on rbu10
+----------------------------------
+
+One image output path and one resolve port path of ``rbu10`` were traced
+stage by stage in the flow's report and in sign-off's, on the same SPEF
+(byte-equal to sign-off's extraction but for its date). Every cell delay,
+net delay, pin slew, port driver and load, capture clock arrival and the
+clock reconvergence pessimism (0, with a port as the launch) agree within
+0.1 ps. The two readings part at the launch clock of the input delay:
+
+.. code-block:: text
+
+   image_out_ready -> image_out_data[138]: input delay counts from 281.94 ps (flow) / 283.97 ps (sign-off)
+   resolve_value[63] -> port_value[63]:    the same two registers; slack +30.37 / +28.34 ps (+2.03)
+
+The input delays count from the register that the SDC's
+``at_mean_arrival`` picks, the one whose arrival lies nearest the mean.
+With both corners in one session the flow's report picks
+``g_lane[2].u_lane.u_log.restore_record[73]``. Sign-off, one corner a
+session, picks ``g_lane[2]``'s ``marks[2][1]`` at SS and ``g_lane[4]``'s
+``restore_record[36]`` at FF. A corner a session in the flow does not
+settle it either (+1.74 ps): 41 registers lie within 0.05 ps of the mean
+at SS, and their late arrivals span 2.5 ps, so the pick turns on the
+timers' last tenths of a ps. The hold gap at the low prediction register
+file's data inputs (0.73 to 0.77 ps) parts at the capture clock's last
+buffer (``clock_macro_47``, BUFx10 into the 25 fF ``wclk`` pin): the
+router's delay calculation takes an effective load of 21.4 fF there and
+gives 0.7 ps less than sign-off. Neither cause can be removed in the
+project without changing sign-off's own reading of the port budgets, so
+``rbu10.correlation`` stays open with these causes.
+
+Not run, and weaknesses
+-----------------------
+
+RESULT_NOT_RUN
