@@ -51,7 +51,7 @@ reset-sim-rtl: $(RESET_SIM_BENCH) $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS)
 	@$(call reset_sim_report,$(RESET_SIM_DIR)/rtl)
 	@$(call reset_sim_passed,$(RESET_SIM_DIR)/rtl)
 
-# The kit ships RVT cell models only, and the LVT copy differs in the name suffix alone.
+# The kit ships RVT cell models only, and the LVT and SLVT copies differ in the name suffix alone.
 $(RESET_SIM_DIR)/cells/stamp: $(wildcard $(RESET_SIM_CELL_DIR)/asap7sc7p5t_*.v)
 	@test -n "$^" || { echo "RESET-SIM FAIL: no ASAP7 cell models in $(RESET_SIM_CELL_DIR)"; exit 1; }
 	rm -rf $(@D)
@@ -60,6 +60,7 @@ $(RESET_SIM_DIR)/cells/stamp: $(wildcard $(RESET_SIM_CELL_DIR)/asap7sc7p5t_*.v)
 	  name=$$(basename $$model); \
 	  cp $$model $(@D)/$$name; \
 	  sed 's/_75t_R\b/_75t_L/g' $$model > $(@D)/$${name/_RVT_/_LVT_}; \
+	  sed 's/_75t_R\b/_75t_SL/g' $$model > $(@D)/$${name/_RVT_/_SLVT_}; \
 	done
 	touch $@
 
@@ -69,6 +70,17 @@ reset-sim-netlist: $(RESET_SIM_BENCH) $(RESET_SIM_NETLIST) $(RESET_SIM_DIR)/cell
 	@$(call reset_sim_command,$(RESET_SIM_DIR)/netlist,-nospecify $(RESET_SIM_NETLIST) $(RESET_SIM_DIR)/cells/*.v $(RESET_SIM_NETLIST_MACROS))
 	@$(call reset_sim_report,$(RESET_SIM_DIR)/netlist)
 	@$(call reset_sim_passed,$(RESET_SIM_DIR)/netlist)
+
+# The final netlist of a layout, whose stitched chains drive scan_out, so that scan_out is not judged there.
+RESET_SIM_FINAL_NETLIST ?= $(FLOW_BUILD)/final.v
+
+.PHONY: reset-sim-final
+reset-sim-final: $(RESET_SIM_BENCH) $(RESET_SIM_FINAL_NETLIST) $(RESET_SIM_DIR)/cells/stamp $(RESET_SIM_NETLIST_MACROS)
+	@echo "reset simulation of $(RESET_SIM_FINAL_NETLIST)"
+	@$(call reset_sim_command,$(RESET_SIM_DIR)/final,+define+RBU_RESET_STITCHED -nospecify $(RESET_SIM_FINAL_NETLIST) \
+		$(RESET_SIM_DIR)/cells/*.v $(RESET_SIM_NETLIST_MACROS))
+	@$(call reset_sim_report,$(RESET_SIM_DIR)/final)
+	@$(call reset_sim_passed,$(RESET_SIM_DIR)/final)
 
 reset-sim-bad: $(RESET_SIM_BENCH) $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS) tests/reset/drop_reset.py
 	@test -n "$(RESET_SIM_DESIGN_FILES)" || { echo "RESET-SIM FAIL: no design files in $(DESIGN_JSON)"; exit 1; }
