@@ -210,7 +210,9 @@ module rbu_reset_tb;
       if ($isunknown(resolve_resume)) unknown("resolve_resume", "clk", clk_edge, $sformatf("%b", resolve_resume));
       if ($isunknown(resolve_commit_step))
         unknown("resolve_commit_step", "clk", clk_edge, $sformatf("%b", resolve_commit_step));
+`ifndef RBU_RESET_STITCHED
       if ($isunknown(scan_out)) unknown("scan_out", "clk", clk_edge, $sformatf("%b", scan_out));
+`endif
 
       // data qualified by a valid
       for (int l = 0; l < LANES; l++)
@@ -452,8 +454,14 @@ module rbu_reset_tb;
 
   // MAIN
   initial begin : main
+`ifdef RBU_RESET_STITCHED
+    // Stitched, scan_out carries the last flop of each chain, which no reset clears.
+    $display("RESET-SIM control outputs, clk: capture_ready[%0d:0] restore_valid[%0d:0] image_in_ready image_out_valid resolve_ready resolve_squash resolve_resume resolve_commit_step[7:0]; scan_out stitched, not judged",
+             LANES - 1, LANES - 1);
+`else
     $display("RESET-SIM control outputs, clk: capture_ready[%0d:0] restore_valid[%0d:0] image_in_ready image_out_valid resolve_ready resolve_squash resolve_resume resolve_commit_step[7:0] scan_out[15:0]",
              LANES - 1, LANES - 1);
+`endif
     $display("RESET-SIM control outputs, hclk: hreadyout hresp irq");
     $display("RESET-SIM qualified data: restore_record[L] by restore_valid[L], image_out_step and image_out_data by image_out_valid, resolve_squash_step by resolve_squash, hrdata by a read that ends OKAY");
 
