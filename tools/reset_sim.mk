@@ -52,11 +52,11 @@ reset-sim-rtl: $(RESET_SIM_BENCH) $(RESET_SIM_DESIGN_FILES) $(RESET_SIM_MACROS)
 	@$(call reset_sim_passed,$(RESET_SIM_DIR)/rtl)
 
 # The kit ships RVT cell models only, and the LVT and SLVT copies differ in the name suffix alone.
-$(RESET_SIM_DIR)/cells/stamp: $(wildcard $(RESET_SIM_CELL_DIR)/asap7sc7p5t_*.v)
-	@test -n "$^" || { echo "RESET-SIM FAIL: no ASAP7 cell models in $(RESET_SIM_CELL_DIR)"; exit 1; }
+$(RESET_SIM_DIR)/cells/stamp: $(wildcard $(RESET_SIM_CELL_DIR)/asap7sc7p5t_*.v) tools/reset_sim.mk
+	@test -n "$(filter %.v,$^)" || { echo "RESET-SIM FAIL: no ASAP7 cell models in $(RESET_SIM_CELL_DIR)"; exit 1; }
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	for model in $^; do \
+	for model in $(filter %.v,$^); do \
 	  name=$$(basename $$model); \
 	  cp $$model $(@D)/$$name; \
 	  sed 's/_75t_R\b/_75t_L/g' $$model > $(@D)/$${name/_RVT_/_LVT_}; \
