@@ -144,7 +144,8 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq
-CI_ECO_STEPS = eco-src function bench synth flow-final check-route scan-sim reset-sim reset-sim-final flow-eq
+CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
+	flow-eq
 CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(CI_LEVEL_STEPS))
 
 .PHONY: ci-level
@@ -236,7 +237,7 @@ check-root-bad: $(FLOW_BUILD)/final.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-final check-floorplan-bad check-root-bad check-route check-route-bad measure measure-bad \
 	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad integration-tables-check integration-tables-bad bench \
-	$(if $(ECO),reset-sim-final)
+	$(if $(ECO),reset-sim-final eco-bench-released)
 
 signoff:
 	$(MAKE) synth

@@ -25,3 +25,23 @@ $(ECO_SRC)/patched: $(BUILD)/src.sha
 
 $(ECO_SRC)/rtl/%.sv $(ECO_SRC)/tb/%: $(ECO_SRC)/patched ;
 endif
+
+# The ECO's bench must fail on the released RTL: run reset of the patched testbench, built on the released design
+# files, has to end in BENCH FAIL.
+ifneq ($(ECO),)
+ECO_RELEASED_SRC := $(BUILD)/src-released
+ECO_RELEASED_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE_DESIGN_JSON))
+
+.PHONY: eco-bench-released
+eco-bench-released: $(ECO_SOURCES)
+	rm -rf $(ECO_RELEASED_SRC)
+	mkdir -p $(ECO_RELEASED_SRC)
+	cp -r tb $(ECO_RELEASED_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_RELEASED_SRC) < eco/$(ECO)/tb.patch
+	@if $(MAKE) --no-print-directory bench RUN=reset TB_SRC=$(ECO_RELEASED_SRC)/tb TB_RTL="$(ECO_RELEASED_RTL)" \
+		TB_DIR=$(BUILD)/tb-released > $(BUILD)/tb-released.log 2>&1; then \
+		echo "the ECO's run reset passed on the released RTL"; exit 1; \
+	elif grep -q 'BENCH FAIL' $(BUILD)/tb-released/reset.log; then \
+		grep -m 3 'BENCH FAIL' $(BUILD)/tb-released/reset.log; echo "eco-bench-released: run reset fails on the released RTL, as it must"; \
+	else tail -5 $(BUILD)/tb-released.log; echo "run reset failed on the released RTL without a BENCH FAIL"; exit 1; fi
+endif
