@@ -26,6 +26,45 @@ signoff LEVEL=rbu10`` on the checkout at commit ``5bcc028``) unless the text
 names another run, and its generated tables are written by ``make
 integration-tables LEVEL=rbu10`` from that run's views.
 
+Release 1.2: the ECO views
+--------------------------
+
+Release 1.2 is the functional ECO ``eco1`` on the released layouts of both
+levels (``rbu_eco1`` on ``rbu``, ``rbu10_eco1`` on ``rbu10``). The chip
+takes the ECO's GDS, netlist and SPEF (``make flow-final flow-gds views
+LEVEL=rbu_eco1``, or ``LEVEL=rbu10_eco1``, in the ECO level's build folder)
+and its abstract views in ``views/`` under ``eco1`` names
+(``views/rbu_eco1.lef``, ``views/rbu_eco1_pins.csv``, the Liberty at SS,
+TT and FF and the SDC of each mode, and the same for ``rbu10_eco1``). The
+LEF and the pin order are byte-equal to release 1.1's, so the floorplan,
+the pin tables and the routing layers below hold unchanged, and the
+outline, pins and supply mesh were held frozen by sign-off.
+
+What changes for the chip:
+
+- At ``hresetn``: an AHB reset that falls between the address and data
+  edges of a core register write no longer lets the write take effect with
+  the ``hwdata`` of the reset. A fall before the data edge leaves the old
+  value, and a fall after it leaves the old value or the written word. A
+  master that keeps a write going after the fall and goes IDLE late can
+  lose that write. ``irq`` falls by the third ``hclk`` edge after the fall.
+- Core register writes hold ``hreadyout`` low three ``hclk`` cycles longer
+  than in release 1.1 (the request now rises at the third edge after the
+  data edge). Reads and ``hclk`` register accesses are unchanged.
+- Timing arcs: ``scripts/view_changes.py`` compares each ECO Liberty with
+  release 1.1's (``doc/view_changes_rbu_eco1.rst`` and
+  ``doc/view_changes_rbu10_eco1.rst`` list every arc that moved by 2 ps or
+  more). On ``rbu_eco1`` 77 of 3,414 arcs moved, nearly all on the AHB
+  pins: setup at ``hwdata`` by -16 to +40 ps and at ``hwrite`` by +71 ps
+  at SS, ``hclk``'s minimum period by +12.5 ps, and ``capture_valid[3]``'s
+  setup by -23 ps. On ``rbu10_eco1`` the hold repair that raises hold
+  inside the block to 6 ps put buffers behind many input ports, so 848 of
+  3,954 arcs moved: input setup by up to +102 ps (``resolve_step``) and
+  hold by up to -96 ps, and ``restore_record`` clock-to-output by -43 to
+  +38 ps. Every port still meets its budget at sign-off.
+- The clock latencies and reference pins of the port budgets are in the
+  ECO's latency files, as for the released levels.
+
 Pins
 ----
 
@@ -365,17 +404,16 @@ A read that a core reset cuts short ends with ERROR, or with OKAY and the
 whole, correct data if the acknowledge had already been given, and never
 with partial data. Both resets together clear everything.
 
-One weakness is known and stays in the RTL. An AHB reset that begins after
-the address phase of a core register write and before its data phase can let
-that write take effect with the ``hwdata`` that the bus carries during the
-reset, because the slave sees the reset only through its synchronizer.
-Software that resets the bus in the middle of a core register write must
-write that register again. Masters must drive IDLE from the moment
-``hresetn`` falls, as AHB-Lite requires. A master that goes IDLE only at the
-next ``hclk`` edge lets a write whose address edge comes after the fall take
-effect with the data that it drives then. The interface document (Interface of the
-speculation and rollback unit, section Resets) states this, and the design
-review lists it as case C3.
+In the layouts of release 1.1 one weakness stays. An AHB reset that begins
+after the address phase of a core register write and before its data phase
+can let that write take effect with the ``hwdata`` that the bus carries
+during the reset, because the slave sees the reset only through its
+synchronizer. Software on those layouts that resets the bus in the middle
+of a core register write must write that register again. The ECO levels of
+release 1.2 fix it (the interface document, Interface of the speculation
+and rollback unit, section AHB reset inside a core register write), and
+the design review lists it as case C3. Masters must drive IDLE from the
+moment ``hresetn`` falls, as AHB-Lite requires.
 
 Scan
 ----
