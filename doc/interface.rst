@@ -577,6 +577,18 @@ read returns its value at some cycle between the request and the end of
 the access. ``irq`` is high while any status bit and its enable are both
 set.
 
+A ``STATUS`` read returns bits 3:0 as they stand in one ``clk`` cycle, the
+last cycle before the ``clk`` edge that serves the request. The request
+rises at the ``hclk`` edge after the one that samples the address phase,
+and reaches the core through a two-flop synchronizer, so the read shows the
+cycle that begins at the second ``clk`` edge at or after the request's
+edge, or at the third when the first synchronizer stage misses the request.
+The request rises at that edge only when the address phase is sampled at
+least three ``hclk`` edges after the edge that ended the previous core
+register access, because it waits until the acknowledge of that access has
+been seen low. Bit 3 is set from the cycle of the ``resolve_squash`` that
+starts a rollback through the cycle before ``resolve_resume``.
+
 Resets
 ------
 
@@ -684,9 +696,9 @@ data of the reset.
 
 A master that keeps a write going after ``hresetn`` falls, and drives IDLE
 late, can lose that write. ``IRQ_ENABLE`` takes the data of a write whose
-data phase the reset cuts, and the reset clears it two ``hclk`` edges after
-the fall, so ``irq`` can be high for at most those two edges while
-``hresetn`` is low.
+data phase the reset cuts, and the synchronized reset clears it and ``irq``
+at the third ``hclk`` edge after the fall, so ``irq`` can stay high until
+that edge while ``hresetn`` is low.
 
 These rules hold for the ECO levels ``rbu_eco1`` and ``rbu10_eco1``. The
 layouts of ``rbu`` and ``rbu10`` in release 1.1 request a core write at

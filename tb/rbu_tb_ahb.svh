@@ -27,12 +27,15 @@
     int start_cycle;
     int end_cycle;
     int end_ps;                           // hclk rising edge that ended the data phase
+    int address_ps;                       // hclk rising edge that took the address
     int core_edge;                        // hclk edge, counted from the core reset's end, that took the address
     int fabric_edge;                      // the same from the AHB reset's end
   } ahb_result_t;
 
   bit ahb_now = 1'b0;                     // present the first address at once, the caller being at a falling edge
   bit [31:0] ahb_reset_hwdata = '0;       // hwdata that the master drives while hresetn is low
+  int ahb_core_end_ps = -1000000;         // hclk rising edge that ended the last core register access
+  bit [31:0] status_read = '0;            // data of the last STATUS read
 
   ahb_op_t ahb_ops[$];
   ahb_result_t ahb_results[$];
@@ -113,6 +116,8 @@
           ahb_results[data_op].end_ps = $rtoi(end_time * 1000.0 + 0.5);
           if (!ahb_ops[data_op].write && hresp !== 1'b1 && $isunknown(hrdata))
             fail($sformatf("hrdata unknown reading %h", ahb_ops[data_op].address));
+          if (core_address(ahb_ops[data_op].address))
+            ahb_core_end_ps = $rtoi(($realtime + hclk_period_ns / 2.0) * 1000.0 + 0.5);
           error_first = 1'b0;
           waits = 0;
         end else begin
@@ -139,6 +144,7 @@
         hsize = ahb_ops[next_op].size;
         if (ready_now) begin
           ahb_results[next_op].start_cycle = cycle;
+          ahb_results[next_op].address_ps = $rtoi(($realtime + hclk_period_ns / 2.0) * 1000.0 + 0.5);
           ahb_results[next_op].core_edge = core_release_hclk_edges + 1;
           ahb_results[next_op].fabric_edge = hclk_release_edges + 1;
           if (ahb_ops[next_op].select && ahb_ops[next_op].trans[1]) data_op = next_op;
@@ -211,28 +217,57 @@
     for (int i = 0; i < COUNTERS; i++) check_counter(i);
   endtask
 
-  // STATUS is sampled in the core in some cycle of the access, and in traffic a rollback can begin or end
-  // in that time, so the read may show the bits of any cycle from the start of the access, less the counter
-  // lag, to its end. In a quiet unit that is one value.
+  // STATUS READ WINDOW
+  // The time goes through a realtime variable, because the simulator rounds $realtime to whole ns when it is
+  // scaled in place here.
+  int clk_rise_ps[HISTORY];               // rising clk edge that begins each bench cycle
+
+  always @(posedge clk) begin
+    realtime now;
+    now = $realtime;
+    clk_rise_ps[(cycle + 1) % HISTORY] = $rtoi(now * 1000.0 + 0.5);
+  end
+
+  // A STATUS read shows bits 3:0 of the cycle that begins at the second, or the third, rising clk edge at or after
+  // the request edge, which is the hclk edge after the address. The request rises there only once the acknowledge
+  // of the last core access has been seen low, so the address waits for the third hclk edge after that access ended.
   task automatic check_status();
     bit [31:0] data;
     bit matched;
+    int request_ps;
     int first;
+    int period_ps;
+    realtime now;
+    period_ps = $rtoi(hclk_period_ns * 1000.0 + 0.5);
+    do begin
+      @(negedge hclk);
+      now = $realtime;
+    end while ($rtoi(now * 1000.0 + 0.5) + period_ps / 2 < ahb_core_end_ps + 3 * period_ps);
+    ahb_now = 1'b1;
     ahb_queue(1'b0, A_STATUS, '0);
     ahb_execute();
     data = ahb_results[0].rdata;
+    status_read = data;
     if (ahb_results[0].error || ahb_results[0].aborted) begin
       fail($sformatf("STATUS read (%h) got ERROR", A_STATUS));
       return;
     end
+    request_ps = ahb_results[0].address_ps + period_ps;
+    first = ahb_results[0].start_cycle;
+    while (first <= ahb_results[0].end_cycle && clk_rise_ps[first % HISTORY] < request_ps) first++;
+    first++;
+    if (first + 1 > ahb_results[0].end_cycle || first <= cycle - HISTORY) begin
+      fail($sformatf("STATUS read from cycle %0d to %0d is too short for its window", ahb_results[0].start_cycle,
+                     ahb_results[0].end_cycle));
+      return;
+    end
     matched = 1'b0;
-    first = ahb_results[0].start_cycle - COUNTER_LAG;
-    if (first < cycle - HISTORY + 1) first = cycle - HISTORY + 1;
-    for (int at = first; at <= ahb_results[0].end_cycle; at++)
+    for (int at = first; at <= first + 1; at++)
       if (data[3:0] == (at <= count_reset_cycle ? 4'd0 : status_history[at % HISTORY])) matched = 1'b1;
     if (!matched)
-      fail($sformatf("STATUS reads %h, expected %h (mask 0000000f) in cycles %0d to %0d", data,
-                     {28'd0, unit_rollback, status_expected}, first, ahb_results[0].end_cycle));
+      fail($sformatf("STATUS reads %h, expected %h or %h (mask 0000000f) from cycles %0d and %0d", data,
+                     first <= count_reset_cycle ? 4'd0 : status_history[first % HISTORY],
+                     first + 1 <= count_reset_cycle ? 4'd0 : status_history[(first + 1) % HISTORY], first, first + 1));
   endtask
 
   task automatic check_commit_register();

@@ -517,6 +517,71 @@
   endtask
 
   // WINDOW EDGE AND STEP TAG WRAP, R4 AND R5
+  // The commit step at one prediction entry and a checkpoint target_lead steps after it, every step of the window
+  // predicted and held. A mismatch at the target squashes, and in the rollback the values of the other 63 steps
+  // arrive: those before the target must match the predictions kept, and those after it find none. The unit's
+  // counters are read before and after, so that each case is judged on its own.
+  task automatic window_squash_case(int commit_entry, int target_lead);
+    string what;
+    int base;
+    int target;
+    int step;
+    int last;
+    int outcomes[3] = '{C_MATCHES, C_NO_PREDICTION, C_MISMATCHES};
+    int wanted[3];
+    bit [31:0] read_before[3];
+    bit [31:0] read_after[3];
+    bit error;
+    what = $sformatf("squash with the commit step at entry %0d and the target %0d steps later", commit_entry, target_lead);
+    wanted = '{target_lead, WINDOW - 1 - target_lead, 1};
+    steady_profile();
+    case_start();
+    base = max_entered + 4;
+    while (base % WINDOW != commit_entry) base++;
+    target = base + target_lead;
+    for (int s = base; s < base + WINDOW; s++) set_plan(s, s == target ? PLAN_WRONG | PLAN_HOLD : PLAN_INPUT | PLAN_HOLD);
+    while (cur_step < base - 2) enter_plain_step(step);
+    checkpoint_now(step);
+    last = cycle;
+    while (commit_abs != base && cycle < last + 200) tick();
+    if (commit_abs != base) fail($sformatf("%s: commit step %0d, the case needs %0d", what, commit_abs, base));
+    while (cur_step < base + WINDOW - 1) begin
+      if (cur_step + 1 == target) begin
+        begin_image(PLAN_WRONG | PLAN_HOLD, step);
+        end_image();
+      end else enter_plain_step(step);
+    end
+    tick(COUNTER_LAG);
+    foreach (outcomes[i]) begin
+      ahb_read(12'(counter_address(outcomes[i])), read_before[i], error);
+      if (error) fail($sformatf("%s: %s read got ERROR", what, counter_name(outcomes[i])));
+    end
+
+    // the mismatch, then the other values while the replay waits
+    hold_replay = 1'b1;
+    send_value_at(target, cycle + 1);
+    wait_squash();
+    expect_target(target, what);
+    last = cycle;
+    for (int s = base; s < base + WINDOW; s++) begin
+      if (s == target) continue;
+      last++;
+      send_value_at(s, last);
+    end
+    wait_cycle(last + SQUASH_LIMIT + 2);
+    hold_replay = 1'b0;
+    wait_rollback_done();
+    tick(COUNTER_LAG);
+    foreach (outcomes[i]) begin
+      ahb_read(12'(counter_address(outcomes[i])), read_after[i], error);
+      if (error) fail($sformatf("%s: %s read got ERROR", what, counter_name(outcomes[i])));
+      else if (read_after[i] - read_before[i] != 32'(wanted[i]))
+        fail($sformatf("%s: %s rose by %0d, the case needs %0d", what, counter_name(outcomes[i]), read_after[i] - read_before[i],
+                       wanted[i]));
+    end
+    release_all_values();
+  endtask
+
   task automatic test_window();
     int oldest;
     int edge_step;
@@ -592,6 +657,12 @@
       tick();
     end
     if (cur_step < ((start_step >> 8) + 4) * 256) fail("step tags did not wrap four times");
+
+    // squash invalidation with the kept entries wrapping past entry 63, and without a wrap
+    window_squash_case(60, 56);
+    window_squash_case(62, 62);
+    window_squash_case(5, 40);
+    window_squash_case(30, 0);
     final_checks();
   endtask
 
@@ -1867,6 +1938,48 @@
     lanes_on = '1;
   endtask
 
+  // A STATUS read placed in one-cycle steps across the squash, and then across the resume, of a rollback with no
+  // record to restore, so that resume comes 24 cycles after the squash. Each sweep must see bit 3 both set and clear,
+  // or the read's window never met the edge.
+  task automatic status_rollback_sweep();
+    int a;
+    int planned;
+    int set_reads;
+    int clear_reads;
+    steady_profile();
+    quiesce();
+    lanes_on = '0;
+    resume_traffic();
+    for (int side = 0; side < 2; side++) begin
+      set_reads = 0;
+      clear_reads = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        catch_up();
+        checkpoint_now(a);
+        set_plan(a + 1, PLAN_WRONG | PLAN_HOLD);
+        enter_plain_step(planned);
+        tick(4);
+        if (side == 0) send_value_at(planned, cycle + 1 + offset);
+        else begin
+          send_value_at(planned, cycle + 1);
+          tick(18 + offset);
+        end
+        check_status();
+        if (status_read[3]) set_reads++;
+        else clear_reads++;
+        wait_rollback_done();
+        expect_target(a, "STATUS read across a rollback");
+        release_all_values();
+      end
+      if (set_reads == 0 || clear_reads == 0)
+        fail($sformatf("STATUS reads across the %s: bit 3 set in %0d and clear in %0d of 10", side == 0 ? "squash" : "resume",
+                       set_reads, clear_reads));
+      else note($sformatf("STATUS reads across the %s: bit 3 set in %0d and clear in %0d of 10",
+                          side == 0 ? "squash" : "resume", set_reads, clear_reads));
+    end
+    lanes_on = '1;
+  endtask
+
   task automatic test_registers();
     bit [31:0] data;
     bit error;
@@ -1974,6 +2087,9 @@
     repeat (20) @(negedge hclk);
     if (irq !== 1'b0) fail("irq high after protocol_error was cleared");
     read_expect(A_IRQ_STATUS, ecc_status, 32'h8000_0007, "IRQ_STATUS after clear");
+
+    // rollback bit at the edges of a rollback
+    status_rollback_sweep();
 
     // each status event in the cycle of a write of 1 to its bit
     status_clear_sweep(0, 2);
