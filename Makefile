@@ -79,8 +79,13 @@ help:
 	@echo "make release      make signoff with the sign-off at its release bars"
 	@echo "make release-views  copy the released views from BUILD/views into views/"
 	@echo "make ci           what CI runs, for both levels"
-	@echo "Each target builds the level that LEVEL names: rbu (the default, 8 lanes) or rbu10 (10 lanes)."
-	@echo "BUILD is build for rbu and build/rbu10 for rbu10."
+	@echo "make eco-src      the ECO's patched RTL and bench in BUILD/src (ECO levels)"
+	@echo "make eco-bench-released  the ECO's run reset on the released RTL, which must fail (ECO levels)"
+	@echo "make eco-check    one reading a session of an ECO stage, scan enable free and held (ECO levels)"
+	@echo "make reset-sim-final  four-state reset simulation of the final netlist"
+	@echo "Each target builds the level that LEVEL names: rbu (the default, 8 lanes), rbu10 (10 lanes), or the"
+	@echo "functional ECO eco1 on either, rbu_eco1 or rbu10_eco1."
+	@echo "BUILD is build for rbu, build/rbu10 for rbu10 and build/LEVEL for an ECO level."
 
 # SIGN-OFF GROUPS RUN IN CI
 function: $(ECO_SOURCES)

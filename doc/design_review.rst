@@ -8,7 +8,9 @@ the clock and power plans, and the rollback protocol's own hazards. A second
 review of the plan later added six cases. The plan's ten-lane configuration
 was then read in the same way against the budgets and the sign-off rules,
 with the eight-lane layout's scripts and run records at hand, and gave rows
-D1 to D5. Each finding that held is listed
+D1 to D5. The plan of the functional ECO for case C3 was read against the
+released RTL, constraints, crossing list, flow and bench, and gave rows E1
+to E5. Each finding that held is listed
 with its failing case, its severity, the fix now in the specification, and
 the test or run that covers it.
 
@@ -309,3 +311,67 @@ the test or run that covers it.
        away, listed as an open item. The trials are in the run record
        (rbu10 closure: the ten-lane layout from its first route to
        sign-off)
+   * - E1
+     - The data edge of a core write comes 2,000 ps after its address edge.
+       If the request were qualified by the ``hresetn`` pin, a fall 300 ps
+       before the data edge could reach the request after the data edge on
+       a layout that meets every timing limit, while the master's reset data
+       reaches ``host_wdata`` in time, and ``INJECT`` would take it.
+     - serious
+     - ``host_wdata`` is stored once at the data edge with no reset on any
+       bit. The request rises no earlier than the third ``hclk`` edge after
+       it, and only while the synchronized reset is low, so every fall
+       before the data edge has reached the synchronizer's output by then
+       (the specification derives the third edge).
+     - bench ``reset`` of both ECO levels: 140 points 100 ps apart across a
+       write and 70 across a back-to-back pair, the reset's data driven from
+       the fall, every point as the table allows; the same run on the
+       released RTL fails at the points before the data edge
+       (``make eco-bench-released``, ``runs/eco1.rst``)
+   * - E2
+     - With each stored data bit and the request qualified by the pin
+       through separate gates, a fall can reach bit 31 before the data edge
+       and the request after it, and a write of 0x8010_0305 over 0 leaves
+       0x0010_0305.
+     - serious
+     - No data bit sees the reset (as E1).
+     - the same run compares the whole word read back against the old and
+       the written word; on a copy of the RTL that reloads bit 31 in the
+       wait, 30 points read the torn word 0x0051554a
+   * - E3
+     - The only ASAP7 flop with an asynchronous reset has no scan twin and
+       is barred in synthesis, and the synchronizer also serves the core
+       reset, so an asynchronously asserted synchronizer cannot be built by
+       the released flow.
+     - serious
+     - The synchronous fix of E1, which keeps the synchronizers, the
+       crossing list and scan as released. The two new flops join chain 15
+       right after ``host_request``.
+     - sign-off ``crossings`` on both ECO layouts (9 of 9, the list as
+       released); ``make check-final`` (chain 15 holds all 83 ``hclk``
+       flops) and ``make scan-sim`` (16 of 16 chains shift) on both
+       (runs ``signoff-rbu-eco1``, ``signoff-rbu10-eco1``)
+   * - E4
+     - The released final layout has a filler in every gap, and removing
+       fill would count as removed start cells.
+     - serious
+     - The ECO starts from the routed database before fill (8_4_eco), fills
+       again at its end, and names the removed cells and added flops as
+       exceptions.
+     - sign-off ``frozen`` with ``placement`` and ``clock_tree`` kept, and
+       goals of no start cell moved and the record's counts of added and
+       removed cells (``rbu_eco1`` 70 and 25, ``rbu10_eco1`` 2,083 and 26)
+   * - E5
+     - The flow reads hold up to 1.15 ps above sign-off at ``rbu10``'s
+       prediction register file inputs, so 6 ps at sign-off needs an ECO
+       target near 7.2 ps; in the shared settings it would spend ``rbu``'s
+       setup margin. CI gains each ECO level's chain.
+     - serious
+     - The ECO's targets are ``eco1`` settings only. ``rbu10_eco1`` repairs
+       hold to 7.2 ps at FF with a 7.7 ps margin, ``rbu_eco1`` repairs no
+       hold, and CI is timed by step with the ECO chains.
+     - sign-off hold at FF of ``rbu10_eco1``: +9.1 ps at worst, on a path
+       inside the block; ``rbu_eco1``'s setup +16.9 ps against +4.9 ps in
+       release 1.1; CI on a clean clone of ``c0f868b`` in 30.3 minutes
+       with both ECO chains (run ``ci-eco1``)
+

@@ -733,11 +733,12 @@ event in the cycle of a write of 1 to its bit.
        an AHB reset alone a write must leave the old value if the reset fell
        before the address edge, the old or the written value if it fell
        after the data edge, and one of those or the ``hwdata`` of the reset
-       in between (C3). The next access, to another core register, is taken
-       at the first ``hclk`` edge after the reset and judged by the edge
-       table. The read is also cut by ``rst_n`` alone at 281 points 50 ps
-       apart (S5), and the write by ``hresetn`` at 36 points after its
-       request.
+       in between (C3, on the released RTL). The next access, to another
+       core register, is taken at the first ``hclk`` edge after the reset
+       and judged by the edge table. The read is also cut by ``rst_n`` alone
+       at 281 points 50 ps apart (S5), and the write by ``hresetn`` at 36
+       points after its request. On the ECO levels the run holds the new
+       table of the interface instead (see Functional ECO 1 below).
      - CI, sign-off
    * - Four-state reset of the RTL and the synthesized netlist
      - ``make reset-sim``, ``make reset-sim-bad``
@@ -925,12 +926,12 @@ event in the cycle of a write of 1 to its bit.
      - CI, sign-off
    * - C3, AHB reset inside a core write
      - bench ``reset``
-     - An AHB reset falls between the edge that takes the address of an
-       ``INJECT`` write and the edge that takes its data, at 80 points
-       100 ps apart over 4 phases of ``clk``. ``INJECT`` must then hold the
-       old value, the written one or the ``hwdata`` that the master drives
-       in the reset. Every point of run ``reset`` took the ``hwdata`` of
-       the reset, which the interface allows.
+     - On the released RTL an AHB reset falls between the edge that takes
+       the address of an ``INJECT`` write and the edge that takes its data,
+       at 80 points 100 ps apart over 4 phases of ``clk``, and ``INJECT``
+       must hold the old value, the written one or the ``hwdata`` of the
+       reset. On the ECO levels the fault is fixed, and the run holds the
+       interface's table (Functional ECO 1 below).
      - CI, sign-off
    * - AHB register map
      - bench ``registers``
@@ -1153,3 +1154,84 @@ in the same clone. These items are not shown, or only in part, and stand in
   the 20 worst endpoints. The flow reads up to 2.03 ps more setup slack and
   up to 1.15 ps more hold slack than sign-off at some of them, which the
   open item ``rbu10.correlation`` lists.
+
+Functional ECO 1
+~~~~~~~~~~~~~~~~
+
+The ECO levels ``rbu_eco1`` and ``rbu10_eco1`` run every item above on the
+patched RTL and bench (``make TARGET LEVEL=rbu_eco1``), and show these of
+their own. ``make ci`` runs each ECO level's chain after its base level's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 46 14
+
+   * - Item
+     - Runs
+     - Check that fails
+     - Where
+   * - No core write takes the ``hwdata`` of an AHB reset
+     - bench ``reset`` of the ECO levels
+     - ``hresetn`` falls every 100 ps from an ``INJECT`` write's address
+       edge to three ``hclk`` edges past its request (140 points), and every
+       200 ps across the second of two back-to-back writes (70 points), with
+       the master's reset ``hwdata`` driven from the fall. The whole stored
+       word must read the old value for a fall before the data edge, and the
+       old or the written word after it. The first of the pair must stay in
+       effect. ``irq`` must be low from the third ``hclk`` edge of the
+       reset.
+     - CI, sign-off
+   * - The new run fails on the released RTL
+     - ``make eco-bench-released``
+     - Run ``reset`` of the patched bench, built on the released RTL, must
+       end in ``BENCH FAIL``.
+     - CI, sign-off
+   * - Patched RTL and netlists
+     - sign-off ``equiv``, ``rtl``, ``gatesim``, ``coverage``,
+       ``mutants``; ``make reset-sim``, ``reset-sim-final``, ``flow-eq``
+     - The final netlist must equal the resynthesized netlist and the
+       patched RTL, every bench run must pass on both netlists, coverage
+       and mutants must meet the released bars, and the four-state reset
+       simulation must pass on the patched RTL, the synthesized and the
+       final netlist.
+     - CI (equivalence, reset), sign-off
+   * - The released layout frozen
+     - sign-off ``frozen`` and ``goals``
+     - Ports, pins and their order, the outline, the place of every start
+       cell, the clock tree and the M8 and M9 mesh must equal the base
+       level's released routed database, but for the removed cells and the
+       two added flops that each configuration names. No start cell may
+       move, and the cells added and removed must stay within the counts of
+       the ECO's record.
+     - sign-off
+   * - The new flops in chain 15
+     - ``make check-final``, ``scan-sim``, sign-off ``crossings``
+     - Chain 15 must hold every ``hclk`` flop (83 with the new ones), every
+       chain must shift in the routed netlist, and the crossing list must
+       pass unchanged.
+     - CI, sign-off
+   * - Hold inside ``rbu10_eco1``
+     - sign-off ``slack`` at FF
+     - Hold on every path that starts and ends inside the block must be at
+       least +6 ps, the margin that flat timing needs.
+     - sign-off
+   * - ``rbu_eco1``'s setup
+     - sign-off ``slack`` at SS
+     - Setup must stay at release 1.1's +4.9 ps or better, with no hold
+       repair.
+     - sign-off
+   * - Released levels unchanged
+     - ``make flow-final`` of ``rbu`` and ``rbu10``
+     - Their final DEF and netlist must equal those of release 1.1.
+     - release run
+   * - Slews read as sign-off reads them
+     - ``make eco-check``, sign-off ``electrical``
+     - The ECO's reading of a routed database with the scan enable free
+       must count the slew violations that sign-off's electrical check
+       counts on the same database.
+     - by hand (``runs/eco1.rst``)
+
+What the ECO's runs showed is in ``runs/eco1.rst`` and with rows C3 and E1
+to E5 of the design review. Not shown: the row of the interface's table for
+a fall inside the first synchronizer stage's setup window, which
+zero-delay simulation cannot reach, and which rests on the argument above.

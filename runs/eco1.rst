@@ -124,7 +124,89 @@ the final layout with no pin over a limit.
 Before and after
 ----------------
 
-RESULT_TABLE
+Sign-off's figures of the ECO levels against their release 1.1 base
+levels (runs ``signoff-rbu-eco1`` and ``signoff-rbu10-eco1``, and
+``release-1.2`` for ``rbu_eco1``'s bench, coverage and mutants, which
+failed in ``signoff-rbu-eco1`` before the bench patch landed;
+``release-1.1`` for the base levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rbu``
+     - ``rbu_eco1``
+     - ``rbu10``
+     - ``rbu10_eco1``
+   * - Setup, worst mode and corner (SS)
+     - +4.9 ps
+     - +16.9 ps
+     - +21.4 ps
+     - +7.0 ps
+   * - Hold, worst mode and corner (FF)
+     - +7.4 ps
+     - +7.9 ps
+     - +2.9 ps (a port path)
+     - +9.1 ps (inside the block)
+   * - Cells at synthesis
+     - 36,032
+     - 35,900
+     - 42,321
+     - 42,377
+   * - Cell area
+     - 7,352 um2
+     - 7,355 um2
+     - 8,961 um2
+     - 9,081 um2
+   * - Cells added, removed, resized, moved (frozen)
+     -
+     - 70, 25, 1, 0
+     -
+     - 2,083, 26, 95, 0
+   * - Nets routed again (frozen)
+     -
+     - 179
+     -
+     - 4,301
+   * - Hold buffers, share of cell area
+     - 4.41%
+     - 4.41%
+     - 3.89%
+     - 5.13%
+   * - Skew, SS (sign-off) / insertion, SS
+     - 46.4 / 298.3 ps
+     - 46.4 / 298.3 ps
+     - 52.7 / 307.5 ps
+     - 52.7 / 307.5 ps
+   * - Static drop, worst rail
+     - 2.58%
+     - 2.58%
+     - 2.19%
+     - 2.19%
+   * - Power, workload, TT
+     - 338.5 mW
+     - 338.5 mW
+     - 412.1 mW
+     - 412.3 mW
+   * - Coverage, mutants caught (all, control)
+     - 100%, 30 of 30, 20 of 20
+     - 100%, 30 of 30, 20 of 20
+     - 100%, 29 of 30, 20 of 20
+     - 100%, 29 of 30, 20 of 20
+   * - Core write, ``hreadyout`` low (``hclk`` cycles beyond a read)
+     - 0
+     - 3
+     - 0
+     - 3
+
+The LEF and pin order of each ECO level are byte-equal to its base
+level's released ones (``cmp views/rbu_eco1.lef views/rbu.lef`` and the
+same for the pin order and for ``rbu10``), so ``rebuilt`` holds the
+committed ECO views to the rebuilt ones and the released ones stand as
+they are. ``rbu10_eco1``'s worst hold at FF is on a path inside the block
+(``intake_data[140]`` into an image macro), so every path that starts and
+ends inside it has at least +9.1 ps, against the 6 ps that flat timing
+needs.
 
 Sign-off's five worst paths of every mode and corner are in
 ``runs/worst_paths_rbu_eco1.rst`` and ``runs/worst_paths_rbu10_eco1.rst``,
@@ -180,7 +262,90 @@ gives 0.7 ps less than sign-off. Neither cause can be removed in the
 project without changing sign-off's own reading of the port budgets, so
 ``rbu10.correlation`` stays open with these causes.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``c0f868b`` with an empty ``HOME`` (run
+``ci-eco1``) passed in 30.3 minutes. After the reference model's tests and
+the AHB proofs (about a minute), two chains ran side by side: ``rbu`` then
+``rbu_eco1`` at 8 threads, and ``rbu10`` then ``rbu10_eco1`` at 6. Each ECO
+chain applies the patches, runs sign-off's ``lock``, ``design`` and
+``bench`` for the ECO configuration, the bench's own runs, the patched
+bench on the released RTL (which must fail), synthesis, the ECO stages to
+the final layout, the route check, the scan shift simulation, the reset
+simulation of the RTL, the synthesized and the final netlist, and the
+equivalence of the final netlist with the patched RTL. The ECO levels'
+coverage and mutants did not fit and run in ``make signoff`` only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (s)
+     - ``rbu``
+     - ``rbu_eco1``
+     - ``rbu10``
+     - ``rbu10_eco1``
+   * - sign-off ``lock``, ``design``, ``bench``
+     - 128
+     - 139
+     - 174
+     - 176
+   * - bench runs (``make bench``)
+     - 117
+     - 120
+     - 131
+     - 135
+   * - 6-lane runs / patched bench on the released RTL
+     - 100
+     - 97
+     -
+     - 104
+   * - sign-off ``coverage``, ``mutants``
+     - 278
+     -
+     - 352
+     -
+   * - synthesis
+     - 10
+     - 5
+     - 10
+     - 7
+   * - flow to the final layout (the ECO stages on the ECO levels)
+     - 259
+     - 91
+     - 310
+     - 128
+   * - checks, scan and reset simulation, early check, equivalence
+     - 167
+     - 37
+     - 200
+     - 39
+   * - chain
+     - 1,059
+     - 489
+     - 1,177
+     - 589
+
+The ``rbu10`` chain (1,766 s) sets the time.
+
 Not run, and weaknesses
 -----------------------
 
-RESULT_NOT_RUN
+- The row of the interface's table for a fall inside the first
+  synchronizer stage's setup window is not simulated: zero-delay
+  simulation takes every fall at the next edge. It rests on the
+  specification's argument.
+- The ECO levels' coverage and mutants run in ``make signoff`` and the
+  release run, not in CI. The mutant draws of seed 2 were not repeated on
+  the ECO levels.
+- ``rbu10_eco1`` keeps ``rbu10``'s default-draw survivor (the log write
+  enable stuck at 1): no proof of it finished, neither the whole design
+  under PDR (90 minutes) nor a split with helper invariants under
+  k-induction (15 to 25 minutes a solver). ``rbu10``'s draw of seed 2 now
+  catches the two squash compares at the window's wrap (run ``window``) and
+  keeps the AHB reset case ``releasing``.
+- The released ECO stage keeps its two readings in one session, because
+  the fix changes ``rbu``'s released layout (above).
+- ``rbu10.correlation`` stays open, and ``rbu10_eco1.correlation`` with it
+  where the flow reads the same port registers (``signoff/pending``).
+- Neither ECO level has been timed flat inside a chip.

@@ -267,3 +267,99 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,352 / 8,961
      - ``release_1_1.rst``
+   * - ``eco1-first``
+     - the first ECO of ``rbu`` to its final layout; the cones reach the
+       ``hwdata`` ports without their buffers
+     - +4.5 (flow)
+     - 0
+     - +2.3 (flow)
+     - 0
+     - 0
+     -
+     - ``eco1.rst``
+   * - ``signoff-eco1-first``
+     - sign-off of both first ECO layouts: ``parasitics`` fails on the new
+       flops' nets (their names unescaped)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - ``eco1.rst``
+   * - ``signoff-eco1-second``
+     - sign-off of ``rbu_eco1`` with no setup repair; stopped by the memory
+       limit after timing, at +4.3 ps under release 1.1's +4.9 ps
+     - +4.3 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 7,355
+     - ``eco1.rst``
+   * - ``eco-stage-trial``
+     - the released ECO stage with one reading of the constraints a
+       session, both levels from a clean clone: ``rbu10`` equal to release
+       1.1, ``rbu`` not
+     - +5.1 / equal (flow)
+     - 0
+     -
+     - 0
+     - 0
+     -
+     - ``eco1.rst``
+   * - ``rbu10-trace``
+     - an image output path and a resolve port path of ``rbu10`` traced
+       stage by stage in the flow and in sign-off
+     - +23.31 / +21.42
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ``eco1-slews``
+     - the ECO's reading of ``rbu10_eco1``'s database after the hold step
+       and sign-off's ``electrical`` check of it: 2 slew violations each,
+       the same pins
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - ``eco1.rst``
+   * - ``ci-eco1``
+     - ``.ci/run`` on a clean clone of ``c0f868b`` with an empty ``HOME``,
+       the chains of ``rbu`` and ``rbu_eco1``, and of ``rbu10`` and
+       ``rbu10_eco1``, side by side: passes in 30.3 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ``signoff-rbu-eco1``
+     - sign-off of ``rbu_eco1`` with ``--record`` at ``d3b4fc1``'s layout
+       before the bench patch landed: 26 checks pass; ``bench``,
+       ``coverage``, ``mutants`` and ``gatesim`` fail on the released
+       bench's ``reset`` run, which times a core write as before the ECO
+     - +16.9 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 7,355
+     - ``eco1.rst``
+   * - ``signoff-rbu10-eco1``
+     - ``make signoff LEVEL=rbu10_eco1`` with ``--record`` at ``c0f868b``
+       and the bench of ``3d8e943``: SIGNOFF PASS; the flow against
+       sign-off open
+     - +7.0 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0
+     - 0
+     - 9,081
+     - ``eco1.rst``

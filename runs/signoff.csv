@@ -35,3 +35,39 @@ rbu10,setup_slack_ns,0.021418
 rbu10,synth_cells,42321
 rbu10,timed_endpoints,58825
 rbu10,wire_length_um,910409
+rbu10_eco1,bench_capture_per_cycle,10
+rbu10_eco1,bench_cycles,18956
+rbu10_eco1,bench_restore_latency,5
+rbu10_eco1,bench_restore_per_cycle,10
+rbu10_eco1,bench_squash_latency,4
+rbu10_eco1,cell_area_um2,9081.15
+rbu10_eco1,core_area_um2,56162.6
+rbu10_eco1,die_area_um2,58272.6
+rbu10_eco1,excepted_endpoints,420
+rbu10_eco1,exceptions,9
+rbu10_eco1,hold_slack_ns,0.009095
+rbu10_eco1,max_delays_ns,12.709
+rbu10_eco1,period_ns,0.709
+rbu10_eco1,power_mw,412.253
+rbu10_eco1,setup_slack_ns,0.006969
+rbu10_eco1,synth_cells,42377
+rbu10_eco1,timed_endpoints,58833
+rbu10_eco1,wire_length_um,914179
+rbu_eco1,bench_capture_per_cycle,8
+rbu_eco1,bench_cycles,18956
+rbu_eco1,bench_restore_latency,5
+rbu_eco1,bench_restore_per_cycle,8
+rbu_eco1,bench_squash_latency,4
+rbu_eco1,cell_area_um2,7355.06
+rbu_eco1,core_area_um2,47579.2
+rbu_eco1,die_area_um2,49527.8
+rbu_eco1,excepted_endpoints,412
+rbu_eco1,exceptions,9
+rbu_eco1,hold_slack_ns,0.007865
+rbu_eco1,max_delays_ns,12.709
+rbu_eco1,period_ns,0.709
+rbu_eco1,power_mw,338.51
+rbu_eco1,setup_slack_ns,0.016935
+rbu_eco1,synth_cells,35900
+rbu_eco1,timed_endpoints,49453
+rbu_eco1,wire_length_um,572247
