@@ -94,8 +94,11 @@ function: $(ECO_SOURCES)
 quality: $(ECO_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage,mutants --out $(BUILD)/signoff-quality
 
-early: $(FLOW_BUILD)/6_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out $(BUILD)/signoff-early
+# An ECO level has no placement stage of its own: its early check reads the patched database before repair.
+EARLY_DEF := $(FLOW_BUILD)/$(if $(ECO),eco_patch,6_place).def
+
+early: $(EARLY_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
 
 model-tests:
 	$(PYTHON) -m pytest -q tests

@@ -350,7 +350,7 @@ the test or run that covers it.
      - sign-off ``crossings`` on both ECO layouts (9 of 9, the list as
        released); ``make check-final`` (chain 15 holds all 83 ``hclk``
        flops) and ``make scan-sim`` (16 of 16 chains shift) on both
-       (runs ``signoff-rbu-eco1``, ``signoff-rbu10-eco1``)
+       (run ``release-1.2``)
    * - E4
      - The released final layout has a filler in every gap, and removing
        fill would count as removed start cells.

@@ -208,6 +208,11 @@ they are. ``rbu10_eco1``'s worst hold at FF is on a path inside the block
 ends inside it has at least +9.1 ps, against the 6 ps that flat timing
 needs.
 
+Sign-off's early check (``make early``, which on an ECO level reads the
+patched database before repair; run ``early-eco1``) passed on both ECO
+levels: ``lock``, ``placement`` (the tap rule), ``exceptions``,
+``constrained`` and ``sdc`` in every mode and corner.
+
 Sign-off's five worst paths of every mode and corner are in
 ``runs/worst_paths_rbu_eco1.rst`` and ``runs/worst_paths_rbu10_eco1.rst``,
 beside ``runs/worst_paths_rbu10.rst`` for ``rbu10`` in release 1.1.

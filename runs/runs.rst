@@ -363,3 +363,26 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 9,081
      - ``eco1.rst``
+   * - ``early-eco1``
+     - sign-off's early check of both ECO levels on their patched databases
+       before repair: 5 checks pass each, SIGNOFF PARTIAL as for any early
+       run
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ``release-1.2``
+     - ``make release`` for ``rbu_eco1`` and for ``rbu10_eco1`` on a clean
+       clone of ``e165081`` beside the lock, both at the release bars:
+       SIGNOFF PASS for each; ``frozen`` passes, and ``rbu`` and ``rbu10``
+       equal release 1.1
+     - +16.9 / +7.0 (sign-off)
+     - 0
+     - +7.9 / +9.1 (sign-off)
+     - 0
+     - 0
+     - 7,355 / 9,081
+     - ``release_1_2.rst``
