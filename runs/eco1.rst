@@ -23,7 +23,8 @@ applies both to a copy of ``rtl/`` and ``tb/`` in the level's build folder,
 which the ECO's design files name.
 
 The resynthesized netlist of the patched copy differs from the released one
-far beyond the slave (the cell count moved by 94 and most gate names), so the
+far beyond the slave (the cell count moved by over a hundred, and most gate
+names), so the
 changed registers are named in the ECO's settings (``host_request``, the 20
 stored bits of ``host_wdata`` and the two new ``write_wait`` flops) and every
 other register keeps its released cone. Sign-off's ``equiv`` (against the
@@ -84,9 +85,8 @@ that path had changed. The input delay counts from the register nearest
 the mean clock arrival, and the new wires moved that choice from
 ``g_lane[5]``'s ``tag[14]`` (275.3 ps) to ``g_lane[2]``'s ``marks[8][1]``
 (275.9 ps). The ECO's setup target for ``rbu`` was raised to 6 ps. The
-setup step then swapped one buffer on that path to LVT
-(``RSZ-0051 Resized 1 instances: ... 1 VT``), in place, and the flow read
-+16.7 ps.
+setup step then swapped one buffer on that path to LVT, in place (one
+cell resized, no cell moved), and the flow read +16.7 ps.
 
 ``rbu10_eco1``'s hold repair (target 7.2 ps at FF, margin 7.7 ps) added
 2,014 hold buffers and resized 95 cells, which took setup at SS from
