@@ -24,10 +24,9 @@ which the ECO's design files name.
 
 The resynthesized netlist of the patched copy differs from the released one
 far beyond the slave (the cell count moved by over a hundred, and most gate
-names), so the
-changed registers are named in the ECO's settings (``host_request``, the 20
-stored bits of ``host_wdata`` and the two new ``write_wait`` flops) and every
-other register keeps its released cone. Sign-off's ``equiv`` (against the
+names changed), so the changed registers are named in the ECO's settings
+(``host_request``, the 20 stored bits of ``host_wdata`` and the two new
+``write_wait`` flops) and every other register keeps its released cone. Sign-off's ``equiv`` (against the
 resynthesized netlist) and ``rtl`` (against the patched RTL) then prove that
 nothing else changed.
 
