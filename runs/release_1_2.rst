@@ -96,9 +96,8 @@ Not run here, and why:
   antenna rules.
 - The reference model's tests, the AHB mutant proofs and ``rbu``'s 6-lane
   runs are CI's. ``.ci/run`` passed on a clean clone of ``c0f868b`` (run
-  ``ci-eco1``). The commits after it add the bench's tests of the squash
-  compares and the ``STATUS`` window, records and documents, which the
-  release run's own bench and sign-off ran here.
+  ``ci-eco1``, 30.3 minutes) and again on ``e2027d2``, after this record
+  (run ``ci-final``, 28.4 minutes).
 - The released levels' own sign-off was not repeated: their layouts and
   views are release 1.1's, which run ``release-1.1`` signed off.
 - The mutant draws of seed 2 were not repeated on the ECO levels.

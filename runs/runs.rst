@@ -386,3 +386,14 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,355 / 9,081
      - ``release_1_2.rst``
+   * - ``ci-final``
+     - ``.ci/run`` on a clean clone of ``e2027d2`` with an empty ``HOME``,
+       after release 1.2's record: passes in 28.4 minutes, the ``rbu10``
+       chain 1,646 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2.rst``
