@@ -147,28 +147,32 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 
 # CONTINUOUS INTEGRATION
 # The checks that need no level run first. Two chains then run side by side, rbu and its ECO at 8 threads, and
-# rbu10 and its ECO at 6, each into its own log, which is printed with the time of every step once both have
-# ended. An ECO level's chain needs its base level's routed database, which the chain's first level builds.
+# rbu10 and its ECO at 6, each into its own log. Once both have ended, the time of every step comes first, then the
+# last lines of a chain that failed, and then both logs whole, so that a failure shows at the head of the output.
+# An ECO level's chain needs its base level's routed database, which the chain's first level builds.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq
 CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
 	flow-eq
 CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(CI_LEVEL_STEPS))
+CI_TAIL ?= 60
 
 .PHONY: ci-level
 
 ci:
-	$(MAKE) model-tests
-	$(MAKE) proofs
+	@$(MAKE) -s --no-print-directory model-tests
+	@$(MAKE) -s --no-print-directory proofs
 	@mkdir -p build/rbu10; status=0; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
 		> build/ci.log 2>&1 & rbu=$$!; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 && $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
 		> build/rbu10/ci.log 2>&1 & rbu10=$$!; \
-	wait $$rbu || status=1; wait $$rbu10 || status=1; \
+	failed=; wait $$rbu || failed=build/ci.log; wait $$rbu10 || failed="$$failed build/rbu10/ci.log"; \
+	echo "=== steps"; grep -h '^ci-step' build/ci.log build/rbu10/ci.log; \
+	for log in $$failed; do status=1; echo "=== last $(CI_TAIL) lines of $$log"; tail -n $(CI_TAIL) $$log; done; \
 	echo "=== rbu, rbu_eco1"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
-	grep -h '^ci-step' build/ci.log build/rbu10/ci.log; exit $$status
+	echo "=== CI $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 ci-level:
 	@for step in $(CI_STEPS); do \
