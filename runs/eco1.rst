@@ -332,6 +332,33 @@ coverage and mutants did not fit and run in ``make signoff`` only.
 
 The ``rbu10`` chain (1,766 s) sets the time.
 
+CI on a full disk
+~~~~~~~~~~~~~~~~~
+
+The project's CI failed on ``28e997d`` after 1,534 s, and the head of its
+output, which is all that was kept of it, ended before the first chain's
+log did, so it did not show the failing step. Two runs of ``.ci/run`` on
+clean clones of ``28e997d`` with an empty ``HOME`` found the cause:
+
+- Run ``ci-head``, in a folder with no lock beside it: passed in 27.7
+  minutes.
+- Run ``ci-full-disk``, in a checkout with a copy of the lock beside it, as
+  CI has: failed after 21.7 minutes, in ``rbu_eco1``'s final stage, where
+  writing the database stopped with no space left on the device, and in
+  ``rbu10_eco1``'s patched bench on the released RTL, whose compilation
+  stopped on the same full disk. The build folders of earlier runs on the
+  machine had filled it: 6 MB was left when the run stopped, with 7.2 GB
+  of its own written. The two chains write 9.4 GB into ``build/``.
+
+Once those folders were removed, ``.ci/run`` on a clean clone of
+``ce3fce5`` beside the lock passed in 24.9 minutes (run ``ci-disk``),
+``rbu10`` chain 1,442 s. ``.ci/run`` now stops at once with the free space
+it found when ``build/`` has less than 15 GB (seen to fail with the bound
+raised above the free space), and ``make ci`` prints every step's time and
+a failed chain's last 60 lines ahead of the two logs, so that the head of
+the output names a failing step. It also installs ``patch`` and ``tcl``,
+which the ECO's sources and settings use.
+
 Not run, and weaknesses
 -----------------------
 

@@ -97,7 +97,10 @@ Not run here, and why:
 - The reference model's tests, the AHB mutant proofs and ``rbu``'s 6-lane
   runs are CI's. ``.ci/run`` passed on a clean clone of ``c0f868b`` (run
   ``ci-eco1``, 30.3 minutes) and again on ``e2027d2``, after this record
-  (run ``ci-final``, 28.4 minutes).
+  (run ``ci-final``, 28.4 minutes). The project's CI then failed on
+  ``28e997d`` for a full disk, and ``.ci/run`` passed on ``ce3fce5``
+  beside the lock (run ``ci-disk``, 24.9 minutes; ``eco1.rst``, section
+  CI on a full disk).
 - The released levels' own sign-off was not repeated: their layouts and
   views are release 1.1's, which run ``release-1.1`` signed off.
 - The mutant draws of seed 2 were not repeated on the ECO levels.

@@ -397,3 +397,35 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``release_1_2.rst``
+   * - ``ci-head``
+     - ``.ci/run`` on a clean clone of ``28e997d`` with an empty ``HOME``,
+       no lock beside it: passes in 27.7 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ``ci-full-disk``
+     - ``.ci/run`` on a clean clone of ``28e997d`` beside a copy of the
+       lock: fails after 21.7 minutes in ``rbu_eco1``'s final stage and
+       ``rbu10_eco1``'s patched bench, the disk full
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
+   * - ``ci-disk``
+     - ``.ci/run`` on a clean clone of ``ce3fce5`` beside a copy of the
+       lock, with the disk cleared and the free-space check: passes in
+       24.9 minutes, the ``rbu10`` chain 1,442 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
