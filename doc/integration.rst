@@ -726,7 +726,14 @@ Timing models
 
 The models are written with the functional constraints less the driving
 cells (``make views-sdc``), because a driving cell would add the slow
-library's port buffer to every arc. Each model has setup and hold checks at
+library's port buffer to every arc. Each model is written in a session that
+loads its own corner alone (``flow/views.tcl``), because with several
+corners loaded the fast model would take the slow corner's delays and hide
+hold misses at the top. The committed models show the three corners apart:
+the first entry of ``resolve_squash``'s rising clock-to-output table reads
+342.1 ps at SS, 248.9 ps at TT and 196.9 ps at FF in ``rbu`` and
+``rbu_eco1``, and 349.6, 253.1 and 199.4 ps in ``rbu10`` (349.8, 253.3 and
+199.5 ps in ``rbu10_eco1``). Each model has setup and hold checks at
 the inputs, clock-to-output arcs at the outputs, and the least and greatest
 insertion at ``clk`` and ``hclk``, in all 1,176 setup, 1,174 hold and 1,056
 clock-to-output arcs. Some ports have fewer arcs:
