@@ -1064,7 +1064,10 @@ threads). The table adds what the ten-lane level must show of its own.
      - sign-off
    * - Coverage and mutants at ten lanes
      - sign-off ``coverage`` and ``mutants`` (``make quality LEVEL=rbu10``)
-     - The bars of ``rbu`` apply to the ten-lane RTL and bench.
+     - The bars of ``rbu`` apply to the ten-lane RTL and bench. The
+       survivor of the second draw that sets ``releasing`` in the AHB reset
+       is answered by a proof in ``make proofs`` at 8 lanes, run once at 10
+       lanes too (run ``releasing-proof``).
      - CI, sign-off
    * - Four-state reset of ``rbu10``
      - ``make reset-sim LEVEL=rbu10``, ``reset-sim-bad``

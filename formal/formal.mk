@@ -1,10 +1,10 @@
 # MUTANT PROOFS
 # Each mutant of the AHB slave and the core registers runs against the design in one miter. The proofs of
-# reset_seen_stuck and address_load must pass. wdata_load must fail, since the bench's cut-write case catches it,
+# reset_seen_stuck, address_load and releasing_reset must pass. wdata_load must fail, since the bench's cut-write case catches it,
 # which shows that the miter can tell the two apart.
 FORMAL_DIR ?= build/formal
 FORMAL_TIMEOUT ?= 1200
-FORMAL_EQUAL := reset_seen_stuck address_load
+FORMAL_EQUAL := reset_seen_stuck address_load releasing_reset
 FORMAL_DIFFERENT := wdata_load
 FORMAL_SOURCES := rtl/rbu_sync.sv rtl/rbu_reset_sync.sv rtl/rbu_ahb.sv rtl/rbu_regs.sv
 FORMAL_MITER ?= formal/ahb_mutants.sv

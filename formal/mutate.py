@@ -14,6 +14,11 @@ MUTANTS = {
         "    if (transfer && core_access) begin\n      host_address",
         "    if (transfer) begin\n      host_address",
         ["g_copy[1].g_mutant.u_ahb.host_address", "g_copy[1].g_mutant.u_ahb.host_write"]),
+    "releasing_reset": (
+        "rbu_ahb.sv",
+        "    if (ahb_reset)\n      releasing <= 1'b0;",
+        "    if (ahb_reset)\n      releasing <= 1'b1;",
+        ["g_copy[1].g_mutant.u_ahb.releasing"]),
     "wdata_load": (
         "rbu_ahb.sv",
         "    if (pending && !host_request)\n      host_wdata <= hwdata;",

@@ -217,3 +217,45 @@ without ``--seed 2``, on the worktree with the new case:
 
 Coverage stayed at 100% of lines (614) and branches (245). The sign-off
 does not read the proofs, so it still lists 10 and 111 as survivors.
+
+``rbu10``'s second draw: ``releasing``
+--------------------------------------
+
+``signoff run signoff/rbu10.toml --only mutants --seed 2`` on ``78b09e3``
+(run ``releasing-proof``, 233 s) passed both items with one survivor,
+mutant 3 of the draw over all modules: in ``rbu_ahb.sv``, the AHB reset
+sets ``releasing`` to 1 instead of clearing it. ``releasing`` tells the
+slave that an acknowledge still seen high belongs to an access of its own
+that has completed, so that the next core access waits for it to fall
+instead of ending ERROR. The mutant treats an acknowledge still seen high
+when the AHB reset ends as such an acknowledge. While the reset lasts,
+every access ends ERROR in both copies, and once the acknowledge is seen
+low the mutant clears ``releasing`` at the next edge, as the design does.
+
+Within the interface's rules the acknowledge is seen low before the reset
+ends: the reset clears the request at its first synchronized edge, and the
+core drops the acknowledge after two ``clk`` edges of its own synchronizer,
+long before four cycles of each clock have passed. The miter above, with
+the mutant as ``releasing_reset``, gave these verdicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - ``releasing_reset``
+     - Time
+   * - as above, 8 lanes (``make proofs``)
+     - PASS (proved)
+     - 12 s
+   * - as above, 10 lanes (``FORMAL_PARAMETERS="-G LANES=10"``)
+     - PASS (proved)
+     - 12 s
+   * - resets low for one edge of each clock (``-G RESET_EDGES=1``)
+     - FAIL, counterexample at step 35
+     - 4 s
+
+``make proofs``, which CI runs, now requires ``releasing_reset`` to pass.
+The proof rests on the rules listed above, among them the interface's
+minimum reset length read as four cycles of each clock. Sign-off does not
+read the proofs, so its draw of seed 2 still lists mutant 3 as a survivor;
+no bench case tells it apart, since within those rules it changes no output.

@@ -374,7 +374,8 @@ Not run, and weaknesses
   under PDR (90 minutes) nor a split with helper invariants under
   k-induction (15 to 25 minutes a solver). ``rbu10``'s draw of seed 2 now
   catches the two squash compares at the window's wrap (run ``window``) and
-  keeps the AHB reset case ``releasing``.
+  keeps the AHB reset setting ``releasing``, which a proof answers (run
+  ``releasing-proof`` in ``ahb_mutants.rst``).
 - The released ECO stage keeps its two readings in one session, because
   the fix changes ``rbu``'s released layout (above).
 - ``rbu10.correlation`` stays open, and ``rbu10_eco1.correlation`` with it

@@ -429,3 +429,15 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``eco1.rst``
+   * - ``releasing-proof``
+     - sign-off's ``mutants`` of ``rbu10`` with ``--seed 2``: one survivor,
+       the AHB reset setting ``releasing``; proved equal at the AHB and
+       register outputs at 8 and 10 lanes, a counterexample with resets of
+       one edge
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ahb_mutants.rst``
