@@ -372,7 +372,16 @@ Not run, and weaknesses
 - ``rbu10_eco1`` keeps ``rbu10``'s default-draw survivor (the log write
   enable stuck at 1): no proof of it finished, neither the whole design
   under PDR (90 minutes) nor a split with helper invariants under
-  k-induction (15 to 25 minutes a solver). ``rbu10``'s draw of seed 2 now
+  k-induction (15 to 25 minutes a solver). By reasoning from the RTL
+  alone, not proved: the data macro of bank 0 then also writes in the
+  cycles of a walk read from that bank, at the address being read, and the
+  macro reads first, so the record read is unchanged and only the entry just
+  read, which the head then leaves above it, holds other data. The head
+  moves by one position a cycle, so the entry is read again only after a
+  capture has written it again, unless a walk reads 512 positions further
+  down without a write between, below the tail; that takes a walk target
+  below the tail, which the sequencer is meant never to give; that
+  invariant is not proved here either. ``rbu10``'s draw of seed 2 now
   catches the two squash compares at the window's wrap (run ``window``) and
   keeps the AHB reset setting ``releasing``, which a proof answers (run
   ``releasing-proof`` in ``ahb_mutants.rst``).
