@@ -1067,7 +1067,10 @@ threads). The table adds what the ten-lane level must show of its own.
      - The bars of ``rbu`` apply to the ten-lane RTL and bench. The
        survivor of the second draw that sets ``releasing`` in the AHB reset
        is answered by a proof in ``make proofs`` at 8 lanes, run once at 10
-       lanes too (run ``releasing-proof``).
+       lanes too (run ``releasing-proof``). ``make log-proof`` proves, on
+       the log alone and under its environment's rules, that the default
+       draw's survivor (the log's data write enable stuck at 1) changes no
+       record read.
      - CI, sign-off
    * - Four-state reset of ``rbu10``
      - ``make reset-sim LEVEL=rbu10``, ``reset-sim-bad``

@@ -12,7 +12,7 @@ FORMAL_PARAMETERS ?=
 
 .PHONY: proofs
 
-proofs: $(addprefix $(FORMAL_DIR)/,$(addsuffix /result,$(FORMAL_EQUAL) $(FORMAL_DIFFERENT)))
+proofs: log-proof $(addprefix $(FORMAL_DIR)/,$(addsuffix /result,$(FORMAL_EQUAL) $(FORMAL_DIFFERENT)))
 	@failed=; \
 	for name in $(FORMAL_EQUAL); do \
 	  grep -q '^PASS' $(FORMAL_DIR)/$$name/result || failed="$$failed $$name"; \
@@ -40,3 +40,30 @@ $(FORMAL_DIR)/%/result: $(FORMAL_MITER) formal/ahb_mutants.sby formal/mutate.py 
 	cd $(FORMAL_DIR)/$* && timeout $(FORMAL_TIMEOUT) sby -f ahb_mutants.sby > sby.log 2>&1 || true
 	if [ -f $(FORMAL_DIR)/$*/ahb_mutants/status ]; then cp $(FORMAL_DIR)/$*/ahb_mutants/status $@; \
 	else echo "ERROR no verdict (see $(FORMAL_DIR)/$*/sby.log)" > $@; fi
+
+# LOG WRITE ENABLE
+# The harness of formal/log_harness.py: a walk reads only records written since their last read, proved by
+# k-induction under the log's environment rules; without the walk's target rule a bounded check must find a read of
+# an unwritten record, and the cover run must reach a read of a written one, so that the rules are not contradictory.
+LOG_PROOF_DIR := $(FORMAL_DIR)-log
+LOG_PROOF_SOURCES := rtl/rbu_log.sv rtl/rbu_secded_encode.sv rtl/rbu_secded_decode.sv
+LOG_PROOF_TIMEOUT ?= 600
+
+$(LOG_PROOF_DIR)/%/log.il: formal/log_harness.py $(LOG_PROOF_SOURCES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	python3 formal/log_harness.py rtl $(@D)/log.sv $(if $(filter bad,$*),bad)
+	yosys -q -l $(@D)/yosys.log -p "read_slang $(@D)/log.sv rtl/rbu_secded_encode.sv rtl/rbu_secded_decode.sv --top rbu_log; \
+	  hierarchy -top rbu_log; proc; memory -nomap; memory_map; opt_clean; setundef -zero -init t:\$$dff; write_rtlil $@"
+
+$(LOG_PROOF_DIR)/%/result: $(LOG_PROOF_DIR)/%/log.il formal/log_write.sby
+	cp formal/log_write.sby $(@D)/
+	cd $(@D) && timeout $(LOG_PROOF_TIMEOUT) sby -f log_write.sby $* > sby.log 2>&1 || true
+	if [ -f $(@D)/log_write_$*/status ]; then cp $(@D)/log_write_$*/status $@; \
+	else echo "ERROR no verdict (see $(@D)/sby.log)" > $@; fi
+
+.PHONY: log-proof
+log-proof: $(addprefix $(LOG_PROOF_DIR)/,prove/result bad/result cover/result)
+	@for task in prove bad cover; do echo "log_write $$task: $$(cat $(LOG_PROOF_DIR)/$$task/result)"; done
+	@grep -q '^PASS' $(LOG_PROOF_DIR)/prove/result && grep -q '^FAIL' $(LOG_PROOF_DIR)/bad/result \
+		&& grep -q '^PASS' $(LOG_PROOF_DIR)/cover/result || { echo "log-proof failed"; exit 1; }

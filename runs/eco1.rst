@@ -372,19 +372,34 @@ Not run, and weaknesses
 - ``rbu10_eco1`` keeps ``rbu10``'s default-draw survivor (the log write
   enable stuck at 1): no proof of it finished, neither the whole design
   under PDR (90 minutes) nor a split with helper invariants under
-  k-induction (15 to 25 minutes a solver). By reasoning from the RTL
-  alone, not proved: the data macro of bank 0 then also writes in the
-  cycles of a walk read from that bank, at the address being read, and the
-  macro reads first, so the record read is unchanged and only the entry just
-  read, which the head then leaves above it, holds other data. The head
-  moves by one position a cycle, so the entry is read again only after a
-  capture has written it again, unless a walk reads 512 positions further
-  down without a write between, below the tail; that takes a walk target
-  below the tail, which the sequencer is meant never to give; that
-  invariant is not proved here either. ``rbu10``'s draw of seed 2 now
+  k-induction (15 to 25 minutes a solver). A third attempt, on the log
+  alone, proves what the mutant needs (run ``log-write-proof``, below), but
+  under rules of the log's environment that are not proved, so the survivor
+  stays. ``rbu10``'s draw of seed 2 now
   catches the two squash compares at the window's wrap (run ``window``) and
   keeps the AHB reset setting ``releasing``, which a proof answers (run
   ``releasing-proof`` in ``ahb_mutants.rst``).
+- The log's data write enable (``rbu10``'s default-draw survivor, on
+  ``rbu10_eco1`` too). The mutant also writes bank 0's data macro in the
+  cycles of a walk read from that bank, at the address being read. The
+  macro reads first, so the record read is unchanged, and the word written
+  differs only if that entry is read again before a capture writes it.
+  ``formal/log_harness.py`` copies ``rbu_log`` with a register that tracks
+  one record index, any, set when a capture writes it and cleared when a
+  walk reads it, and asserts that a walk reads it only while set. The
+  macros are stubs, since no data enters the property, and the clock gates
+  pass ``clk``, but for the marks, which load in the cycles of
+  ``mark_write`` as their gate lets them. The rules of the environment are
+  assumptions: no capture into a log holding 512 records or during a walk,
+  a walk's target (retargets included) between the tail and the head that
+  follow each cycle of the walk, and a tail move to a position between the
+  tail and the head. ``make log-proof`` (in ``make proofs``, so in CI)
+  proves it by k-induction at depth 4 in 7 s, with four strengthening
+  invariants; without the target rule and the invariants a bounded check
+  reads an unwritten record at step 4 (a walk to a stale mark), and a cover
+  run reaches a read of a written record, so the rules do not contradict
+  each other. The environment's rules are kept by the sequencer and the
+  lanes and are not proved, so sign-off's survivor stays.
 - The released ECO stage keeps its two readings in one session, because
   the fix changes ``rbu``'s released layout (above).
 - ``rbu10.correlation`` stays open, and ``rbu10_eco1.correlation`` with it

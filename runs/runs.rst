@@ -441,3 +441,14 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``ahb_mutants.rst``
+   * - ``log-write-proof``
+     - ``make log-proof``: a walk reads only records written since their
+       last read, proved on the log alone by k-induction (7 s) under the
+       environment's rules; fails without the target rule, cover reached
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
