@@ -152,7 +152,7 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 # An ECO level's chain needs its base level's routed database, which the chain's first level builds.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
-	early flow-eq
+	early flow-eq $(if $(filter rbu10,$(LEVEL)),log-rules log-rules-bad)
 CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
 	flow-eq
 CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(CI_LEVEL_STEPS))

@@ -67,3 +67,23 @@ log-proof: $(addprefix $(LOG_PROOF_DIR)/,prove/result bad/result cover/result)
 	@for task in prove bad cover; do echo "log_write $$task: $$(cat $(LOG_PROOF_DIR)/$$task/result)"; done
 	@grep -q '^PASS' $(LOG_PROOF_DIR)/prove/result && grep -q '^FAIL' $(LOG_PROOF_DIR)/bad/result \
 		&& grep -q '^PASS' $(LOG_PROOF_DIR)/cover/result || { echo "log-proof failed"; exit 1; }
+
+# LOG ENVIRONMENT RULES IN THE BENCH
+# formal/log_rules.sv checks the rules that make log-proof assumes in every cycle of every bench run of the level,
+# bound into each lane's log. A build with the full-log limit one record short must fail run logfull.
+LOG_RULES_DIR := $(BUILD)/tb-log-rules
+LOG_RULES_BAD_DIR := $(BUILD)/tb-log-rules-bad
+
+.PHONY: log-rules log-rules-bad
+log-rules:
+	$(MAKE) --no-print-directory bench TB_DIR=$(LOG_RULES_DIR) TB_DESIGN="$(TB_DESIGN) formal/log_rules.sv"
+	@if grep -l 'LOG RULE' $(LOG_RULES_DIR)/*.log; then echo "log-rules: a rule broke"; exit 1; fi
+	@echo "log-rules: no rule broke in $$(ls $(LOG_RULES_DIR)/*.log | grep -vc build.log) runs"
+
+log-rules-bad:
+	@if $(MAKE) --no-print-directory bench RUN=logfull TB_DIR=$(LOG_RULES_BAD_DIR) \
+		TB_DESIGN="$(TB_DESIGN) formal/log_rules.sv" TB_DEFINES="$(TB_DEFINES) +define+RBU_LOG_RULES_BAD" \
+		> $(LOG_RULES_BAD_DIR).log 2>&1; then echo "log-rules-bad: run logfull passed a limit one record short"; exit 1; \
+	elif grep -q 'LOG RULE' $(LOG_RULES_BAD_DIR)/logfull.log; then grep -m 1 'LOG RULE' $(LOG_RULES_BAD_DIR)/logfull.log; \
+		echo "log-rules-bad: the short limit breaks, as it must"; \
+	else tail -5 $(LOG_RULES_BAD_DIR).log; echo "log-rules-bad: failed without a rule message"; exit 1; fi
