@@ -398,8 +398,13 @@ Not run, and weaknesses
   invariants; without the target rule and the invariants a bounded check
   reads an unwritten record at step 4 (a walk to a stale mark), and a cover
   run reaches a read of a written record, so the rules do not contradict
-  each other. The environment's rules are kept by the sequencer and the
-  lanes and are not proved, so sign-off's survivor stays.
+  each other. ``make log-rules`` binds the same rules into every lane's
+  log as checks and runs the bench: on ``rbu10`` (commit ``aa1c574``, run
+  ``log-rules``) no rule broke in any of the twelve
+  runs, and with the full-log limit one record short run ``logfull``
+  failed at once (``make log-rules-bad``). CI runs both on ``rbu10``. The
+  rules are thus checked in simulation but not proved for the sequencer
+  and the lanes, so sign-off's survivor stays.
 - The released ECO stage keeps its two readings in one session, because
   the fix changes ``rbu``'s released layout (above).
 - ``rbu10.correlation`` stays open, and ``rbu10_eco1.correlation`` with it

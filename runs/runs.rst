@@ -452,3 +452,14 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``eco1.rst``
+   * - ``log-rules``
+     - ``make log-rules LEVEL=rbu10``: the proof's environment rules,
+       bound into every lane's log, hold in all twelve bench runs; a limit
+       one record short fails run ``logfull``
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
