@@ -1070,7 +1070,8 @@ threads). The table adds what the ten-lane level must show of its own.
        lanes too (run ``releasing-proof``). ``make log-proof`` proves, on
        the log alone and under its environment's rules, that the default
        draw's survivor (the log's data write enable stuck at 1) changes no
-       record read.
+       record read; ``make log-rules`` checks those rules in every bench
+       run, and ``log-rules-bad`` must fail.
      - CI, sign-off
    * - Four-state reset of ``rbu10``
      - ``make reset-sim LEVEL=rbu10``, ``reset-sim-bad``
