@@ -359,6 +359,12 @@ a failed chain's last 60 lines ahead of the two logs, so that the head of
 the output names a failing step. It also installs ``patch`` and ``tcl``,
 which the ECO's sources and settings use.
 
+With the proofs of the log and of ``releasing`` in ``make proofs``, and
+``make log-rules`` and ``log-rules-bad`` in the ``rbu10`` chain (121 and
+87 s), ``.ci/run`` on a clean clone of ``a0825d4`` beside the lock passed
+in 28.0 minutes (run ``ci-log-rules``), the ``rbu10`` chain 1,620 s and the
+``rbu`` chain 1,236 s.
+
 Not run, and weaknesses
 -----------------------
 

@@ -463,3 +463,14 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``eco1.rst``
+   * - ``ci-log-rules``
+     - ``.ci/run`` on a clean clone of ``a0825d4`` beside a copy of the
+       lock, with the new proofs and the bench's log rules: passes in 28.0
+       minutes, the ``rbu10`` chain 1,620 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco1.rst``
