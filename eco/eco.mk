@@ -2,15 +2,17 @@
 # An ECO level's RTL and testbench are the released ones with the ECO's patches applied, in a copy in the level's
 # build folder, so the released sources stay as they are. The copy is made again when a source or a patch changes
 # its content.
+# A derivative takes eco1's patches first and then its own, in that order.
 ECO_SRC := $(BUILD)/src
 ECO_PATCHES := $(if $(ECO),$(sort $(wildcard eco/$(ECO)/*.patch)))
-ECO_SOURCES := $(if $(ECO),$(ECO_SRC)/patched)
-TB_SRC := $(if $(ECO),$(ECO_SRC)/tb,tb)
+ECO_PATCHES += $(if $(DERIVATIVE),$(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard $(DERIVATIVE)/*.patch)))
+ECO_SOURCES := $(if $(strip $(ECO_PATCHES)),$(ECO_SRC)/patched)
+TB_SRC := $(if $(ECO_SOURCES),$(ECO_SRC)/tb,tb)
 
 .PHONY: eco-src eco-src-always
 eco-src: $(ECO_SOURCES)
 
-ifneq ($(ECO),)
+ifneq ($(ECO_SOURCES),)
 $(BUILD)/src.sha: eco-src-always
 	@mkdir -p $(@D)
 	@sha256sum rtl/*.sv rtl/*.f tb/*.sv tb/*.svh tb/macros/*.v $(ECO_PATCHES) > $@.new

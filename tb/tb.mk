@@ -15,7 +15,8 @@ TB_JOBS ?= 4
 TB_DEFINES ?= +define+RBU_TB_INTERNAL_CHECKS
 TB_CFLAGS ?= -O0
 TB_SOURCES := $(TB_SRC)/rbu_tb.sv $(wildcard $(TB_SRC)/*.svh) $(ECO_SOURCES)
-TB_MACROS := $(wildcard tb/macros/*.v)
+# A derivative's own kit cells in its RTL take their models from its folder.
+TB_MACROS := $(wildcard tb/macros/*.v) $(if $(DERIVATIVE),$(wildcard $(DERIVATIVE)/models/*.v))
 
 # LEVEL AND LANES
 # The bench takes the defines of the level's design file, which give rbu10 its own top and lane count. The
@@ -25,6 +26,7 @@ TB_LEVEL_LANES_rbu := 8
 TB_LEVEL_LANES_rbu10 := 10
 TB_LEVEL_LANES_rbu_eco1 := 8
 TB_LEVEL_LANES_rbu10_eco1 := 10
+TB_LEVEL_LANES_rbu_lp := 8
 TB_LEVEL_LANES := $(TB_LEVEL_LANES_$(LEVEL))
 TB_LANES ?= $(TB_LEVEL_LANES)
 TB_LEVEL_DEFINES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \
