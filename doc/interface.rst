@@ -586,8 +586,96 @@ edge, or at the third when the first synchronizer stage misses the request.
 The request rises at that edge only when the address phase is sampled at
 least three ``hclk`` edges after the edge that ended the previous core
 register access, because it waits until the acknowledge of that access has
-been seen low. Bit 3 is set from the cycle of the ``resolve_squash`` that
-starts a rollback through the cycle before ``resolve_resume``.
+been seen low. The sampled bits are on ``hrdata`` at the end of the data
+phase, which is the fourth ``hclk`` edge after the ``clk`` edge that ends the
+sampled cycle, or the fifth when the acknowledge misses the first stage of
+its synchronizer.
+
+Status latency
+~~~~~~~~~~~~~~
+
+Each ``STATUS`` bit changes in the ``clk`` domain a fixed number of cycles
+after the event that causes it. In the table below cycle 0 is the cycle of the
+event, which for a transfer is the cycle in which it is accepted. A
+``STATUS`` read returns 1 in a bit when the cycle that it samples (see
+above) is the listed cycle or a later one, and the bit's old value when it
+samples an earlier cycle. Bits 2:0 then stay set until a write of 1 or the
+core reset clears them.
+
+Bits 2:0 reach ``IRQ_STATUS`` and ``irq`` through a two-flop synchronizer
+in ``hclk``. We count ``hclk`` edges from the ``clk`` edge that begins the
+listed cycle, so edge 1 is the first ``hclk`` edge after it. The first
+stage takes a change at edge 1, or at edge 2 when the change falls in its
+setup window, and every ``hclk`` figure therefore has two values one edge
+apart. An ``IRQ_STATUS`` read returns the bits as they stand just before
+the edge that samples its address phase, with no wait state. It returns
+the new value when that edge is edge 3 (or 4) or a later one, and the old
+value otherwise. With the bit's enable set, ``irq`` rises at edge 3 (or 4),
+so bit 31 of ``IRQ_STATUS`` reads 1 from edge 4 (or 5). Bit 3 reaches
+neither.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event in cycle 0
+     - ``STATUS`` reads
+     - ``IRQ_STATUS`` reads
+     - ``irq``, with the bit enabled
+   * - a record accepted while its lane already holds 256 records past its
+       newest mark
+     - bit 0 as 1 from cycle 4
+     - bit 0 as 1 from edge 3 or 4
+     - rises at edge 3 or 4
+   * - beat 0 of an image more than 128 steps after the previous image
+     - bit 0 as 1 from cycle 5
+     - bit 0 as 1 from edge 3 or 4
+     - rises at edge 3 or 4
+   * - a prediction or value that is ignored as a protocol error
+     - bit 0 as 1 from cycle 6
+     - bit 0 as 1 from edge 3 or 4
+     - rises at edge 3 or 4
+   * - a mismatching value with no complete checkpoint at or before its
+       step
+     - bit 0 as 1 from cycle 6
+     - bit 0 as 1 from edge 3 or 4
+     - rises at edge 3 or 4
+   * - the log read of a restore record with a double-bit error
+     - bit 1 as 1 from cycle 6
+     - bit 1 as 1 from edge 3 or 4
+     - rises at edge 3 or 4
+   * - the log read of a restore record with a single-bit error
+     - bit 2 as 1 from cycle 6
+     - bit 2 as 1 from edge 3 or 4
+     - rises at edge 3 or 4
+   * - ``resolve_squash`` that starts a rollback (four cycles after its
+       value)
+     - bit 3 as 1 from cycle 0
+     - not shown
+     - not affected
+   * - ``resolve_resume``
+     - bit 3 as 0 from cycle 0
+     - not shown
+     - not affected
+
+The ECC bits are set where the lane corrects the record, not at the
+restore port. A lane reads a record of its walk from the log in the first
+cycle that comes after all of these: the squash that added the record to
+the walk, the lane's previous read, and the acceptance of the record five
+places before it in the walk. In a walk in which ``restore_ready`` stays
+high, every record is presented four cycles after its read, so its bit is
+set from the second cycle after the record is first presented. The first
+record of an uncontended rollback is read in cycle 5 after the mismatching
+value, and an error in it sets its bit from cycle 11. A record read before
+a stall waits in the lane's restore buffer and can set its bit before it is
+presented.
+
+A write of 1 clears its bit at the ``clk`` edge that ends the cycle in
+which the write is served, found from its request edge as for a read.
+``IRQ_STATUS`` and ``irq`` follow with the same edge counts, taken from that
+``clk`` edge. The write's data phase ends at edge 4 or 5, so a read of
+``IRQ_STATUS`` behind the write returns the cleared bits, and ``irq`` is low
+after the edge that ends the data phase. Bit 31 of that read can still be 1
+when the acknowledge crosses one edge sooner than the status bits.
 
 Resets
 ------
