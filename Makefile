@@ -11,13 +11,16 @@ export FLOW_HOME
 # level has its own design file, outline, supply feed, settings, build folder and views, so that a build of one
 # never rewrites a file of the other. A level named BASE_eco1 is the functional ECO eco1 on BASE's released routed
 # database: it takes BASE's outline, settings and supply feed, and has its own design file, build folder and views.
+# rbu_lp, the derivative with gated macro clocks, is rbu's RTL with eco1's patches and its own (lp/), laid out
+# afresh on rbu's outline, floorplan and supply feed, with its own clock tree, routing and repair stages.
 LEVEL ?= rbu
-LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1
+LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1 rbu_lp
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS), not $(LEVEL))
 endif
 ECO := $(if $(filter %_eco1,$(LEVEL)),eco1)
-BASE_LEVEL := $(LEVEL:_eco1=)
+DERIVATIVE := $(if $(filter rbu_lp,$(LEVEL)),lp)
+BASE_LEVEL := $(patsubst %_lp,%,$(LEVEL:_eco1=))
 TOP := $(BASE_LEVEL)
 ifeq ($(BASE_LEVEL),rbu)
 BASE_BUILD := build
@@ -30,7 +33,7 @@ BASE_DESIGN_JSON := designs/$(BASE_LEVEL).json
 BASE_SUFFIX := _$(BASE_LEVEL)
 THREADS ?= 6
 endif
-ifeq ($(ECO),)
+ifeq ($(ECO)$(DERIVATIVE),)
 BUILD := $(BASE_BUILD)
 DESIGN_JSON := $(BASE_DESIGN_JSON)
 LEVEL_SUFFIX := $(BASE_SUFFIX)
@@ -41,7 +44,8 @@ LEVEL_SUFFIX := _$(LEVEL)
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 FLOW_OUTLINE := flow/outline$(BASE_SUFFIX).tcl
-FLOW_LEVEL_SETTINGS := $(wildcard flow/settings$(BASE_SUFFIX).tcl)
+# A derivative of rbu has one settings file of its own on top of the common ones.
+FLOW_LEVEL_SETTINGS := $(if $(DERIVATIVE),$(DERIVATIVE)/settings.tcl,$(wildcard flow/settings$(BASE_SUFFIX).tcl))
 BUMPS_FILE := signoff/bumps$(BASE_SUFFIX).toml
 export LEVEL TOP
 
@@ -53,6 +57,8 @@ include tools/reset_sim.mk
 include constraints/constraints.mk
 include flow/flow.mk
 include eco/eco_flow.mk
+include lp/lp.mk
+include lp/power.mk
 include flow/views.mk
 include tb/tb.mk
 include model/model.mk
@@ -107,7 +113,7 @@ model-tests:
 flow-eq: $(FLOW_BUILD)/final.odb
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/eq-final EQ_HINTS=none
 
-ROUTE_STAGES := $(if $(ECO),eco_patch eco_hold eco_setup,8_2_route 8_3_eco 8_4_eco)
+ROUTE_STAGES := $(if $(ECO),eco_patch eco_hold eco_setup,$(if $(DERIVATIVE),8_2_route 8_3_hold_func 8_3_hold_shift 8_3_limits 8_4_setup 8_4_eco,8_2_route 8_3_eco 8_4_eco))
 
 check-route: $(FLOW_BUILD)/9_final.rpt
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending --stages $(ROUTE_STAGES)
@@ -116,7 +122,7 @@ check-route: $(FLOW_BUILD)/9_final.rpt
 check-route-bad: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(FLOW_BUILD)/bad/route
 	cp $(FLOW_BUILD)/$(firstword $(ROUTE_STAGES))_drc.rpt $(FLOW_BUILD)/bad/route/
-	for stage in $(wordlist 2,3,$(ROUTE_STAGES)); do \
+	for stage in $(wordlist 2,$(words $(ROUTE_STAGES)),$(ROUTE_STAGES)); do \
 		cp $(FLOW_BUILD)/$$stage.rpt $(FLOW_BUILD)/bad/route/; \
 		if [ -f $(FLOW_BUILD)/$${stage}_drc.rpt ]; then cp $(FLOW_BUILD)/$${stage}_drc.rpt $(FLOW_BUILD)/bad/route/; fi; \
 	done
@@ -146,16 +152,19 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
 
 # CONTINUOUS INTEGRATION
-# The checks that need no level run first. Two chains then run side by side, rbu and its ECO at 8 threads, and
-# rbu10 and its ECO at 6, each into its own log. Once both have ended, the time of every step comes first, then the
-# last lines of a chain that failed, and then both logs whole, so that a failure shows at the head of the output.
-# An ECO level's chain needs its base level's routed database, which the chain's first level builds.
+# The checks that need no level run first. Two chains then run side by side, rbu, its ECO and the derivative
+# rbu_lp at 8 threads, and rbu10 and its ECO at 6, each into its own log. Once both have ended, the time of every
+# step comes first, then the last lines of a chain that failed, and then both logs whole, so that a failure shows
+# at the head of the output. An ECO level's chain needs its base level's routed database, which the chain's first
+# level builds. Coverage and mutants of rbu_lp run in make signoff only.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq $(if $(filter rbu10,$(LEVEL)),log-rules log-rules-bad)
 CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
 	flow-eq
-CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(CI_LEVEL_STEPS))
+CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
+	early flow-eq
+CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(if $(DERIVATIVE),$(CI_DERIVATIVE_STEPS),$(CI_LEVEL_STEPS)))
 CI_TAIL ?= 60
 
 .PHONY: ci-level
@@ -164,14 +173,14 @@ ci:
 	@$(MAKE) -s --no-print-directory model-tests
 	@$(MAKE) -s --no-print-directory proofs
 	@mkdir -p build/rbu10; status=0; \
-	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
-		> build/ci.log 2>&1 & rbu=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1 \
+		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp; } > build/ci.log 2>&1 & rbu=$$!; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 && $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
 		> build/rbu10/ci.log 2>&1 & rbu10=$$!; \
 	failed=; wait $$rbu || failed=build/ci.log; wait $$rbu10 || failed="$$failed build/rbu10/ci.log"; \
 	echo "=== steps"; grep -h '^ci-step' build/ci.log build/rbu10/ci.log; \
 	for log in $$failed; do status=1; echo "=== last $(CI_TAIL) lines of $$log"; tail -n $(CI_TAIL) $$log; done; \
-	echo "=== rbu, rbu_eco1"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
+	echo "=== rbu, rbu_eco1, rbu_lp"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
 	echo "=== CI $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 ci-level:
@@ -245,11 +254,12 @@ check-root-bad: $(FLOW_BUILD)/final.odb
 
 # SIGN-OFF
 # Every stage from the sources, the project's own checks, then the sign-off in both modes at every corner.
+# The comparison of the flow with sign-off, and a derivative's macro power, read the sign-off's reports after it.
 # Each check runs even when one before it failed; the target fails if any did.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-final check-floorplan-bad check-root-bad check-route check-route-bad measure measure-bad \
 	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad integration-tables-check integration-tables-bad bench \
-	$(if $(ECO),reset-sim-final eco-bench-released)
+	$(if $(ECO),reset-sim-final eco-bench-released) $(if $(DERIVATIVE),reset-sim-final)
 
 signoff:
 	$(MAKE) synth
@@ -257,7 +267,8 @@ signoff:
 	@failed=; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
-	for check in correlation correlation-bad; do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	for check in correlation correlation-bad $(if $(DERIVATIVE),macro-power macro-power-bad); do \
+		$(MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check ran; the sign-off's verdict is in $(SIGNOFF_OUT)/report.json"
 

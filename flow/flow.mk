@@ -115,8 +115,10 @@ check-floorplan-bad: $(FLOW_BUILD)/$(FLOORPLAN_BAD_STAGE).odb
 	else grep FAIL $(FLOW_BUILD)/bad/turned_macro.log; fi
 
 # CLOCK TREE, ROUTING AND FINISH
+# A derivative has its own tree, global route and repair stages (lp/lp.mk).
 FLOW_CLOCK := flow/corners.tcl flow/clock.tcl
 
+ifeq ($(DERIVATIVE),)
 $(FLOW_BUILD)/7_cts.odb: $(call flow_stamp,7_cts)
 	$(call flow_stage,flow/cts.tcl,7_cts)
 $(call flow_stamp,7_cts): flow/cts.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD)/6_place.odb $(FLOW_SDC)
@@ -124,6 +126,7 @@ $(call flow_stamp,7_cts): flow/cts.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD
 $(FLOW_BUILD)/8_1_groute.odb: $(call flow_stamp,8_1_groute)
 	$(call flow_stage,flow/global_route.tcl,8_1_groute)
 $(call flow_stamp,8_1_groute): flow/global_route.tcl $(FLOW_COMMON) $(FLOW_CLOCK) $(FLOW_BUILD)/7_cts.odb
+endif
 
 $(FLOW_BUILD)/8_2_route.odb: $(call flow_stamp,8_2_route)
 	$(call flow_stage,flow/route.tcl,8_2_route)
@@ -140,8 +143,9 @@ $(call flow_stamp,$(1)_spef): flow/extract.tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(1)
 endef
 $(foreach stage,8_2_route 8_3_eco final,$(eval $(call extract_stage,$(stage))))
 
-# The released levels' own ECO rounds and fill. A functional ECO level has stages of its own in eco/eco_flow.mk.
-ifeq ($(ECO),)
+# The released levels' own ECO rounds and fill. A functional ECO level has stages of its own in eco/eco_flow.mk,
+# and a derivative in its own folder.
+ifeq ($(ECO)$(DERIVATIVE),)
 # Two ECO rounds: the second judges the first one's buffers on their routed wires.
 $(FLOW_BUILD)/8_3_eco.odb: export ECO_FROM = 8_2_route
 $(FLOW_BUILD)/8_3_eco.odb: export ECO_TO = 8_3_eco

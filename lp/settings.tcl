@@ -1,0 +1,22 @@
+# MACRO CLOCK GATES
+# Each macro clock pin has a gate of its own, which takes the place of the released tree's macro buffer. The
+# gates that can drive the 25 fF pin within the clock slew limit at SS, weakest first.
+set macro_gate_sizes {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+
+# REPAIR AFTER ROUTING
+# ps at SS and FF on the extracted database, in the sessions of one reading each. Hold inside the block is kept
+# at the 6 ps that the integration notes leave for flat timing, and 1 ps more for the gap between the flow and
+# sign-off.
+set lp_setup_target 2
+set lp_setup_margin 4
+set lp_hold_target 7
+set lp_hold_margin 8
+
+# A gate is about 20 ps slower than the released macro buffer, so its clock input taps the tree a level higher
+# and may reach farther for it.
+set clock_macro_levels 4
+set clock_macro_reach 80.0
+set clock_macro_share 3
+set gate_candidates 8              ;# tree nets measured in place for a gate outside the window
+set clock_slew_max_routed 72       ;# ps at SS on routed wires, where sign-off's 60 ps at TT reads about 80
+set gate_passes 5                  ;# trim passes, the first aiming at clock_macro_aim, the rest at the window
