@@ -71,3 +71,21 @@ rbu_eco1,setup_slack_ns,0.016935
 rbu_eco1,synth_cells,35900
 rbu_eco1,timed_endpoints,49453
 rbu_eco1,wire_length_um,572247
+rbu_lp,bench_capture_per_cycle,8
+rbu_lp,bench_cycles,18956
+rbu_lp,bench_restore_latency,5
+rbu_lp,bench_restore_per_cycle,8
+rbu_lp,bench_squash_latency,4
+rbu_lp,cell_area_um2,7499.34
+rbu_lp,core_area_um2,47579.2
+rbu_lp,die_area_um2,49527.8
+rbu_lp,excepted_endpoints,412
+rbu_lp,exceptions,9
+rbu_lp,hold_slack_ns,0.01182
+rbu_lp,max_delays_ns,12.709
+rbu_lp,period_ns,0.709
+rbu_lp,power_mw,249.313
+rbu_lp,setup_slack_ns,0.012826
+rbu_lp,synth_cells,35682
+rbu_lp,timed_endpoints,49533
+rbu_lp,wire_length_um,560863

@@ -16,6 +16,36 @@ gds = "build/rbu_lp/$flow/final.gds"
 figure = "power_mw"
 max = 270
 
+# RELEASED VIEWS
+# The abstract views of the derivative, in views/ under rbu_lp names.
+[[rebuilt]]
+committed = "views/rbu_lp.lef"
+built = "build/rbu_lp/views/rbu.lef"
+
+[[rebuilt]]
+committed = "views/rbu_lp_pins.csv"
+built = "build/rbu_lp/views/rbu_pins.csv"
+
+[[rebuilt]]
+committed = "views/rbu_lp_slow.lib"
+built = "build/rbu_lp/views/rbu_slow.lib"
+
+[[rebuilt]]
+committed = "views/rbu_lp_typical.lib"
+built = "build/rbu_lp/views/rbu_typical.lib"
+
+[[rebuilt]]
+committed = "views/rbu_lp_fast.lib"
+built = "build/rbu_lp/views/rbu_fast.lib"
+
+[[rebuilt]]
+committed = "views/rbu_lp_func.sdc"
+built = "build/rbu_lp/views/rbu_func.sdc"
+
+[[rebuilt]]
+committed = "views/rbu_lp_shift.sdc"
+built = "build/rbu_lp/views/rbu_shift.sdc"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
