@@ -10,7 +10,10 @@ was then read in the same way against the budgets and the sign-off rules,
 with the eight-lane layout's scripts and run records at hand, and gave rows
 D1 to D5. The plan of the functional ECO for case C3 was read against the
 released RTL, constraints, crossing list, flow and bench, and gave rows E1
-to E5. Each finding that held is listed
+to E5. The plan of the derivative ``rbu_lp`` with gated macro clocks was
+read against the released RTL, clock tree stage, settings, the macro and
+clock gate Liberty views, the bench and the CI record, and gave rows P1 to
+P5. Each finding that held is listed
 with its failing case, its severity, the fix now in the specification, and
 the test or run that covers it.
 
@@ -374,4 +377,63 @@ the test or run that covers it.
        inside the block; ``rbu_eco1``'s setup +16.9 ps against +4.9 ps in
        release 1.1; CI on a clean clone of ``c0f868b`` in 30.3 minutes
        with both ECO chains (run ``ci-eco1``)
-
+   * - P1
+     - The released clock tree stage takes every macro clock pin off its
+       net and gives it a buffer of its own on an ungated tree net. On
+       ``rbu_lp``'s netlist the 40 gates would drive nothing, every macro
+       would be clocked on every edge again, and the final netlist would
+       differ from the RTL at 40 pins. The stage is an input of the
+       released levels' layouts, so a variable cannot change it.
+     - serious
+     - ``rbu_lp`` has its own tree, global route and repair stages, chosen
+       by the level. Its tree takes each gate's clock input, not the macro
+       pin, off the clock and hangs it where the released tree puts a
+       macro buffer, with the gate beside its pin, and trims the gates.
+       The released stages stay byte-identical.
+     - sign-off ``equiv`` of ``rbu_lp``'s final netlist with its RTL and
+       ``make flow-eq``; the power by instance with the gated pins
+       (``make macro-power``, run ``signoff-lp``); the final layouts of
+       ``rbu`` and ``rbu10`` byte-equal to release 1.2's (run
+       ``release-1.3``)
+   * - P2
+     - An ICGx1 into a 25 fF macro clock pin gives about 300 ps of slew at
+       SS and 200 ps at TT, against sign-off's 60 ps at TT.
+     - serious
+     - The macro gates are a wrapper of their own on ICGx5, sized by the
+       tree between ICGx4 and ICGx8DC by its slew reading and the trim.
+     - sign-off ``clocks``; ``make measure``: macro pin slew 32.5 to 34.8
+       ps at SS and 21.5 to 23.9 ps at TT on the first tree, 54.3 ps at SS
+       and 36.9 ps at TT at worst on the final layout, every clock pin
+       within 60 ps at TT (run ``route-lp-window``)
+   * - P3
+     - A strong gate's enable setup at SS is 50 to 92 ps, so a select must
+       settle 105 to 130 ps ahead of the macro edge, not 55 ps, and the
+       far bank's walk select crosses the log field.
+     - serious
+     - Budget 130 ps, read every select on the first tree, and register a
+       select that does not fit a cycle early beside its gate. None needed
+       it: the tree's setup repair sized the one log select path that
+       missed.
+     - the enable slacks at SS in ``runs/rbu_lp.rst``: -9.0 ps at worst on
+       the first tree before repair, +48.7 ps after global routing; sign-off
+       ``slack`` at SS and FF over every endpoint, the enables among them
+   * - P4
+     - A third full layout does not fit CI near 30 minutes as planned:
+       about 680 s more, and 4 to 5 GB against the 15 GB free-space guard.
+     - serious
+     - ``rbu_lp``'s chain runs after ``rbu_eco1``'s at the same 8 threads,
+       without coverage and mutants, which ``make signoff`` runs, and the
+       guard grows to 20 GB.
+     - ``.ci/run`` on a clean clone beside the lock, timed by step (run
+       ``ci-lp``)
+   * - P5
+     - The bench prints no select counts and is locked, and sign-off's
+       bench cannot look inside the design, so no test shows the saving by
+       macro group.
+     - lesser
+     - The specification derives each group's duty from the records, image
+       beats, values and predictions of the workload run, and ``make
+       macro-power`` sums sign-off's power by instance by group beside it.
+     - ``make macro-power`` on run ``signoff-lp``: every group's internal
+       power within 2% of its gated figure; sign-off's workload power
+       249.3 mW against the 270 mW goal

@@ -585,6 +585,271 @@ Threshold voltages
 Flops and clock buffers are LVT. RVT is used where slack allows. SLVT is
 left to timing repair and stays under 25% of cells.
 
+Gated macro clocks (``rbu_lp``)
+-------------------------------
+
+The released unit spends most of its power in the macro clock pins. Each of
+the 40 pins takes 1.345 pJ on every edge in its Liberty view, whether its
+macro is selected or not, so the pins draw 2 x 1.345 pJ / 0.709 ns =
+3.79 mW each and 151.8 mW together at the workload, against 338.5 mW for the
+whole of ``rbu_eco1`` (run ``release-1.2``). The macros are idle most of
+that time. The derivative ``rbu_lp`` clocks each macro pin only in the
+cycles in which that macro is selected. It is the eight-lane unit with top
+module ``rbu``, the same ports, outline, floorplan, macro and pin placement,
+supply feed, clocks, modes, port budgets and limits as ``rbu``, so that chip
+integration can put it in ``rbu``'s slot unchanged. Its RTL is the released
+RTL with ``eco1``'s patch and a patch of its own (``lp/rtl.patch``), and
+its bench is the released bench with ``eco1``'s bench patch, so case C3
+stays fixed. Make applies the patches in that order to a copy in
+``build/rbu_lp``, and ``rbu``, ``rbu10`` and both ECO levels keep their
+released sources, scripts and settings.
+
+Mechanism
+~~~~~~~~~
+
+Inside each macro wrapper the macro clock pin is driven by a clock gate
+whose enable is the macro's own select. An SRAM's gate takes ``ce_in``, a
+register file's ``rclk`` gate takes ``ren_in`` and its ``wclk`` gate takes
+``wen_in``. That is 40 gates, one per pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gate enable
+     - Selected in a cycle with
+   * - Log old data and tag, lane L bank B (32)
+     - ``enable`` of ``g_bank[B]`` in ``rbu_log``
+     - a capture write to the bank, or a walk read of it
+   * - Checkpoint image M (4)
+     - ``macro_write[M] | macro_read[M]``
+     - an intake beat or a replay beat of a slot in macro M
+   * - Prediction register files, ``rclk`` (2)
+     - ``is_value``
+     - a value in the port register
+   * - Prediction register files, ``wclk`` (2)
+     - ``write_enable``
+     - a prediction for an entry that is not valid
+
+Each gate's test enable is on ``scan_en``, as for every other clock gate, so
+every macro is clocked in shift mode as released. ``scan_en`` reaches the
+wrappers through new ports of ``rbu_checkpoint``, ``rbu_resolve`` and the
+four wrappers (``rbu_log`` already has one). Select, address and data keep
+their registers and their timing, and the ports, latencies, throughput and
+register map do not change.
+
+A macro without an edge keeps its outputs. For a log SRAM this is what it
+does with its select low in the released unit. The image SRAMs and the
+register files drive unknown data after an unselected edge in their models,
+and hold their last word when gated. No reader samples either: the replay
+path takes an image macro's data only in the cycle after a replay read of
+it, and the compare takes the register files' data only in the cycle after a
+value.
+
+Gate cell
+~~~~~~~~~
+
+A gate drives a 25 fF macro pin and a short wire. The ICGx1 of
+``rbu_clock_gate`` gives about 300 ps of slew there at SS, so the macro
+gates are a wrapper of their own, ``rbu_macro_clock_gate``, on ICGx5 in the
+RTL. The clock tree sizes each gate among ICGx4, ICGx5, ICGx5p33DC,
+ICGx6p67DC and ICGx8DC by the tree's slew reading and the trim below. On
+the first tree every gate stood at ICGx8DC, whose delay into the pin is 37
+to 43 ps at SS, about 20 ps more than the released macro buffer's. The
+trims on the routed wires took 24 gates back to ICGx5 and 3 to the sizes
+between, and put a delay cell in front of 13, where a pin was early (run
+``route-lp-window``). The gates' delays there are 37 to 65 ps at SS, and
+the macro pins' slew is at most 54.3 ps at SS and 36.9 ps at TT.
+
+Enable budget
+~~~~~~~~~~~~~
+
+A gate latches its enable while its clock is low, so a select must settle
+at the gate ahead of the gate's own clock edge, one gate delay before the
+macro edge, plus the gate's enable setup time (about 50 ps for ICGx5 and
+85 to 92 ps for ICGx8DC at SS). We budget 130 ps at SS ahead of the macro
+edge, where the released unit needed the macro's 55 ps. A select that did
+not fit would be computed a cycle early and registered beside its gate; the
+register would add one flop a gate and toggle with the select. None needs
+it. On the first tree, before any repair, the worst enable setup slacks at
+SS were -9.0 ps (a log bank select from the lane's ``head`` pointer), 19.5
+ps (a register file's ``write_enable`` through the 64-entry valid bit), 79.1
+ps (the image selects) and 308 ps (``is_value``). The tree's setup repair
+sized the log select paths, and after global routing the worst was 48.7 ps.
+Sign-off reads the enables as setup and hold checks on the gates' enable
+pins at both corners, among every other endpoint.
+
+Clock tree
+~~~~~~~~~~
+
+The released tree stage takes every macro clock pin off its net and gives it
+a buffer of its own, which would leave the gates driving nothing. ``rbu_lp``
+therefore has its own tree and global route stages (``flow/cts_lp.tcl``,
+``flow/global_route_lp.tcl``), and the released ones stay as they are. The
+tree is built as released with each gate's clock input, not the macro pin,
+taken off the clock before the tree and hung on the register tree after it.
+Each gate is placed in the row nearest its macro clock pin and drives that
+pin alone, at double width. Its clock input takes a tree net within 80 um
+that has room for it (at most three gates a net), up to four buffer levels
+above the registers, because the gate is slower than the released buffer
+and must tap the tree about one level higher. The trim then measures, for
+each pin outside the window, the gate sizes, the nearest suitable tree nets
+and a delay buffer in front, and keeps the choice that brings the pin
+closest to the register mean at SS and FF, as long as no clock pin and no
+tree net goes over the tree's slew limit. After routing, a pin outside the
+window takes only the size and delay buffer that bring it closest on its
+own net.
+
+Power
+~~~~~
+
+Each macro clock pin of ``rbu_lp`` is clocked only in the cycles in which
+its macro's select is high. The Liberty view of each of the four macros
+gives its clock pins (``clk``, or ``rclk`` and ``wclk`` of the register
+file) an internal energy of 1.345 pJ on the rising and on the falling edge,
+the same at both slew points. An input pin takes 0.013 pJ a toggle and a
+macro leaks 128.9 uW. Sign-off computes power from the activity of the
+workload run on the final netlist, clock pins included, and takes the whole
+run because ``rbu_lp``'s configuration sets no window. A gated pin therefore
+toggles twice in each selected cycle, and draws its duty times
+2 x 1.345 pJ / 0.709 ns = 3.794 mW. Ungated, the 40 pins draw 151.8 mW. The
+specification's fixed 4 mW for each macro (152 mW) does not change.
+
+The workload run (``+test=workload +seed=1``, ``clk`` at 0.709 ns) lasts
+19,446 ``clk`` cycles, as its ``BENCH summary`` line prints and as
+sign-off's workload time for ``rbu_eco1`` (13,787.2 ns) gives. Its
+``FIGURE cycles`` line (18,956) is printed where the measured part ends,
+and the remaining 490
+cycles, in which the bench drains the unit and reads the counters over AHB,
+are part of the activity. We take these counts from bench run ``workload``
+of ``rbu_lp``:
+
+- Records captured by each lane: 18,079, from the counter line
+  (``CAPTURED[0]`` to ``CAPTURED[7]``), which the bench checks against the
+  unit's own counters.
+- Records restored by each lane: 668, from ``RESTORED`` (5,344 over 8
+  lanes). The test code gives the same figure. Each of the six rollbacks
+  goes to the checkpoint of the planned step, images come one a step every
+  16 cycles, and the squash comes 11 cycles after beat 0 of the image of
+  the step at the planned depth, so a lane restores 16 records for each
+  step of depth and 10 more. The depths 2, 5, 12, 8, 1 and 10 give
+  16 x 38 + 6 x 10 = 668.
+- Values: 1,094, the sum of ``MATCHES`` (1,062), ``MISMATCHES`` (6) and
+  ``NO_PREDICTION`` (26), with no protocol error.
+- Predictions: 1,093, derived from the test code. Every step entered for
+  the first time writes its prediction, except the first, which is
+  entered before the first image is complete. The summary line shows none
+  in a squash cycle and none on re-execution, and with no protocol error
+  none went to a valid entry.
+- Image beats taken in: 18,082, derived from the test code, since the bench
+  prints no count. Each of the 1,094 steps entered for the first time takes
+  one image. The six images in flight at the squashes stop after beat 10,
+  and each rollback enters its depth of steps again with new images (38 in
+  all), so the count is 16 x (1,094 - 6 + 38) + 6 x 11.
+- Image beats replayed: 96, that is 16 for each of the six rollbacks, none
+  of which was retargeted.
+
+A log bank is selected by a capture write or a walk read. Both macros of a
+bank share that select, and consecutive records alternate between the two
+banks, so each lane selects a bank in 18,079 + 668 = 18,747 cycles. An image
+macro is selected by an intake or a replay beat (18,178 in all), and the
+register files by a value on ``rclk`` and a prediction on ``wclk``.
+Sign-off's simulation of ``rbu_lp``'s final netlist for power shows exactly
+these counts as toggles of the macro clock pins (twice 9,374 and 9,373 at
+each lane's two banks, twice 18,178 over the image macros, twice 1,094 at
+each ``rclk`` and twice 1,093 at each ``wclk``).
+
+.. list-table:: Macro clock pins at the workload (estimates on the abstract SRAM views)
+   :header-rows: 1
+
+   * - Group
+     - Macros (pins)
+     - Selected pin-cycles
+     - Duty
+     - Ungated (mW)
+     - Gated (mW)
+     - Saving (mW)
+   * - Log old data
+     - 16 (16)
+     - 149,976
+     - 0.482
+     - 60.71
+     - 29.26
+     - 31.44
+   * - Log tag
+     - 16 (16)
+     - 149,976
+     - 0.482
+     - 60.71
+     - 29.26
+     - 31.44
+   * - Images
+     - 4 (4)
+     - 18,178
+     - 0.234
+     - 15.18
+     - 3.55
+     - 11.63
+   * - Register files
+     - 2 (4)
+     - 4,374
+     - 0.056
+     - 15.18
+     - 0.85
+     - 14.32
+   * - All
+     - 38 (40)
+     - 322,504
+     -
+     - 151.76
+     - 62.92
+     - 88.84
+
+The released ``rbu_eco1`` reads 338.5 mW at the workload (run
+``release-1.2``), so we expect about 250 mW for ``rbu_lp`` (338.5 - 88.8 =
+249.7 mW), against its goal of 270 mW. The first estimate of 252 mW took the
+log banks at half duty. Over the whole run they are selected in 48.2% of the
+cycles, because no record is captured in reset, during a rollback or after
+the measured part, so the log saves 62.9 mW rather than 60.7. The estimate
+leaves out the power of the 40 gates themselves and the change in the rest
+of the cells on a new layout. On ``rbu_eco1`` the 56 clock gates draw 0.07
+mW, and the released tree's 40 macro clock buffers with their 7 delay cells
+1.0 mW, so we expect these to move the total by a few milliwatts at most.
+Every figure here rests on the Liberty power of the abstract SRAM views and
+is an estimate.
+
+``make macro-power`` sums sign-off's power by instance for each group and
+prints it beside the gated and ungated clock-pin figures of this table. On
+``rbu_eco1``'s table the internal power of each group is within 1% of its
+ungated figure (61.26 mW for each log group, 15.18 mW for the images and
+for the register files), the rest being the input pins. The macros' own
+switching and leakage add 6.0 mW. On ``rbu_lp`` each group's internal power
+must come near its gated figure.
+
+Sign-off's power by instance on the final layout of run ``signoff-lp``
+gives 249.3 mW for the workload: 97.3 mW from the table (log macros 64.7 mW,
+images 4.2 mW, register files 1.1 mW, the 96 clock gates 0.5 mW, the rest
+26.7 mW) and the specification's fixed 152 mW. Each group's internal power
+lies within 2% of its gated figure above. ``make macro-power`` prints the
+comparison after each sign-off of the level.
+
+Flow
+~~~~
+
+``rbu_lp`` takes ``rbu``'s stages up to placement, by the same scripts and
+settings, and its own from the tree on (``lp/lp.mk``, settings in
+``lp/settings.tcl``). Every reading of the constraints is a session of its
+own. After the tree, hold is repaired in functional mode with ``scan_en``
+at 0, then in shift mode at its own 10 ns clocks with ``scan_en`` at 1, then
+slews and capacitance are repaired in a reading with ``scan_en`` free (no
+timing repair there, only the limits that the scan-enable tree must meet),
+and setup last in functional mode. The same four readings follow detailed
+routing, each routing what it changed, with two rounds of the last. Hold is
+never repaired with the enable free at the functional period, so no false
+setup failure from ``scan_en`` steers the repair. Hold inside the block is
+kept at 7 ps at FF: the 6 ps that the integration notes leave for flat
+timing and 1 ps for the gap between the flow and sign-off.
+
 Test plan
 ---------
 
@@ -1242,3 +1507,61 @@ What the ECO's runs showed is in ``runs/eco1.rst`` and with rows C3 and E1
 to E5 of the design review. Not shown: the row of the interface's table for
 a fall inside the first synchronizer stage's setup window, which
 zero-delay simulation cannot reach, and which rests on the argument above.
+
+Gated macro clocks
+~~~~~~~~~~~~~~~~~~
+
+``rbu_lp`` runs every item of ``rbu`` above on its patched RTL and bench
+(``make TARGET LEVEL=rbu_lp``), and the items of ``eco1`` that concern the
+RTL, and shows these of its own. ``make ci`` runs its chain after
+``rbu_eco1``'s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 46 14
+
+   * - Item
+     - Runs
+     - Check that fails
+     - Where
+   * - Function unchanged with gated macro clocks
+     - the 12 bench runs, sign-off ``bench``, ``gatesim``, ``coverage``,
+       ``mutants``; ``make reset-sim``, ``reset-sim-final``
+     - Every run must pass on the RTL and both netlists, the workload at 8
+       records per cycle with squash latency 4 and restore latency 5,
+       coverage and mutants must meet the released bars, and the four-state
+       reset simulation must pass on the RTL and the synthesized and final
+       netlists.
+     - CI (bench, reset), sign-off
+   * - Each macro pin on its gate
+     - sign-off ``equiv``, ``make flow-eq``, ``macro-power``
+     - The final netlist must equal the RTL, in which each pin is its gate's
+       output, and sign-off's power by instance must show every group near
+       its gated figure.
+     - CI (equivalence), sign-off
+   * - Gate enables in time
+     - sign-off ``slack`` at SS and FF
+     - Setup and hold at every gate's enable pin, in both modes, as at every
+       other endpoint.
+     - sign-off
+   * - Macro pins on the register mean
+     - ``make measure``
+     - Every macro pin within 10 ps of the register mean after the tree and
+       on the final layout, skew over registers and macro pins within
+       60 ps, insertion within 380 ps, and every clock-network pin within
+       60 ps of slew at TT.
+     - sign-off run
+   * - Power
+     - sign-off ``goals``, ``make macro-power``
+     - Sign-off's workload power must be 270 mW or less, and the script
+       must find 38 macros with 40 clock pins in the table.
+     - sign-off
+   * - Same slot as ``rbu``
+     - sign-off ``rebuilt``; the view comparison in ``runs/rbu_lp.rst``
+     - The outline, every pin's name, layer, shape and position, and the
+       pin order must equal ``rbu``'s released views.
+     - sign-off, release run
+   * - Released levels unchanged
+     - ``make flow-final`` of ``rbu`` and ``rbu10``
+     - Their final DEF and netlist must equal those of release 1.2.
+     - release run
