@@ -65,6 +65,78 @@ What changes for the chip:
 - The clock latencies and reference pins of the port budgets are in the
   ECO's latency files, as for the released levels.
 
+Release 1.3: the derivative with gated macro clocks
+---------------------------------------------------
+
+Release 1.3 adds ``rbu_lp``, the eight-lane unit with each macro clock pin
+gated by that macro's own select, for a chip that needs the power. It
+takes ``rbu``'s slot unchanged: the outline, every pin's name, layer, shape
+and position, the pin order, the routing layers, the M8 and M9 mesh and the
+supply feed are ``rbu``'s. ``views/rbu_lp.lef`` and
+``views/rbu_lp_pins.csv`` are byte-equal to ``views/rbu.lef`` and
+``views/rbu_pins.csv``, so the pin tables and the feed below hold as they
+are. The chip takes its GDS, netlist and SPEF (``make flow-final flow-gds
+views LEVEL=rbu_lp``, in ``build/rbu_lp``) and its abstract views in
+``views/`` under ``rbu_lp`` names (LEF, pin order, Liberty at SS, TT and
+FF, and the SDC of each mode). Its RTL carries ``eco1``, so core register
+writes behave as in release 1.2. Its figures come from run ``signoff-lp``
+unless the text names another.
+
+What changes for the chip:
+
+- Power: sign-off reads 249.3 mW at the workload, against 338.5 mW for
+  ``rbu_eco1``, with the same fixed 4 mW for each macro. The drop is
+  judged with the same 4 mW a macro, so the feed and grid stay as
+  released. An idle unit with its clocks running draws less than the
+  released one, since no macro is clocked without a select, but the
+  router's power estimate passes every clock gate and cannot show it (the
+  table below).
+- Clock latency: the mean register arrival at the ports is 267.8 ps at SS,
+  196.8 ps at TT and 156.9 ps at FF, against 255.8, 188.5 and 150.6 ps for
+  ``rbu_eco1``. The reference registers and the latencies are in the
+  level's latency files and in ``doc/integration_tables_rbu_lp.rst``.
+- Timing arcs: the layout is new, so 3,347 of the 3,414 arcs moved by 2 ps
+  or more against ``rbu_eco1``'s views (``doc/view_changes_rbu_lp.rst``).
+  At SS, input setup moved by -158 to +87 ps (the least at ``scan_in``,
+  among the lane ports ``capture_valid`` by -98 ps), input hold by -72 to
+  +140 ps, and clock-to-output by -117 to +133 ps (``image_in_ready``
+  -117 ps, ``image_out_data`` up to +133 ps). ``hclk``'s minimum period fell
+  by 83 ps and ``clk``'s by 4 ps. Every port still meets its budget at
+  sign-off.
+- Hold inside the block is at least 7 ps at FF in the flow, for the 6 ps
+  that flat timing needs.
+
+What does not change: the ports and their budgets, the clocks and modes,
+the scan chains (16, chain 15 on ``hclk``), the register map, the
+latencies and the throughput.
+
+.. list-table:: Power of ``rbu_lp`` at TT (mW)
+   :header-rows: 1
+
+   * - Mode and activity
+     - Total
+     - Macros
+     - Run
+   * - ``func``, workload activity (sign-off)
+     - 249.3
+     - 222.0
+     - ``signoff-lp``
+   * - ``func``, clocks alone, every clock gate open (estimate)
+     - 184.1 (336.1)
+     - 156.7 (308.7)
+     - ``route-lp-window`` layout
+   * - ``shift`` at 10 ns, activity 0.5 (estimate)
+     - 21.7 (173.7)
+     - 15.9 (167.9)
+     - ``route-lp-window`` layout
+
+The estimates come from ``make power-modes LEVEL=rbu_lp``, with the
+figures in brackets adding the 152.0 mW of the specification's macro
+estimate. The router's report takes every clock gate as open, so the idle
+row is the released unit's bound, every macro clocked on every edge. With
+no macro selected the 40 macro clock pins draw nothing, which would take
+about 151.8 mW off that row (the Liberty's 1.345 pJ an edge for each pin).
+
 Pins
 ----
 

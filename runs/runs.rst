@@ -474,3 +474,54 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``eco1.rst``
+   * - ``bench-lp``
+     - the 12 bench runs on ``rbu_lp``'s patched RTL: all pass, 8 records
+       per cycle
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu_lp.rst``
+   * - ``route-lp-first``
+     - ``rbu_lp``'s first tree, read before routing, and its first routed
+       layout; six macro pins outside the window after the tree
+     - +14.7
+     - 0
+     - +12.1
+     - 82 congested tiles
+     - 0
+     - 31,058
+     - ``rbu_lp.rst``
+   * - ``signoff-lp-first``
+     - sign-off on ``route-lp-first``: every check passes but ``record``,
+       workload power 249.35 mW
+     - +15.5 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     -
+     -
+     -
+     - ``rbu_lp.rst``
+   * - ``route-lp-trim``
+     - gate trim with ranked tree nets: one pin outside the window after
+       the tree, three clock pins over 60 ps of slew at TT when routed
+     - +11.6
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - ``rbu_lp.rst``
+   * - ``route-lp-window``
+     - the trim under the slew limit, routed trims and two setup rounds:
+       eight pins outside the window after the tree, one on the final
+       layout (+12.4 ps), skew 43.0 ps
+     - +11.9
+     - 0
+     - +11.8
+     - 82 congested tiles
+     - 0
+     - 31,145
+     - ``rbu_lp.rst``
