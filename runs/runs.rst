@@ -492,7 +492,7 @@ are the router's own. Each run has its record beside this file.
      - +12.1
      - 82 congested tiles
      - 0
-     - 31,058
+     - 7,516
      - ``rbu_lp.rst``
    * - ``signoff-lp-first``
      - sign-off on ``route-lp-first``: every check passes but ``record``,
@@ -523,5 +523,26 @@ are the router's own. Each run has its record beside this file.
      - +11.8
      - 82 congested tiles
      - 0
-     - 31,145
+     - 7,499
      - ``rbu_lp.rst``
+   * - ``signoff-lp``
+     - sign-off of ``route-lp-window`` with ``--record``: SIGNOFF PASS,
+       workload power 249.3 mW
+     - +12.8 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     - 7,499
+     - ``rbu_lp.rst``
+   * - ``release-1.3``
+     - ``make release LEVEL=rbu_lp`` on a clean clone of ``60d7db3``:
+       SIGNOFF PASS at the release bars; ``rbu`` and ``rbu10`` byte-equal
+       to release 1.2
+     - +12.8 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     -
+     - 0
+     - 7,499
+     - ``release_1_3.rst``
