@@ -304,3 +304,35 @@ Not run
 - The macro window: one pin on the final layout and eight after the tree
   lie outside it, as above (open in ``signoff/pending``).
 
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``f187c5a`` beside a copy of the lock, with
+an empty ``HOME`` (run ``ci-lp``), passed in 34.3 minutes. The ``rbu``
+chain (``rbu``, ``rbu_eco1``, ``rbu_lp`` at 8 threads) took 2,000 s and the
+``rbu10`` chain 1,795 s; ``build/rbu_lp`` came to 3.1 GB of 13 GB. No step
+moved to ``make signoff`` beyond ``rbu_lp``'s coverage and mutants, which
+run there as for the ECO levels.
+
+.. list-table:: ``rbu_lp``'s steps in run ``ci-lp``
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - ``eco-src``, ``function`` (sign-off's ``lock``, ``design``, ``bench``)
+     - 1 s, 136 s
+   * - ``bench`` (the 12 runs of the bench)
+     - 133 s
+   * - ``synth``, ``reset-sim``
+     - 6 s, 1 s
+   * - ``flow-final`` (placement to the final layout)
+     - 286 s
+   * - ``check-final``, ``check-route``, ``check-route-bad``, ``scan-sim``
+     - 8 s, 3 s, 4 s, 4 s
+   * - ``early`` (sign-off's early checks on the placed design)
+     - 81 s
+   * - ``flow-eq`` (final netlist against the RTL)
+     - 18 s
+   * - Whole chain
+     - 681 s

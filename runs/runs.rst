@@ -546,3 +546,14 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,499
      - ``release_1_3.rst``
+   * - ``ci-lp``
+     - ``.ci/run`` on a clean clone of ``f187c5a`` beside a copy of the
+       lock: passes in 34.3 minutes, the ``rbu`` chain with ``rbu_lp``
+       2,000 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu_lp.rst``
