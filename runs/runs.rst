@@ -557,3 +557,13 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``rbu_lp.rst``
+   * - ``route-lp-move``
+     - trial: the first routed setup round moves a late gate to an earlier
+       tree net; the pin ends at +13.4 ps instead of +12.4 ps, dropped
+     - +5.5
+     - 0
+     - +8.1
+     -
+     - 0
+     -
+     - ``rbu_lp.rst``
