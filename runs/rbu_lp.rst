@@ -196,6 +196,15 @@ so the trim, which keeps each gate's net there, cannot bring it earlier. It
 stays open as ``rbu_lp.clock.macro_window.final``. Skew, the
 specification's limit, is 43.0 ps.
 
+A later trial (run ``route-lp-move``, not committed) let the first routed
+setup round move a late gate's clock input to an earlier tree net, as the
+released ECO rounds move a late macro buffer, with the second round reading
+the move on its routed wires. It moved this gate to a tree net of tap
+``clock_tap_north_1`` whose driver arrival promised 0.1 ps from the mean
+with the new wire left out. Routed, the longer wire put the pin at +13.4 ps
+at SS and +10.0 ps at FF, worse than before, and setup fell from +11.9 to
++5.5 ps, so the trial was dropped.
+
 The project's checks on this layout passed: ``check-final``,
 ``check-route`` (and ``check-route-bad`` failed its bad copy),
 ``scan-sim`` (16 of 16 chains), ``reset-sim`` and ``reset-sim-final``,
