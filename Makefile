@@ -13,14 +13,18 @@ export FLOW_HOME
 # database: it takes BASE's outline, settings and supply feed, and has its own design file, build folder and views.
 # rbu_lp, the derivative with gated macro clocks, is rbu's RTL with eco1's patches and its own (lp/), laid out
 # afresh on rbu's outline, floorplan and supply feed, with its own clock tree, routing and repair stages.
+# rbu_fast, the faster speed grade, is rbu_lp implemented again with clk at the period that fast/fast.mk gives:
+# rbu_lp's patches, models, settings and stages, then its own (fast/), in its own build folder.
 LEVEL ?= rbu
-LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1 rbu_lp
+LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1 rbu_lp rbu_fast
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS), not $(LEVEL))
 endif
 ECO := $(if $(filter %_eco1,$(LEVEL)),eco1)
-DERIVATIVE := $(if $(filter rbu_lp,$(LEVEL)),lp)
-BASE_LEVEL := $(patsubst %_lp,%,$(LEVEL:_eco1=))
+DERIVATIVE := $(if $(filter rbu_lp,$(LEVEL)),lp,$(if $(filter rbu_fast,$(LEVEL)),fast))
+# The folders whose patches and models a derivative takes, in order.
+DERIVATIVE_DIRS := $(if $(filter fast,$(DERIVATIVE)),lp fast,$(DERIVATIVE))
+BASE_LEVEL := $(patsubst %_fast,%,$(patsubst %_lp,%,$(LEVEL:_eco1=)))
 TOP := $(BASE_LEVEL)
 ifeq ($(BASE_LEVEL),rbu)
 BASE_BUILD := build
@@ -44,11 +48,14 @@ LEVEL_SUFFIX := _$(LEVEL)
 endif
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 FLOW_OUTLINE := flow/outline$(BASE_SUFFIX).tcl
-# A derivative of rbu has one settings file of its own on top of the common ones.
+# A derivative of rbu has one settings file of its own on top of the common ones. rbu_fast's sources rbu_lp's
+# first, which FLOW_SETTINGS_SOURCED names so that the stages and the floorplan check read it too.
 FLOW_LEVEL_SETTINGS := $(if $(DERIVATIVE),$(DERIVATIVE)/settings.tcl,$(wildcard flow/settings$(BASE_SUFFIX).tcl))
+FLOW_SETTINGS_SOURCED := $(if $(filter fast,$(DERIVATIVE)),lp/settings.tcl)
 BUMPS_FILE := signoff/bumps$(BASE_SUFFIX).toml
 export LEVEL TOP
 
+include fast/fast.mk
 include eco/eco.mk
 
 include tools/tools.mk

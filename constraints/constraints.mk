@@ -6,7 +6,7 @@ VIEWS_SDC = $(BUILD)/views/$(TOP).sdc
 .PHONY: views-sdc
 views-sdc: $(VIEWS_SDC)
 
-$(VIEWS_SDC): constraints/rbu.sdc
+$(VIEWS_SDC): $(FLOW_SDC)
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -q set_driving_cell $@

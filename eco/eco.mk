@@ -2,10 +2,10 @@
 # An ECO level's RTL and testbench are the released ones with the ECO's patches applied, in a copy in the level's
 # build folder, so the released sources stay as they are. The copy is made again when a source or a patch changes
 # its content.
-# A derivative takes eco1's patches first and then its own, in that order.
+# A derivative takes eco1's patches first and then those of its folders, in the order that DERIVATIVE_DIRS gives.
 ECO_SRC := $(BUILD)/src
 ECO_PATCHES := $(if $(ECO),$(sort $(wildcard eco/$(ECO)/*.patch)))
-ECO_PATCHES += $(if $(DERIVATIVE),$(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard $(DERIVATIVE)/*.patch)))
+ECO_PATCHES += $(if $(DERIVATIVE),$(sort $(wildcard eco/eco1/*.patch)) $(foreach dir,$(DERIVATIVE_DIRS),$(sort $(wildcard $(dir)/*.patch))))
 ECO_SOURCES := $(if $(strip $(ECO_PATCHES)),$(ECO_SRC)/patched)
 TB_SRC := $(if $(ECO_SOURCES),$(ECO_SRC)/tb,tb)
 

@@ -11,7 +11,7 @@ FLOW_OUTLINE ?= flow/outline.tcl
 FLOW_TOP := $(TOP)
 export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_OUTLINE FLOW_LEVEL_SETTINGS FLOW_TOP
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_LEVEL_SETTINGS) $(FLOW_OUTLINE)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS_SOURCED) $(FLOW_LEVEL_SETTINGS) $(FLOW_OUTLINE)
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hashes of its inputs. The stamp is rewritten only when a hash
@@ -98,7 +98,7 @@ flow-picture: $(FLOW_BUILD)/6_place.odb
 		$(OPENROAD) -exit -no_init flow/picture.tcl >> $(FLOW_BUILD)/picture.log 2>&1
 
 # A level's own settings file overrides the common one, as in the flow.
-FLOORPLAN_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(FLOW_LEVEL_SETTINGS))
+FLOORPLAN_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(FLOW_SETTINGS_SOURCED) $(FLOW_LEVEL_SETTINGS))
 
 check-floorplan: $(FLOW_BUILD)/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/6_place.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS)

@@ -16,7 +16,7 @@ TB_DEFINES ?= +define+RBU_TB_INTERNAL_CHECKS
 TB_CFLAGS ?= -O0
 TB_SOURCES := $(TB_SRC)/rbu_tb.sv $(wildcard $(TB_SRC)/*.svh) $(ECO_SOURCES)
 # A derivative's own kit cells in its RTL take their models from its folder.
-TB_MACROS := $(wildcard tb/macros/*.v) $(if $(DERIVATIVE),$(wildcard $(DERIVATIVE)/models/*.v))
+TB_MACROS := $(wildcard tb/macros/*.v) $(foreach dir,$(DERIVATIVE_DIRS),$(wildcard $(dir)/models/*.v))
 
 # LEVEL AND LANES
 # The bench takes the defines of the level's design file, which give rbu10 its own top and lane count. The
@@ -27,6 +27,7 @@ TB_LEVEL_LANES_rbu10 := 10
 TB_LEVEL_LANES_rbu_eco1 := 8
 TB_LEVEL_LANES_rbu10_eco1 := 10
 TB_LEVEL_LANES_rbu_lp := 8
+TB_LEVEL_LANES_rbu_fast := 8
 TB_LEVEL_LANES := $(TB_LEVEL_LANES_$(LEVEL))
 TB_LANES ?= $(TB_LEVEL_LANES)
 TB_LEVEL_DEFINES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; \

@@ -1,0 +1,136 @@
+include = ["signoff/rbu_fast.limits.toml", "signoff/bumps.toml"]
+design = "designs/rbu_fast.json"
+
+# The faster grade's build folder; a trial layout is judged with -D flow=FOLDER.
+[vars]
+flow = "flow"
+
+[files]
+synth = "build/rbu_fast/synth/rbu.v"
+def = "build/rbu_fast/$flow/final.def"
+gds = "build/rbu_fast/$flow/final.gds"
+
+# POWER
+# The faster grade's own goal: rbu_lp's 270 mW goal with its part above the fixed 152 mW of macro power scaled
+# from 709 ps to 625 ps, 152 + 118 x 709 / 625 (the specification derives it).
+[[goal]]
+figure = "power_mw"
+max = 286
+
+# RELEASED VIEWS
+# The abstract views of the faster grade, in views/ under rbu_fast names.
+[[rebuilt]]
+committed = "views/rbu_fast.lef"
+built = "build/rbu_fast/views/rbu.lef"
+
+[[rebuilt]]
+committed = "views/rbu_fast_pins.csv"
+built = "build/rbu_fast/views/rbu_pins.csv"
+
+[[rebuilt]]
+committed = "views/rbu_fast_slow.lib"
+built = "build/rbu_fast/views/rbu_slow.lib"
+
+[[rebuilt]]
+committed = "views/rbu_fast_typical.lib"
+built = "build/rbu_fast/views/rbu_typical.lib"
+
+[[rebuilt]]
+committed = "views/rbu_fast_fast.lib"
+built = "build/rbu_fast/views/rbu_fast.lib"
+
+[[rebuilt]]
+committed = "views/rbu_fast_func.sdc"
+built = "build/rbu_fast/views/rbu_func.sdc"
+
+[[rebuilt]]
+committed = "views/rbu_fast_shift.sdc"
+built = "build/rbu_fast/views/rbu_shift.sdc"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+# PORT BUDGETS OF THE SCAN PORTS IN FUNCTIONAL MODE
+# The specification budgets the scan ports in shift mode only. In functional mode scan_out carries the last
+# flop of each chain and scan_in reaches no timed path, so they keep the shift budget's share of the period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# MODES
+# Both modes read the level's SDC, which branches on SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc = ["constraints/rbu_fast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rbu_fast.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "AHB reset pin, asserted asynchronously and released through u_ahb_reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.released*", "u_ahb_reset.released*"]
+reason = "each domain's reset reaches the other through an rbu_sync, so that either reset clears both ends of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.host_request*", "u_regs.host_acknowledge*"]
+reason = "four-phase request and acknowledge of a core register access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.status_bits*"]
+reason = "sticky status levels that raise irq in the hclk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.host_address*", "u_ahb.host_write*", "u_ahb.host_wdata*"]
+reason = "loaded before the request rises and held until it falls; the core reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.host_rdata*"]
+reason = "loaded when a request is served and held until the next one; the hclk side takes it only on the synchronized acknowledge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[7]", "hwdata[15]", "hwdata[17]", "hwdata[18]", "hwdata[19]",
+         "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]"]
+reason = "the slave takes word accesses only, so hsize and the byte address are not decoded, and htrans[0] (SEQ or NONSEQ) changes nothing; the hwdata bits are those that no register field stores"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after the floorplan; the RTL ties scan_out low until then"
