@@ -80,3 +80,36 @@ Not run here, and why:
 - The second mutant draws and the power estimates of each mode were not
   repeated.
 - Neither level has been timed flat inside a chip.
+
+What the release adds
+---------------------
+
+Release 1.1 adds ``rbu10``, the ten-lane level. ``rbu``'s RTL is frozen at
+commit ``fea2bb2`` (``rtl_freeze.rst``), and ``rbu10`` shares that RTL
+through ``rtl/rbu10.sv``, which instantiates ``rbu`` with ten lanes and
+holds no other logic. Each level has its own design file, outline, supply
+feed, settings, build folder, views and sign-off configuration. ``make
+TARGET LEVEL=rbu10`` builds the ten-lane level, and ``LEVEL=rbu`` (the
+default) the eight-lane one. The dies are 272.565 by 181.710 um and
+295.650 by 197.100 um, each held as a goal on die area.
+
+Closed at this release
+----------------------
+
+For ``rbu`` and ``rbu10`` these items are closed:
+
+- the whole flow at full size through two ECO rounds and GDS, with every
+  routed stage extracted as sign-off extracts it
+- the scan chains, with the shift simulation of the routed netlist
+- the four-state reset simulation
+- the clock trees
+- static IR on the planned bump feeds
+- the released views and the integration tables
+- the resets at their minimum length from random starts and in every
+  cycle of a transfer between the clocks
+- the cases of the design reviews (``doc/design_review.rst``)
+
+Open for ``rbu10`` alone is the macro window after the clock tree: 2 of 48
+macro clock pins lie up to +21.5 ps from the register mean at SS, against
+the plan's 10 ps window (``rbu10_closure.rst``). On ``rbu10``'s final
+layout every macro pin lies inside the window.

@@ -1,5 +1,5 @@
 release-1.2: the release run of commit e165081
-============================================
+==============================================
 
 ``make release LEVEL=rbu_eco1`` (8 threads) and ``make release
 LEVEL=rbu10_eco1`` (6 threads), side by side on one clean clone of commit
@@ -106,3 +106,45 @@ Not run here, and why:
 - The mutant draws of seed 2 were not repeated on the ECO levels.
 - No ECO level has been timed flat inside a chip.
 
+
+What the release changes
+------------------------
+
+Release 1.2 fixes case C3 of the design review, an AHB reset inside a core
+register write, as a functional ECO on the released routed databases
+(``eco1.rst``). Its patches stand in ``eco/eco1/``, and ``make eco-src``
+applies them to a copy of the RTL and bench in the ECO level's build
+folder. The released sources, scripts and settings stay as they are, so
+``rbu`` and ``rbu10`` still build their release 1.1 layouts. The ECO
+levels are ``rbu_eco1`` and ``rbu10_eco1`` (``make TARGET
+LEVEL=rbu_eco1``), each signed off by its own configuration, which holds
+the released layout frozen but for the patch. The ECO levels keep the base
+levels' clock trees, and every macro pin of their final layouts lies
+inside the plan's 10 ps window.
+
+The commits from ``e165081`` to ``ebbaf59`` change CI, the mutant proofs
+and the documents only, and no input of any layout, bench or sign-off
+configuration.
+
+Closed at this release
+----------------------
+
+For the ECO levels these items are closed:
+
+- the patch and its bench, with run ``reset`` holding the interface's new
+  table at every cut point and failing on the released RTL (``make
+  eco-bench-released``)
+- equivalence of the final netlists with the resynthesized netlist and the
+  patched RTL
+- the frozen layouts, with only the patch's cells removed and the two new
+  flops added, no start cell moved and the M8 and M9 mesh unchanged
+- the new flops in the ``hclk`` tree and chain 15, traced and shifted
+- the crossings as released
+- the four-state reset simulation of the patched RTL and of the
+  synthesized and final netlists
+- coverage and mutants at the released bars
+- ``rbu10_eco1``'s hold at FF inside the block (+9.1 ps, against the 6 ps
+  that flat timing needs)
+- ``rbu_eco1``'s setup at +16.9 ps with no hold repair
+- the ECO's slew reading, equal to sign-off's
+- rows E1 to E5 of the design review

@@ -82,3 +82,41 @@ Not run here, and why:
 - The released and ECO levels' own sign-off was not repeated: their
   layouts and views are release 1.2's.
 - No level has been timed flat inside a chip.
+
+What the release adds
+---------------------
+
+Release 1.3 adds ``rbu_lp``, which gates each of the 40 macro clock pins
+by that macro's own select (``rbu_lp.rst``). Its RTL is the released RTL
+with ``eco1``'s patch and its own in ``lp/``, which make applies in that
+order to a copy in ``build/rbu_lp``. Its layout takes ``rbu``'s floorplan,
+macro and pin placement, grid and feed by the same scripts, and its own
+clock tree, global route and repair stages, each repair a session of one
+reading of the constraints. The released sources, scripts and settings
+are unchanged, and ``rbu`` and ``rbu10`` rebuild release 1.2's layouts
+byte for byte.
+
+The commits after ``60d7db3`` up to ``81c3040`` change documents and run
+records only.
+
+Closed at this release
+----------------------
+
+For ``rbu_lp`` these items are closed:
+
+- the 40 gates in the RTL, and the bench's twelve runs on it at 8 records
+  per cycle and the latencies of release 1.1
+- coverage and mutants at the released bars
+- the four-state reset simulation of its RTL and netlists
+- equivalence of the final netlist with its RTL
+- setup and hold in both modes at SS and FF, with every gate enable among
+  the endpoints (worst enable setup +61.8 ps)
+- skew, insertion and clock slew
+- hold buffers and SLVT share
+- static drop
+- the outline and the throughput and latency goals
+- the flow against sign-off over the 20 worst endpoints
+- the power goal (249.3 mW against 270 mW, the macro groups within 2% of
+  the derivation)
+- views whose LEF and pin order equal ``rbu``'s
+- rows P1 to P5 of the design review

@@ -1,0 +1,108 @@
+Known weaknesses
+================
+
+This note lists the weaknesses that we know of in the released levels and
+have not removed, with their figures and, where one exists, the record
+that traces them. The open items of ``signoff/pending`` are in the README.
+
+Timing and extraction
+---------------------
+
+- One of sign-off's 20 worst setup endpoints of ``rbu`` is read 8.4 ps
+  worse by the flow, where one net drives two inputs of an ``OA332x1`` and
+  the router's timer gives that cell 7.7 ps more than sign-off's. This errs
+  on the safe side.
+- The released ECO stage reads slews with the scan enable meant to be free
+  after a reading that held it at 0 in the same session. A trial with one
+  reading a session rebuilt ``rbu10`` equal but not ``rbu`` (357 to 399
+  nets routed differently, and two hold buffers moved), so the released
+  stage stays as it is (``runs/eco1.rst``).
+- The clock tree and global route stages also read the two modes in one
+  session. The ECO levels' own stages and ``rbu_lp``'s repair stages read
+  once a session. ``rbu_lp``'s tree stage reads the functional constraints
+  once, and its final timing report reads both modes in one session, for
+  the report alone.
+- With the scan enable free, the hold repair sees false setup failures
+  from the enable (up to 762 ps on ``rbu``), which can steer where it pads.
+- The SPEF of every corner carries the same wires, since the kit has one
+  set of extraction rules. Hold at FF is read on nominal wires.
+
+Clock tree
+----------
+
+- The clock-network slew is held to 60 ps at TT. At SS it reaches 57.3 ps
+  on ``rbu10`` and 63.0 ps on ``rbu``.
+- ``rbu_lp``'s macro window is met at global routing and missed after the
+  tree and on the final layout (``rbu_lp.clock.macro_window.tree`` and
+  ``rbu_lp.clock.macro_window.final`` in ``signoff/pending``). Its 40 gates
+  draw 0.54 mW, and its hold repair at 7 ps took 6.01% of cell area in hold
+  buffers against 7%.
+
+ECO levels
+----------
+
+- ``rbu10_eco1``'s hold repair added 2,014 hold buffers (5.13% of cell
+  area against 7%) and moved 848 of its 3,954 timing arcs, some input setup
+  times by up to 102 ps. Its setup margin fell from +21.4 to +7.0 ps.
+- The ECO's run ``reset`` takes each point at whatever ``clk`` phase the
+  one before left, cuts the back-to-back pair every 200 ps rather than
+  100 ps, and leaves the bits that ``INJECT`` does not store unchecked.
+
+Verification
+------------
+
+- Mutants survive. ``rbu10``'s default draw keeps one, a log write enable
+  stuck at 1 (also on ``rbu10_eco1``), whose proofs on the whole design did
+  not finish (90 minutes of PDR and 15 to 25 minutes of k-induction with
+  auxiliary invariants). ``make log-proof`` proves on the log alone that a
+  walk reads only records written since their last read, which makes the
+  mutant harmless, but under rules of the log's environment that are not
+  proved (walk targets and tail moves between the tail and the head, and
+  no capture into a full log). ``make log-rules`` checks those rules in
+  every run of ``rbu10``'s bench, where none broke (``runs/eco1.rst``).
+- ``rbu10``'s draw of seed 2 keeps one mutant, the AHB reset setting
+  ``releasing`` (``rbu_ahb.sv`` line 184). Like two AHB mutants of
+  ``rbu``'s second draw, it is answered by a proof in ``make proofs`` that
+  assumes the AHB-Lite rules and the minimum reset length, which sign-off
+  does not read (``runs/ahb_mutants.rst``). No bench case tells it apart.
+- The interface now states the latency from each port event to its
+  ``STATUS`` and ``IRQ_STATUS`` bit and to ``irq``, as the RTL has them.
+  The locked bench's model sets the protocol-error bit 4 to 6 cycles
+  before the RTL does, and the ECC bits at the restore port rather than at
+  the log read. No run reads a status bit, ``IRQ_STATUS`` or ``irq``
+  inside those windows, so the stated latencies are unchecked, and a read
+  placed there would fail falsely. The later cycle of each window (a
+  missed synchronizer stage) never occurs in simulation.
+- The assertion on the AHB read-data crossing, the exact log release cycle
+  and the exact cycle of a status clear are checked only in ``make bench``
+  (and CI), because sign-off's runs of the bench do not look inside the
+  design.
+- ``rbu10``'s twelve bench runs take about 38 s against sign-off's 40 s.
+
+Power and static drop
+---------------------
+
+- The macros count their Liberty power plus the 4 mW estimate, about twice
+  the planned macro power.
+- The VSS drop is larger than the VDD drop because the assumed bump array
+  gives VSS fewer bumps than VDD.
+
+Integration
+-----------
+
+- The timing models have not been compared with flat timing of the block
+  inside a chip. ``rbu10``'s hold in release 1.1 closes with 2.9 ps, less
+  than the 4 to 6 ps by which flat timing has read hold inside a block
+  worse than the block alone. ``rbu10_eco1`` has +9.1 ps.
+
+Not shown by any run
+--------------------
+
+The specification's Test plan lists these cases, and no run shows them:
+
+- No counter is run to its 32-bit wrap.
+- A status event that meets its clear in the same cycle is checked only in
+  ``make bench``, because sign-off's bench keeps to the ports.
+- The ECO's table has a row for an AHB reset that falls inside the first
+  synchronizer stage's setup window, which zero-delay simulation cannot
+  reach.
