@@ -25,9 +25,11 @@ $(foreach stage,8_3_hold_func 8_3_hold_shift 8_3_limits 8_4_setup,$(eval $(call 
 $(eval $(call lp_stage,8_3_hold_func,flow/route_lp_hold_func.tcl,8_2_route,$(FLOW_BUILD)/8_2_route.spef))
 $(eval $(call lp_stage,8_3_hold_shift,flow/route_lp_hold_shift.tcl,8_3_hold_func,$(FLOW_BUILD)/8_3_hold_func.spef))
 $(eval $(call lp_stage,8_3_limits,flow/route_lp_limits.tcl,8_3_hold_shift,$(FLOW_BUILD)/8_3_hold_shift.spef))
-$(FLOW_BUILD)/8_4_setup.odb: export LP_FROM = 8_3_limits
+# A derivative may add routed stages ahead of setup (fast/stages.mk).
+LP_SETUP_FROM := $(if $(filter fast,$(DERIVATIVE)),8_3_pads_hold,8_3_limits)
+$(FLOW_BUILD)/8_4_setup.odb: export LP_FROM = $(LP_SETUP_FROM)
 $(FLOW_BUILD)/8_4_setup.odb: export LP_TO = 8_4_setup
-$(eval $(call lp_stage,8_4_setup,flow/route_lp_setup.tcl,8_3_limits,$(FLOW_BUILD)/8_3_limits.spef))
+$(eval $(call lp_stage,8_4_setup,flow/route_lp_setup.tcl,$(LP_SETUP_FROM),$(FLOW_BUILD)/$(LP_SETUP_FROM).spef))
 $(FLOW_BUILD)/8_4_eco.odb: export LP_FROM = 8_4_setup
 $(FLOW_BUILD)/8_4_eco.odb: export LP_TO = 8_4_eco
 $(eval $(call lp_stage,8_4_eco,flow/route_lp_setup.tcl,8_4_setup,$(FLOW_BUILD)/8_4_setup.spef))
