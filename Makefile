@@ -65,6 +65,7 @@ include constraints/constraints.mk
 include flow/flow.mk
 include eco/eco_flow.mk
 include lp/lp.mk
+include fast/stages.mk
 include lp/power.mk
 include flow/views.mk
 include tb/tb.mk
@@ -120,7 +121,8 @@ model-tests:
 flow-eq: $(FLOW_BUILD)/final.odb
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/eq-final EQ_HINTS=none
 
-ROUTE_STAGES := $(if $(ECO),eco_patch eco_hold eco_setup,$(if $(DERIVATIVE),8_2_route 8_3_hold_func 8_3_hold_shift 8_3_limits 8_4_setup 8_4_eco,8_2_route 8_3_eco 8_4_eco))
+ROUTE_STAGES := $(if $(ECO),eco_patch eco_hold eco_setup,$(if $(DERIVATIVE),8_2_route 8_3_hold_func 8_3_hold_shift 8_3_limits \
+	$(if $(filter fast,$(DERIVATIVE)),8_3_pads 8_3_pads_hold) 8_4_setup 8_4_eco,8_2_route 8_3_eco 8_4_eco))
 
 check-route: $(FLOW_BUILD)/9_final.rpt
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending --stages $(ROUTE_STAGES)
@@ -159,18 +161,19 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
 
 # CONTINUOUS INTEGRATION
-# The checks that need no level run first. Two chains then run side by side, rbu, its ECO and the derivative
-# rbu_lp at 8 threads, and rbu10 and its ECO at 6, each into its own log. Once both have ended, the time of every
-# step comes first, then the last lines of a chain that failed, and then both logs whole, so that a failure shows
-# at the head of the output. An ECO level's chain needs its base level's routed database, which the chain's first
-# level builds. Coverage and mutants of rbu_lp run in make signoff only.
+# The checks that need no level run first. Three chains then run side by side, each into its own log: rbu and its
+# ECO at 8 threads, rbu10 and its ECO at 6, and the derivatives rbu_lp and rbu_fast at 8. Once all have ended, the
+# time of every step comes first, then the last lines of a chain that failed, and then the logs whole, so that a
+# failure shows at the head of the output. An ECO level's chain needs its base level's routed database, which the
+# chain's first level builds; the derivatives build their own. Coverage and mutants of the derivatives run in make
+# signoff only.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq $(if $(filter rbu10,$(LEVEL)),log-rules log-rules-bad)
 CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
 	flow-eq
 CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
-	early flow-eq
+	early flow-eq $(if $(filter fast,$(DERIVATIVE)),bench-misses-bad fast-sdc-check fast-sdc-bad)
 CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(if $(DERIVATIVE),$(CI_DERIVATIVE_STEPS),$(CI_LEVEL_STEPS)))
 CI_TAIL ?= 60
 
@@ -179,15 +182,19 @@ CI_TAIL ?= 60
 ci:
 	@$(MAKE) -s --no-print-directory model-tests
 	@$(MAKE) -s --no-print-directory proofs
-	@mkdir -p build/rbu10; status=0; \
-	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1 \
-		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp; } > build/ci.log 2>&1 & rbu=$$!; \
+	@mkdir -p build/rbu10 build/rbu_lp; status=0; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
+		> build/ci.log 2>&1 & rbu=$$!; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 && $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
 		> build/rbu10/ci.log 2>&1 & rbu10=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp && $(MAKE) --no-print-directory ci-level LEVEL=rbu_fast; } \
+		> build/rbu_lp/ci.log 2>&1 & derivatives=$$!; \
 	failed=; wait $$rbu || failed=build/ci.log; wait $$rbu10 || failed="$$failed build/rbu10/ci.log"; \
-	echo "=== steps"; grep -h '^ci-step' build/ci.log build/rbu10/ci.log; \
+	wait $$derivatives || failed="$$failed build/rbu_lp/ci.log"; \
+	echo "=== steps"; grep -h '^ci-step' build/ci.log build/rbu10/ci.log build/rbu_lp/ci.log; \
 	for log in $$failed; do status=1; echo "=== last $(CI_TAIL) lines of $$log"; tail -n $(CI_TAIL) $$log; done; \
-	echo "=== rbu, rbu_eco1, rbu_lp"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
+	echo "=== rbu, rbu_eco1"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
+	echo "=== rbu_lp, rbu_fast"; cat build/rbu_lp/ci.log; \
 	echo "=== CI $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 ci-level:

@@ -82,10 +82,34 @@ bench-build: $(TB_BIN)
 TB_SELECTED := $(if $(RUN),$(RUN),$(TB_RUNS))
 bench: $(addprefix $(TB_DIR)/run-,$(TB_SELECTED)) $(if $(filter workload,$(TB_SELECTED)),bench-throughput)
 
+# LISTED MISSES
+# A level may list runs that fail for a known cause, each with the start of its first failure message, in
+# DERIVATIVE/bench_misses.tsv. Such a run must fail with that message: it then prints MISS and does not stop the
+# target. A listed run that passes, or fails otherwise, fails the target.
+TB_MISSES ?= $(wildcard $(DERIVATIVE)/bench_misses.tsv)
+
 $(TB_DIR)/run-%: $(TB_BIN) tb-always
 	@$(TB_BIN) $(TB_ARGS_$*) +period_ns=$(TB_PERIOD) > $(TB_DIR)/$*.log 2>&1; \
-	if [ "$$(grep -v "^- " $(TB_DIR)/$*.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(TB_DIR)/$*.log; \
-	then echo "PASS $*"; else echo "FAIL $*: $$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $(TB_DIR)/$*.log)"; false; fi
+	first="$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $(TB_DIR)/$*.log)"; \
+	miss="$$(if [ -n "$(TB_MISSES)" ]; then awk -F'\t' -v run=$* '$$1 == run { print $$2 }' $(TB_MISSES); fi)"; \
+	if [ "$$(grep -v "^- " $(TB_DIR)/$*.log | tail -n 1)" = "BENCH PASS" ] && [ -z "$$first" ]; then \
+		if [ -n "$$miss" ]; then echo "FAIL $*: passes, but $(TB_MISSES) lists it as a miss"; false; else echo "PASS $*"; fi; \
+	elif [ -n "$$miss" ] && [ "$${first#*$$miss}" != "$$first" ]; then echo "MISS $*: listed in $(TB_MISSES), $$first"; \
+	else echo "FAIL $*: $$first"; false; fi
+
+# The list must not pass a run whose failure differs from the one listed: a copy of the list with each message
+# changed must fail the target.
+.PHONY: bench-misses-bad
+bench-misses-bad: $(TB_BIN)
+	@test -n "$(TB_MISSES)" || { echo "bench-misses-bad: $(LEVEL) lists no bench misses"; exit 1; }
+	@mkdir -p $(TB_DIR)/misses-bad
+	awk -F'\t' -v OFS='\t' '/^#/ { print; next } { $$2 = "no such failure " $$2; print }' $(TB_MISSES) \
+		> $(TB_DIR)/misses-bad/bench_misses.tsv
+	@run=$$(awk -F'\t' '!/^#/ { print $$1; exit }' $(TB_MISSES)); \
+	if $(MAKE) --no-print-directory bench RUN=$$run TB_MISSES=$(TB_DIR)/misses-bad/bench_misses.tsv \
+		TB_DIR=$(TB_DIR) > $(TB_DIR)/misses-bad/bench.log 2>&1; then \
+		echo "the bench passed run $$run with a listed message that it does not print"; exit 1; \
+	else grep "^FAIL $$run" $(TB_DIR)/misses-bad/bench.log; fi
 
 tb-always:
 
