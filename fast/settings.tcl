@@ -15,7 +15,3 @@ set pad_setup_bound 30.0           ;# ps of setup at SS under which a chain is t
 set pad_clock_late 27.0             ;# ps at SS, under the 31.25 ps that 5% of the period leaves a port register
 set pad_clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# MACRO CLOCK WINDOW
-# The flow reads macro pins up to 2.6 ps nearer the register mean at FF than the clock report on the final
-# extraction, so its trims aim within a narrower window than the report's 10 ps.
-set clock_macro_window 7.5

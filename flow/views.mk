@@ -73,7 +73,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 
 # CONSISTENCY
 views: $(VIEWS_FILES) scripts/check_views.py $(VIEWS_DEF)
-	@$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) \
+	@$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) --design $(DESIGN_JSON) \
 		> $(VIEWS_DIR)/check.log; status=$$?; cat $(VIEWS_DIR)/check.log; exit $$status
 
 # The check must fail on a copy of the views whose LEF lacks one pin, on one whose slow and fast Liberty are
@@ -100,7 +100,7 @@ views-bad: views
 	rm $(VIEWS_BAD_DIR)/unstamped/$(TOP)_pins.csv
 	sed '1d' $(VIEWS_DIR)/$(TOP)_pins.csv > $(VIEWS_BAD_DIR)/unstamped/$(TOP)_pins.csv
 	@for case in missing_pin swapped_corners pin_reference unstamped; do \
-		if $(PYTHON) scripts/check_views.py $(VIEWS_BAD_DIR)/$$case --top $(TOP) --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) \
+		if $(PYTHON) scripts/check_views.py $(VIEWS_BAD_DIR)/$$case --top $(TOP) --def $(VIEWS_DEF) --corners $(VIEWS_CORNERS) --design $(DESIGN_JSON) \
 			> $(VIEWS_BAD_DIR)/$$case.log; then \
 			echo "check_views.py passed the $$case case"; exit 1; \
 		else grep FAIL $(VIEWS_BAD_DIR)/$$case.log; fi; \
