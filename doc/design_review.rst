@@ -13,7 +13,9 @@ released RTL, constraints, crossing list, flow and bench, and gave rows E1
 to E5. The plan of the derivative ``rbu_lp`` with gated macro clocks was
 read against the released RTL, clock tree stage, settings, the macro and
 clock gate Liberty views, the bench and the CI record, and gave rows P1 to
-P5. Each finding that held is listed
+P5. The plan of the faster grade ``rbu_fast`` was read against the
+requirements, the rest of the plan and ``rbu_lp``'s sign-off figures, and
+gave rows F1 to F5. Each finding that held is listed
 with its failing case, its severity, the fix now in the specification, and
 the test or run that covers it.
 
@@ -437,3 +439,60 @@ the test or run that covers it.
      - ``make macro-power`` on run ``signoff-lp``: every group's internal
        power within 2% of its gated figure; sign-off's workload power
        249.3 mW against the 270 mW goal
+   * - F1
+     - The plan's power estimate and goal for ``rbu_fast`` scaled the
+       whole of ``rbu_lp``'s 249.3 mW by 709/625, fixed macro power
+       included: 283 mW expected and a 306 mW goal, which would pass a
+       closure that gave back most of ``rbu_lp``'s saving.
+     - serious
+     - Only the 97.3 mW above the fixed 152 mW scales: about 262 mW
+       expected before closure's cost, and a goal of
+       152 + 118 x 709/625 = 286 mW in ``signoff/rbu_fast.toml``, with the
+       workload's activity from the bench run at 625 ps.
+     - sign-off ``goals`` (``power_mw``) and ``make macro-power`` on
+       ``rbu_fast``'s final layout (``runs/rbu_fast.rst``)
+   * - F2
+     - Both fixes the plan offered for the step compare fail: in front of
+       the port register the east port leaves 218.75 ps less 21 ps, and
+       beside its inputs one operand still crosses to the centre. The
+       reason given for the cycle rule was wrong.
+     - serious
+     - Squash stays at 4 cycles. Should the compare miss, it is split over
+       cycles 1 and 2 (offsets kept in registers beside the port register,
+       the result carried to the sequencer a cycle later), with the cycle
+       table and the pipeline model updated first. The compare never
+       failed at 625 ps, so the split was not built.
+     - the readings by class at placement and after the tree
+       (``runs/rbu_fast.rst``); the bench's squash latency 4 at 625 ps;
+       sign-off setup at SS over every endpoint
+   * - F3
+     - The plan let any CI step but the flow and the equivalence leave CI
+       to meet 40 minutes, while every level keeps sign-off's ``lock``,
+       ``design`` and ``bench``, the early check and the floorplan and
+       scan check, against a 30-minute aim.
+     - serious
+     - Every item stays. ``rbu_lp``'s and ``rbu_fast``'s chains run as a
+       third chain beside ``rbu``'s and ``rbu10``'s, and the free-space
+       guard grows to 24 GB.
+     - ``.ci/run`` on a clean clone beside the lock, timed by step
+       (run ``ci-fast``)
+   * - F4
+     - With the 7 ps hold target and a flow reading 1.15 ps above
+       sign-off, a path at 7.0 ps in the flow could read 5.85 ps at
+       sign-off, under the 6 ps that flat timing needs.
+     - lesser
+     - The target stays at 7 ps, and the level's correlation check must
+       show its gap within 1 ps, or the target grows by the gap.
+     - ``make correlation`` on ``rbu_fast``'s final layout
+       (``runs/rbu_fast.rst``)
+   * - F5
+     - ``image_in_valid``, ``restore_ready`` and ``image_out_ready`` come
+       from pins driven in the cluster, so no register can be duplicated
+       there.
+     - lesser
+     - A buffer tree from the pin and SLVT first, then the plan's
+       fallbacks (the intake registered at the pins, two-entry output
+       buffers behind the readies), each with its cost. Placement at
+       625 ps met these paths, so no fallback was built.
+     - sign-off setup at SS on these endpoints; the bench's throughput
+       and latencies at 625 ps

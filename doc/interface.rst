@@ -133,7 +133,7 @@ Every port in the ``clk`` domain is sampled and driven on the rising edge of
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock (709 ps) and core reset, active low
+     - core clock (709 ps; 625 ps in ``rbu_fast``) and core reset, active low
    * - ``hclk``, ``hresetn``
      - in
      - 1

@@ -850,6 +850,180 @@ setup failure from ``scan_en`` steers the repair. Hold inside the block is
 kept at 7 ps at FF: the 6 ps that the integration notes leave for flat
 timing and 1 ps for the gap between the flow and sign-off.
 
+Faster speed grade (``rbu_fast``)
+---------------------------------
+
+The chip's faster grade runs ``clk`` at 1.6 GHz. ``rbu_fast`` is ``rbu_lp``
+(eight lanes, ``eco1``'s fix, gated macro clocks) implemented again with
+``clk`` at 625 ps, for ``rbu``'s slot. It keeps the top module, the ports,
+outline, floorplan, macro and pin placement, supply feed and grid, ``hclk``
+at 2.0 ns, scan shift at 10 ns, the uncertainties, the 5% OCV, the port
+budgets as shares of the period and every limit of ``rbu``. Its limits are
+``rbu``'s with the ``clk`` period at 0.625 ns. Latencies stay in cycles
+(squash within 4, first restore within 6), so a squash leaves within
+2.5 ns, and throughput stays at 8 records per cycle each way.
+
+Its RTL and bench are ``rbu_lp``'s, byte for byte: no RTL change was needed
+(see Closure below). The period comes from the level's own settings
+(``fast/fast.mk``), which write the level's constraints
+``constraints/rbu_fast.sdc`` from ``constraints/rbu.sdc`` with only the
+functional ``clk`` period changed. Synthesis, the flow, the views, the bench
+and sign-off read that file and the design file ``designs/rbu_fast.json``,
+so ``rbu``, ``rbu10``, both ECO levels and ``rbu_lp`` keep their released
+sources, scripts, settings and layouts.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+Port budgets are shares of the period and count from the mean clock
+arrival at the registers, as for ``rbu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - External delay
+     - Left inside at 625 ps
+     - At 709 ps
+   * - North
+     - ``capture_*``, ``restore_*``
+     - 45% (281.25 ps)
+     - 343.75 ps
+     - 390 ps
+   * - South
+     - ``image_*``
+     - 50% (312.5 ps)
+     - 312.5 ps
+     - 354 ps
+   * - East
+     - ``resolve_*``
+     - 65% (406.25 ps)
+     - 218.75 ps
+     - 248 ps
+   * - West
+     - AHB-Lite
+     - 50% of ``hclk``
+     - 1000 ps
+     - 1000 ps
+
+The resolve port registers sample their inputs 406.25 ps after the mean
+clock arrival, so at SS the input wire, the port buffer, any delay cells
+and the register's setup must fit in 218.75 - 21 = 197.75 ps, less the OCV
+between the mean and the register's own clock (about 28 ps at a 300 ps
+insertion). For hold the minimum input delay is 0, so the same path must
+take at least the register's hold time, the 8 ps hold uncertainty and the
+hold target at FF. That window is what the delay cells there are sized to
+(below).
+
+- Crossings: the ``clk`` to ``hclk`` paths and back, and the ``rst_n``
+  wire, are bounded to the shorter period, now 625 ps. The worst of them
+  (an AHB address register to the core's read data register) keeps about
+  95 ps in the flow.
+- Macro gate enables: the 130 ps budget at SS ahead of the macro edge is
+  kept in picoseconds, 20.8% of the period against 18.3% at 709 ps.
+- Port skew: sign-off bounds each port register's clock to 5% of the
+  period from the register mean, 31.25 ps at 625 ps against 35.45 ps.
+- Hold target: 7 ps at FF inside the block and at the port registers, the
+  6 ps that the integration notes leave for flat timing and 1 ps for the
+  gap between the flow and sign-off. ``make correlation`` must show the
+  level's own gap within that 1 ps, or the target grows by the gap.
+
+Skew (60 ps), insertion (380 ps) and clock-pin slew (60 ps at TT) are
+absolute limits and do not scale.
+
+Power
+~~~~~
+
+Sign-off's workload power holds the specification's fixed 4 mW for each of
+the 38 macros, 152 mW that does not change with the clock. The rest of
+``rbu_lp``'s 249.3 mW (run ``signoff-lp``), 97.3 mW, is switching and
+leakage of the logic and the macros' own Liberty power, and its switching
+part scales with the clock. We therefore expect
+152 + 97.3 x 709 / 625 = 262.4 mW, plus what closure's upsizing and SLVT
+add, and the level's goal is ``rbu_lp``'s 270 mW goal with its part above
+152 mW scaled the same way: 152 + 118 x 709 / 625 = 285.9 mW, so 286 mW.
+Each gated macro clock pin draws its duty times
+2 x 1.345 pJ / 0.625 ns = 4.304 mW. The workload's activity comes from the
+bench run at 625 ps, which the design file sets, and its cycle counts are
+those of ``rbu_lp``'s (the bench counts cycles, not time), so the macro
+groups' duties are the ones derived for ``rbu_lp`` above.
+
+Closure
+~~~~~~~
+
+The first run took ``rbu_lp``'s sources unchanged and synthesized and
+placed them at 625 ps (``runs/rbu_fast.rst``). Synthesis met its estimate
+with 6 ps to spare. On the globally placed database, before any repair,
+114 endpoints missed at SS, worst -86 ps, in classes that differ from the
+plan's projection: the log's read data from the bank macros (48, -79.5 ps)
+and its write data into them (27, -80.7 ps), the check bits (12), the
+image read data into the replay (12), the scan outputs in functional mode
+(8) and four register paths, with ``capture_ready`` (2) and
+``image_in_valid`` (1) at -2 ps or better. The resolve port and the two
+readies did not fail there. Placement's own setup repair met every
+endpoint (+24.1 ps), with SLVT at 6.9% of cells. The projection had started
+from ``rbu_lp``'s layout at 709 ps, whose cells were sized for that period.
+
+After the tree, before its repairs, the macro gates' enables from the log
+``head`` pointers missed by up to -116 ps and eight output ports by up to
+-19 ps. The tree's repairs met them (+9.7 ps). After routing the resolve
+port registers were the worst endpoints (+0.2 ps in the flow, -1.6 ps at
+sign-off): each carries delay cells from the hold repair after the tree,
+sized on estimated wires and clocks, and on the routed layout up to 25 ps
+of hold at FF against the 7 ps target. Each picosecond of delay cell at FF
+costs about 2.2 at SS. ``rbu_fast`` therefore has two routed stages more
+than ``rbu_lp``. The first (``flow/route_fast_pads.tcl``) takes out or shrinks the
+delay cells between an input port and a register short of setup while hold
+at FF stays 1 ps above the target, and the next stage repairs hold on the
+extraction of the result. The same stage gives the driver of a clock net
+the next size up where a register on it lies over 27 ps after the register
+mean at SS, which holds the port registers inside the 31.25 ps port skew,
+or where a clock gate's input on it is over the routed slew limit.
+
+No class needed an RTL change, so the plan's fallbacks (the intake
+registered at the pins, two-entry output buffers behind the readies, and
+the step compare split over cycles 1 and 2) were not built, and the cycle
+tables, the pipeline model and the port protocol are ``rbu_lp``'s.
+
+Bench at 625 ps
+~~~~~~~~~~~~~~~
+
+Ten of the locked bench's twelve runs pass at 625 ps, the workload at 8
+records per cycle each way with squash latency 4 and restore latency 5.
+Two fail for a cause in the bench, which times two AHB sweeps for a 709 ps
+``clk``:
+
+- Run ``registers`` sweeps a STATUS bit's event over 0 to 23 ``clk``
+  cycles after an ``hclk`` edge and writes 1 to the bit six ``hclk`` edges
+  later. At 709 ps the write takes effect about 21 cycles after the edge,
+  so the sweep sees the bit cleared before and set after. At 625 ps it
+  takes effect about 25 cycles after the edge, and every offset of the
+  sweep comes before it.
+- Run ``reset`` waits for a falling ``hclk`` edge 590 to 707 ps ahead of a
+  rising ``clk`` edge. At 625 ps such an edge lies 590 to 624 ps ahead
+  only at some ``hclk`` phases, and the phase of seed 8 (1,549 ps) gives
+  none.
+
+Neither depends on the design, and no design passes either run at 625 ps.
+The bench is locked, so the two runs stay in ``designs/rbu_fast.json`` and
+are listed misses of the level's bench (``fast/bench_misses.tsv``), which
+``make bench`` requires to fail with exactly the listed message. Sign-off
+runs coverage and mutants only when every run passes, and runs the same
+two on the netlists, so ``bench``, ``gatesim``, ``coverage`` and
+``mutants`` stay open for ``rbu_fast`` in ``signoff/pending``. The RTL and
+bench are ``rbu_lp``'s, whose coverage (100% of lines and branches) and
+mutants (30 of 30, 20 of 20) were measured at 709 ps.
+
+Flow
+~~~~
+
+``rbu_fast`` takes ``rbu_lp``'s stages and settings (``fast/settings.tcl``
+sources ``lp/settings.tcl``), with the two routed stages above after the
+routed limits (``fast/stages.mk``), ahead of ``rbu_lp``'s two setup rounds.
+Hold stays at 7 ps at FF in every repair.
+
+
 Test plan
 ---------
 
@@ -1564,4 +1738,61 @@ RTL, and shows these of its own. ``make ci`` runs its chain after
    * - Released levels unchanged
      - ``make flow-final`` of ``rbu`` and ``rbu10``
      - Their final DEF and netlist must equal those of release 1.2.
+     - release run
+
+Faster speed grade
+~~~~~~~~~~~~~~~~~~
+
+``rbu_fast`` runs every item of ``rbu_lp`` above at 625 ps
+(``make TARGET LEVEL=rbu_fast``), except where the bench's two listed
+misses stop it, and shows these of its own. ``make ci`` runs its chain
+after ``rbu_lp``'s, beside the other two chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 46 14
+
+   * - Item
+     - Runs
+     - Check that fails
+     - Where
+   * - Function at 625 ps
+     - the 12 bench runs, sign-off ``bench``
+     - Ten runs must pass, the workload at 8 records per cycle with
+       squash latency 4 and restore latency 5. Runs ``registers`` and
+       ``reset`` must fail with the messages listed in
+       ``fast/bench_misses.tsv``; ``make bench-misses-bad`` must fail a
+       copy with the messages changed. Sign-off's ``bench``, ``gatesim``,
+       ``coverage`` and ``mutants`` stay open for the bench's cause.
+     - CI, sign-off
+   * - The period from the level's settings
+     - ``make fast-sdc-check``, ``fast-sdc-bad``; ``make views``
+     - The committed ``constraints/rbu_fast.sdc`` must equal what the
+       generator writes, the generator must refuse a source without the
+       709 ps period, and the views' SDC must carry the design file's
+       625 ps.
+     - CI, sign-off run
+   * - Port delay cells sized to the need
+     - the flow's stage reports, ``make correlation``
+     - Hold at FF at least 7 ps in the flow after every repair, and the
+       flow within 1 ps of sign-off's hold over the 20 worst endpoints.
+     - sign-off run
+   * - Port skew and clock slew
+     - sign-off ``clocks``, ``make measure``
+     - Every port register within 31.25 ps of the register mean, and
+       every clock-network pin within 60 ps of slew at TT.
+     - sign-off run
+   * - Power
+     - sign-off ``goals``, ``make macro-power``
+     - Sign-off's workload power must be 286 mW or less, and the script
+       must find 38 macros with 40 clock pins in the table.
+     - sign-off
+   * - Same slot as ``rbu``
+     - sign-off ``rebuilt``; the view comparison in ``runs/rbu_fast.rst``
+     - The outline, every pin's name, layer, shape and position, and the
+       pin order must equal ``rbu``'s released views.
+     - sign-off, release run
+   * - Released levels unchanged
+     - ``make flow-final`` of ``rbu``, ``rbu10`` and ``rbu_lp``
+     - Their final DEFs must equal those of release 1.3.
      - release run
