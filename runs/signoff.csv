@@ -71,6 +71,24 @@ rbu_eco1,setup_slack_ns,0.016935
 rbu_eco1,synth_cells,35900
 rbu_eco1,timed_endpoints,49453
 rbu_eco1,wire_length_um,572247
+rbu_fast,bench_capture_per_cycle,8
+rbu_fast,bench_cycles,18961
+rbu_fast,bench_restore_latency,5
+rbu_fast,bench_restore_per_cycle,8
+rbu_fast,bench_squash_latency,4
+rbu_fast,cell_area_um2,7595.29
+rbu_fast,core_area_um2,47579.2
+rbu_fast,die_area_um2,49527.8
+rbu_fast,excepted_endpoints,412
+rbu_fast,exceptions,9
+rbu_fast,hold_slack_ns,0.007971
+rbu_fast,max_delays_ns,12.625
+rbu_fast,period_ns,0.625
+rbu_fast,power_mw,262.135
+rbu_fast,setup_slack_ns,0.006067
+rbu_fast,synth_cells,36216
+rbu_fast,timed_endpoints,49533
+rbu_fast,wire_length_um,582457
 rbu_lp,bench_capture_per_cycle,8
 rbu_lp,bench_cycles,18956
 rbu_lp,bench_restore_latency,5
