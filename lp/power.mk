@@ -6,8 +6,10 @@ SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 MACRO_POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 MACRO_POWER_DIR := $(BUILD)/macro-power
 MACRO_POWER_PERIOD_NS ?= 0.709
-MACRO_POWER_COUNTS = --lanes 8 --cycles 19446 --period-ns $(MACRO_POWER_PERIOD_NS) --records 18079 --restores 668 \
-	--beats-in 18082 --beats-out 96 --values 1094 --predictions 1093
+MACRO_POWER_CYCLES ?= 19446
+MACRO_POWER_PREDICTIONS ?= 1093
+MACRO_POWER_COUNTS = --lanes 8 --cycles $(MACRO_POWER_CYCLES) --period-ns $(MACRO_POWER_PERIOD_NS) --records 18079 \
+	--restores 668 --beats-in 18082 --beats-out 96 --values 1094 --predictions $(MACRO_POWER_PREDICTIONS)
 
 .PHONY: macro-power macro-power-bad
 
