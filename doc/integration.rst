@@ -137,6 +137,93 @@ row is the released unit's bound, every macro clocked on every edge. With
 no macro selected the 40 macro clock pins draw nothing, which would take
 about 151.8 mW off that row (the Liberty's 1.345 pJ an edge for each pin).
 
+Release 1.4: the faster speed grade
+-----------------------------------
+
+Release 1.4 adds ``rbu_fast``, ``rbu_lp`` built again with ``clk`` at
+625 ps for the chip's 1.6 GHz grade. Each grade takes one level into
+``rbu``'s slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade and need
+     - Level
+     - ``clk``
+   * - 1.41 GHz, as released
+     - ``rbu`` (or ``rbu_eco1`` with the fix for case C3)
+     - 709 ps
+   * - 1.41 GHz, lower power
+     - ``rbu_lp``
+     - 709 ps
+   * - 1.6 GHz
+     - ``rbu_fast``
+     - 625 ps
+
+``rbu_fast`` takes ``rbu``'s slot and supply feed unchanged: the outline,
+every pin's name, layer, shape and position, the pin order, the routing
+layers, the M8 and M9 mesh and the feed are ``rbu``'s, and
+``views/rbu_fast.lef`` and ``views/rbu_fast_pins.csv`` are byte-equal to
+``views/rbu.lef`` and ``views/rbu_pins.csv``. Note that
+``views/rbu_fast.lib`` is ``rbu``'s own fast-corner view, released with
+1.0; ``rbu_fast``'s views are ``views/rbu_fast_slow.lib``,
+``rbu_fast_typical.lib``, ``rbu_fast_fast.lib``, ``rbu_fast_func.sdc``
+and ``rbu_fast_shift.sdc``. The chip takes its GDS, netlist and SPEF from
+``make flow-final flow-gds views LEVEL=rbu_fast`` in ``build/rbu_fast``.
+Its RTL is ``rbu_lp``'s, so no cycle moved inside the block: the ports, the
+port protocol, the register map, the latencies in cycles and the
+throughput are ``rbu_lp``'s. Its figures come from run ``signoff-fast``
+unless the text names another.
+
+What changes for the chip:
+
+- Clock: ``clk`` at 625 ps in the functional SDC, and the port budgets as
+  the same shares of it (the specification derives them). ``hclk`` and
+  scan shift are unchanged.
+- Power: sign-off reads 262.1 mW at the workload at 625 ps, against the
+  286 mW goal and 249.3 mW for ``rbu_lp`` at 709 ps, with the same fixed
+  4 mW for each macro. The drop stays within the limit on the same grid
+  and feed.
+- Clock latency: the mean register arrival at the ports is 282.7 ps at SS,
+  208.1 ps at TT and 165.7 ps at FF, against 267.8, 196.8 and 156.9 ps for
+  ``rbu_lp`` (``doc/integration_tables_rbu_fast.rst``).
+- Timing arcs: the layout is new and the period shorter, so 3,384 of the
+  3,414 arcs moved by 2 ps or more against ``rbu_lp``'s views
+  (``doc/view_changes_rbu_fast.rst``). Every port meets its budget at
+  625 ps at sign-off.
+- Hold inside the block is at least 7 ps at FF in the flow, and the flow
+  reads the 20 worst hold endpoints within 0.23 ps of sign-off.
+- Function: two runs of the locked bench, ``registers`` and ``reset``,
+  fail at 625 ps for timing in the bench itself, and with them sign-off's
+  coverage, mutants and their netlist runs stay open; the specification
+  gives the cause.
+
+.. list-table:: Power of ``rbu_fast`` at TT (mW)
+   :header-rows: 1
+
+   * - Mode and activity
+     - Total
+     - Macros
+     - Run
+   * - ``func``, workload activity (sign-off)
+     - 262.1
+     - 230.7
+     - ``signoff-fast``
+   * - ``func``, clocks alone, every clock gate open (estimate)
+     - 209.4 (361.4)
+     - 177.1 (329.1)
+     - ``signoff-fast`` layout
+   * - ``shift`` at 10 ns, activity 0.5 (estimate)
+     - 21.9 (173.9)
+     - 16.0 (168.0)
+     - ``signoff-fast`` layout
+
+The estimates come from ``make power-modes LEVEL=rbu_fast``, read as for
+``rbu_lp`` above, with the figures in brackets adding the 152.0 mW of the
+specification's macro estimate. At 625 ps the 40 macro clock pins draw
+172.2 mW ungated, the bound of the idle row.
+
+
 Pins
 ----
 

@@ -238,3 +238,115 @@ was stopped there. Clusters of 16 registers for the leaf buffers (run
 but gave global routing -18.4 ps, a skew of 60.3 ps at SS, three macro
 pins outside the window and 84.1 ps of clock slew at TT on the final
 layout.
+
+Sign-off
+--------
+
+Sign-off of the final layout (run ``signoff-fast``, ``make signoff
+LEVEL=rbu_fast SIGNOFF_FLAGS=--record`` at commit ``ec37086``) passed
+every check it could run but ``rebuilt``, whose views were not yet
+committed; ``signoff run --only rebuilt`` passed all 7 views once they
+were. ``bench``, ``gatesim``, ``coverage`` and ``mutants`` stand open
+through their rows in ``signoff/pending``, for the bench's cause above.
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF FAIL rbu_fast (not signed off): 24 passed; failed: rebuilt; open: bench, coverage, mutants, gatesim
+
+.. list-table:: Main figures against the first layout
+   :header-rows: 1
+
+   * - Figure
+     - First layout (``signoff-fast-first``)
+     - Final (``signoff-fast``)
+     - Limit
+   * - Setup, worst mode and corner
+     - -1.6 ps (``resolve_value[120]``)
+     - +6.1 ps (``image_in_valid`` to ``intake_data[243]``)
+     - 0
+   * - Hold, worst mode and corner
+     - +10.0 ps
+     - +8.0 ps at FF (``resolve_value[64]``)
+     - 0
+   * - Port register skew at SS
+     - 32.0 ps
+     - 25.6 ps
+     - 31.25 ps
+   * - Register clock pin slew at TT
+     -
+     - 34.8 ps
+     - 60 ps
+   * - Workload power
+     - 262.1 mW
+     - 262.1 mW
+     - 286 mW
+   * - Static drop, VDD and VSS
+     -
+     - 0.90% and 1.45%
+     - 3%
+   * - Cells (synthesis)
+     - 36,216
+     - 36,216
+     - 156,000
+
+The project's own checks on the same layout, from ``make signoff``:
+
+- Equivalence of the final netlist with the RTL: sign-off ``equiv`` and
+  ``rtl`` pass (with ``scan_en`` at 0). Crossings: 9 of 9.
+- Scan: 16 of 16 chains traced and shifted (``make scan-sim``), and the
+  four-state reset simulation passes on the RTL and both netlists.
+- Clock report (``make measure``): skew over registers and macro pins
+  48.5 ps at SS and 36.6 ps at FF, insertion 332.7 ps at SS, every
+  clock-network pin within 53.1 ps of slew at TT; macro pins -9.0 to
+  +5.6 ps at SS, with the one pin outside the window at TT and FF that
+  ``signoff/pending`` lists.
+- Hold buffers 6.27% of cell area, SLVT 7.51% of cells.
+- Outline: die 272.565 by 181.710 um, as ``rbu``'s, and the sign-off
+  outline goal passes.
+- Throughput and latency: 8 records per cycle each way, squash latency 4,
+  restore latency 5, on the workload run at 625 ps.
+- Flow against sign-off over the 20 worst endpoints (``make
+  correlation``): setup within 1.14 ps and hold within 0.23 ps, the flow
+  below sign-off at every endpoint but one scan input's hold (0.01 ps
+  above), so the 7 ps hold target stands (F4).
+- Power by macro group (``make macro-power``), over the workload's 19,515
+  cycles at 625 ps:
+
+.. list-table:: Macro power at the workload, sign-off's table against the derivation (mW)
+   :header-rows: 1
+
+   * - Group
+     - Internal power in sign-off's table
+     - Gated clock pins, derived
+     - Ungated clock pins
+   * - Log old data (16)
+     - 33.71
+     - 33.08
+     - 68.86
+   * - Log tag (16)
+     - 33.71
+     - 33.08
+     - 68.86
+   * - Images (4)
+     - 4.01
+     - 4.01
+     - 17.22
+   * - Register files (2, 4 pins)
+     - 0.97
+     - 0.97
+     - 17.22
+
+Each group lies within 2% of its derived figure. The table's instances
+sum to 110.1 mW, and with the fixed 152 mW to sign-off's 262.1 mW, against
+the 262.4 mW that the specification expects before closure's cost.
+
+The views are committed under ``rbu_fast`` names. ``views/rbu_fast.lef``
+and ``views/rbu_fast_pins.csv`` are byte-equal (``cmp``) to
+``views/rbu.lef`` and ``views/rbu_pins.csv``, so the outline, every pin
+and the pin order are ``rbu``'s. Sign-off's five worst paths of each mode
+and corner are in ``runs/worst_paths_rbu_fast.rst``, and the layout is
+``doc/layout_rbu_fast.png``.

@@ -567,3 +567,102 @@ are the router's own. Each run has its record beside this file.
      - 0
      -
      - ``rbu_lp.rst``
+   * - ``bench-fast``
+     - bench of ``rbu_fast`` at 625 ps: 10 of 12 runs pass; ``registers``
+       and ``reset`` fail for the locked bench's timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu_fast.rst``
+   * - ``place-fast``
+     - ``rbu_lp``'s sources synthesized and placed at 625 ps: 114
+       endpoints under 0 before repair (-86.0), all met after it
+     - +24.1
+     - 0
+     -
+     -
+     -
+     - 6,909
+     - ``rbu_fast.rst``
+   * - ``route-fast-first``
+     - first layout at 625 ps, detailed route
+     - +0.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 7,599
+     - ``rbu_fast.rst``
+   * - ``signoff-fast-first``
+     - sign-off of the first layout: setup -1.6 at the resolve port, port
+       skew 32.0 ps over 31.25, power 262.1 mW
+     - -1.6 (sign-off)
+     - -6.6
+     - +10.0 (sign-off)
+     -
+     - 0
+     - 7,599
+     - ``rbu_fast.rst``
+   * - ``route-fast-pads``
+     - trial: port delay cells sized to the hold need, hold repaired on
+       their extraction
+     - +5.8
+     - 0
+     - +7.7
+     -
+     - 0
+     -
+     - ``rbu_fast.rst``
+   * - ``route-fast-clock``
+     - trial: with clock drivers upsized for the late registers and a slow
+       gate input; latest register +28.8 ps, one macro pin at -11.1 ps at
+       FF
+     - +5.6
+     - 0
+     - +7.7
+     -
+     - 0
+     -
+     - ``rbu_fast.rst``
+   * - ``route-fast-window``
+     - trial: the trims' macro window at 7.5 ps; two pins at +20.6 ps,
+       dropped
+     - +0.8
+     - 0
+     - +8.6
+     -
+     - 0
+     -
+     - ``rbu_fast.rst``
+   * - ``tree-fast-skew``
+     - trial: the tree builder's skew bound at 12 ps; the same tree, stopped
+     - -12.9 (global route)
+     - -17.7
+     - +7.7
+     -
+     -
+     -
+     - ``rbu_fast.rst``
+   * - ``tree-fast-cluster``
+     - trial: leaf clusters of 16; skew 60.3 ps and 84.1 ps of clock slew
+       at TT, dropped
+     - -18.4 (global route)
+     - -82.9
+     - +7.7
+     -
+     -
+     -
+     - ``rbu_fast.rst``
+   * - ``signoff-fast``
+     - sign-off of the final layout, recorded: every check passes but the
+       views (then uncommitted) and the four left open by the bench
+     - +6.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0
+     - 7,595
+     - ``rbu_fast.rst``
