@@ -95,6 +95,29 @@ Integration
   than the 4 to 6 ps by which flat timing has read hold inside a block
   worse than the block alone. ``rbu10_eco1`` has +9.1 ps.
 
+Faster speed grade
+------------------
+
+- The locked bench's runs ``registers`` and ``reset`` fail at 625 ps for
+  their own timing (``runs/rbu_fast.rst``), so at that period no run
+  reaches the STATUS clear sweep of bits 1 and 2 or the reset handshake
+  sweep, and sign-off measures neither coverage nor mutants.
+  ``rbu_fast``'s RTL is ``rbu_lp``'s byte for byte, and those figures come
+  from ``rbu_lp`` at 709 ps.
+- The port delay cell trim reads its touched nets on estimates, which put
+  hold up to 7 ps above the extraction in a trial; the stage after it
+  repairs hold on the extraction, and the final hold is +7.7 ps at FF in
+  the flow and +8.0 ps at sign-off.
+- The trim swaps delay cells to smaller ones of the same list while they
+  are set dont_use outside the hold repairs, which the router reports as a
+  warning for each swap.
+- The flow reads macro pins up to 2.6 ps nearer the register mean at FF
+  than the clock report does on the final extraction, which leaves one pin
+  of ``rbu_fast`` at -11.1 ps at FF (``signoff/pending``).
+- 1,092 gcell edges exceed the adjusted capacity by one track after
+  ``rbu_fast``'s global routing (91 on ``rbu_lp``). All have free tracks
+  and detailed routing is clean, but the margin is thinner.
+
 Not shown by any run
 --------------------
 
