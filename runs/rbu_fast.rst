@@ -220,9 +220,14 @@ The macro window on the final layout stays open. With the clock drivers
 upsized, the bank 1 tag macro of lane 2 reads -10.5 ps at TT and -11.1 ps
 at FF (-9.0 ps at SS), where the flow's trim reads it at -8.5 ps at FF.
 Narrowing the trims' window to 7.5 ps (run ``route-fast-window``) left two
-pins at +20.6 ps and setup at +0.8 ps, so it was dropped. Before that, the
+pins at +20.6 ps and setup at +0.8 ps, so it was dropped. Trimming, in the
+same stage as the clock drivers, only the pins that the drivers took
+outside the window (run ``route-fast-retrim``: the low prediction file's
+write clock from 18.6 ps to 3.9 ps) left the lane 2 pin at -11.1 ps at FF
+and ended at +3.4 ps of setup and +6.6 ps of hold at FF, under the 7 ps
+target, so it was dropped too. Before that, the
 first layout had every pin within -4.5 to +9.6 ps, with the port skew and
-the slew above open. Three attempts therefore bound this item, and
+the slew above open. Four attempts therefore bound this item, and
 ``signoff/pending`` lists it with its figures. After the tree 25 of 40
 pins lie outside the window (worst +25.8 ps at SS), for the cause that
 ``rbu_lp``'s record gives.

@@ -637,6 +637,17 @@ are the router's own. Each run has its record beside this file.
      - 0
      -
      - ``rbu_fast.rst``
+   * - ``route-fast-retrim``
+     - trial: the stage that upsizes the clock drivers trims the macro pins
+       that they moved; lane 2's pin stays at -11.1 ps at FF, hold under
+       the target, dropped
+     - +3.4
+     - 0
+     - +6.6
+     -
+     - 0
+     -
+     - ``rbu_fast.rst``
    * - ``tree-fast-skew``
      - trial: the tree builder's skew bound at 12 ps; the same tree, stopped
      - -12.9 (global route)
