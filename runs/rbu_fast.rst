@@ -355,3 +355,41 @@ and ``views/rbu_fast_pins.csv`` are byte-equal (``cmp``) to
 and the pin order are ``rbu``'s. Sign-off's five worst paths of each mode
 and corner are in ``runs/worst_paths_rbu_fast.rst``, and the layout is
 ``doc/layout_rbu_fast.png``.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``0654f7e`` beside a copy of the lock, with
+an empty ``HOME`` and nothing else running on the machine (run
+``ci-fast``), passed in 2,035 s (33.9 minutes), against the 30-minute aim
+and the 40-minute bound. Every item that CI ran before stays, and
+``rbu_fast``'s chain runs after ``rbu_lp``'s as a third chain beside the
+other two.
+
+.. list-table:: Step times of run ``ci-fast`` (s)
+   :header-rows: 1
+
+   * - Chain
+     - Levels
+     - Time
+   * - ``rbu`` at 8 threads
+     - ``rbu`` 941, ``rbu_eco1`` 504
+     - 1,445
+   * - ``rbu10`` at 6 threads
+     - ``rbu10`` 1,299, ``rbu10_eco1`` 673
+     - 1,972
+   * - derivatives at 8 threads
+     - ``rbu_lp`` 734, ``rbu_fast`` 781
+     - 1,515
+
+``rbu_fast``'s steps: eco-src 1, function 135, bench 125, synth 6,
+reset-sim 1, flow-final 381, check-final 9, check-route 3,
+check-route-bad 4, scan-sim 5, early 83, flow-eq 22, bench-misses-bad 3,
+fast-sdc-check 1 and fast-sdc-bad 2. The model's tests and the mutant
+proofs took the remaining 63 s ahead of the chains. The ``rbu10`` chain
+binds: its own steps took 1,795 s in run ``ci-lp`` with two chains and
+1,972 s with three, so the third chain costs about 3 minutes there, and
+the run stays 3.9 minutes over the 30-minute aim. Its largest steps are
+the coverage and mutants of ``rbu10`` and its flow. The three builds take
+about 17 GB, so the free-space guard is 24 GB.
+

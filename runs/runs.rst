@@ -677,3 +677,26 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,595
      - ``rbu_fast.rst``
+   * - ``ci-fast``
+     - ``.ci/run`` on a clean clone of ``0654f7e`` beside a copy of the
+       lock: passes in 33.9 minutes with three chains, the ``rbu10`` chain
+       1,972 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu_fast.rst``
+   * - ``release-1.4``
+     - ``make release LEVEL=rbu_fast`` on a clean clone of ``0654f7e``:
+       sign-off fails at the release bars on the bench's four open items,
+       every other check passes, power 262.1 mW against 286 mW; ``rbu``,
+       ``rbu10`` and ``rbu_lp`` byte-equal to release 1.3
+     - +6.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0
+     - 7,595
+     - ``release_1_4.rst``
