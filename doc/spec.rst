@@ -1774,8 +1774,9 @@ after ``rbu_lp``'s, beside the other two chains.
      - CI, sign-off run
    * - Port delay cells sized to the need
      - the flow's stage reports, ``make correlation``
-     - Hold at FF at least 7 ps in the flow after every repair, and the
-       flow within 1 ps of sign-off's hold over the 20 worst endpoints.
+     - Hold at FF at least 7 ps in the flow after every repair, and
+       ``make correlation`` passing: the flow within 0.5 ps of sign-off's
+       hold and 2 ps of its setup over the 20 worst endpoints of each.
      - sign-off run
    * - Port skew and clock slew
      - sign-off ``clocks``, ``make measure``
