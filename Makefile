@@ -162,7 +162,8 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 
 # CONTINUOUS INTEGRATION
 # The checks that need no level run first. Three chains then run side by side, each into its own log: rbu and its
-# ECO at 8 threads, rbu10 and its ECO at 6, and the derivatives rbu_lp and rbu_fast at 8. Once all have ended, the
+# ECO at 8 threads, rbu10 and its ECO at 6, and the derivatives rbu_lp and rbu_fast at 8. rbu10's coverage and
+# mutants need only its sources, and run at the end of rbu's chain, which is the shortest. Once all have ended, the
 # time of every step comes first, then the last lines of a chain that failed, and then the logs whole, so that a
 # failure shows at the head of the output. An ECO level's chain needs its base level's routed database, which the
 # chain's first level builds; the derivatives build their own. Coverage and mutants of the derivatives run in make
@@ -174,7 +175,11 @@ CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-
 	flow-eq
 CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
 	early flow-eq $(if $(filter fast,$(DERIVATIVE)),bench-misses-bad fast-sdc-check fast-sdc-bad)
-CI_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(if $(DERIVATIVE),$(CI_DERIVATIVE_STEPS),$(CI_LEVEL_STEPS)))
+# CI_ONLY keeps the named steps of a level and CI_SKIP drops them, so that a step can run in another chain.
+CI_ONLY ?=
+CI_SKIP ?=
+CI_STEPS = $(filter-out $(CI_SKIP),$(if $(CI_ONLY),$(filter $(CI_ONLY),$(CI_ALL_STEPS)),$(CI_ALL_STEPS)))
+CI_ALL_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(if $(DERIVATIVE),$(CI_DERIVATIVE_STEPS),$(CI_LEVEL_STEPS)))
 CI_TAIL ?= 60
 
 .PHONY: ci-level
@@ -183,9 +188,10 @@ ci:
 	@$(MAKE) -s --no-print-directory model-tests
 	@$(MAKE) -s --no-print-directory proofs
 	@mkdir -p build/rbu10 build/rbu_lp; status=0; \
-	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
-		> build/ci.log 2>&1 & rbu=$$!; \
-	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 && $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1 \
+		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_ONLY=quality; } > build/ci.log 2>&1 & rbu=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_SKIP=quality \
+		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
 		> build/rbu10/ci.log 2>&1 & rbu10=$$!; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp && $(MAKE) --no-print-directory ci-level LEVEL=rbu_fast; } \
 		> build/rbu_lp/ci.log 2>&1 & derivatives=$$!; \
