@@ -158,8 +158,8 @@ are balanced.
 Closure
 -------
 
-We added one routed stage of the level's own (``flow/route_fast_pads.tcl``
-and ``flow/route_fast_pads_hold.tcl``) and judged it on a copy of the
+We added two routed stages of the level's own (``flow/route_fast_pads.tcl``
+and ``flow/route_fast_pads_hold.tcl``) and judged them on a copy of the
 routed database (runs ``route-fast-pads`` and ``route-fast-clock``), then
 in the level's flow.
 
