@@ -477,7 +477,8 @@ the test or run that covers it.
        guard grows to 24 GB.
      - ``.ci/run`` on a clean clone beside the lock, timed by step: passes
        in 33.9 minutes, the ``rbu10`` chain binding at 1,972 s (run
-       ``ci-fast``)
+       ``ci-fast``), then in 28.8 minutes with ``rbu10``'s coverage and
+       mutants in ``rbu``'s chain (run ``ci-fast-2``)
    * - F4
      - With the 7 ps hold target and a flow reading 1.15 ps above
        sign-off, a path at 7.0 ps in the flow could read 5.85 ps at

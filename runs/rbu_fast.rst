@@ -393,3 +393,27 @@ the run stays 3.9 minutes over the 30-minute aim. Its largest steps are
 the coverage and mutants of ``rbu10`` and its flow. The three builds take
 about 17 GB, so the free-space guard is 24 GB.
 
+``rbu10``'s coverage and mutants need only its sources, so they moved to
+the end of ``rbu``'s chain, the shortest. ``.ci/run`` on a clean clone of
+``f365db9`` in the same way (run ``ci-fast-2``) passed in 1,730 s (28.8
+minutes), within the 30-minute aim:
+
+.. list-table:: Step times of run ``ci-fast-2`` (s)
+   :header-rows: 1
+
+   * - Chain
+     - Levels
+     - Time
+   * - ``rbu`` at 8 threads
+     - ``rbu`` 903, ``rbu_eco1`` 504, ``rbu10``'s coverage and mutants 250
+     - 1,657
+   * - ``rbu10`` at 6 threads
+     - ``rbu10`` without them 1,008, ``rbu10_eco1`` 596
+     - 1,604
+   * - derivatives at 8 threads
+     - ``rbu_lp`` 705, ``rbu_fast`` 763
+     - 1,468
+
+``rbu_fast``'s steps there: function 135, bench 124, synth 7, flow-final
+368, early 81, flow-eq 19, and 23 s for the rest.
+

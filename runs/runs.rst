@@ -688,6 +688,17 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``rbu_fast.rst``
+   * - ``ci-fast-2``
+     - ``.ci/run`` on a clean clone of ``f365db9`` beside a copy of the
+       lock, with ``rbu10``'s coverage and mutants in ``rbu``'s chain:
+       passes in 28.8 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu_fast.rst``
    * - ``release-1.4``
      - ``make release LEVEL=rbu_fast`` on a clean clone of ``0654f7e``:
        sign-off fails at the release bars on the bench's four open items,
