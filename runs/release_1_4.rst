@@ -103,3 +103,7 @@ Not run here, and why:
 - The released levels' own sign-off was not repeated: their layouts and
   views are release 1.3's.
 - No level has been timed flat inside a chip.
+
+The commits after ``0654f7e`` change CI's schedule (``rbu10``'s coverage
+and mutants at the end of ``rbu``'s chain, run ``ci-fast-2``), documents
+and run records only; no source, script or setting that builds a layout.
