@@ -145,14 +145,21 @@ module rbu_tb;
     end
   end
 
+  // A low phase is stretched only where the bench moves hclk's phase (CLOCK PHASES).
   initial begin : fabric_clock
     int phase_ps;
     int seed_value;
     if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
-    phase_ps = 137 + (seed_value * 389) % 1700;
+    phase_ps = clean_start_phase(137 + (seed_value * 389) % 1700, seed_value);
     #(real'(phase_ps) / 1000.0);
     forever begin
-      #(hclk_period_ns / 2.0) hclk = 1'b1;
+      #(hclk_period_ns / 2.0);
+      if (hclk_stretch_ps > 0) begin
+        if (rst_n !== 1'b1 || hresetn !== 1'b1) fail("hclk low phase stretched in a reset");
+        #(real'(hclk_stretch_ps) / 1000.0);
+        hclk_stretch_ps = 0;
+      end
+      hclk = 1'b1;
       #(hclk_period_ns / 2.0) hclk = 1'b0;
     end
   end
@@ -207,6 +214,7 @@ module rbu_tb;
       end
     join_none
     $display("BENCH test %s seed %0d clk %0.3f ns hclk %0.3f ns", test_name, seed_value, period_ns, hclk_period_ns);
+    print_clock_plan();
     case (test_name)
       "workload":  test_workload();
       "rollback":  test_rollback();
@@ -221,6 +229,7 @@ module rbu_tb;
       "cases":     test_cases();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
+    print_edge_gap();
     finish_run();
   end
 

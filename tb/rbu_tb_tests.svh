@@ -1314,19 +1314,250 @@
 
   always @(posedge clk) clk_rise_time = $realtime;
 
-  // Time from the hclk edge that raises the request of a write whose address
-  // is presented at this falling hclk edge to the next rising clk edge. The
-  // request rises at the second rising hclk edge from here.
-  function automatic int request_lag_ps();
-    realtime now;
-    realtime rise;
-    int period_ps;
-    int request_ps;
-    now = $realtime;
-    rise = clk_rise_time;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    request_ps = $rtoi(now * 1000.0 + 0.5) + $rtoi(1.5 * hclk_period_ns * 1000.0 + 0.5);
-    return period_ps - (request_ps - $rtoi(rise * 1000.0 + 0.5)) % period_ps;
+  // CLOCK PHASES
+  // At every hclk period the phase of hclk against clk moves by the hclk period modulo the clk period, on a grid of
+  // their greatest common divisor. Where the grid is coarser than PHASE_GRID_PS, or reaching a window of a sixth of
+  // the clk period can take more than PHASE_WAIT_EDGES falling hclk edges, the bench moves the phase while it waits
+  // to align an access: it stretches the hclk low phase by at most 5% of the hclk period, which is a slower cycle
+  // that the design must take. It never does so while a reset is low or an access is in flight, so a reset of
+  // minimum length keeps its four hclk edges. On a coarse grid the start phase and each move keep every hclk edge
+  // EDGE_GAP_PS from every clk edge, because coincident edges make the sampling order a race of the simulator.
+  localparam int PHASE_GRID_PS = 4;
+  localparam int PHASE_WAIT_EDGES = 16;
+  localparam int ALIGN_WAIT_EDGES = 40;
+  localparam int EDGE_GAP_PS = 10;
+
+  // hclk edges from the data edge of a core register write to its request
+  localparam int WRITE_REQUEST_EDGES = 0;
+
+  bit clocks_planned = 1'b0;
+  int clk_ps;
+  int clk_high_ps;
+  int hclk_ps;
+  int hclk_half_ps;
+  int phase_grid_ps;                      // spacing of the lags that falling hclk edges can take
+  int edge_grid_ps;                       // the same for every hclk edge
+  int phase_step_ps;                      // growth of the lag per hclk period
+  int reach_edges;                        // most falling edges that reaching a window can take without moves
+  bit phase_moves;
+  bit [63:0] phase_prng;
+  int hclk_stretch_ps = 0;                // the current hclk low phase is this much longer
+  int nearest_edge_ps = 1000000;          // least distance seen from an hclk edge to a clk edge
+
+  // phases reached and waits, since align_stats_clear
+  int align_count;
+  int align_waits;
+  int align_moves;
+  int align_stretch_ps;
+  int align_lag_low;
+  int align_lag_high;
+  bit align_lags[int];
+
+  function automatic int gcd(int a, int b);
+    while (b != 0) begin
+      int r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  function automatic int modulo(int a, int b);
+    return ((a % b) + b) % b;
+  endfunction
+
+  function automatic int window_low(int index, int parts);
+    return (index * clk_ps) / parts;
+  endfunction
+
+  function automatic int window_width();
+    return clk_ps / 6;
+  endfunction
+
+  // lag from time t_ps to the next rising clk edge, 1 to clk_ps; clk rises at clk_ps - clk_high_ps + k * clk_ps
+  function automatic int lag_at(int t_ps);
+    return clk_ps - modulo(t_ps - (clk_ps - clk_high_ps), clk_ps);
+  endfunction
+
+  function automatic int edge_gap(int t_ps);
+    int since_rise;
+    int gap;
+    since_rise = modulo(t_ps - (clk_ps - clk_high_ps), clk_ps);
+    gap = since_rise < clk_ps - since_rise ? since_rise : clk_ps - since_rise;
+    if (since_rise - clk_high_ps >= 0 && since_rise - clk_high_ps < gap) gap = since_rise - clk_high_ps;
+    if (clk_high_ps - since_rise >= 0 && clk_high_ps - since_rise < gap) gap = clk_high_ps - since_rise;
+    return gap;
+  endfunction
+
+  // A falling hclk edge at t_ps is clean when it and the rising edge before it keep EDGE_GAP_PS from clk. On a
+  // coarse grid every later edge falls on the same grid, so all of them must.
+  function automatic bit clean_fall(int t_ps);
+    if (edge_grid_ps <= PHASE_GRID_PS) return edge_gap(t_ps) >= EDGE_GAP_PS && edge_gap(t_ps - hclk_half_ps) >= EDGE_GAP_PS;
+    for (int k = 0; k < clk_ps / edge_grid_ps; k++)
+      if (edge_gap(t_ps + k * hclk_half_ps) < EDGE_GAP_PS) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void plan_clocks();
+    real clk_ns;
+    if (clocks_planned) return;
+    clocks_planned = 1'b1;
+    if (!$value$plusargs("period_ns=%f", clk_ns)) clk_ns = 0.709;
+    clk_ps = $rtoi(clk_ns * 1000.0 + 0.5);
+    clk_high_ps = clk_ps / 2;
+    hclk_ps = $rtoi(hclk_period_ns * 1000.0 + 0.5);
+    hclk_half_ps = hclk_ps / 2;
+    phase_grid_ps = gcd(hclk_ps, clk_ps);
+    edge_grid_ps = gcd(hclk_half_ps, clk_ps);
+    phase_step_ps = modulo(-hclk_ps, clk_ps);
+
+    // the most edges from any lag into any sixth of the period, with the window test of align_phase
+    reach_edges = 0;
+    for (int index = 0; index < 6; index++)
+      for (int start = 1; start <= clk_ps; start++) begin
+        int lag;
+        int edges;
+        lag = start;
+        edges = 0;
+        while ((lag < window_low(index, 6) || lag > window_low(index, 6) + window_width() - 1) &&
+               edges <= clk_ps / phase_grid_ps)
+        begin
+          lag = modulo(lag - hclk_ps - 1, clk_ps) + 1;
+          edges++;
+        end
+        if (edges > reach_edges) reach_edges = edges;
+      end
+    phase_moves = phase_grid_ps > PHASE_GRID_PS || reach_edges > PHASE_WAIT_EDGES;
+  endfunction
+
+  // The seed's start phase, moved later on a coarse grid until every hclk edge is clean.
+  function automatic int clean_start_phase(int phase_ps, int seed_value);
+    plan_clocks();
+    phase_prng = 64'h2545_f491_4f6c_dd1d ^ 64'(seed_value);
+    if (edge_grid_ps <= PHASE_GRID_PS) return phase_ps;
+    for (int shift = 0; shift < edge_grid_ps; shift++)
+      if (clean_fall(phase_ps + shift + hclk_ps)) return phase_ps + shift;
+    return phase_ps;
+  endfunction
+
+  function automatic int phase_random(int n);
+    phase_prng = phase_prng ^ (phase_prng << 13);
+    phase_prng = phase_prng ^ (phase_prng >> 7);
+    phase_prng = phase_prng ^ (phase_prng << 17);
+    return n <= 1 ? 0 : int'(phase_prng[62:32] % 31'(n));
+  endfunction
+
+  function automatic void print_clock_plan();
+    plan_clocks();
+    $display("BENCH clocks: clk %0d ps, hclk %0d ps, lag step %0d ps per hclk period on a %0d ps grid (%0d phases), a window of %0d ps reached within %0s falling edges: hclk phase moves %0s",
+             clk_ps, hclk_ps, phase_step_ps, phase_grid_ps, clk_ps / phase_grid_ps, window_width(),
+             reach_edges > clk_ps / phase_grid_ps ? "no number of" : $sformatf("%0d", reach_edges),
+             phase_moves ? "on" : "off");
+  endfunction
+
+  function automatic void print_edge_gap();
+    $display("BENCH clocks: nearest hclk edge to a clk edge %0d ps", nearest_edge_ps);
+  endfunction
+
+  always @(hclk) begin
+    int gap;
+    if (clocks_planned && $realtime > 0.0) begin
+      gap = edge_gap(now_ps());
+      if (gap < nearest_edge_ps) nearest_edge_ps = gap;
+      if (gap < EDGE_GAP_PS && edge_grid_ps > PHASE_GRID_PS && reset_acted)
+        fail($sformatf("an hclk edge lies %0d ps from a clk edge on the %0d ps grid", gap, edge_grid_ps));
+    end
+  end
+
+  function automatic void align_stats_clear();
+    align_count = 0;
+    align_waits = 0;
+    align_moves = 0;
+    align_stretch_ps = 0;
+    align_lag_low = 1000000;
+    align_lag_high = -1;
+    align_lags.delete();
+  endfunction
+
+  function automatic string align_stats();
+    return $sformatf("aligned %0d times at lags %0d to %0d ps (%0d distinct), waited %0d falling hclk edges, moved hclk %0d times by %0d ps",
+                     align_count, align_lag_low, align_lag_high, align_lags.num(), align_waits, align_moves,
+                     align_stretch_ps);
+  endfunction
+
+  // Waits for a falling hclk edge at which the time delta_ps ahead lies lag_low_ps to lag_high_ps before a rising
+  // clk edge, moving hclk's phase on the way where the plan says so. Returns the lag found.
+  task automatic align_phase(input int lag_low_ps, input int lag_high_ps, input int delta_ps, input string what,
+                             output int lag);
+    int waits;
+    int target;
+    plan_clocks();
+    target = -1;
+    waits = 0;
+    forever begin
+      int t_ps;
+      @(negedge hclk);
+      waits++;
+      t_ps = now_ps();
+      lag = lag_at(t_ps + delta_ps);
+      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || clean_fall(t_ps))) break;
+      if (waits >= ALIGN_WAIT_EDGES) begin
+        fail($sformatf("%s: no falling hclk edge within %0d placed a time %0d ps ahead %0d to %0d ps before a rising clk edge",
+                       what, ALIGN_WAIT_EDGES, delta_ps, lag_low_ps, lag_high_ps));
+        break;
+      end
+      if (phase_moves) begin
+        int natural;
+        int stretch;
+        if (rst_n !== 1'b1 || hresetn !== 1'b1 || ahb_ops.size() != 0 || hsel !== 1'b0)
+          fail($sformatf("%s: hclk phase moved with a reset low or an access in flight", what));
+
+        // a clean target inside the window, then the stretch that reaches it or comes nearest
+        if (target < 0) begin
+          int span;
+          int first;
+          span = lag_high_ps - lag_low_ps + 1;
+          first = phase_random(span);
+          for (int i = 0; i < span && target < 0; i++) begin
+            int candidate;
+            candidate = lag_low_ps + (first + i) % span;
+            if (clean_fall(t_ps + hclk_ps + modulo(lag_at(t_ps + hclk_ps + delta_ps) - candidate, clk_ps)))
+              target = candidate;
+          end
+          if (target < 0) begin
+            fail($sformatf("%s: no clean hclk phase lies %0d to %0d ps before a rising clk edge", what, lag_low_ps,
+                           lag_high_ps));
+            break;
+          end
+        end
+        // The stretches of this edge and the next ones, each at most 5% of hclk, must add up to the distance left
+        // less the walk of those edges. Take the fewest edges that allows, and as much of it as possible now.
+        natural = lag_at(t_ps + hclk_ps + delta_ps);
+        for (int edges = 0; edges <= clk_ps; edges++) begin
+          stretch = modulo(natural - target - edges * modulo(hclk_ps, clk_ps), clk_ps);
+          if (stretch <= (edges + 1) * (hclk_ps / 20)) break;
+        end
+        if (stretch > hclk_ps / 20) stretch = hclk_ps / 20;
+        while (stretch > 0 && !clean_fall(t_ps + hclk_ps + stretch)) stretch--;
+        if (stretch > 0) begin
+          hclk_stretch_ps = stretch;
+          align_moves++;
+          align_stretch_ps += stretch;
+        end
+      end
+    end
+    align_count++;
+    align_waits += waits;
+    if (lag < align_lag_low) align_lag_low = lag;
+    if (lag > align_lag_high) align_lag_high = lag;
+    align_lags[lag] = 1'b1;
+  endtask
+
+  // Time from a falling hclk edge at which a write's address is presented to the hclk edge that raises its request:
+  // the address edge, the data edge and WRITE_REQUEST_EDGES more.
+  function automatic int request_delta_ps();
+    return $rtoi((1.5 + WRITE_REQUEST_EDGES) * hclk_period_ns * 1000.0 + 0.5);
   endfunction
 
   // An AHB reset that falls offset_ps after the request of an INJECT write
@@ -1338,15 +1569,8 @@
     bit [31:0] data;
     bit error;
     int lag;
-    int waits;
     write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
-    waits = 0;
-    do begin
-      @(negedge hclk);
-      lag = request_lag_ps();
-      waits++;
-    end while ((lag < lag_low_ps || lag > lag_high_ps) && waits < 40);
-    if (waits >= 40) fail($sformatf("no hclk edge placed a request %0d to %0d ps before a clk edge", lag_low_ps, lag_high_ps));
+    align_phase(lag_low_ps, lag_high_ps, request_delta_ps(), "cut write", lag);
     ahb_now = 1'b1;
     fork
       begin
@@ -1354,7 +1578,7 @@
         ahb_execute();
       end
       begin
-        #(1.5 * hclk_period_ns + real'(offset_ps) / 1000.0);
+        #(real'(request_delta_ps() + offset_ps) / 1000.0);
         hresetn = 1'b0;
         #8.0;
         hresetn = 1'b1;
@@ -1372,9 +1596,9 @@
     write_ok(A_IRQ_ENABLE, 32'h7, "IRQ_ENABLE");
   endtask
 
-  // The reset swept across the write at each phase of the core clock, in
-  // six windows of 118 ps. In the last one the core serves the request after
-  // the hclk edge at which the master first drives the reset's hwdata.
+  // The reset swept across the write at each phase of the core clock, in six windows of a sixth of the clk period,
+  // 4 ps in from each end. In the last one the core serves the request after the hclk edge at which the master first
+  // drives the reset's hwdata.
   task automatic cut_write_sweep();
     int offsets[6] = '{100, 500, 900, 1500, 2500, 4000};
     int taken;
@@ -1383,13 +1607,15 @@
     quiesce();
     taken = 0;
     kept = 0;
+    align_stats_clear();
     for (int window = 0; window < 6; window++)
       foreach (offsets[i]) begin
-        cut_write(window * 118 + 4, window * 118 + 114, offsets[i], took);
+        cut_write(window_low(window, 6) + 4, window_low(window, 6) + window_width() - 4, offsets[i], took);
         if (took) taken++;
         else kept++;
       end
-    note($sformatf("cut write sweep: %0d writes took effect, %0d left INJECT as it was", taken, kept));
+    note($sformatf("cut write sweep: %0d writes took effect, %0d left INJECT as it was; requests %s", taken, kept,
+                   align_stats()));
     if (taken == 0) fail("cut write sweep: no write requested before the AHB reset took effect");
   endtask
 
@@ -1614,23 +1840,11 @@
     return $rtoi(now * 1000.0 + 0.5);
   endfunction
 
-  function automatic int clk_lag_ps();
-    realtime rise;
-    int period_ps;
-    rise = clk_rise_time;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    return period_ps - (now_ps() - $rtoi(rise * 1000.0 + 0.5)) % period_ps;
-  endfunction
-
-  // Waits for a falling hclk edge from which the next rising clk edge is lag_low_ps to lag_low_ps + 117 ps away.
+  // Waits for a falling hclk edge from which the next rising clk edge is lag_low_ps to lag_low_ps plus a sixth of the
+  // clk period away.
   task automatic align_to_clk(int lag_low_ps);
-    int waits;
-    waits = 0;
-    do begin
-      @(negedge hclk);
-      waits++;
-    end while ((clk_lag_ps() < lag_low_ps || clk_lag_ps() > lag_low_ps + 117) && waits < 40);
-    if (waits >= 40) fail($sformatf("no falling hclk edge lies %0d ps before a rising clk edge", lag_low_ps));
+    int lag;
+    align_phase(lag_low_ps, lag_low_ps + window_width() - 1, 0, "align", lag);
   endtask
 
   // An access to INJECT, presented at a falling hclk edge placed by align_to_clk, with the resets falling offset_ps
@@ -1673,7 +1887,8 @@
   // AHB reset alone it must hold the old value if the reset fell before the address edge (the master is idle at that
   // edge), the old or the written value if it fell after the data edge, and one of those or the hwdata of the reset
   // if it fell between the two (C3). The next access, to another core register, is taken at the first hclk edge.
-  task automatic handshake_sweep(input bit write, input bit core, input bit fabric, input int lag_low_ps);
+  // Each access starts in one sixth of the clk period, given by window.
+  task automatic handshake_sweep(input bit write, input bit core, input bit fabric, input int window);
     string what;
     int start_ps;
     int span_ps;
@@ -1686,8 +1901,10 @@
     int errors;
     int okays;
     int outcomes[4];                      // old, written, hwdata of the reset, cleared
+    int lag_low_ps;
     bit [31:0] data;
     bit error;
+    lag_low_ps = window_low(window, 6);
     if (core && fabric) what = "both resets";
     else if (core) what = "rst_n";
     else what = "hresetn";
@@ -1703,6 +1920,7 @@
     errors = 0;
     okays = 0;
     points = 0;
+    align_stats_clear();
 
     // the length of an access that no reset cuts
     write_ok(A_INJECT, TORN_READ_VALUE, "INJECT");
@@ -1760,11 +1978,12 @@
     note($sformatf("%s: %0d points %0d ps apart over %0d clk and %0d hclk cycles, %0d ERROR or cut, %0d OKAY; INJECT old %0d, written %0d, hwdata of the reset %0d, cleared %0d",
                    what, points, step_ps, clk_last + 1, hclk_last + 1, errors, okays, outcomes[0], outcomes[1],
                    outcomes[2], outcomes[3]));
+    note($sformatf("%s: addresses %s", what, align_stats()));
     ahb_reset_hwdata = '0;
   endtask
 
   // C3: an AHB reset between the edge that takes the address of an INJECT write and the edge that takes its data,
-  // in 100 ps steps at four phases of clk. INJECT must then hold the old value, the written one or the hwdata that the
+  // in 100 ps steps at four phases of clk, a quarter of its period apart. INJECT must then hold the old value, the written one or the hwdata that the
   // bus carries in the reset.
   task automatic c3_sweep();
     int outcomes[3];
@@ -1775,12 +1994,13 @@
     quiesce();
     ahb_reset_hwdata = RESET_HWDATA;
     foreach (outcomes[i]) outcomes[i] = 0;
+    align_stats_clear();
     for (int phase = 0; phase < 4; phase++)
       for (int offset = half_ps + 50; offset < 3 * half_ps; offset += 100) begin
         int clk_index;
         int hclk_index;
         bit master_free;
-        cut_access(1'b1, 1'b0, 1'b1, offset, phase * 177, clk_index, hclk_index, master_free);
+        cut_access(1'b1, 1'b0, 1'b1, offset, window_low(phase, 4), clk_index, hclk_index, master_free);
         if (hclk_index != 1) fail($sformatf("C3: bench placed the AHB reset in hclk cycle %0d of the write", hclk_index));
         read_from_first_edge(1'b0, 12'(counter_address(C_ROLLBACKS)), expected_count[C_ROLLBACKS], '1,
                              $sformatf("C3, an AHB reset %0d ps into a write", offset));
@@ -1791,9 +2011,10 @@
         else if (data === CUT_WRITE_VALUE) outcomes[1]++;
         else if (data === RESET_HWDATA) outcomes[2]++;
         else fail($sformatf("C3: INJECT reads %h after an AHB reset %0d ps into a write (clk lag %0d ps), not %h, %h or %h",
-                            data, offset, phase * 177, TORN_READ_VALUE, CUT_WRITE_VALUE, RESET_HWDATA));
+                            data, offset, window_low(phase, 4), TORN_READ_VALUE, CUT_WRITE_VALUE, RESET_HWDATA));
       end
-    note($sformatf("C3: INJECT old %0d, written %0d, hwdata of the reset %0d", outcomes[0], outcomes[1], outcomes[2]));
+    note($sformatf("C3: INJECT old %0d, written %0d, hwdata of the reset %0d; addresses %s", outcomes[0], outcomes[1],
+                   outcomes[2], align_stats()));
     ahb_reset_hwdata = '0;
   endtask
 
@@ -1842,12 +2063,12 @@
     // a reset in each cycle of a core-register read and write, each reset alone and both
     steady_profile();
     torn_read_sweep();
-    handshake_sweep(1'b0, 1'b1, 1'b0, 590);
+    handshake_sweep(1'b0, 1'b1, 1'b0, 5);
     handshake_sweep(1'b0, 1'b0, 1'b1, 0);
-    handshake_sweep(1'b0, 1'b1, 1'b1, 236);
-    handshake_sweep(1'b1, 1'b1, 1'b0, 118);
-    handshake_sweep(1'b1, 1'b0, 1'b1, 354);
-    handshake_sweep(1'b1, 1'b1, 1'b1, 472);
+    handshake_sweep(1'b0, 1'b1, 1'b1, 2);
+    handshake_sweep(1'b1, 1'b1, 1'b0, 1);
+    handshake_sweep(1'b1, 1'b0, 1'b1, 3);
+    handshake_sweep(1'b1, 1'b1, 1'b1, 4);
 
     // an AHB reset just after a core write was requested, and C3
     cut_write_sweep();
@@ -1879,7 +2100,7 @@
       inject(0, 5, 40, status_bit == 1);
       lanes_on = '0;
     end
-    align_to_clk(phase * 354);
+    align_to_clk(window_low(phase, 2));
     start = cycle;
     if (status_bit == 0) send_raw_at(1'b1, commit_abs - 1, random128(), start + 1 + offset);
     else send_value_at(planned, start + 1 + offset);

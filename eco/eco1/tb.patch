@@ -17,63 +17,37 @@
    // READ DATA CROSSING
 --- a/tb/rbu_tb_tests.svh
 +++ b/tb/rbu_tb_tests.svh
-@@ -1310,13 +1310,17 @@
-   // while hresetn is low.
-   localparam bit [31:0] CUT_WRITE_VALUE = 32'h00e0_4948;
+@@ -1328,7 +1328,7 @@
+   localparam int EDGE_GAP_PS = 10;
  
-+  // hclk edges from the data edge of a core register write to its request
+   // hclk edges from the data edge of a core register write to its request
+-  localparam int WRITE_REQUEST_EDGES = 0;
 +  localparam int WRITE_REQUEST_EDGES = 3;
-+
-   realtime clk_rise_time = 0.0;
  
-   always @(posedge clk) clk_rise_time = $realtime;
- 
-   // Time from the hclk edge that raises the request of a write whose address
-   // is presented at this falling hclk edge to the next rising clk edge. The
--  // request rises at the second rising hclk edge from here.
-+  // request rises at the fifth rising hclk edge from here, the third after
-+  // the data edge.
-   function automatic int request_lag_ps();
-     realtime now;
-     realtime rise;
-@@ -1325,7 +1329,7 @@
-     now = $realtime;
-     rise = clk_rise_time;
-     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
--    request_ps = $rtoi(now * 1000.0 + 0.5) + $rtoi(1.5 * hclk_period_ns * 1000.0 + 0.5);
-+    request_ps = $rtoi(now * 1000.0 + 0.5) + $rtoi((1.5 + WRITE_REQUEST_EDGES) * hclk_period_ns * 1000.0 + 0.5);
-     return period_ps - (request_ps - $rtoi(rise * 1000.0 + 0.5)) % period_ps;
+   bit clocks_planned = 1'b0;
+   int clk_ps;
+@@ -1487,7 +1487,9 @@
    endfunction
  
-@@ -1354,7 +1358,7 @@
-         ahb_execute();
-       end
-       begin
--        #(1.5 * hclk_period_ns + real'(offset_ps) / 1000.0);
-+        #((1.5 + WRITE_REQUEST_EDGES) * hclk_period_ns + real'(offset_ps) / 1000.0);
-         hresetn = 1'b0;
-         #8.0;
-         hresetn = 1'b1;
-@@ -1623,13 +1627,17 @@
-   endfunction
- 
-   // Waits for a falling hclk edge from which the next rising clk edge is lag_low_ps to lag_low_ps + 117 ps away.
-+  // An edge that meets a falling clk edge is skipped, because the bench's cycle count changes at that instant in
-+  // either order, and a sweep that starts there finds no time in its first clk cycle.
-   task automatic align_to_clk(int lag_low_ps);
+   // Waits for a falling hclk edge at which the time delta_ps ahead lies lag_low_ps to lag_high_ps before a rising
+-  // clk edge, moving hclk's phase on the way where the plan says so. Returns the lag found.
++  // clk edge, moving hclk's phase on the way where the plan says so. Returns the lag found. An edge that meets a
++  // falling clk edge is skipped, because the bench's cycle count changes at that instant in either order, and a
++  // sweep that starts there finds no time in its first clk cycle.
+   task automatic align_phase(input int lag_low_ps, input int lag_high_ps, input int delta_ps, input string what,
+                              output int lag);
      int waits;
-+    int low_ps;
-+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - $rtoi(period_ns * 1000.0 + 0.5) / 2;
-     waits = 0;
-     do begin
-       @(negedge hclk);
+@@ -1501,7 +1503,8 @@
        waits++;
--    end while ((clk_lag_ps() < lag_low_ps || clk_lag_ps() > lag_low_ps + 117) && waits < 40);
-+    end while ((clk_lag_ps() < lag_low_ps || clk_lag_ps() > lag_low_ps + 117 || clk_lag_ps() == low_ps) && waits < 40);
-     if (waits >= 40) fail($sformatf("no falling hclk edge lies %0d ps before a rising clk edge", lag_low_ps));
-   endtask
- 
-@@ -1670,9 +1678,9 @@
+       t_ps = now_ps();
+       lag = lag_at(t_ps + delta_ps);
+-      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || clean_fall(t_ps))) break;
++      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || clean_fall(t_ps)) &&
++          lag_at(t_ps) != clk_ps - clk_high_ps) break;
+       if (waits >= ALIGN_WAIT_EDGES) begin
+         fail($sformatf("%s: no falling hclk edge within %0d placed a time %0d ps ahead %0d to %0d ps before a rising clk edge",
+                        what, ALIGN_WAIT_EDGES, delta_ps, lag_low_ps, lag_high_ps));
+@@ -1884,9 +1887,9 @@
    // A reset swept across a read or write of INJECT in steps of a quarter clk cycle, from the falling hclk edge that
    // presents the address to three hclk cycles past the end of an uncut access, which covers the return of the
    // handshake. A read must end with ERROR or with the whole value. After a core reset INJECT must read 0. After an
@@ -83,19 +57,19 @@
 +  // AHB reset alone it must hold the old value if the reset fell before the data edge (the master is idle at the
 +  // address edge if it fell before that), and the old or the written value if it fell after the data edge. The next
 +  // access, to another core register, is taken at the first hclk edge.
-   task automatic handshake_sweep(input bit write, input bit core, input bit fabric, input int lag_low_ps);
+   // Each access starts in one sixth of the clk period, given by window.
+   task automatic handshake_sweep(input bit write, input bit core, input bit fabric, input int window);
      string what;
-     int start_ps;
-@@ -1685,7 +1693,7 @@
+@@ -1900,7 +1903,7 @@
      int hclk_last;
      int errors;
      int okays;
 -    int outcomes[4];                      // old, written, hwdata of the reset, cleared
 +    int outcomes[3];                      // old, written, cleared
+     int lag_low_ps;
      bit [31:0] data;
      bit error;
-     if (core && fabric) what = "both resets";
-@@ -1738,18 +1746,16 @@
+@@ -1956,18 +1959,16 @@
        if (error) fail($sformatf("INJECT read after %s at %0d ps got ERROR", what, offset));
        else if (core) begin
          if (data !== 32'd0) fail($sformatf("INJECT reads %h after %s at %0d ps, not 0", data, what, offset));
@@ -118,7 +92,7 @@
      end
  
      // every cycle of each clock from the address on
-@@ -1757,44 +1763,161 @@
+@@ -1975,49 +1976,167 @@
        if (clk_hits[i] == 0) fail($sformatf("%s: no reset fell in clk cycle %0d of the access", what, i));
      for (int i = 0; i <= hclk_last && i < 32; i++)
        if (hclk_hits[i] == 0) fail($sformatf("%s: no reset fell in hclk cycle %0d of the access", what, i));
@@ -127,11 +101,12 @@
                     what, points, step_ps, clk_last + 1, hclk_last + 1, errors, okays, outcomes[0], outcomes[1],
 -                   outcomes[2], outcomes[3]));
 +                   outcomes[2]));
+     note($sformatf("%s: addresses %s", what, align_stats()));
      ahb_reset_hwdata = '0;
    endtask
  
 -  // C3: an AHB reset between the edge that takes the address of an INJECT write and the edge that takes its data,
--  // in 100 ps steps at four phases of clk. INJECT must then hold the old value, the written one or the hwdata that the
+-  // in 100 ps steps at four phases of clk, a quarter of its period apart. INJECT must then hold the old value, the written one or the hwdata that the
 -  // bus carries in the reset.
 -  task automatic c3_sweep();
 -    int outcomes[3];
@@ -187,7 +162,8 @@
 +  endtask
 +
 +  // hresetn falls in steps of step_ps from the address edge of an INJECT write to three hclk edges past its request,
-+  // with the master driving RESET_HWDATA from the fall. With pair set the write is the second of two back to back,
++  // with the master driving RESET_HWDATA from the fall. Each point's first address is presented in the next sixth of
++  // the clk period. With pair set the write is the second of two back to back,
 +  // and the first, which ended before the second's address edge, must stay in effect. INJECT is read at the first
 +  // hclk edge after the reset, which must answer ERROR, and again once that ERROR has ended, which must answer OKAY
 +  // with exactly the old or the written word: the old one if the fall came before the data edge, and the written
@@ -217,12 +193,16 @@
 +    lanes_on = '0;
      ahb_reset_hwdata = RESET_HWDATA;
 -    foreach (outcomes[i]) outcomes[i] = 0;
++    foreach (outcomes[i]) outcomes[i] = '{0, 0};
++    points = 0;
++    taken = 0;
+     align_stats_clear();
 -    for (int phase = 0; phase < 4; phase++)
 -      for (int offset = half_ps + 50; offset < 3 * half_ps; offset += 100) begin
 -        int clk_index;
 -        int hclk_index;
 -        bit master_free;
--        cut_access(1'b1, 1'b0, 1'b1, offset, phase * 177, clk_index, hclk_index, master_free);
+-        cut_access(1'b1, 1'b0, 1'b1, offset, window_low(phase, 4), clk_index, hclk_index, master_free);
 -        if (hclk_index != 1) fail($sformatf("C3: bench placed the AHB reset in hclk cycle %0d of the write", hclk_index));
 -        read_from_first_edge(1'b0, 12'(counter_address(C_ROLLBACKS)), expected_count[C_ROLLBACKS], '1,
 -                             $sformatf("C3, an AHB reset %0d ps into a write", offset));
@@ -233,10 +213,7 @@
 -        else if (data === CUT_WRITE_VALUE) outcomes[1]++;
 -        else if (data === RESET_HWDATA) outcomes[2]++;
 -        else fail($sformatf("C3: INJECT reads %h after an AHB reset %0d ps into a write (clk lag %0d ps), not %h, %h or %h",
--                            data, offset, phase * 177, TORN_READ_VALUE, CUT_WRITE_VALUE, RESET_HWDATA));
-+    foreach (outcomes[i]) outcomes[i] = '{0, 0};
-+    points = 0;
-+    taken = 0;
+-                            data, offset, window_low(phase, 4), TORN_READ_VALUE, CUT_WRITE_VALUE, RESET_HWDATA));
 +
 +    // the writes with no reset
 +    write_ok(A_INJECT, first_value, "INJECT");
@@ -255,6 +232,7 @@
 +      string where;
 +      string seen;
 +      if (data !== first_value) write_ok(A_INJECT, first_value, "INJECT");
++      align_to_clk(window_low(points % 6, 6));
 +      write_reset_point(pair, offset, address_ps, fall_ps);
 +      points++;
 +      where = $sformatf("%s with hresetn falling %0d ps after its address edge", what, offset);
@@ -295,22 +273,26 @@
 +        disarm_inject();
 +        data = 32'd0;
        end
--    note($sformatf("C3: INJECT old %0d, written %0d, hwdata of the reset %0d", outcomes[0], outcomes[1], outcomes[2]));
+-    note($sformatf("C3: INJECT old %0d, written %0d, hwdata of the reset %0d; addresses %s", outcomes[0], outcomes[1],
+-                   outcomes[2], align_stats()));
 +    end
 +
 +    summary = "";
 +    foreach (outcomes[i]) summary = {summary, $sformatf(" %0d/%0d", outcomes[i][0], outcomes[i][1])};
 +    note($sformatf("AHB reset inside %s: %0d points %0d ps apart, old/written by hclk cycle of the fall from the address edge:%s",
 +                   what, points, step_ps, summary));
++    note($sformatf("AHB reset inside %s: addresses in each sixth of the clk period in turn, %s", what, align_stats()));
 +    if (taken == 0) fail($sformatf("no AHB reset inside %s let the write take effect", what));
      ahb_reset_hwdata = '0;
 +    lanes_on = saved_lanes;
    endtask
- 
+-
    task automatic test_reset();
-@@ -1849,9 +1972,10 @@
-     handshake_sweep(1'b1, 1'b0, 1'b1, 354);
-     handshake_sweep(1'b1, 1'b1, 1'b1, 472);
+     bit [31:0] data;
+     bit error;
+@@ -2070,9 +2189,10 @@
+     handshake_sweep(1'b1, 1'b0, 1'b1, 3);
+     handshake_sweep(1'b1, 1'b1, 1'b1, 4);
  
 -    // an AHB reset just after a core write was requested, and C3
 +    // an AHB reset just after a core write was requested, and across a write and the second of two
