@@ -2118,10 +2118,30 @@
     status_expected[status_bit] = set_after;
   endtask
 
+  // Offset of the first event that a write of status_point leaves set, with the write's edge lag_ps before a rising clk
+  // edge. The write is served in the cycle that begins at the second rising clk edge at or after its request edge and
+  // clears the bit at the end of it, and an event sets bit 0 from its sixth cycle (an ignored value) and bits 1 and 2
+  // from the eleventh after the mismatching value (an error in the walk's first record). The bench's cycle count
+  // steps at the falling clk edge, so it is one higher where a falling edge comes before the first rising one.
+  function automatic int status_crossing(int status_bit, int lag_ps);
+    int request_ps;
+    int serving;
+    int latency;
+    request_ps = (status_bit == 0 ? 2 : 6) * hclk_ps + request_delta_ps();
+    serving = (request_ps - lag_ps + clk_ps - 1) / clk_ps + 1;
+    latency = status_bit == 0 ? 6 : 11;
+    return serving + (lag_ps > clk_ps - clk_high_ps ? 1 : 0) - latency + 1;
+  endfunction
+
   // The event of one STATUS bit swept in one-cycle steps across a write of 1 to that bit, from before its address
   // phase. After the write the bit reads 0 only where the event came before the write took effect, so over the sweep
   // it must read 0 up to one offset and 1 from the next on. An event that reaches STATUS in the cycle in which the
-  // write takes effect must leave the bit set, which the bench's own build checks inside the design.
+  // write takes effect must leave the bit set, which the bench's own build checks inside the design. The sweep runs
+  // from offset 0 to STATUS_SWEEP_MARGIN past the latest crossing that the clocks give, and over no fewer than 24
+  // offsets. The first set offset must lie where the clocks put it, or one later for a missed synchronizer stage.
+  localparam int STATUS_SWEEP_MARGIN = 3;
+  localparam int STATUS_SWEEP_OFFSETS = 24;
+
   task automatic status_clear_sweep(int status_bit, int phases);
     steady_profile();
     quiesce();
@@ -2130,9 +2150,26 @@
     for (int phase = 0; phase < phases; phase++) begin
       int first_set;
       int cleared;
+      int crossing_low;
+      int crossing_high;
+      int offsets;
+      crossing_low = 1000000;
+      crossing_high = -1000000;
+      for (int lag = window_low(phase, 2); lag < window_low(phase, 2) + window_width(); lag++) begin
+        int crossing;
+        crossing = status_crossing(status_bit, lag);
+        if (crossing < crossing_low) crossing_low = crossing;
+        if (crossing > crossing_high) crossing_high = crossing;
+      end
+      offsets = crossing_high + STATUS_SWEEP_MARGIN + 1;
+      if (offsets < STATUS_SWEEP_OFFSETS) offsets = STATUS_SWEEP_OFFSETS;
+      if (crossing_low < STATUS_SWEEP_MARGIN)
+        fail($sformatf("status sweep of bit %0d at phase %0d: the clocks put the crossing at offset %0d, before the sweep's margin",
+                       status_bit, phase, crossing_low));
       first_set = -1;
       cleared = 0;
-      for (int offset = 0; offset < 24; offset++) begin
+      align_stats_clear();
+      for (int offset = 0; offset < offsets; offset++) begin
         bit set_after;
         status_point(status_bit, phase, offset, set_after);
         if (set_after && first_set < 0) first_set = offset;
@@ -2142,10 +2179,14 @@
                          status_bit, offset, first_set));
       end
       if (cleared == 0 || first_set < 0)
-        fail($sformatf("status sweep of bit %0d at phase %0d: the write cleared the bit at %0d of 24 offsets", status_bit,
-                       phase, cleared));
-      note($sformatf("status sweep of bit %0d at phase %0d: cleared with the event at offsets 0 to %0d, set from %0d on",
-                     status_bit, phase, first_set - 1, first_set));
+        fail($sformatf("status sweep of bit %0d at phase %0d: the write cleared the bit at %0d of %0d offsets", status_bit,
+                       phase, cleared, offsets));
+      else if (first_set < crossing_low || first_set > crossing_high + 1)
+        fail($sformatf("status sweep of bit %0d at phase %0d: set from offset %0d on, where the clocks give %0d to %0d",
+                       status_bit, phase, first_set, crossing_low, crossing_high + 1));
+      note($sformatf("status sweep of bit %0d at phase %0d: cleared with the event at offsets 0 to %0d, set from %0d on, of offsets 0 to %0d (clocks give %0d to %0d); edges %s",
+                     status_bit, phase, first_set - 1, first_set, offsets - 1, crossing_low, crossing_high + 1,
+                     align_stats()));
     end
 `ifdef RBU_TB_INTERNAL_CHECKS
     if (status_collisions[status_bit] == 0)
