@@ -11,10 +11,6 @@ FLOW_SDC := $(FAST_SDC)
 SYNTH_SDC := $(FAST_SDC)
 TB_PERIOD := $(shell awk 'BEGIN { printf "%g", $(FAST_CLK_PERIOD_PS) / 1000 }')
 MACRO_POWER_PERIOD_NS := $(TB_PERIOD)
-# The workload run at 625 ps lasts 19,515 clk cycles, since its closing AHB reads take more of them, and writes
-# one prediction more, on re-execution, as its summary line prints. Its other counts are rbu_lp's.
-MACRO_POWER_CYCLES := 19515
-MACRO_POWER_PREDICTIONS := 1094
 endif
 
 .PHONY: fast-sdc fast-sdc-check fast-sdc-bad

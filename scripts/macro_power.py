@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 import tomllib
 
@@ -53,21 +54,37 @@ def macro_groups(args):
     ]
 
 
+def read_summary(path):
+    if not os.path.exists(path):
+        raise ValueError(f"no workload log at {path}")
+    with open(path) as log:
+        for line in log:
+            match = re.match(r"BENCH summary: (\d+) cycles, .*?, (\d+) predictions written,", line)
+            if match:
+                return int(match.group(1)), int(match.group(2))
+    raise ValueError(f"{path} has no summary line with cycles and predictions written")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("table", help="sign-off's power by instance (power/instances.tsv)")
     parser.add_argument("--lanes", type=int, required=True)
-    parser.add_argument("--cycles", type=int, required=True, help="clk cycles of the run that gives the activity")
+    parser.add_argument("--workload-log", help="the workload run's log, whose summary line gives cycles and predictions")
+    parser.add_argument("--cycles", type=int, help="clk cycles of the run that gives the activity")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--records", type=int, required=True, help="records captured by each lane")
     parser.add_argument("--restores", type=int, required=True, help="records restored by each lane")
     parser.add_argument("--beats-in", type=int, required=True, help="image beats taken in")
     parser.add_argument("--beats-out", type=int, required=True, help="image beats replayed")
     parser.add_argument("--values", type=int, required=True)
-    parser.add_argument("--predictions", type=int, required=True, help="predictions written to an entry not valid")
+    parser.add_argument("--predictions", type=int, help="predictions written to an entry not valid")
     parser.add_argument("--limits", help="the level's limits, whose fixed power for each macro sign-off adds")
     args = parser.parse_args()
     try:
+        if args.workload_log:
+            args.cycles, args.predictions = read_summary(args.workload_log)
+        elif args.cycles is None or args.predictions is None:
+            raise ValueError("no workload log, and no --cycles and --predictions")
         rows = read_table(args.table)
         fixed = fixed_power(args.limits) if args.limits else None
     except ValueError as error:

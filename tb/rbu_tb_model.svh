@@ -348,6 +348,7 @@
   int mismatch_events = 0;
   int squash_cycle_predictions = 0;
   int reentry_predictions = 0;
+  int predictions_written = 0;            // predictions taken into the prediction register file
   int rollback_values = 0;
   int dropped_mismatches = 0;
   int resume_squashes = 0;
@@ -1290,6 +1291,7 @@
         if (s > max_entered) fail("bench predicted a step it never entered");
         step_pred_valid[r] = !(squash_this_cycle && s >= target_step);
         step_predicted[r] = resolve_value;
+        predictions_written++;
         if (squash_this_cycle) squash_cycle_predictions++;
       end
     end else begin

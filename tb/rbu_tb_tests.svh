@@ -44,8 +44,9 @@
 
   task automatic finish_run();
     tick(4);
-    $display("BENCH summary: %0d cycles, %0d rollbacks (%0d retargets), %0d resumes, %0d values in rollbacks, %0d predictions in a squash cycle, %0d predictions on re-execution, commit step %0d",
-             cycle, rollback_count, retarget_count, resume_count, rollback_values, squash_cycle_predictions, reentry_predictions, commit_abs);
+    $display("BENCH summary: %0d cycles, %0d rollbacks (%0d retargets), %0d resumes, %0d values in rollbacks, %0d predictions written, %0d predictions in a squash cycle, %0d predictions on re-execution, commit step %0d",
+             cycle, rollback_count, retarget_count, resume_count, rollback_values, predictions_written,
+             squash_cycle_predictions, reentry_predictions, commit_abs);
     $write("BENCH counters:");
     for (int i = 0; i < COUNTERS; i++) $write(" %s %0d", counter_name(i), expected_count[i]);
     $write("\n");
