@@ -174,7 +174,8 @@ CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes) quality
 CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
 	flow-eq
 CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
-	early flow-eq $(if $(filter fast,$(DERIVATIVE)),bench-misses-bad fast-sdc-check fast-sdc-bad)
+	early flow-eq $(if $(wildcard $(DERIVATIVE)/bench_misses.tsv),bench-misses-bad) \
+	$(if $(filter fast,$(DERIVATIVE)),fast-sdc-check fast-sdc-bad)
 # CI_ONLY keeps the named steps of a level and CI_SKIP drops them, so that a step can run in another chain.
 CI_ONLY ?=
 CI_SKIP ?=
