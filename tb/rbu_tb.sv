@@ -130,6 +130,7 @@ module rbu_tb;
 
   `include "rbu_tb_model.svh"
   `include "rbu_tb_ahb.svh"
+  `include "rbu_tb_status.svh"
   `include "rbu_tb_tests.svh"
 
   // CLOCK GENERATION
@@ -227,6 +228,7 @@ module rbu_tb;
       "registers": test_registers();
       "protocol":  test_protocol();
       "cases":     test_cases();
+      "latency":   test_latency();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     print_edge_gap();

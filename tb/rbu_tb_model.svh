@@ -23,6 +23,12 @@
   localparam int FREE_GAP = 4;            // and at most one slot is freed every 4 cycles
   localparam int RELEASE_DELAY = 3;       // a full log's capture_ready rises three cycles after a freeing
   localparam int COMMIT_SHOWN = 2;        // the first image's step shows two cycles after its beat 0
+  localparam int RECORD_STATUS_DELAY = 4; // STATUS bit 0 set from this many cycles after a breaching record
+  localparam int IMAGE_STATUS_DELAY = 5;  // after a breaching beat 0
+  localparam int RESOLVE_STATUS_DELAY = 6; // after an ignored transfer or a mismatch with no complete checkpoint
+  localparam int READ_STATUS_DELAY = 6;   // ECC bits after the log read of the record
+  localparam int WALK_CREDITS = 5;        // a walk reads a record once the one this many places before it is taken
+  localparam int STATUS_SYNC_EDGES = 3;   // hclk edges from a status change to IRQ_STATUS and irq
   localparam int COUNTERS = LANES + 8;     // CAPTURED per lane, then the eight unit counters
   localparam int HISTORY = 256;
   localparam int TRACE = 1024;
@@ -320,6 +326,30 @@
   int capture_low_cycle = -1;
   bit [2:0] status_expected = '0;
 
+  // STATUS LATENCY
+  typedef struct packed {
+    int index;
+    int at;
+  } status_set_t;
+
+  status_set_t status_sets[$];            // bits 2:0 that STATUS shows from a later cycle
+  int status_rise_cycle[3] = '{-1000, -1000, -1000};
+  int status_shift_bit = -1;              // the bench's expectation of one bit moved, to show that its checks fail
+  int status_shift = 0;                   // cycles
+  int irq_status_shift_bit = -1;
+  int irq_status_shift = 0;               // hclk edges
+  int irq_shift = 0;                      // hclk edges
+  bit rollback_trace[HISTORY];
+
+  // Each lane's walk as the bench predicts its log reads.
+  int walk_next[LANES];                   // the next read takes the position below this one
+  int walk_limit[LANES];
+  int walk_top[LANES];
+  int walk_last_read[LANES];
+  int walk_added[LANES][LOG_RING];        // squash that put each position in the walk
+  int walk_taken[LANES][LOG_RING];        // cycle in which each position's restore record was accepted
+  int walk_read_cycle[LANES][LOG_RING];
+
   // COUNTERS
   int unsigned expected_count[COUNTERS];
   int unsigned count_history[COUNTERS][HISTORY];
@@ -400,9 +430,24 @@
     expected_count[index] = expected_count[index] + 1;
   endfunction
 
-  function automatic void expect_protocol_error(string reason);
+  function automatic void expect_status(int index, int at);
+    if (index == status_shift_bit) at += status_shift;
+    status_sets.push_back('{index: index, at: at});
+  endfunction
+
+  function automatic void apply_status_sets();
+    for (int i = status_sets.size() - 1; i >= 0; i--) begin
+      if (status_sets[i].at <= cycle) begin
+        if (!status_expected[status_sets[i].index]) status_rise_cycle[status_sets[i].index] = cycle;
+        status_expected[status_sets[i].index] = 1'b1;
+        status_sets.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void expect_protocol_error(string reason, int at);
     count(C_PROTOCOL);
-    status_expected[0] = 1'b1;
+    expect_status(0, at);
     note($sformatf("protocol error expected: %s", reason));
   endfunction
 
@@ -535,6 +580,13 @@
 `endif
     capture_low_cycle = -1;
     status_expected = '0;
+    status_sets.delete();
+    for (int l = 0; l < LANES; l++) begin
+      walk_next[l] = 0;
+      walk_limit[l] = 0;
+      walk_top[l] = 0;
+      walk_last_read[l] = -1000;
+    end
     inject_active = 1'b0;
     last_valid = 1'b0;
     for (int c = 0; c < COUNTERS; c++) begin
@@ -698,6 +750,18 @@
       end
     end
     last_image_step = target_step;
+
+    // walk extent
+    for (int l = 0; l < LANES; l++) begin
+      int from;
+      from = retarget ? walk_limit[l] : head[l];
+      if (!retarget) begin
+        walk_next[l] = head[l];
+        walk_top[l] = head[l];
+      end
+      for (int p = newest_mark[l]; p < from; p++) walk_added[l][p % LOG_RING] = cycle;
+      walk_limit[l] = newest_mark[l];
+    end
 
     // invalidate predictions from the target on
     for (int s = target_step; s <= max_entered; s++) step_pred_valid[ring(s)] = 1'b0;
@@ -1159,7 +1223,8 @@
     e = pending[lane];
     pending_valid[lane] = 1'b0;
     if (image_seen && head[lane] - newest_mark[lane] >= MARK_LIMIT)
-      expect_protocol_error($sformatf("lane %0d record %0d past its mark", lane, head[lane] - newest_mark[lane] + 1));
+      expect_protocol_error($sformatf("lane %0d record %0d past its mark", lane, head[lane] - newest_mark[lane] + 1),
+                            cycle + RECORD_STATUS_DELAY);
     // positions of 72 or more flip nothing, and a equal to b flips one bit
     if (inject_active && inject_lane == lane) begin
       int flips;
@@ -1189,7 +1254,8 @@
     if (image_state == IMAGE_FIRST) begin
       int b;
       if (image_seen && image_step - last_image_step > SPACING)
-        expect_protocol_error($sformatf("image %0d steps after the previous one", image_step - last_image_step));
+        expect_protocol_error($sformatf("image %0d steps after the previous one", image_step - last_image_step),
+                              cycle + IMAGE_STATUS_DELAY);
       if (slots.size() == 0) begin
         commit_jump_pending = 1'b1;
         commit_jump_step = image_step;
@@ -1248,16 +1314,9 @@
       override_valid[lane][index] = e.fault == 2'd2;
       override_data[lane][index] = data;
     end
+    walk_taken[lane][head[lane] % LOG_RING] = cycle;
     count(C_RESTORED);
     restored_in_rollback++;
-    if (e.fault == 2'd1) begin
-      count(C_ECC_CORRECTED);
-      status_expected[2] = 1'b1;
-    end
-    if (e.fault == 2'd2) begin
-      count(C_ECC_UNCORRECTABLE);
-      status_expected[1] = 1'b1;
-    end
     if (uncontended && measure_restore) begin
       if (restore_window_first < 0) restore_window_first = cycle;
       restore_window_last = cycle;
@@ -1282,11 +1341,11 @@
     s = driven_resolve_step;
     r = ring(s);
     if (resolve_kind == 1'b0) begin
-      if (slots.size() == 0) expect_protocol_error("prediction with no slot live");
-      else if (unit_rollback && !(squash_this_cycle && squash_cycle == cycle)) expect_protocol_error($sformatf("prediction for step %0d in a rollback", s));
-      else if (!in_window(s)) expect_protocol_error($sformatf("prediction for step %0d outside the window at %0d", s, window_base()));
-      else if (s <= max_entered && step_received[r]) expect_protocol_error($sformatf("prediction for received step %0d", s));
-      else if (s <= max_entered && step_pred_valid[r]) expect_protocol_error($sformatf("second prediction for step %0d", s));
+      if (slots.size() == 0) expect_protocol_error("prediction with no slot live", cycle + RESOLVE_STATUS_DELAY);
+      else if (unit_rollback && !(squash_this_cycle && squash_cycle == cycle)) expect_protocol_error($sformatf("prediction for step %0d in a rollback", s), cycle + RESOLVE_STATUS_DELAY);
+      else if (!in_window(s)) expect_protocol_error($sformatf("prediction for step %0d outside the window at %0d", s, window_base()), cycle + RESOLVE_STATUS_DELAY);
+      else if (s <= max_entered && step_received[r]) expect_protocol_error($sformatf("prediction for received step %0d", s), cycle + RESOLVE_STATUS_DELAY);
+      else if (s <= max_entered && step_pred_valid[r]) expect_protocol_error($sformatf("second prediction for step %0d", s), cycle + RESOLVE_STATUS_DELAY);
       else begin
         if (s > max_entered) fail("bench predicted a step it never entered");
         step_pred_valid[r] = !(squash_this_cycle && s >= target_step);
@@ -1295,10 +1354,10 @@
         if (squash_this_cycle) squash_cycle_predictions++;
       end
     end else begin
-      if (slots.size() == 0) expect_protocol_error("value with no slot live");
-      else if (!in_window(s)) expect_protocol_error($sformatf("value for step %0d outside the window at %0d", s, window_base()));
+      if (slots.size() == 0) expect_protocol_error("value with no slot live", cycle + RESOLVE_STATUS_DELAY);
+      else if (!in_window(s)) expect_protocol_error($sformatf("value for step %0d outside the window at %0d", s, window_base()), cycle + RESOLVE_STATUS_DELAY);
       else if (s > max_entered) fail("bench sent a value for a step it never entered");
-      else if (step_received[r]) expect_protocol_error($sformatf("second value for step %0d", s));
+      else if (step_received[r]) expect_protocol_error($sformatf("second value for step %0d", s), cycle + RESOLVE_STATUS_DELAY);
       else begin
         step_received[r] = 1'b1;
         step_received_cycle[r] = cycle;
@@ -1345,7 +1404,8 @@
       end
     end
     if (index < 0) begin
-      expect_protocol_error($sformatf("mismatch at step %0d with no complete checkpoint", m.step));
+      expect_protocol_error($sformatf("mismatch at step %0d with no complete checkpoint", m.step),
+                            m.cycle + RESOLVE_STATUS_DELAY);
       capture_low_cycle = m.cycle + SQUASH_LIMIT;
       mismatches.delete(which);
     end else begin
@@ -1390,6 +1450,48 @@
     last_image_out_step = seen_image_out_step;
     last_image_out_data = seen_image_out_data;
     last_image_out_taken = seen_image_out_valid === 1'b1 && image_out_ready;
+  endfunction
+
+  // WALK READS
+  // A lane reads the next record of its walk in the first cycle after the squash that added it to the walk,
+  // after the lane's previous read, and after the acceptance of the record five places before it. The ECC
+  // bits and counters follow the read.
+  function automatic void walk_reads();
+    if (!unit_rollback) return;
+    for (int l = 0; l < LANES; l++) begin
+      int p;
+      entry_t e;
+      p = walk_next[l] - 1;
+      if (p < walk_limit[l] || cycle <= walk_added[l][p % LOG_RING] || cycle <= walk_last_read[l]) continue;
+      if (p + WALK_CREDITS < walk_top[l] &&
+          (head[l] > p + WALK_CREDITS || walk_taken[l][(p + WALK_CREDITS) % LOG_RING] >= cycle)) continue;
+      walk_next[l] = p;
+      walk_last_read[l] = cycle;
+      walk_read_cycle[l][p % LOG_RING] = cycle;
+      e = lane_log[l][p % LOG_RING];
+      if (e.fault == 2'd1) begin
+        count(C_ECC_CORRECTED);
+        expect_status(2, cycle + READ_STATUS_DELAY);
+      end
+      if (e.fault == 2'd2) begin
+        count(C_ECC_UNCORRECTABLE);
+        expect_status(1, cycle + READ_STATUS_DELAY);
+      end
+    end
+  endfunction
+
+  // STATUS HISTORY
+  // The rollback bit of an expectation moved earlier is written into the cycles already recorded.
+  function automatic void record_status();
+    bit rollback_bit;
+    apply_status_sets();
+    rollback_trace[cycle % HISTORY] = unit_rollback;
+    rollback_bit = unit_rollback;
+    if (status_shift_bit == 3 && status_shift > 0)
+      rollback_bit = cycle - status_shift > count_reset_cycle && rollback_trace[(cycle - status_shift) % HISTORY];
+    status_history[cycle % HISTORY] = {rollback_bit, status_expected};
+    if (status_shift_bit == 3 && status_shift < 0 && cycle + status_shift > count_reset_cycle)
+      status_history[(cycle + status_shift) % HISTORY][3] = unit_rollback;
   endfunction
 
   // FREEING
@@ -1582,6 +1684,7 @@
       image_out_ready = 1'b1;
     end
     process_transfers();
+    walk_reads();
 
     if (squash_this_cycle) cluster_squash_seen = 1'b1;
     if (resume_this_cycle) begin
@@ -1596,7 +1699,7 @@
     // figures
     if (measure_capture && !unit_rollback && !cluster_rollback && !resume_this_cycle) capture_cycles++;
     for (int c = 0; c < COUNTERS; c++) count_history[c][cycle % HISTORY] = expected_count[c];
-    status_history[cycle % HISTORY] = {unit_rollback, status_expected};
+    record_status();
     ->cycle_done;
   endtask
 

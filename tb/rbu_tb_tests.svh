@@ -2358,6 +2358,9 @@
     status_clear_sweep(0, 2);
     status_clear_sweep(1, 1);
     status_clear_sweep(2, 1);
+
+    // each status event against reads of its set cycle and the cycle before, and IRQ_STATUS and irq by hclk edge
+    status_windows();
     final_checks();
   endtask
 

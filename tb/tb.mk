@@ -140,3 +140,43 @@ bench-throughput-bad: bench-lanes6
 	@if $(call tb_throughput,$(TB_DIR)-lanes6/workload.log,8) > $(TB_DIR)-lanes6/throughput-bad.log; then \
 		echo "throughput check passed 6-lane figures as 8 lanes"; exit 1; \
 	else echo "bench-throughput-bad: the check refused the 6-lane figures at 8 lanes"; fi
+
+# STATUS LATENCY
+# Each event of the interface's status latency table once, with the cycle in which the design sets its STATUS bit
+# and the hclk edges at which IRQ_STATUS and irq follow, beside the interface's figures. The run reads the design's
+# status bits and log reads, so it needs the bench's own build. Every row must agree with the interface.
+TB_LATENCY_ROWS := 12
+
+.PHONY: status-latency
+status-latency: $(TB_BIN)
+	@$(TB_BIN) +test=latency +seed=12 +period_ns=$(TB_PERIOD) > $(TB_DIR)/latency.log 2>&1; \
+	grep '^LATENCY' $(TB_DIR)/latency.log | sed 's/^LATENCY | //' > $(TB_DIR)/status_latency.txt; \
+	cat $(TB_DIR)/status_latency.txt; \
+	rows=$$(grep -c -v '^event' $(TB_DIR)/status_latency.txt); \
+	if [ "$$rows" != $(TB_LATENCY_ROWS) ]; then echo "status-latency: $$rows rows, $(TB_LATENCY_ROWS) expected"; false; \
+	elif [ "$$(grep -v '^- ' $(TB_DIR)/latency.log | tail -n 1)" = "BENCH PASS" ] && \
+		! grep -q -e 'BENCH FAIL' -e '%Error' $(TB_DIR)/latency.log; then \
+		echo "status-latency: every latency of $(LEVEL) at $(TB_PERIOD) ns is the interface's"; \
+	else grep -m 3 -e 'BENCH FAIL' -e '%Error' $(TB_DIR)/latency.log; false; fi
+
+# The status windows of run registers must fail when the bench expects one bit a cycle early or late, or
+# IRQ_STATUS or irq an hclk edge early or late. Each shift must print its own window's message.
+TB_SHIFTS := $(foreach bit,0 1 2 3,status$(bit)-later status$(bit)-earlier) \
+	$(foreach bit,0 1 2,irq_status$(bit)-later irq_status$(bit)-earlier) irq-later irq-earlier
+$(foreach bit,0 1 2 3,$(eval TB_SHIFT_status$(bit)-later := +status_shift_bit=$(bit) +status_shift=1))
+$(foreach bit,0 1 2 3,$(eval TB_SHIFT_status$(bit)-earlier := +status_shift_bit=$(bit) +status_shift=-1))
+$(foreach bit,0 1 2,$(eval TB_SHIFT_irq_status$(bit)-later := +irq_status_shift_bit=$(bit) +irq_status_shift=1))
+$(foreach bit,0 1 2,$(eval TB_SHIFT_irq_status$(bit)-earlier := +irq_status_shift_bit=$(bit) +irq_status_shift=-1))
+TB_SHIFT_irq-later := +irq_shift=1
+TB_SHIFT_irq-earlier := +irq_shift=-1
+tb_shift_message = $(if $(filter status%,$(1)),status window: STATUS reads,$(if $(filter irq_status%,$(1)),status window: IRQ_STATUS reads,status window: irq))
+
+.PHONY: bench-status-shifts
+bench-status-shifts: $(addprefix $(TB_DIR)/shift-,$(TB_SHIFTS))
+
+$(TB_DIR)/shift-%: $(TB_BIN) tb-always
+	@$(TB_BIN) $(TB_ARGS_registers) $(TB_SHIFT_$*) +max_errors=1000 +period_ns=$(TB_PERIOD) > $(TB_DIR)/shift-$*.log 2>&1; \
+	line="$$(grep -F 'BENCH FAIL cycle' $(TB_DIR)/shift-$*.log | grep -m 1 -F '$(call tb_shift_message,$*)')"; \
+	if [ "$$(grep -v '^- ' $(TB_DIR)/shift-$*.log | tail -n 1)" = "BENCH PASS" ]; then echo "FAIL shift $*: run registers passed"; false; \
+	elif [ -z "$$line" ]; then echo "FAIL shift $*: no failure with '$(call tb_shift_message,$*)'"; false; \
+	else echo "shift $*: fails as it must, $${line#BENCH FAIL }"; fi
