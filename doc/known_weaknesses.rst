@@ -65,14 +65,20 @@ Verification
   ``rbu``'s second draw, it is answered by a proof in ``make proofs`` that
   assumes the AHB-Lite rules and the minimum reset length, which sign-off
   does not read (``runs/ahb_mutants.rst``). No bench case tells it apart.
-- The interface now states the latency from each port event to its
-  ``STATUS`` and ``IRQ_STATUS`` bit and to ``irq``, as the RTL has them.
-  The locked bench's model sets the protocol-error bit 4 to 6 cycles
-  before the RTL does, and the ECC bits at the restore port rather than at
-  the log read. No run reads a status bit, ``IRQ_STATUS`` or ``irq``
-  inside those windows, so the stated latencies are unchecked, and a read
-  placed there would fail falsely. The later cycle of each window (a
-  missed synchronizer stage) never occurs in simulation.
+- Run ``registers`` reads ``STATUS`` in the set cycle of each status event
+  and in the cycle before it, and ``IRQ_STATUS`` and ``irq`` at every
+  ``hclk`` edge around the change (``runs/status_latency.rst``). A
+  simulation has no setup window, so a synchronizer stage misses a change
+  only where a ``clk`` and an ``hclk`` edge meet. The bench therefore
+  expects the earlier figure of each window of the interface and takes the
+  later one only where the two edges lie within 10 ps, which none of the
+  runs met. The later figure, which a layout can give, is not checked.
+- The status windows cover one breach of each path into the protocol-error
+  bit. The other ignored predictions and values (with no slot live, for a
+  received step, in a rollback) take the same path through the resolve
+  compare and are only counted by run ``protocol``, not placed in a window.
+  Two breaches that meet in one cycle, and ECC errors on more than one
+  lane in one walk, are not placed in a window.
 - The assertion on the AHB read-data crossing, the exact log release cycle
   and the exact cycle of a status clear are checked only in ``make bench``
   (and CI), because sign-off's runs of the bench do not look inside the

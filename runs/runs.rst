@@ -711,3 +711,14 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,595
      - ``release_1_4.rst``
+   * - ``status-latency``
+     - testbench, each status event's ``STATUS`` cycle and ``IRQ_STATUS``
+       and ``irq`` edges against the interface at every level, all equal;
+       16 shifted expectations of run ``registers`` fail as they must
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``status_latency.rst``
