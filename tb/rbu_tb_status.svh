@@ -97,11 +97,11 @@
     return $rtoi(now * 1000.0 + 0.5);
   endfunction
 
-  function automatic int clk_ps();
+  function automatic int clk_period_ps();
     return $rtoi(period_ns * 1000.0 + 0.5);
   endfunction
 
-  function automatic int hclk_ps();
+  function automatic int hclk_period_ps();
     return $rtoi(hclk_period_ns * 1000.0 + 0.5);
   endfunction
 
@@ -110,7 +110,7 @@
     int base_ps;
     base_ps = clk_rise_ps[cycle % HISTORY];
     if (at_ps <= base_ps) return cycle;
-    return cycle + (at_ps - base_ps + clk_ps() - 1) / clk_ps();
+    return cycle + (at_ps - base_ps + clk_period_ps() - 1) / clk_period_ps();
   endfunction
 
   // hclk rising edges after after_ps up to and including upto_ps, from the recorded ones.
@@ -133,7 +133,7 @@
 
   task automatic wait_core_idle();
     do @(negedge hclk);
-    while (now_in_ps() + hclk_ps() / 2 < ahb_core_end_ps + 3 * hclk_ps());
+    while (now_in_ps() + hclk_period_ps() / 2 < ahb_core_end_ps + 3 * hclk_period_ps());
   endtask
 
   task automatic wait_until_ps(int at_ps);
@@ -332,8 +332,8 @@
     if (index < 3) clear_status_bits();
     wait_core_idle();
     for (int k = 2; k < 40; k++) begin
-      start_ps = now_in_ps() + k * hclk_ps();
-      sampled = cycle_from(start_ps + 3 * hclk_ps() / 2) + 1;
+      start_ps = now_in_ps() + k * hclk_period_ps();
+      sampled = cycle_from(start_ps + 3 * hclk_period_ps() / 2) + 1;
       planned = sampled + position;
       at = planned - kind_latency(kind);
       if (at >= cycle + 3) break;
@@ -360,8 +360,8 @@
     // the sampled cycle of this read
     address_ps = ahb_results[0].address_ps;
     first = ahb_results[0].start_cycle;
-    while (first <= ahb_results[0].end_cycle && clk_rise_ps[first % HISTORY] < address_ps + hclk_ps()) first++;
-    both = clk_rise_ps[first % HISTORY] - (address_ps + hclk_ps()) < SYNC_GUARD_PS;
+    while (first <= ahb_results[0].end_cycle && clk_rise_ps[first % HISTORY] < address_ps + hclk_period_ps()) first++;
+    both = clk_rise_ps[first % HISTORY] - (address_ps + hclk_period_ps()) < SYNC_GUARD_PS;
     if (both) guarded_reads++;
     sampled = first + 1;
     if (sampled + 1 > ahb_results[0].end_cycle || sampled <= cycle - HISTORY) begin
@@ -418,8 +418,8 @@
     write_ok(A_IRQ_ENABLE, index < 3 ? 32'd1 << index : 32'h7, "IRQ_ENABLE for a status window");
     wait_core_idle();
     for (int k = 2; k < 40; k++) begin
-      start_ps = now_in_ps() + k * hclk_ps();
-      planned = cycle_from(start_ps + 3 * hclk_ps() / 2 + 1);
+      start_ps = now_in_ps() + k * hclk_period_ps();
+      planned = cycle_from(start_ps + 3 * hclk_period_ps() / 2 + 1);
       at = planned - kind_latency(kind);
       if (at >= cycle + 3) break;
     end
