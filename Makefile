@@ -80,6 +80,7 @@ help:
 	@echo "make bench-lanes  workload, rollback and full-log runs of rbu at 6 lanes"
 	@echo "make status-latency  each status event's STATUS cycle and IRQ_STATUS and irq edges beside the interface's"
 	@echo "make bench-status-shifts  run registers with each status expectation a cycle or edge off, which must fail"
+	@echo "make bench-periods  runs reset and registers at 709, 667, 625, 600 and 500 ps"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make proofs       proofs of the AHB mutants that the bench cannot tell apart"
 	@echo "make synth        synthesis"
@@ -170,12 +171,12 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 # failure shows at the head of the output. An ECO level's chain needs its base level's routed database, which the
 # chain's first level builds; the derivatives build their own. Coverage and mutants of the derivatives run in make
 # signoff only.
-CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes status-latency bench-status-shifts) quality \
+CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes status-latency bench-status-shifts bench-periods) quality \
 	synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq $(if $(filter rbu10,$(LEVEL)),log-rules log-rules-bad)
-CI_ECO_STEPS = eco-src function bench eco-bench-released synth flow-final check-route scan-sim reset-sim reset-sim-final \
-	flow-eq
+CI_ECO_STEPS = eco-src function bench $(if $(filter rbu_eco1,$(LEVEL)),bench-periods) eco-bench-released synth \
+	flow-final check-route scan-sim reset-sim reset-sim-final flow-eq
 CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
 	early flow-eq $(if $(wildcard $(DERIVATIVE)/bench_misses.tsv),bench-misses-bad) \
 	$(if $(filter fast,$(DERIVATIVE)),fast-sdc-check fast-sdc-bad)

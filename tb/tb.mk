@@ -180,3 +180,21 @@ $(TB_DIR)/shift-%: $(TB_BIN) tb-always
 	if [ "$$(grep -v '^- ' $(TB_DIR)/shift-$*.log | tail -n 1)" = "BENCH PASS" ]; then echo "FAIL shift $*: run registers passed"; false; \
 	elif [ -z "$$line" ]; then echo "FAIL shift $*: no failure with '$(call tb_shift_message,$*)'"; false; \
 	else echo "shift $*: fails as it must, $${line#BENCH FAIL }"; fi
+
+# PERIODS
+# The AHB runs take their timing from the clocks, so reset and registers must pass at every period, including those
+# that no level uses: 667 ps drifts 1 ps an hclk period, and 625, 600 and 500 ps give five, three and one phase.
+TB_PERIODS := 0.709 0.667 0.625 0.600 0.500
+TB_PERIOD_RUNS := reset registers
+
+.PHONY: bench-periods
+bench-periods: $(foreach period,$(TB_PERIODS),$(foreach run,$(TB_PERIOD_RUNS),$(TB_DIR)/period-$(period)-$(run)))
+
+$(TB_DIR)/period-%: $(TB_BIN) tb-always
+	@period=$(word 1,$(subst -, ,$*)); run=$(word 2,$(subst -, ,$*)); log=$(TB_DIR)/period-$*.log; \
+	case $$run in reset) args="$(TB_ARGS_reset)";; registers) args="$(TB_ARGS_registers)";; esac; \
+	$(TB_BIN) $$args +period_ns=$$period > $$log 2>&1; \
+	first="$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && [ -z "$$first" ]; then \
+		echo "PASS $$run at $$period ns, $$(grep -o 'nearest hclk edge to a clk edge [0-9]* ps' $$log)"; \
+	else echo "FAIL $$run at $$period ns: $$first"; false; fi
