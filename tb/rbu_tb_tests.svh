@@ -1488,7 +1488,9 @@
   endfunction
 
   // Waits for a falling hclk edge at which the time delta_ps ahead lies lag_low_ps to lag_high_ps before a rising
-  // clk edge, moving hclk's phase on the way where the plan says so. Returns the lag found.
+  // clk edge, and returns the lag found. Where the plan moves hclk's phase, the bench picks a clean lag in the window
+  // at random for each access and moves the phase until an edge gives exactly that lag, so that the accesses of a
+  // sweep meet many phases of clk even where the walk alone would repeat one.
   task automatic align_phase(input int lag_low_ps, input int lag_high_ps, input int delta_ps, input string what,
                              output int lag);
     int waits;
@@ -1502,7 +1504,7 @@
       waits++;
       t_ps = now_ps();
       lag = lag_at(t_ps + delta_ps);
-      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || clean_fall(t_ps))) break;
+      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || lag == target)) break;
       if (waits >= ALIGN_WAIT_EDGES) begin
         fail($sformatf("%s: no falling hclk edge within %0d placed a time %0d ps ahead %0d to %0d ps before a rising clk edge",
                        what, ALIGN_WAIT_EDGES, delta_ps, lag_low_ps, lag_high_ps));

@@ -17,7 +17,7 @@
    // READ DATA CROSSING
 --- a/tb/rbu_tb_tests.svh
 +++ b/tb/rbu_tb_tests.svh
-@@ -1328,7 +1328,7 @@
+@@ -1329,7 +1329,7 @@
    localparam int EDGE_GAP_PS = 10;
  
    // hclk edges from the data edge of a core register write to its request
@@ -26,28 +26,28 @@
  
    bit clocks_planned = 1'b0;
    int clk_ps;
-@@ -1487,7 +1487,9 @@
-   endfunction
- 
+@@ -1490,7 +1490,9 @@
    // Waits for a falling hclk edge at which the time delta_ps ahead lies lag_low_ps to lag_high_ps before a rising
--  // clk edge, moving hclk's phase on the way where the plan says so. Returns the lag found.
-+  // clk edge, moving hclk's phase on the way where the plan says so. Returns the lag found. An edge that meets a
-+  // falling clk edge is skipped, because the bench's cycle count changes at that instant in either order, and a
-+  // sweep that starts there finds no time in its first clk cycle.
+   // clk edge, and returns the lag found. Where the plan moves hclk's phase, the bench picks a clean lag in the window
+   // at random for each access and moves the phase until an edge gives exactly that lag, so that the accesses of a
+-  // sweep meet many phases of clk even where the walk alone would repeat one.
++  // sweep meet many phases of clk even where the walk alone would repeat one. An edge that meets a falling clk edge
++  // is skipped, because the bench's cycle count changes at that instant in either order, and a sweep that starts
++  // there finds no time in its first clk cycle.
    task automatic align_phase(input int lag_low_ps, input int lag_high_ps, input int delta_ps, input string what,
                               output int lag);
      int waits;
-@@ -1501,7 +1503,8 @@
+@@ -1504,7 +1506,8 @@
        waits++;
        t_ps = now_ps();
        lag = lag_at(t_ps + delta_ps);
--      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || clean_fall(t_ps))) break;
-+      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || clean_fall(t_ps)) &&
+-      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || lag == target)) break;
++      if (lag >= lag_low_ps && lag <= lag_high_ps && (!phase_moves || lag == target) &&
 +          lag_at(t_ps) != clk_ps - clk_high_ps) break;
        if (waits >= ALIGN_WAIT_EDGES) begin
          fail($sformatf("%s: no falling hclk edge within %0d placed a time %0d ps ahead %0d to %0d ps before a rising clk edge",
                         what, ALIGN_WAIT_EDGES, delta_ps, lag_low_ps, lag_high_ps));
-@@ -1884,9 +1887,9 @@
+@@ -1887,9 +1890,9 @@
    // A reset swept across a read or write of INJECT in steps of a quarter clk cycle, from the falling hclk edge that
    // presents the address to three hclk cycles past the end of an uncut access, which covers the return of the
    // handshake. A read must end with ERROR or with the whole value. After a core reset INJECT must read 0. After an
@@ -60,7 +60,7 @@
    // Each access starts in one sixth of the clk period, given by window.
    task automatic handshake_sweep(input bit write, input bit core, input bit fabric, input int window);
      string what;
-@@ -1900,7 +1903,7 @@
+@@ -1903,7 +1906,7 @@
      int hclk_last;
      int errors;
      int okays;
@@ -69,7 +69,7 @@
      int lag_low_ps;
      bit [31:0] data;
      bit error;
-@@ -1956,18 +1959,16 @@
+@@ -1959,18 +1962,16 @@
        if (error) fail($sformatf("INJECT read after %s at %0d ps got ERROR", what, offset));
        else if (core) begin
          if (data !== 32'd0) fail($sformatf("INJECT reads %h after %s at %0d ps, not 0", data, what, offset));
@@ -92,7 +92,7 @@
      end
  
      // every cycle of each clock from the address on
-@@ -1975,49 +1976,167 @@
+@@ -1978,49 +1979,167 @@
        if (clk_hits[i] == 0) fail($sformatf("%s: no reset fell in clk cycle %0d of the access", what, i));
      for (int i = 0; i <= hclk_last && i < 32; i++)
        if (hclk_hits[i] == 0) fail($sformatf("%s: no reset fell in hclk cycle %0d of the access", what, i));
@@ -290,7 +290,7 @@
    task automatic test_reset();
      bit [31:0] data;
      bit error;
-@@ -2070,9 +2189,10 @@
+@@ -2073,9 +2192,10 @@
      handshake_sweep(1'b1, 1'b0, 1'b1, 3);
      handshake_sweep(1'b1, 1'b1, 1'b1, 4);
  
