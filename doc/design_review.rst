@@ -15,7 +15,10 @@ read against the released RTL, clock tree stage, settings, the macro and
 clock gate Liberty views, the bench and the CI record, and gave rows P1 to
 P5. The plan of the faster grade ``rbu_fast`` was read against the
 requirements, the rest of the plan and ``rbu_lp``'s sign-off figures, and
-gave rows F1 to F5. Each finding that held is listed
+gave rows F1 to F5. The plan to take the bench's timing from the clocks was
+read against the specification's reset rule, ``rbu_fast``'s sources and the
+bench's clock generation, and gave rows B1 to B5. Each finding that held is
+listed
 with its failing case, its severity, the fix now in the specification, and
 the test or run that covers it.
 
@@ -501,3 +504,61 @@ the test or run that covers it.
      - sign-off setup at SS on these endpoints (the worst endpoint of the
        final layout, ``image_in_valid`` into the intake, at +6.1 ps); the
        bench's throughput and latencies at 625 ps
+   * - B1
+     - A phase move inside a reset of minimum length (four cycles of the
+       slower clock, 8 ns) would stretch an ``hclk`` low phase and leave
+       three ``hclk`` edges in it, so the reset would pass or fail for the
+       bench's reason.
+     - lesser
+     - The bench stretches a low phase only while it waits to align an
+       access, and fails a run that asks for a move with a reset low or an
+       access on the bus, or whose clock applies a stretch in a reset.
+     - runs ``reset`` at 625, 600 and 500 ps, which print each sweep's
+       waits and moves and pass (run ``bench-clocks``)
+   * - B2
+     - The corrected status model had no route for a real difference in
+       the released RTL: an exact window that failed at every level would
+       have invited a wider window.
+     - serious
+     - A run first measured each status event's ``STATUS`` cycle and
+       ``IRQ_STATUS`` and ``irq`` edges inside the design at every level.
+       All equal the interface, so the interface stands and no ECO was
+       needed. The model now sets bit 0 4, 5 or 6 cycles after each breach
+       and the ECC bits 6 cycles after the log read that it computes from
+       the walk's read rule, and run ``registers`` reads the set cycle and
+       the cycle before exactly. No window was widened.
+     - ``make status-latency`` at every level (run ``status-latency``);
+       ``make bench-status-shifts``, where each of 16 one-cycle or one-edge
+       shifts fails ``registers``
+   * - B3
+     - At 500 ps the clocks can share an edge, and on the 125 and 200 ps
+       grids a phase move can put one on the other, where the RTL and the
+       netlists may sample in a different order.
+     - lesser
+     - On a grid coarser than 4 ps the start phase and every stretch keep
+       each ``hclk`` edge at least 10 ps from every ``clk`` edge, and the
+       bench fails a run whose edge comes nearer.
+     - runs ``reset`` and ``registers`` at 500, 600 and 625 ps print a
+       nearest distance of 10 to 12 ps (run ``bench-clocks``); sign-off's
+       ``gatesim`` of ``rbu_fast`` passes every run on both netlists
+   * - B4
+     - Whether the periods share a factor is the wrong test for a move: at
+       667 ps they share none, yet the lag drifts 1 ps an edge and reaching
+       a sixth can take 557 edges, past the bench's wait bound.
+     - serious
+     - The bench computes the lag step and grid from the periods and the
+       most edges that reaching a sixth can take, and moves the phase
+       where the grid is coarser than 4 ps or that exceeds 16 edges.
+     - each run prints its clock plan; ``reset`` and ``registers`` pass at
+       709, 667, 625, 600 and 500 ps on ``rbu``'s and ``eco1``'s RTL (run
+       ``bench-clocks``)
+   * - B5
+     - Wider spans, reads in each window and phase waits lengthen every
+       level's runs, which sign-off holds to 40 s for the twelve together
+       and which coverage and mutants repeat many times.
+     - lesser
+     - Sweeps widen only where the clocks need it: the ``STATUS`` sweep
+       grows by one offset for bits 1 and 2 on the ECO levels at 709 ps and
+       by five at 625 ps, and moves add a few edges a point.
+     - sign-off's ``bench`` at every level, and each level's run time
+       before and after (run ``bench-clocks``); ``.ci/run`` timed by step

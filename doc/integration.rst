@@ -224,6 +224,34 @@ specification's macro estimate. At 625 ps the 40 macro clock pins draw
 172.2 mW ungated, the bound of the idle row.
 
 
+Release 1.5: the bench at every period
+--------------------------------------
+
+Release 1.5 changes no RTL, constraint, layout or view of any level, and
+the released layouts of ``rbu``, ``rbu10``, ``rbu_lp`` and ``rbu_fast``
+rebuild byte-equal to release 1.4's. It repairs the bench, which now takes
+the timing of its AHB sweeps from the run's clocks and moves the ``hclk``
+phase where the two periods alone cannot reach a window (the
+specification, test plan, section Bench clocks). With it ``rbu_fast``'s
+function checks pass at 625 ps, the RTL and both netlists alike, and its
+sign-off passes (run ``signoff-fast-3``).
+
+The bench's model now expects each ``STATUS`` and ``IRQ_STATUS`` bit and
+``irq`` at the latency that the interface states, and run ``registers``
+reads each bit in its window. A run that measured every status event inside
+the design found the interface's figures at every level (run
+``status-latency``), so the interface is unchanged. For the chip this
+confirms the latencies that firmware can rely on: bit 0 from cycle 4, 5 or
+6 of its breach, the ECC bits 6 cycles after the log read of the record,
+and ``IRQ_STATUS`` and ``irq`` three ``hclk`` edges (or four, where the
+first synchronizer stage misses) after the set cycle begins.
+
+``rbu_fast``'s power was read again with the new bench: 262.1 mW at the
+workload against the 286 mW goal (run ``signoff-fast-3``), as in release
+1.4. The workload run aligns no access to ``clk``'s phase, and seed
+1's ``hclk`` start phase at 625 ps already keeps 10 ps from every ``clk``
+edge, so its activity did not change.
+
 Pins
 ----
 

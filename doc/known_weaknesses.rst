@@ -71,8 +71,11 @@ Verification
   simulation has no setup window, so a synchronizer stage misses a change
   only where a ``clk`` and an ``hclk`` edge meet. The bench therefore
   expects the earlier figure of each window of the interface and takes the
-  later one only where the two edges lie within 10 ps, which none of the
-  runs met. The later figure, which a layout can give, is not checked.
+  later one only where the two edges lie within 10 ps, which the runs at
+  709 ps never met (run ``status-latency``). On the coarse grids of 625, 600
+  and 500 ps the bench keeps the edges 10 ps apart, so the guard never
+  applies there. The later figure, which a layout can give, is not
+  checked.
 - The status windows cover one breach of each path into the protocol-error
   bit. The other ignored predictions and values (with no slot live, for a
   received step, in a rollback) take the same path through the resolve
@@ -83,7 +86,10 @@ Verification
   and the exact cycle of a status clear are checked only in ``make bench``
   (and CI), because sign-off's runs of the bench do not look inside the
   design.
-- ``rbu10``'s twelve bench runs take about 38 s against sign-off's 40 s.
+- The twelve runs of ``make bench``, built without C++ optimization and
+  with the checks inside the design, take up to about 37 s of CPU at
+  ``rbu10_eco1`` (``runs/bench_clocks.rst``). Sign-off's own build runs
+  the twelve in about 3 s.
 
 Power and static drop
 ---------------------
@@ -104,12 +110,14 @@ Integration
 Faster speed grade
 ------------------
 
-- The locked bench's runs ``registers`` and ``reset`` fail at 625 ps for
-  their own timing (``runs/rbu_fast.rst``), so at that period no run
-  reaches the STATUS clear sweep of bits 1 and 2 or the reset handshake
-  sweep, and sign-off measures neither coverage nor mutants.
-  ``rbu_fast``'s RTL is ``rbu_lp``'s byte for byte, and those figures come
-  from ``rbu_lp`` at 709 ps.
+- At 625, 600 and 500 ps the bench reaches each window of an AHB sweep
+  only by stretching ``hclk`` low phases. Those are slower cycles, which
+  the design must take, but no run checks the AHB crossings with ``hclk``
+  at exactly its period and a phase that the walk alone would not give.
+- On the coarse grids the bench keeps every ``hclk`` edge at least 10 ps
+  from every ``clk`` edge. At 709 and 667 ps the lag passes every
+  picosecond, so edges meet and the RTL and netlist runs may sample them
+  in a different order, as in every release before.
 - The port delay cell trim reads its touched nets on estimates, which put
   hold up to 7 ps above the extraction in a trial; the stage after it
   repairs hold on the extraction, and the final hold is +7.7 ps at FF in

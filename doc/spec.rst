@@ -945,9 +945,12 @@ add, and the level's goal is ``rbu_lp``'s 270 mW goal with its part above
 152 mW scaled the same way: 152 + 118 x 709 / 625 = 285.9 mW, so 286 mW.
 Each gated macro clock pin draws its duty times
 2 x 1.345 pJ / 0.625 ns = 4.304 mW. The workload's activity comes from the
-bench run at 625 ps, which the design file sets, and its cycle counts are
-those of ``rbu_lp``'s (the bench counts cycles, not time), so the macro
-groups' duties are the ones derived for ``rbu_lp`` above.
+bench run at 625 ps, which the design file sets, and its counts of
+records, beats and values are those of ``rbu_lp``'s (the bench counts
+cycles, not time), so the macro groups' duties are nearly the ones derived
+for ``rbu_lp`` above. The run's length in cycles and its predictions
+written can move with the AHB accesses' timing, so ``make macro-power``
+reads both from the summary line of sign-off's workload run.
 
 Closure
 ~~~~~~~
@@ -989,31 +992,23 @@ tables, the pipeline model and the port protocol are ``rbu_lp``'s.
 Bench at 625 ps
 ~~~~~~~~~~~~~~~
 
-Ten of the locked bench's twelve runs pass at 625 ps, the workload at 8
-records per cycle each way with squash latency 4 and restore latency 5.
-Two fail for a cause in the bench, which times two AHB sweeps for a 709 ps
-``clk``:
+Release 1.4 left two of the bench's runs failing at 625 ps for the bench's
+own timing. Its windows and spans were shares of a 709 ps period or counts
+of 709 ps cycles, and at 625 ps the clocks' ratio is exactly 16/5, so
+falling ``hclk`` edges meet only five ``clk`` phases, 125 ps apart:
 
-- Run ``registers`` sweeps a STATUS bit's event over 0 to 23 ``clk``
-  cycles after an ``hclk`` edge and writes 1 to the bit six ``hclk`` edges
-  later. At 709 ps the write takes effect about 21 cycles after the edge,
-  so the sweep sees the bit cleared before and set after. At 625 ps it
-  takes effect about 25 cycles after the edge, and every offset of the
-  sweep comes before it.
-- Run ``reset`` waits for a falling ``hclk`` edge 590 to 707 ps ahead of a
-  rising ``clk`` edge. At 625 ps such an edge lies 590 to 624 ps ahead
-  only at some ``hclk`` phases, and the phase of seed 8 (1,549 ps) gives
-  none.
+- Run ``registers`` swept a STATUS bit's event over 0 to 23 ``clk``
+  cycles after an ``hclk`` edge. At 625 ps the write takes effect about 25
+  cycles after the edge, and every offset of the sweep came before it.
+- Run ``reset`` waited for a falling ``hclk`` edge 590 to 707 ps ahead of
+  a rising ``clk`` edge, and the five phases of seed 8 gave none.
 
-Neither depends on the design, and no design passes either run at 625 ps.
-The bench is locked, so the two runs stay in ``designs/rbu_fast.json`` and
-are listed misses of the level's bench (``fast/bench_misses.tsv``), which
-``make bench`` requires to fail with exactly the listed message. Sign-off
-runs coverage and mutants only when every run passes, and runs the same
-two on the netlists, so ``bench``, ``gatesim``, ``coverage`` and
-``mutants`` stay open for ``rbu_fast`` in ``signoff/pending``. The RTL and
-bench are ``rbu_lp``'s, whose coverage (100% of lines and branches) and
-mutants (30 of 30, 20 of 20) were measured at 709 ps.
+The bench now takes every such time from the run's clocks and moves the
+``hclk`` phase where the walk of the two clocks cannot reach a window
+(Bench clocks, in the test plan). All twelve runs pass at 625 ps, the
+workload at 8 records per cycle each way with squash latency 4 and restore
+latency 5, and so do sign-off's ``bench``, ``gatesim``, ``coverage`` and
+``mutants``.
 
 Flow
 ~~~~
@@ -1367,7 +1362,8 @@ event in the cycle of a write of 1 to its bit.
      - bench ``reset``
      - On the released RTL an AHB reset falls between the edge that takes
        the address of an ``INJECT`` write and the edge that takes its data,
-       at 80 points 100 ps apart over 4 phases of ``clk``, and ``INJECT``
+       at 80 points 100 ps apart from 4 windows a quarter of the ``clk``
+       period apart, and ``INJECT``
        must hold the old value, the written one or the ``hwdata`` of the
        reset. On the ECO levels the fault is fixed, and the run holds the
        interface's table (Functional ECO 1 below).
@@ -1391,12 +1387,35 @@ event in the cycle of a write of 1 to its bit.
      - bench ``registers``, ``make bench``
      - The event of each bit (a protocol error, and a double and a single
        error read by a walk) is swept in one-cycle steps across a write of 1
-       to that bit, 24 offsets at a fixed phase of ``hclk`` to ``clk``, two
-       phases for bit 0. The bit must read 0 after the write up to one
-       offset and 1 from the next on. In the bench's own build, a bit whose
-       event reaches ``STATUS`` in the cycle in which the write takes effect
-       must stay set, and each sweep must bring that about at least once.
+       to that bit, from offset 0 to three past the crossing that the
+       clocks give and over no fewer than 24 offsets, with the write's edge
+       in one sixth of the ``clk`` period (two, from 0 and P/2, for bit 0).
+       The bit must read 0 after the write up to one offset and 1 from the
+       next on, and the first set offset must lie where the clocks put it
+       or one later. In the bench's own build, a bit whose event reaches
+       ``STATUS`` in the cycle in which the write takes effect must stay
+       set, and each sweep must bring that about at least once.
      - CI, sign-off
+   * - Status latency
+     - bench ``registers``; ``make status-latency``,
+       ``make bench-status-shifts``
+     - The run makes each event of the interface's status latency table
+       (Bench clocks, below) and reads ``STATUS`` so that one read samples
+       the set cycle and one the cycle before. Each must show exactly that
+       cycle's bits; the next cycle is taken only where the request edge
+       lies within 10 ps of a ``clk`` edge. ``IRQ_STATUS`` is read at eight
+       consecutive ``hclk`` edges and ``irq`` sampled after each. ``make
+       status-latency`` measures the design's figures inside the design and
+       must find the interface's at every level, and ``make
+       bench-status-shifts`` must see ``registers`` fail with each bit's
+       expectation moved one cycle, or one ``hclk`` edge, either way.
+     - CI, sign-off (windows); CI at ``rbu`` (latency and shifts)
+   * - AHB timing at any period
+     - ``make bench-periods``
+     - Runs ``reset`` and ``registers`` must pass at 709, 667, 625, 600
+       and 500 ps, and on grids coarser than 4 ps no ``hclk`` edge may come
+       within 10 ps of a ``clk`` edge.
+     - CI at ``rbu`` and ``rbu_eco1``
    * - Protocol errors
      - bench ``protocol``, ``logfull``, ``window``, ``cases``
      - Each breach in section Protocol errors of the interface must count
@@ -1465,6 +1484,159 @@ These items are not shown, or only in part:
 - Sign-off's bench keeps to the ports, where a status event that meets a
   write of 1 to its ``STATUS`` bit in one cycle cannot be told from one a
   cycle later. Only ``make bench`` checks that cycle.
+- A simulation has no setup window, so the later figure of each
+  synchronizer window (a missed stage) never occurs and is not checked.
+
+Bench clocks
+~~~~~~~~~~~~
+
+The bench drives ``clk`` at the run's ``+period_ns`` (the design file's
+period), high for half of it rounded down to a picosecond, and ``hclk`` at
+2,000 ps from a start phase of 137 + (389 x seed mod 1,700) ps. We call the
+time from an ``hclk`` edge to the next rising ``clk`` edge its lag. Each
+access whose timing against ``clk`` matters is presented at a falling
+``hclk`` edge whose lag, or the lag of the write's request edge, lies in a
+window that is a share of the ``clk`` period P:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Sweep (run)
+     - Windows
+     - Span
+   * - Handshake sweeps (``reset``)
+     - one sixth each, from k x P/6 for P/6 ps, k = 5, 0, 2, 1, 3 and 4 for
+       the six sweeps
+     - resets in steps of P/4 from the address edge to three ``hclk``
+       periods past an uncut access
+   * - Cut write (``reset``)
+     - the request edge in each sixth, 4 ps in from both ends
+     - six reset offsets, 100 to 4,000 ps after the request
+   * - C3 (``reset``, released RTL)
+     - four windows from k x P/4, each P/6 wide
+     - 100 ps steps between the address and data edges
+   * - AHB reset inside a core write (``reset``, ECO levels)
+     - each point's address in the next sixth in turn
+     - 100 or 200 ps steps from the address edge to three edges past the
+       request
+   * - ``STATUS`` clear (``registers``)
+     - from 0 and P/2 for bit 0, from 0 for bits 1 and 2, each P/6 wide
+     - event offsets from 0 to 3 past the latest crossing that the clocks
+       give, and never fewer than 24
+
+At 709 ps the windows start at 0, 118, 236, 354, 472 and 590 ps, as in
+release 1.4. The crossing of the ``STATUS`` sweep is the first event
+offset that the write leaves set. The bench computes it for every lag of
+the window from the write's request edge (its address edge, its data edge
+and the write path's extra edges on the ECO levels), the two synchronizer
+stages to the cycle that serves it, and the bit's latency in the table
+below. The first set offset must lie in that range or one offset later.
+
+The lag of a falling ``hclk`` edge moves by -2,000 ps modulo P at every
+``hclk`` period, on a grid of the greatest common divisor of the two
+periods. At the start of every run the bench prints that step, the grid,
+and the most falling edges that reaching a sixth of the period can take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - Lag step
+     - Grid
+     - Edges to reach a sixth
+     - Phase moves
+   * - 709 ps
+     - 127 ps
+     - 1 ps
+     - 10
+     - no
+   * - 667 ps
+     - 1 ps
+     - 1 ps
+     - 557
+     - yes
+   * - 625 ps
+     - 500 ps
+     - 125 ps (5 phases)
+     - some sixths never
+     - yes
+   * - 600 ps
+     - 400 ps
+     - 200 ps (3 phases)
+     - some sixths never
+     - yes
+   * - 500 ps
+     - 0
+     - 500 ps (1 phase)
+     - some sixths never
+     - yes
+
+Where the grid is coarser than 4 ps or reaching a sixth can take more than
+16 edges, the bench moves the phase of ``hclk``. It does so only while it
+waits to align an access, by stretching the ``hclk`` low phase that follows
+a falling edge by at most 100 ps (5% of the period), which is a slower
+cycle that the design must take. It picks a target lag in the window at
+random and the fewest edges whose stretches reach it. A move with a reset
+low or an access on the bus fails the run, so a reset at its minimum
+length (four cycles of the slower clock) keeps its four ``hclk`` edges. On a
+coarse grid the start phase is moved later by the least amount, and each
+stretch is chosen, so that every ``hclk`` edge lies at least 10 ps from
+every ``clk`` edge, because edges that meet make the sampling order a race
+of the simulator. The bench fails a run on such a grid whose ``hclk`` edge
+comes nearer, and every run prints the nearest distance that it saw. At
+709 and 667 ps the lag passes every picosecond, so edges meet there as they
+did in release 1.4.
+
+Each sweep prints the lags that it reached and the falling edges that it
+waited, and the ``STATUS`` sweep also its offsets and crossing.
+
+The model sets each status bit at the interface's latency, and run
+``registers`` reads each in its window. Cycle 0 is the cycle in which the
+event is accepted, or the lane's log read for the ECC bits, which the model
+computes from the walk's read rule. ``hclk`` edges count from the ``clk``
+edge that begins the set cycle, and the simulation gives the earlier
+figure of each window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``STATUS`` from cycle
+     - ``IRQ_STATUS`` from edge
+     - ``irq`` rises at edge
+   * - record past its lane's mark (bit 0)
+     - 4
+     - 3
+     - 3
+   * - image more than 128 steps after the previous one (bit 0)
+     - 5
+     - 3
+     - 3
+   * - prediction or value ignored as a protocol error (bit 0)
+     - 6
+     - 3
+     - 3
+   * - mismatch with no complete checkpoint (bit 0)
+     - 6
+     - 3
+     - 3
+   * - log read of a record with a double-bit error (bit 1)
+     - 6
+     - 3
+     - 3
+   * - log read of a record with a single-bit error (bit 2)
+     - 6
+     - 3
+     - 3
+   * - squash that starts a rollback (bit 3 set)
+     - 0
+     - not shown
+     - not affected
+   * - resume (bit 3 clear)
+     - 0
+     - not shown
+     - not affected
 
 Ten-lane level
 ~~~~~~~~~~~~~~
@@ -1744,8 +1916,7 @@ Faster speed grade
 ~~~~~~~~~~~~~~~~~~
 
 ``rbu_fast`` runs every item of ``rbu_lp`` above at 625 ps
-(``make TARGET LEVEL=rbu_fast``), except where the bench's two listed
-misses stop it, and shows these of its own. ``make ci`` runs its chain
+(``make TARGET LEVEL=rbu_fast``) and shows these of its own. ``make ci`` runs its chain
 after ``rbu_lp``'s, beside the other two chains.
 
 .. list-table::
@@ -1757,13 +1928,11 @@ after ``rbu_lp``'s, beside the other two chains.
      - Check that fails
      - Where
    * - Function at 625 ps
-     - the 12 bench runs, sign-off ``bench``
-     - Ten runs must pass, the workload at 8 records per cycle with
-       squash latency 4 and restore latency 5. Runs ``registers`` and
-       ``reset`` must fail with the messages listed in
-       ``fast/bench_misses.tsv``; ``make bench-misses-bad`` must fail a
-       copy with the messages changed. Sign-off's ``bench``, ``gatesim``,
-       ``coverage`` and ``mutants`` stay open for the bench's cause.
+     - the 12 bench runs, sign-off ``bench``, ``gatesim``, ``coverage``
+       and ``mutants``
+     - Every run must pass, the workload at 8 records per cycle with
+       squash latency 4 and restore latency 5, on the RTL and on both
+       netlists, and coverage and mutants must meet ``rbu_lp``'s bars.
      - CI, sign-off
    * - The period from the level's settings
      - ``make fast-sdc-check``, ``fast-sdc-bad``; ``make views``
@@ -1794,6 +1963,8 @@ after ``rbu_lp``'s, beside the other two chains.
        pin order must equal ``rbu``'s released views.
      - sign-off, release run
    * - Released levels unchanged
-     - ``make flow-final`` of ``rbu``, ``rbu10`` and ``rbu_lp``
-     - Their final DEFs must equal those of release 1.3.
+     - ``make flow-final`` of ``rbu``, ``rbu10`` and ``rbu_lp``, and
+       ``rbu_fast``'s release run
+     - Their final DEFs must equal those of the release before (release
+       1.3 for release 1.4, release 1.4 for release 1.5).
      - release run
