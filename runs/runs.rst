@@ -722,3 +722,35 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``status_latency.rst``
+   * - ``bench-clocks``
+     - testbench, runs ``reset`` and ``registers`` with the AHB timing from
+       the clocks: pass at 709, 667, 625, 600 and 500 ps on ``rbu``'s and
+       ``eco1``'s RTL; at 709 ps ``rbu``'s stimulus equals release 1.4's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_clocks.rst``
+   * - ``fn-levels``
+     - sign-off's ``bench``, ``gatesim``, ``coverage`` and ``mutants`` with
+       the repaired bench at ``rbu``, ``rbu10``, ``rbu_eco1``,
+       ``rbu10_eco1`` and ``rbu_lp``: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_clocks.rst``
+   * - ``signoff-fast-3``
+     - ``make signoff LEVEL=rbu_fast`` with the repaired bench, recorded:
+       SIGNOFF PASS, 29 checks, power 262.1 mW against 286 mW
+     - +6.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0
+     - 7,595
+     - ``bench_clocks.rst``
