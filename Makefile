@@ -166,9 +166,9 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 # CONTINUOUS INTEGRATION
 # The checks that need no level run first. Three chains then run side by side, each into its own log: rbu and its
 # ECO at 8 threads, rbu10 and its ECO at 6, and the derivatives rbu_lp and rbu_fast at 8. rbu10's coverage and
-# mutants need only its sources, and run at the end of rbu's chain, which is the shortest. Once all have ended, the
-# time of every step comes first, then the last lines of a chain that failed, and then the logs whole, so that a
-# failure shows at the head of the output. An ECO level's chain needs its base level's routed database, which the
+# mutants need only its sources, and run at the end of the derivatives' chain, which is the shortest. Once all have
+# ended, the time of every step comes first, then the last lines of a chain that failed, and then the logs whole, so
+# that a failure shows at the head of the output. An ECO level's chain needs its base level's routed database, which the
 # chain's first level builds; the derivatives build their own. Coverage and mutants of the derivatives run in make
 # signoff only.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes status-latency bench-status-shifts bench-periods) quality \
@@ -193,12 +193,13 @@ ci:
 	@$(MAKE) -s --no-print-directory model-tests
 	@$(MAKE) -s --no-print-directory proofs
 	@mkdir -p build/rbu10 build/rbu_lp; status=0; \
-	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1 \
-		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_ONLY=quality; } > build/ci.log 2>&1 & rbu=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
+		> build/ci.log 2>&1 & rbu=$$!; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_SKIP=quality \
 		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu10_eco1; } \
 		> build/rbu10/ci.log 2>&1 & rbu10=$$!; \
-	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp && $(MAKE) --no-print-directory ci-level LEVEL=rbu_fast; } \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp && $(MAKE) --no-print-directory ci-level LEVEL=rbu_fast \
+		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_ONLY=quality; } \
 		> build/rbu_lp/ci.log 2>&1 & derivatives=$$!; \
 	failed=; wait $$rbu || failed=build/ci.log; wait $$rbu10 || failed="$$failed build/rbu10/ci.log"; \
 	wait $$derivatives || failed="$$failed build/rbu_lp/ci.log"; \
