@@ -234,7 +234,8 @@ the timing of its AHB sweeps from the run's clocks and moves the ``hclk``
 phase where the two periods alone cannot reach a window (the
 specification, test plan, section Bench clocks). With it ``rbu_fast``'s
 function checks pass at 625 ps, the RTL and both netlists alike, and its
-sign-off passes (run ``signoff-fast-3``).
+sign-off passes at the release bars (runs ``signoff-fast-3`` and
+``release-1.5``).
 
 The bench's model now expects each ``STATUS`` and ``IRQ_STATUS`` bit and
 ``irq`` at the latency that the interface states, and run ``registers``

@@ -754,3 +754,25 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,595
      - ``bench_clocks.rst``
+   * - ``ci-bench``
+     - ``.ci/run`` on a clean clone of ``8f01aef`` beside a copy of the
+       lock: passes in 34.1 minutes, ``rbu``'s chain 1,975 s of steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_clocks.rst``
+   * - ``release-1.5``
+     - ``make release LEVEL=rbu_fast`` on a clean clone of ``bec5594``:
+       SIGNOFF PASS at the release bars, power 262.1 mW against 286 mW;
+       ``rbu``, ``rbu10``, ``rbu_lp`` and ``rbu_fast`` byte-equal to
+       release 1.4
+     - +6.1 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0
+     - 7,595
+     - ``release_1_5.rst``
