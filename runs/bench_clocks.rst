@@ -242,6 +242,44 @@ grows most at 625 ps (9.4 s at ``rbu_fast`` against 8.7 s at ``rbu_lp``),
 from the waits and moves of its alignments, and run ``registers`` by 0.2 to
 0.4 s from the status windows.
 
+CI
+--
+
+``.ci/run`` on a clean clone beside a copy of the lock, with an empty HOME
+and nothing else running, timed by step against the 30-minute aim:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - Total
+     - ``rbu``, ``rbu_eco1``
+     - ``rbu10``, ``rbu10_eco1``
+     - ``rbu_lp``, ``rbu_fast``
+   * - ``ci-fast-2``, ``f365db9`` (release 1.4's bench)
+     - 28.8 min
+     - 1,744 s with ``rbu10``'s quality
+     - 1,673 s
+     - 1,515 s
+   * - ``ci-bench``, ``8f01aef``
+     - 34.1 min
+     - 1,975 s with ``rbu10``'s quality
+     - 1,791 s
+     - 1,569 s
+   * - ``ci-bench-2``, ``bec5594``
+     - 31.5 min
+     - 1,625 s
+     - 1,738 s
+     - 1,824 s with ``rbu10``'s quality
+
+The new steps are ``bench-periods`` (47 s at ``rbu``, 65 s at
+``rbu_eco1``), ``bench-status-shifts`` (26 s) and ``status-latency``
+(1 s), and each level's ``bench`` and ``eco-bench-released`` grew by 20 to
+30 s. Moving ``rbu10``'s coverage and mutants to the end of the
+derivatives' chain brought the total from 34.1 to 31.5 minutes, within the
+40-minute bound and 1.5 minutes over the aim. Every item of ``ci-fast-2``
+still runs at every level.
+
 What was not run
 ----------------
 

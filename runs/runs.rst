@@ -764,6 +764,17 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``bench_clocks.rst``
+   * - ``ci-bench-2``
+     - ``.ci/run`` on a clean clone of ``bec5594`` beside a copy of the
+       lock, with ``rbu10``'s coverage and mutants in the derivatives'
+       chain: passes in 31.5 minutes, that chain 1,824 s of steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench_clocks.rst``
    * - ``release-1.5``
      - ``make release LEVEL=rbu_fast`` on a clean clone of ``bec5594``:
        SIGNOFF PASS at the release bars, power 262.1 mW against 286 mW;
