@@ -561,4 +561,6 @@ the test or run that covers it.
        grows by one offset for bits 1 and 2 on the ECO levels at 709 ps and
        by five at 625 ps, and moves add a few edges a point.
      - sign-off's ``bench`` at every level, and each level's run time
-       before and after (run ``bench-clocks``); ``.ci/run`` timed by step
+       before and after (run ``bench-clocks``); ``.ci/run`` timed by step:
+       34.1 minutes (run ``ci-bench``), then 31.5 with ``rbu10``'s coverage
+       and mutants in the derivatives' chain (run ``ci-bench-2``)
