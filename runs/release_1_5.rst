@@ -87,3 +87,6 @@ Not run here, and why:
   release 1.4's, and their function checks with the new bench are run
   ``fn-levels``.
 - No level has been timed flat inside a chip.
+
+The commits after ``bec5594`` add this record, the CI runs' records and
+the README's release row and CI time; no source, script or setting changed.
