@@ -17,7 +17,10 @@ P5. The plan of the faster grade ``rbu_fast`` was read against the
 requirements, the rest of the plan and ``rbu_lp``'s sign-off figures, and
 gave rows F1 to F5. The plan to take the bench's timing from the clocks was
 read against the specification's reset rule, ``rbu_fast``'s sources and the
-bench's clock generation, and gave rows B1 to B5. Each finding that held is
+bench's clock generation, and gave rows B1 to B5. The plan of the base
+revision ``rbu_a0`` with spare cells and its metal revision ``rbu_a1`` was
+read against the released RTL, the run records and sign-off's notes on
+ECOs, and gave rows A1 to A5. Each finding that held is
 listed
 with its failing case, its severity, the fix now in the specification, and
 the test or run that covers it.
@@ -564,3 +567,54 @@ the test or run that covers it.
        before and after (run ``bench-clocks``); ``.ci/run`` timed by step:
        34.1 minutes (run ``ci-bench``), then 31.5 with ``rbu10``'s coverage
        and mutants in the derivatives' chain (run ``ci-bench-2``)
+   * - A1
+     - A withdrawal made by re-arming the lane with a null fault (a
+       position of 72 or more) leaves the lane armed. If software arms that
+       lane again in the cycle in which its next record completes the null
+       fault, the lane loads the real fault while the register takes the
+       completion and reads 0, so a live fault is hidden.
+     - serious
+     - A withdrawal clears the register at once and every lane's armed bit
+       a cycle later through ``inject_withdraw``, so no lane stays armed.
+       The specification says why the other design (the register ignoring
+       a completion after an arming write) was not taken.
+     - bench run ``withdraw`` of ``rbu_a1``: a withdrawal in each cycle
+       around the first record, and a new arm of the withdrawn lane in each
+       cycle around its first record after the withdrawal, landing on
+       exactly one record with ``armed`` at 1 until it does
+   * - A2
+     - No spare flop was clocked by ``hclk``, so a fix on the bus side,
+       like ``eco1``'s two ``hclk`` flops, would have to move a core flop to
+       ``hclk``, which changes both trees and leaves an ``hclk`` flop in a
+       core chain.
+     - serious
+     - The groups beside the AHB slave hold ``hclk`` spare flops on the
+       ``hclk`` tree and in chain 15.
+     - ``make spare-report`` (spare flops by clock), the floorplan and scan
+       check, and the scan shift simulation through every chain
+   * - A3
+     - A rule that only spare cells change their connections rules out
+       every functional fix, because the changed registers' D pins (or a
+       cell in their cones) must move to a spare's output.
+     - lesser
+     - The input pins where the fix cuts in may change too, each listed in
+       the ECO's record.
+     - sign-off's ``frozen`` check with ``base_layers`` on ``rbu_a1``, and
+       the record's list of moved pins against the netlist difference
+   * - A4
+     - The spare mix named a multiplexer, which none of the kit's cell
+       libraries has, so a stage asking for one would place nothing.
+     - lesser
+     - AO22 with an inverter serves as the multiplexer.
+     - ``make spare-report`` (spares by cell type)
+   * - A5
+     - The means named for the 10 ps macro clock window repeat trims that
+       ``rbu_lp``'s record shows failing (taps from earlier tree nets
+       within 60 and 80 um, ranked nets that broke the 60 ps clock slew),
+       with fewer than three attempts.
+     - lesser
+     - The means is chosen from a reading of ``rbu_a0``'s first tree and
+       differs from those, and three different attempts are made before
+       the item may stay listed.
+     - the clock report after the tree and on the final layout of
+       ``rbu_a0``, with each attempt in its run record

@@ -467,7 +467,53 @@ first record accepted on that lane once the write has completed on the
 bus. The register's ``armed`` bit clears when the fault has been applied.
 A write to ``INJECT`` while a fault is armed is ignored, writing 0 to
 ``armed`` does not disarm, and a lane number of ``LANES`` or more stores
-the fields but arms nothing.
+the fields but arms nothing. ``rbu_a1`` changes the second rule (below).
+
+In cycles, an arming write takes effect in the cycle ``S`` in which it is
+served, found from its request edge as for a ``STATUS`` read. The first
+record accepted on the lane in cycle ``S+1`` or later takes the fault, and
+``armed`` reads 1 in cycles ``S+1`` to ``A+2``, where ``A`` is the cycle in
+which that record is accepted.
+
+Withdrawal (``rbu_a1``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``rbu_a1`` a write to ``INJECT`` with bit 31 low while a fault is armed
+withdraws the fault. A write with bit 31 high while armed is still ignored.
+A withdrawal leaves no lane armed: no record accepted after it takes the
+fault, and a later arm of the same lane follows the rule above. The lane,
+``a``, ``b`` and ``double`` fields keep the withdrawn fault's values, and
+``armed`` reads 0.
+
+Let ``S`` be the cycle in which the write with bit 31 low is served and
+``A`` the cycle in which the first record after the arm is accepted on the
+armed lane. The outcome depends only on ``A``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First record accepted in
+     - Record takes the fault
+     - The write with bit 31 low
+     - Fields after the write
+   * - ``A`` <= ``S-3``
+     - yes
+     - finds ``armed`` at 0 and is an ordinary write that arms nothing
+     - the written lane, ``a``, ``b``, ``double``
+   * - ``S-2`` <= ``A`` <= ``S``
+     - yes
+     - a withdrawal
+     - the fault's own
+   * - ``A`` >= ``S+1``, or no record
+     - no
+     - a withdrawal
+     - the fault's own
+
+``armed`` reads 0 from cycle ``S+1`` on in every row. A new arm of the
+withdrawn lane, served in cycle ``S2`` after ``S``, gives its fault to exactly
+one record, the first accepted on that lane in cycle ``S2+1`` or later, and
+``armed`` reads 1 from cycle ``S2+1`` until two cycles after that record is
+accepted.
 
 AHB registers
 -------------
@@ -507,6 +553,12 @@ within 5% of their nominal period.
      - RO
      - ``hclk``
      - bits 2:0 the status bits as seen in ``hclk``, bit 31 ``irq``
+   * - 0x00C
+     - ``REVISION``
+     - RO
+     - ``hclk``
+     - bits 7:4 base revision, bits 3:0 metal revision: 0xA0 in
+       ``rbu_a0``, 0xA1 in ``rbu_a1``; reads 0 in the other levels
    * - 0x100
      - ``STATUS``
      - RW1C

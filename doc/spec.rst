@@ -1019,6 +1019,173 @@ routed limits (``fast/stages.mk``), ahead of ``rbu_lp``'s two setup rounds.
 Hold stays at 7 ps at FF in every repair.
 
 
+Base revision with spare cells (``rbu_a0``)
+-------------------------------------------
+
+Every released layout is full, so a fix after tape-out would need new base
+layers. ``rbu_a0`` is a base revision that carries an ECO reserve of spare
+cells and a revision register, so that a later fix can be made in the
+metal layers alone. It is ``rbu_lp`` (eight lanes, ``eco1``'s fix, gated
+macro clocks) with a patch of its own (``a0/rtl.patch``), laid out again
+with a spare cell stage. It keeps ``clk`` at 709 ps, the top module
+``rbu``, ``rbu``'s outline, pins, pin order and supply feed, and ``rbu``'s
+limits, so that chip integration can put it in ``rbu``'s slot. Its
+placement, tree and routing are its own. Make applies ``eco1``'s patches,
+``lp/rtl.patch`` and ``a0/rtl.patch`` in that order to a copy in
+``build/rbu_a0``, and every released level keeps its sources, scripts and
+settings.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` is a read-only register at 0x00C in the ``hclk`` domain. Bits
+7:4 hold the base revision, 0xA for ``rbu_a0``, and bits 3:0 the metal
+revision, 0 in ``rbu_a0``. Software reads it to learn which fixes a part
+carries, so every metal revision changes bits 3:0. Released levels read 0
+at 0x00C, as at any unmapped address.
+
+Each of the eight bits is driven by a tie cell of its own, behind the
+wrapper ``rbu_tie`` (``TIEHIx1`` for a 1, ``TIELOx1`` for a 0). The AHB
+slave holds them as ``u_ahb.g_revision[N].u_tie``, and the read data
+multiplexer takes each bit from its tie's output net. Synthesis keeps
+instantiated cells, so the eight ties stand in the netlist under those
+names. A metal revision changes a bit by moving its load from the bit's tie
+to a spare tie of the opposite value.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a fixed mix from which a small state machine or a bypass
+can be built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use in a fix
+   * - ``NAND2xp5``, ``NOR2xp33``
+     - 1 each
+     - any gate, with the inverters
+   * - ``INVx1``
+     - 2
+     - polarity, and with AO22 a 2:1 multiplexer
+   * - ``AOI22xp5``, ``OAI22xp5``, ``AO22x1``
+     - 1 each
+     - and-or terms, and the multiplexer (the kit has no multiplexer cell)
+   * - ``XOR2xp5``
+     - 1
+     - compares and parity
+   * - ``BUFx2``
+     - 1
+     - a long wire
+   * - ``HB1xp67``
+     - 1
+     - a hold delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - a constant, a revision bit
+   * - ``SDFHx1``
+     - 2
+     - state, with D tied low until used
+
+Every logic spare has its inputs tied to the group's tie-low cell and its
+output open, and is ``dont_touch``, so that no repair sizes or removes it.
+The spare flip-flops are scan flops. Their clock pins are connected to the
+net that the clock port drives before the tree is built, so each hangs on an
+ungated branch of its clock's tree and counts in its skew and insertion like
+any register. The scan stitch puts them into the chains of their clock, so a
+later use needs no change to a tree or a chain, and the shift simulation
+tests them. The flops are not ``dont_touch``, because a ``dont_touch``
+flop stops the tree builder. Most groups hold ``clk`` flops. The groups
+beside the AHB slave hold ``hclk`` flops on the ``hclk`` tree and in chain
+15 instead, since a fix on the bus side (as ``eco1`` was, with two
+``hclk`` flops) could not move a core flop to ``hclk`` without changing both
+trees and a chain.
+
+The groups are inserted right after global placement, by ``rbu_a0``'s own
+stage (``flow/spares.tcl``), on a grid over the standard-cell area of the
+core, and stay where they are put. The grid is about twice as dense beside
+the logic that a fix most often touches: the core registers and the AHB
+slave, the sequencer, the resolve control and each lane's capture and log
+control, whose places the stage reads from the placed instances. The
+spares take about 2% of the standard-cell area. They serve no function until
+a fix uses them, so they are counted apart: ``make spare-report`` gives
+them by cell type, region and clock, and the cell, hold-buffer and SLVT
+shares with and without them, and the floorplan and scan check holds their
+count, spread and chains.
+
+Metal revision 1 (``rbu_a1``)
+-----------------------------
+
+``rbu_a1`` is the first metal revision of ``rbu_a0``. It adds the
+withdrawal of an armed error-injection fault and reads 0xA1 in
+``REVISION``. It is made on ``rbu_a0``'s final routed database with spare
+cells and wires alone, so a part on base ``rbu_a0`` takes it with new masks
+for metal and via layers only.
+
+Withdrawal
+~~~~~~~~~~
+
+In the released levels a fault armed for a lane that accepts no record stays
+armed, because a write to ``INJECT`` while armed is ignored, and only the
+core reset clears it. The first record that the lane accepts later takes
+the fault, perhaps long after the test, and a double-bit fault is then
+restored uncorrected by the next rollback that walks that record.
+
+In ``rbu_a1`` a write to ``INJECT`` with bit 31 low while a fault is armed
+withdraws it. The register's ``armed`` bit clears at the edge that ends the
+cycle in which the write is served. In the next cycle the register block
+raises ``inject_withdraw`` for one cycle to every lane's capture, which
+clears the lane's own armed bit at the end of that cycle. A withdrawal
+therefore leaves no lane armed, and a later arm of the same lane starts
+from a clean lane. The other design that would meet the same need keeps
+each lane's arm and has the register ignore a lane's completion for two
+cycles after an arming write. It was not taken, because it leaves a lane
+armed with a null fault, which no register field shows.
+
+A record written by the lane in the cycle of ``inject_withdraw`` still
+takes the fault, so the first record accepted on the armed lane in the
+serve cycle or earlier takes it, and one accepted later does not. A write
+with bit 31 high while armed is still ignored. A withdrawal keeps the lane,
+``a``, ``b`` and ``double`` fields of the withdrawn fault, so a read after it
+shows what was withdrawn with ``armed`` at 0. The interface gives the
+outcome in each cycle around the first record.
+
+The capture and the register block are the only units that change. The arm
+nets already run from the register block to every lane, and
+``inject_withdraw`` runs beside them.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The RTL change is ``eco/a1/rtl.patch`` on ``rbu_a0``'s sources, with its
+bench patch ``eco/a1/tb.patch``. Synthesis of the patched RTL gives the
+reference netlist. The ECO stage compares the next-state function of every
+register of the reference with the base netlist, takes the logic that the
+base lacks, maps it onto the spare cell types and places each gate on the
+nearest free spare of its type. For this fix that is one ``clk`` spare
+flop beside the core registers for ``inject_withdraw`` (its inverted output
+serves every lane), the decode of a withdrawing write, one gate in front of
+the register's ``armed`` flop, and one gate in front of each lane's armed
+flop, plus spare buffers on the long net to the lanes where timing needs
+them. ``REVISION`` bit 0 moves from its tie-low cell to a spare tie-high.
+
+Only spare cells, the revision bit's load and the input pins where the fix
+cuts in (the D pins of the register's and each lane's armed flops, moved to
+a spare's output) change their connections, and the stage lists each one.
+No cell is added, removed, moved or resized, fill included, so the base
+layers stay as they are. Only wires and vias on M1 to M7 change. The supply
+layers M8 and M9 and the vias V7 and V8 that reach them keep every shape.
+Timing of the new paths is met with the spare cells alone, chosen by a
+reading of their slack at SS and FF. A path that the spares in reach cannot
+close stays open as a listed miss with its figure and the spare it lacked,
+and is never given to placement or a new cell.
+
+Sign-off's ``frozen`` check holds the base layers, ports, pins, pin order,
+outline and clock tree of ``rbu_a1`` against ``rbu_a0``'s final database,
+and equivalence proves the final netlist equal to the patched RTL.
+
 Test plan
 ---------
 
