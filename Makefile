@@ -15,20 +15,30 @@ export FLOW_HOME
 # afresh on rbu's outline, floorplan and supply feed, with its own clock tree, routing and repair stages.
 # rbu_fast, the faster speed grade, is rbu_lp implemented again with clk at the period that fast/fast.mk gives:
 # rbu_lp's patches, models, settings and stages, then its own (fast/), in its own build folder.
+# rbu_a0, the base revision with spare cells, is rbu_lp laid out again with its own patch (a0/) and a spare cell
+# stage. rbu_a1 is the metal-only ECO a1 on rbu_a0's final database: rbu_a0's sources with eco/a1's patches, and
+# only wires changed.
 LEVEL ?= rbu
-LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1 rbu_lp rbu_fast
+LEVELS := rbu rbu10 rbu_eco1 rbu10_eco1 rbu_lp rbu_fast rbu_a0 rbu_a1
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS), not $(LEVEL))
 endif
-ECO := $(if $(filter %_eco1,$(LEVEL)),eco1)
-DERIVATIVE := $(if $(filter rbu_lp,$(LEVEL)),lp,$(if $(filter rbu_fast,$(LEVEL)),fast))
-# The folders whose patches and models a derivative takes, in order.
-DERIVATIVE_DIRS := $(if $(filter fast,$(DERIVATIVE)),lp fast,$(DERIVATIVE))
-BASE_LEVEL := $(patsubst %_fast,%,$(patsubst %_lp,%,$(LEVEL:_eco1=)))
-TOP := $(BASE_LEVEL)
+ECO := $(if $(filter %_eco1,$(LEVEL)),eco1,$(if $(filter rbu_a1,$(LEVEL)),a1))
+METAL_ECO := $(filter a1,$(ECO))
+DERIVATIVE := $(if $(filter rbu_lp,$(LEVEL)),lp,$(if $(filter rbu_fast,$(LEVEL)),fast,$(if $(filter rbu_a0,$(LEVEL)),a0)))
+# The folders whose patches and models a level takes after eco1's, in order.
+DERIVATIVE_DIRS := $(if $(filter fast,$(DERIVATIVE)),lp fast,$(if $(filter a0,$(DERIVATIVE))$(METAL_ECO),lp a0,$(DERIVATIVE)))
+BASE_LEVEL := $(if $(METAL_ECO),rbu_a0,$(patsubst %_a0,%,$(patsubst %_fast,%,$(patsubst %_lp,%,$(LEVEL:_eco1=)))))
+TOP := $(if $(METAL_ECO),rbu,$(BASE_LEVEL))
 ifeq ($(BASE_LEVEL),rbu)
 BASE_BUILD := build
 BASE_DESIGN_JSON := design.json
+BASE_SUFFIX :=
+THREADS ?= 8
+else ifeq ($(BASE_LEVEL),rbu_a0)
+# A metal revision keeps its base's outline, feed and settings, which are rbu's.
+BASE_BUILD := build/rbu_a0
+BASE_DESIGN_JSON := designs/rbu_a0.json
 BASE_SUFFIX :=
 THREADS ?= 8
 else
@@ -50,12 +60,13 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 FLOW_OUTLINE := flow/outline$(BASE_SUFFIX).tcl
 # A derivative of rbu has one settings file of its own on top of the common ones. rbu_fast's sources rbu_lp's
 # first, which FLOW_SETTINGS_SOURCED names so that the stages and the floorplan check read it too.
-FLOW_LEVEL_SETTINGS := $(if $(DERIVATIVE),$(DERIVATIVE)/settings.tcl,$(wildcard flow/settings$(BASE_SUFFIX).tcl))
-FLOW_SETTINGS_SOURCED := $(if $(filter fast,$(DERIVATIVE)),lp/settings.tcl)
+FLOW_LEVEL_SETTINGS := $(if $(DERIVATIVE),$(DERIVATIVE)/settings.tcl,$(if $(METAL_ECO),a0/settings.tcl,$(wildcard flow/settings$(BASE_SUFFIX).tcl)))
+FLOW_SETTINGS_SOURCED := $(if $(filter fast a0,$(DERIVATIVE))$(METAL_ECO),lp/settings.tcl)
 BUMPS_FILE := signoff/bumps$(BASE_SUFFIX).toml
 export LEVEL TOP
 
 include fast/fast.mk
+include a0/a0.mk
 include eco/eco.mk
 
 include tools/tools.mk

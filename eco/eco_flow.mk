@@ -3,7 +3,7 @@
 # The patch stage copies the changed registers' cones from the resynthesized netlist, places the new cells with
 # every other cell locked and routes the changed nets. Two repair steps follow, each a session that reads the
 # constraints once, then fill. Extraction, the timing report, the GDS and the views are the flow's own stages.
-ifneq ($(ECO),)
+ifeq ($(ECO),eco1)
 BASE_FLOW := $(BASE_BUILD)/flow
 ECO_DIR := eco/$(ECO)
 ECO_SETTINGS := $(ECO_DIR)/settings.tcl
@@ -63,7 +63,7 @@ endif
 # SESSIONS OF ONE READING
 # A routed stage of the ECO (the final layout by default) read once with the scan enable free and once with it
 # held at 0, each in a session of its own, with the slew and capacitance violators of each reading.
-ifneq ($(ECO),)
+ifeq ($(ECO),eco1)
 ECO_CHECK_STAGE ?= final
 ECO_CHECK_DIR := $(FLOW_BUILD)/check_$(ECO_CHECK_STAGE)
 

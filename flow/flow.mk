@@ -63,9 +63,15 @@ $(FLOW_BUILD)/5_1_scan.odb: $(call flow_stamp,5_1_scan)
 	$(call flow_stage,flow/scan_swap.tcl,5_1_scan)
 $(call flow_stamp,5_1_scan): flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_grid.odb
 
+# A level may run a script of its own for this stage, one that runs global.tcl and then adds to its result
+# (rbu_a0's spare cells, a0/a0.mk).
+GLOBAL_STAGE_SCRIPT ?= flow/global.tcl
+GLOBAL_STAGE_INPUTS ?=
+
 $(FLOW_BUILD)/5_2_global.odb: $(call flow_stamp,5_2_global)
-	$(call flow_stage,flow/global.tcl,5_2_global)
-$(call flow_stamp,5_2_global): flow/global.tcl $(FLOW_COMMON) $(FLOW_BUILD)/5_1_scan.odb $(FLOW_SDC)
+	$(call flow_stage,$(GLOBAL_STAGE_SCRIPT),5_2_global)
+$(call flow_stamp,5_2_global): flow/global.tcl $(GLOBAL_STAGE_SCRIPT) $(GLOBAL_STAGE_INPUTS) $(FLOW_COMMON) \
+	$(FLOW_BUILD)/5_1_scan.odb $(FLOW_SDC)
 
 $(FLOW_BUILD)/5_3_stitch.odb: $(call flow_stamp,5_3_stitch)
 	$(call flow_stage,flow/scan_stitch.tcl,5_3_stitch)
