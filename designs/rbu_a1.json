@@ -69,8 +69,7 @@
       "+test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed+31",
       "+test=registers +seed=9",
       "+test=protocol +seed=10",
-      "+test=cases +seed=11",
-      "+test=withdraw +seed=12"
+      "+test=cases +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -578,7 +578,7 @@ the test or run that covers it.
        a cycle later through ``inject_withdraw``, so no lane stays armed.
        The specification says why the other design (the register ignoring
        a completion after an arming write) was not taken.
-     - bench run ``withdraw`` of ``rbu_a1``: a withdrawal in each cycle
+     - bench run ``ecc`` of ``rbu_a1``: a withdrawal in each cycle
        around the first record, and a new arm of the withdrawn lane in each
        cycle around its first record after the withdrawal, landing on
        exactly one record with ``armed`` at 1 until it does

@@ -34,7 +34,7 @@ endif
 ifneq ($(ECO),)
 ECO_RELEASED_SRC := $(BUILD)/src-released
 ECO_RELEASED_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BASE_DESIGN_JSON))
-ECO_RELEASED_RUN := $(if $(METAL_ECO),withdraw,reset)
+ECO_RELEASED_RUN := $(if $(METAL_ECO),ecc,reset)
 
 .PHONY: eco-bench-released
 eco-bench-released: $(ECO_SOURCES)

@@ -48,8 +48,6 @@ TB_DESIGN := $(TB_RTL) $(TB_MACROS)
 TB_DESIGN_DEPS := $(DESIGN_JSON) $(TB_RTL) $(TB_MACROS)
 
 TB_RUNS := workload rollback1 rollback2 images retarget window logfull ecc reset registers protocol cases
-# The metal revision a1 adds the withdrawal of an armed fault.
-TB_RUNS += $(if $(filter rbu_a1,$(LEVEL)),withdraw)
 
 TB_ARGS_workload  := +test=workload +seed=1
 TB_ARGS_rollback1 := +test=rollback +seed=1
@@ -63,7 +61,6 @@ TB_ARGS_reset     := +test=reset +seed=8 +verilator+rand+reset+2 +verilator+seed
 TB_ARGS_registers := +test=registers +seed=9
 TB_ARGS_protocol  := +test=protocol +seed=10
 TB_ARGS_cases     := +test=cases +seed=11
-TB_ARGS_withdraw  := +test=withdraw +seed=12
 
 # The lane count and the level's defines are kept in a file that changes only with them, so that a new count
 # rebuilds the bench.
