@@ -103,8 +103,12 @@ flow-picture: $(FLOW_BUILD)/6_place.odb
 	PICTURE_DEF=$(FLOW_BUILD)/4_grid.def PICTURE_PNG=$(FLOW_BUILD)/grid.png PICTURE_GRID=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init flow/picture.tcl >> $(FLOW_BUILD)/picture.log 2>&1
 
-# A level's own settings file overrides the common one, as in the flow.
+# A level's own settings file overrides the common one, as in the flow. A level with spare cells also holds the
+# layout to its spare groups (a0/a0.mk).
 FLOORPLAN_SETTINGS := $(addprefix --settings ,flow/settings.tcl $(FLOW_SETTINGS_SOURCED) $(FLOW_LEVEL_SETTINGS))
+ifneq ($(FLOORPLAN_SPARES),)
+FLOORPLAN_SETTINGS += $(FLOORPLAN_SPARES)
+endif
 
 check-floorplan: $(FLOW_BUILD)/6_place.odb
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/6_place.def --outline $(FLOW_OUTLINE) $(FLOORPLAN_SETTINGS)

@@ -70,6 +70,7 @@ def read_lef(paths):
     # Buffers and inverters: one input, one output, not sequential.
     single = {m for m in sizes if len(inputs[m]) == 1 and len(outputs[m]) == 1 and m not in sequential}
     read_lef.first_pin = first_pin
+    read_lef.inputs = inputs
     return sizes, outputs, sequential, single
 
 
@@ -177,6 +178,8 @@ def main():
     parser.add_argument("--platform", default=PLATFORM)
     parser.add_argument("--clock-root", action="store_true",
                         help="the layout has its clock tree, whose root must stand in the middle band")
+    parser.add_argument("--spares", nargs=2, metavar=("SETTINGS", "PLAN"),
+                        help="the spare cell settings and the spare stage's list of groups, which the layout must hold")
     args = parser.parse_args()
 
     settings = read_settings(*(args.settings or [os.path.join(ROOT, "flow", "settings.tcl")]))
@@ -369,7 +372,12 @@ def main():
                  f"up to {top}: layer ranges {ranges}, pins above it {bad_pins[:3]}, wires above it {bad_wires}")
 
     # SCAN CHAINS
-    check_scan(design, settings, outputs, sequential, single, result)
+    chains, domain = check_scan(design, settings, outputs, sequential, single, result)
+
+    # SPARE CELLS
+    if args.spares:
+        check_spares(design, args.def_file, *args.spares, sizes, outputs, chains, domain,
+                     int(settings["scan_ahb_chain"]), keepouts, row_height, core[:2], result)
     return finish(result)
 
 
@@ -487,6 +495,198 @@ def check_scan(design, settings, outputs, sequential, single, result):
     bad_ends = [c for c, order in chains.items() if order and first_stage(order[-1])]
     result.check("chain ends", len(chains) > 0 and not bad_ends,
                  f"chains ending on a synchronizer stage: {bad_ends}")
+    return chains, domain
+
+def read_spare_plan(path):
+    plan = {}
+    with open(path) as text:
+        rows = [line.rstrip("\n").split("\t") for line in text if line.strip() and not line.startswith("#")]
+    if len(rows) < 2 or rows[0][0] != "pitch" or rows[1] != ["group", "region", "clock", "x", "y"]:
+        raise ValueError(f"{path}: no pitch and header lines")
+    pitch = float(rows[0][1])
+    for row in rows[2:]:
+        if len(row) != 5:
+            raise ValueError(f"{path}: unreadable line {row}")
+        plan[row[0]] = (row[1], row[2], float(row[3]), float(row[4]))
+    return pitch, plan
+
+
+def check_spares(design, def_file, settings_path, plan_path, sizes, outputs, chains, domain, ahb_chain, keepouts,
+                 row_height, origin, result):
+    spare = read_settings(settings_path)
+    words = spare["spare_group"].split()
+    mix = list(zip(words[0::2], words[1::2]))
+    prefix = spare["spare_prefix"]
+    reach = float(spare["spare_reach"])
+    pitch, plan = read_spare_plan(plan_path)
+    flop_types = {kind for kind, master in mix if master.startswith("SDF")}
+    tie_low = next(kind for kind, master in mix if master.startswith("TIELO"))
+    inputs = read_lef.inputs
+
+    # GROUPS
+    name_pattern = re.compile(rf"^{re.escape(prefix)}_([a-z]+\d*_\d+)_([a-z0-9]+)$")
+    groups, unexpected = collections.defaultdict(dict), []
+    for name, component in design.components.items():
+        if not name.startswith(prefix + "_"):
+            continue
+        match = name_pattern.match(name)
+        group = f"{prefix}_{match.group(1)}" if match else None
+        if not match or group not in plan or (match.group(2), component.master) not in mix:
+            unexpected.append(name)
+            continue
+        groups[group][match.group(2)] = component
+    missing = [f"{group}_{kind}" for group in plan for kind, _ in mix if kind not in groups.get(group, {})]
+    planned_regions = collections.Counter(region for region, _, _, _ in plan.values())
+    found_regions = collections.Counter(plan[group][0] for group in groups if len(groups[group]) == len(mix))
+    types = collections.Counter(kind for group in groups.values() for kind in group)
+    expected_types = collections.Counter({kind: len(plan) for kind, _ in mix})
+    result.check("spare groups", plan and not missing and not unexpected and found_regions == planned_regions
+                 and types == expected_types,
+                 f"{sum(found_regions.values())} of {len(plan)} planned groups whole, by region "
+                 + ", ".join(f"{region} {found_regions[region]}/{planned_regions[region]}"
+                             for region in sorted(planned_regions))
+                 + f"; by type {dict(sorted(types.items()))}; missing {missing[:3]}, unexpected {unexpected[:3]}")
+
+    # PLACES
+    # Each group lies on one row at its planned corner, its cells abutting in the order of the mix, FIXED, in
+    # the row's orientation, on the site grid, and clear of every other cell and keep-out.
+    orients = {}
+    row_pattern = r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY \d+ STEP (\d+)"
+    for match in re.finditer(row_pattern, open(def_file).read(), re.M):
+        x, y, orient, count, step = match.groups()
+        orients.setdefault(int(y) / design.units, []).append(
+            (int(x) / design.units, (int(x) + int(count) * int(step)) / design.units, orient, int(step) / design.units))
+    occupied = collections.defaultdict(list)
+    for name, component in design.components.items():
+        if component.x is not None and not name.startswith(prefix + "_") and sizes[component.master][1] <= 1.0:
+            occupied[round(component.y, 3)].append(box_of(component, sizes))
+    misplaced = []
+    for group, cells in groups.items():
+        _, _, plan_x, plan_y = plan[group]
+        x = plan_x
+        for kind, master in mix:
+            component = cells.get(kind)
+            if component is None:
+                continue
+            width = sizes[master][0]
+            rows = [row for row in orients.get(round(component.y, 3), [])
+                    if row[0] - 1e-6 <= component.x <= row[1] - width + 1e-6]
+            sites = (component.x - rows[0][0]) / rows[0][3] if rows else 0.5
+            on_grid = abs(sites - round(sites)) < 1e-6
+            box = box_of(component, sizes)
+            overlap = any(other[0] < box[2] - 1e-6 and other[2] > box[0] + 1e-6
+                          for other in occupied[round(component.y, 3)])
+            kept_out = any(k[0] < box[2] - 1e-6 and k[2] > box[0] + 1e-6 and k[1] < box[3] - 1e-6
+                           and k[3] > box[1] + 1e-6 for k in keepouts)
+            if (component.status != "FIXED" or abs(component.x - x) > 1e-6 or abs(component.y - plan_y) > 1e-6
+                    or not on_grid or component.orient != rows[0][2] or overlap or kept_out):
+                misplaced.append(component.name)
+            x += width
+    result.check("spare places", groups and not misplaced,
+                 f"{sum(len(cells) for cells in groups.values())} spare cells, off their planned FIXED place on a row "
+                 f"or over another cell or keep-out: {misplaced[:3]}")
+
+    # TIES
+    # Every input of a logic spare and the D of a spare flop is on its group's tie-low net, which reaches no cell
+    # outside the group, and no logic spare's output reaches another pin.
+    pin_net, on_net = {}, collections.defaultdict(list)
+    for net, terminals in design.nets.items():
+        for component, pin in terminals:
+            pin_net[(component, pin)] = net
+            on_net[net].append((component, pin))
+    untied, driving = [], []
+    for group, cells in groups.items():
+        tie_net = pin_net.get((f"{group}_{tie_low}", next(iter(outputs[cells[tie_low].master]), None))) \
+            if tie_low in cells else None
+        if tie_net is None or any(not component.startswith(group + "_") for component, _ in on_net[tie_net]):
+            untied.append(f"{group} tie net")
+        for kind, component in cells.items():
+            master = component.master
+            pins = ["D"] if kind in flop_types else sorted(inputs[master])
+            untied += [f"{component.name}/{pin}" for pin in pins
+                       if tie_net is None or pin_net.get((component.name, pin)) != tie_net]
+            if kind in flop_types or kind == tie_low:
+                continue
+            driving += [f"{component.name}/{pin}" for pin in outputs[master]
+                        if len(on_net.get(pin_net.get((component.name, pin)), [])) > 1]
+    result.check("spare ties", groups and not untied and not driving,
+                 f"inputs off their group's tie-low net: {untied[:3]}, outputs that reach a pin: {driving[:3]}")
+
+    # CHAINS
+    # Every spare flop is in a chain of the clock that the plan gives its group, and is clocked by it.
+    chain_of = {flop: chain for chain, order in chains.items() for flop in order}
+    astray = []
+    for group, cells in groups.items():
+        clock = plan[group][1]
+        for kind in sorted(flop_types & set(cells)):
+            name = cells[kind].name
+            chain = chain_of.get(name)
+            chain_clock = None if chain is None else ("hclk" if chain == ahb_chain else "clk")
+            if domain.get(name) != clock or chain_clock != clock:
+                astray.append(f"{name} ({clock}): clock {domain.get(name)}, chain {chain}")
+    by_clock = collections.Counter(plan[group][1] for group, cells in groups.items()
+                                   for kind in flop_types & set(cells))
+    result.check("spare flops", groups and not astray,
+                 f"spare flops by clock {dict(sorted(by_clock.items()))}, off a chain of their own clock: {astray[:3]}")
+
+    # SPREAD
+    # Every point of a row outside the keep-outs, taken every 2 um, has a group's centre within the reach.
+    centres = {}
+    for group, cells in groups.items():
+        boxes = [box_of(component, sizes) for component in cells.values()]
+        centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                          (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    row_points, farthest, far_point = [], 0.0, None
+    for y, rows in orients.items():
+        for x0, x1, _, _ in rows:
+            x = x0 + 1.0
+            while x < x1:
+                point = (x, y + row_height / 2)
+                x += 2.0
+                if inside_any(point[0], point[1], keepouts) or not centres:
+                    continue
+                row_points.append(point)
+                distance = min(abs(c[0] - point[0]) + abs(c[1] - point[1]) for c in centres.values())
+                if distance > farthest:
+                    farthest, far_point = distance, point
+    result.check("spare spread", centres and farthest <= reach,
+                 f"every point of a row within {farthest:.1f} um of a group (at {far_point}), allowed {reach} um")
+
+    # DENSITY
+    # On the plan's grid, a cell that holds spare_dense_flops registers of one region is dense. The groups per
+    # cell are compared between the dense cells and the other cells with free rows, and every region group has a
+    # register of its region within the reach.
+    low, high = (float(v) for v in spare["spare_dense_ratio"].split())
+    threshold = int(spare["spare_dense_flops"])
+    core_x0, core_y0 = origin
+
+    def cell_of(x, y):
+        return int((x - core_x0) // pitch), int((y - core_y0) // pitch)
+
+    registers = collections.defaultdict(list)
+    held = collections.Counter()
+    for region in spare["spare_regions"].split():
+        pattern = re.compile(spare[f"spare_region_{region}"])
+        for name, component in design.components.items():
+            match = pattern.search(name) if component.master.startswith("SDF") else None
+            if match:
+                label = region + ((match.group(1) or "") if pattern.groups else "")
+                box = box_of(component, sizes)
+                centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                registers[label].append(centre)
+                held[(*cell_of(*centre), label)] += 1
+    dense_cells = {(i, j) for (i, j, _), count in held.items() if count >= threshold}
+    row_cells = {cell_of(*point) for point in row_points}
+    cells = collections.Counter(cell in dense_cells for cell in row_cells)
+    groups_in = collections.Counter(cell_of(*centre) in dense_cells for centre in centres.values())
+    ratio = (groups_in[True] / cells[True]) / (groups_in[False] / cells[False]) \
+        if cells[True] and cells[False] and groups_in[False] else 0.0
+    lonely = [g for g in centres if plan[g][0] != "core" and not any(
+        abs(x - centres[g][0]) + abs(y - centres[g][1]) <= reach for x, y in registers.get(plan[g][0], []))]
+    result.check("spare density", low <= ratio <= high and not lonely,
+                 f"on cells of {pitch} um, {cells[True]} dense cells hold {groups_in[True]} groups and "
+                 f"{cells[False]} others with rows {groups_in[False]}: {ratio:.2f} times the density, allowed "
+                 f"{low} to {high}; region groups with no register of their region within {reach} um: {lonely[:3]}")
 
 
 def finish(result):
