@@ -6,7 +6,15 @@ ifeq ($(DERIVATIVE),a0)
 GLOBAL_STAGE_SCRIPT := flow/spares.tcl
 FLOORPLAN_SPARES = --spares a0/settings.tcl $(FLOW_BUILD)/spares.tsv
 
-.PHONY: check-spares-bad
+.PHONY: spare-report check-spares-bad
+
+# SPARE REPORT
+# Spares by type, region and clock, the chains that hold the spare flops, and the cell, hold buffer and SLVT
+# shares of the final layout with and without the spares.
+spare-report: $(BUILD)/flow/final.odb scripts/spare_report.py scripts/area_report.py
+	mkdir -p $(MEASURE_DIR)
+	set -o pipefail; $(PYTHON) scripts/spare_report.py $(FLOW_BUILD)/final.def --plan $(FLOW_BUILD)/spares.tsv \
+		--chains $(FLOW_BUILD)/scan_chains.txt --outline $(FLOW_OUTLINE) | tee $(MEASURE_DIR)/spares.rpt
 
 # Each spare check must fail on a copy of the final layout with its own fault: a group removed, every group
 # within 40 um of one removed, every other group of each control region removed, a spare moved onto its
