@@ -108,12 +108,15 @@ help:
 	@echo "make release-views  copy the released views from BUILD/views into views/"
 	@echo "make ci           what CI runs, for both levels"
 	@echo "make eco-src      the ECO's patched RTL and bench in BUILD/src (ECO levels)"
+	@echo "make spare-report  spare cells by type, region and clock, and the shares with and without them (rbu_a0)"
+	@echo "make check-spares-bad  the spare checks on faulty copies of the final layout, each of which must fail (rbu_a0)"
 	@echo "make eco-bench-released  the ECO's run reset on the released RTL, which must fail (ECO levels)"
 	@echo "make eco-check    one reading a session of an ECO stage, scan enable free and held (ECO levels)"
 	@echo "make reset-sim-final  four-state reset simulation of the final netlist"
-	@echo "Each target builds the level that LEVEL names: rbu (the default, 8 lanes), rbu10 (10 lanes), or the"
-	@echo "functional ECO eco1 on either, rbu_eco1 or rbu10_eco1."
-	@echo "BUILD is build for rbu, build/rbu10 for rbu10 and build/LEVEL for an ECO level."
+	@echo "Each target builds the level that LEVEL names: rbu (the default, 8 lanes), rbu10 (10 lanes), the"
+	@echo "functional ECO eco1 on either (rbu_eco1, rbu10_eco1), the derivatives rbu_lp and rbu_fast, the base"
+	@echo "revision rbu_a0 with spare cells, or its metal revision rbu_a1."
+	@echo "BUILD is build for rbu and build/LEVEL for every other level."
 
 # SIGN-OFF GROUPS RUN IN CI
 function: $(ECO_SOURCES)
@@ -175,13 +178,13 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
 
 # CONTINUOUS INTEGRATION
-# The checks that need no level run first. Three chains then run side by side, each into its own log: rbu and its
-# ECO at 8 threads, rbu10 and its ECO at 6, and the derivatives rbu_lp and rbu_fast at 8. rbu10's coverage and
-# mutants need only its sources, and run at the end of the derivatives' chain, which is the shortest. Once all have
-# ended, the time of every step comes first, then the last lines of a chain that failed, and then the logs whole, so
-# that a failure shows at the head of the output. An ECO level's chain needs its base level's routed database, which the
-# chain's first level builds; the derivatives build their own. Coverage and mutants of the derivatives run in make
-# signoff only.
+# The checks that need no level run first. Four chains then run side by side, each into its own log: rbu and its
+# ECO at 8 threads, rbu10 and its ECO at 6, the derivatives rbu_lp and rbu_fast at 8, and the base revision rbu_a0
+# with its metal revision rbu_a1 at 8. rbu10's coverage and mutants need only its sources, and run at the end of the
+# derivatives' chain. Once all have ended, the time of every step comes first, then the last lines of a chain that
+# failed, and then the logs whole, so that a failure shows at the head of the output. An ECO level's chain needs its
+# base level's routed database, which the chain's first level builds; the derivatives build their own. Coverage and
+# mutants of the derivatives and revisions run in make signoff only.
 CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes status-latency bench-status-shifts bench-periods) quality \
 	synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
@@ -190,12 +193,13 @@ CI_ECO_STEPS = eco-src function bench $(if $(filter rbu_eco1,$(LEVEL)),bench-per
 	flow-final check-route scan-sim reset-sim reset-sim-final flow-eq
 CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
 	early flow-eq $(if $(wildcard $(DERIVATIVE)/bench_misses.tsv),bench-misses-bad) \
-	$(if $(filter fast,$(DERIVATIVE)),fast-sdc-check fast-sdc-bad)
+	$(if $(filter fast,$(DERIVATIVE)),fast-sdc-check fast-sdc-bad) $(if $(filter a0,$(DERIVATIVE)),$(CI_SPARE_STEPS))
+CI_METAL_ECO_STEPS = eco-src function bench eco-bench-released synth reset-sim $(CI_METAL_FLOW_STEPS)
 # CI_ONLY keeps the named steps of a level and CI_SKIP drops them, so that a step can run in another chain.
 CI_ONLY ?=
 CI_SKIP ?=
 CI_STEPS = $(filter-out $(CI_SKIP),$(if $(CI_ONLY),$(filter $(CI_ONLY),$(CI_ALL_STEPS)),$(CI_ALL_STEPS)))
-CI_ALL_STEPS = $(if $(ECO),$(CI_ECO_STEPS),$(if $(DERIVATIVE),$(CI_DERIVATIVE_STEPS),$(CI_LEVEL_STEPS)))
+CI_ALL_STEPS = $(if $(METAL_ECO),$(CI_METAL_ECO_STEPS),$(if $(ECO),$(CI_ECO_STEPS),$(if $(DERIVATIVE),$(CI_DERIVATIVE_STEPS),$(CI_LEVEL_STEPS))))
 CI_TAIL ?= 60
 
 .PHONY: ci-level
@@ -203,7 +207,7 @@ CI_TAIL ?= 60
 ci:
 	@$(MAKE) -s --no-print-directory model-tests
 	@$(MAKE) -s --no-print-directory proofs
-	@mkdir -p build/rbu10 build/rbu_lp; status=0; \
+	@mkdir -p build/rbu10 build/rbu_lp build/rbu_a0; status=0; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu && $(MAKE) --no-print-directory ci-level LEVEL=rbu_eco1; } \
 		> build/ci.log 2>&1 & rbu=$$!; \
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_SKIP=quality \
@@ -212,12 +216,14 @@ ci:
 	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu_lp && $(MAKE) --no-print-directory ci-level LEVEL=rbu_fast \
 		&& $(MAKE) --no-print-directory ci-level LEVEL=rbu10 CI_ONLY=quality; } \
 		> build/rbu_lp/ci.log 2>&1 & derivatives=$$!; \
+	{ $(MAKE) --no-print-directory ci-level LEVEL=rbu_a0 && $(MAKE) --no-print-directory ci-level LEVEL=rbu_a1; } \
+		> build/rbu_a0/ci.log 2>&1 & revisions=$$!; \
 	failed=; wait $$rbu || failed=build/ci.log; wait $$rbu10 || failed="$$failed build/rbu10/ci.log"; \
-	wait $$derivatives || failed="$$failed build/rbu_lp/ci.log"; \
-	echo "=== steps"; grep -h '^ci-step' build/ci.log build/rbu10/ci.log build/rbu_lp/ci.log; \
+	wait $$derivatives || failed="$$failed build/rbu_lp/ci.log"; wait $$revisions || failed="$$failed build/rbu_a0/ci.log"; \
+	echo "=== steps"; grep -h '^ci-step' build/ci.log build/rbu10/ci.log build/rbu_lp/ci.log build/rbu_a0/ci.log; \
 	for log in $$failed; do status=1; echo "=== last $(CI_TAIL) lines of $$log"; tail -n $(CI_TAIL) $$log; done; \
 	echo "=== rbu, rbu_eco1"; cat build/ci.log; echo "=== rbu10, rbu10_eco1"; cat build/rbu10/ci.log; \
-	echo "=== rbu_lp, rbu_fast"; cat build/rbu_lp/ci.log; \
+	echo "=== rbu_lp, rbu_fast"; cat build/rbu_lp/ci.log; echo "=== rbu_a0, rbu_a1"; cat build/rbu_a0/ci.log; \
 	echo "=== CI $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 ci-level:
@@ -296,7 +302,7 @@ check-root-bad: $(FLOW_BUILD)/final.odb
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := check-final check-floorplan-bad check-root-bad check-route check-route-bad measure measure-bad \
 	scan-sim scan-sim-bad reset-sim reset-sim-bad views views-bad integration-tables-check integration-tables-bad bench \
-	$(if $(ECO),reset-sim-final eco-bench-released) $(if $(DERIVATIVE),reset-sim-final)
+	$(if $(ECO),reset-sim-final eco-bench-released) $(if $(DERIVATIVE),reset-sim-final) $(CI_SPARE_STEPS)
 
 signoff:
 	$(MAKE) synth

@@ -5,6 +5,7 @@
 ifeq ($(DERIVATIVE),a0)
 GLOBAL_STAGE_SCRIPT := flow/spares.tcl
 FLOORPLAN_SPARES = --spares a0/settings.tcl $(FLOW_BUILD)/spares.tsv
+CI_SPARE_STEPS := spare-report check-spares-bad
 
 .PHONY: spare-report check-spares-bad
 
