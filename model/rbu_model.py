@@ -138,8 +138,9 @@ COUNTERS = ("rollbacks", "mismatches", "matches", "no_prediction", "ecc_correcte
 
 
 class RbuModel:
-    def __init__(self, lanes: int = LANES):
+    def __init__(self, lanes: int = LANES, withdrawal: bool = False):
         self.lanes = lanes
+        self.withdrawal = withdrawal    # rbu_a1 withdraws an armed fault on a write with bit 31 low
         self.reset()
 
     # RESET
@@ -185,6 +186,7 @@ class RbuModel:
         self.captured = [0] * self.lanes
         self.status = {"protocol_error": False, "ecc_uncorrectable": False, "ecc_corrected": False}
         self.inject = None
+        self.inject_applied: Optional[int] = None
         self.cycle_count = 0
         self.in_reset = False
         self.handshake_settling = False
@@ -227,6 +229,25 @@ class RbuModel:
 
     def arm_injection(self, lane: int, a: int, b: Optional[int] = None):
         self.inject = (lane, a, b)
+        self.inject_applied = None
+
+    def inject_armed(self) -> bool:
+        """INJECT's armed bit, which reads 1 until two cycles after the faulted record is accepted."""
+        applied = self.inject_applied
+        return self.inject is not None or (applied is not None and self.cycle_count - 1 <= applied + 2)
+
+    def withdraw_injection(self) -> bool:
+        """A write to INJECT with bit 31 low, served in the cycle of the last clock() call.
+
+        Returns whether it withdrew a fault. A record accepted in the serve cycle or earlier keeps its fault. Where
+        armed has already cleared the write is an ordinary one that arms nothing, and the released levels ignore it
+        while armed.
+        """
+        if not self.inject_armed() or not self.withdrawal:
+            return False
+        self.inject = None
+        self.inject_applied = None
+        return True
 
     def registers(self) -> dict:
         status = (int(self.status["protocol_error"]) | int(self.status["ecc_uncorrectable"]) << 1
@@ -524,6 +545,7 @@ class RbuModel:
                     _, a, b = self.inject
                     lane.port_flips = frozenset(bit for bit in (a, b) if bit is not None)
                     self.inject = None
+                    self.inject_applied = self.cycle_count
         if beat_in and self.port_beats == 0:
             for lane in self.lane:
                 lane.since_mark = 0

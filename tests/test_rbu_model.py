@@ -17,9 +17,9 @@ def rows(step, tag=0):
     return [(tag << 40) | (step << 8) | beat for beat in range(BEATS)]
 
 
-def started(first_step=0, lanes=LANES):
+def started(first_step=0, lanes=LANES, withdrawal=False):
     """Driver after reset with one complete image at first_step."""
-    driver = Driver(RbuModel(lanes))
+    driver = Driver(RbuModel(lanes, withdrawal))
     driver.run(1)
     driver.image(first_step, rows(first_step))
     driver.run_until(lambda d: not d.beats)
@@ -626,3 +626,62 @@ def test_single_and_double_bit_errors_on_the_walk():
     assert driver.restored[1] == [Record(1, 0, 0x2000 ^ 0x8)]
     assert driver.model.counters["ecc_corrected"] == 1
     assert driver.model.counters["ecc_uncorrectable"] == 1
+
+
+# WITHDRAWAL OF AN ARMED FAULT
+
+def withdraw_around_record(driver, offset):
+    """Lane 0's first record after an arm accepted in cycle S + offset, with the write of bit 31 low served in S.
+
+    Returns whether the write withdrew a fault, and the records that the rollback restores on lane 0.
+    """
+    driver.model.arm_injection(0, 5, 40)
+    driver.predict(0, 0)
+    driver.run(3)
+    serve = driver.cycle + 6
+    withdrawn = None
+    for cycle in range(driver.cycle, max(serve, serve + offset) + 1):
+        if cycle == serve + offset:
+            driver.record(0, 1, 0, 0x1000)
+        driver.step()
+        if cycle == serve + offset:
+            assert driver.trace[-1][2].captured[0] is not None
+        if cycle == serve:
+            withdrawn = driver.model.withdraw_injection()
+    driver.record(0, 2, 0, 0x2000)
+    driver.run(4)
+    send_now(driver, "value", 0, 1)
+    finish_rollback(driver)
+    return withdrawn, driver.restored[0]
+
+
+@pytest.mark.parametrize("offset", range(-5, 4))
+def test_withdrawal_against_the_first_record(offset):
+    driver = started(0, withdrawal=True)
+    withdrawn, restored = withdraw_around_record(driver, offset)
+    faulted = offset <= 0
+    assert withdrawn == (offset >= -2)
+    assert restored == [Record(2, 0, 0x2000), Record(1, 0, 0x1000 ^ (1 << 5 | 1 << 40) if faulted else 0x1000)]
+    assert driver.model.counters["ecc_uncorrectable"] == int(faulted)
+    assert not driver.model.inject_armed()
+
+    # a new arm of the lane faults exactly the next record
+    driver.predict(1, 0x11)
+    driver.image(1, rows(1))
+    driver.step()
+    driver.model.arm_injection(0, 7, 50)
+    driver.record(0, 3, 1, 0x3000)
+    driver.record(0, 4, 1, 0x4000)
+    driver.run_until(lambda d: not d.beats and not any(d.records))
+    driver.run(3)
+    send_now(driver, "value", 1, 0x12)
+    driver.run_until(lambda d: len(d.resumes()) == 2, limit=400)
+    assert driver.restored[0][2:] == [Record(4, 1, 0x4000), Record(3, 1, 0x3000 ^ (1 << 7 | 1 << 50))]
+    assert driver.model.counters["ecc_uncorrectable"] == int(faulted) + 1
+
+
+def test_released_levels_ignore_a_withdrawal():
+    driver = started(0)
+    withdrawn, restored = withdraw_around_record(driver, 2)
+    assert not withdrawn
+    assert restored == [Record(2, 0, 0x2000), Record(1, 0, 0x1000 ^ (1 << 5 | 1 << 40))]
