@@ -70,7 +70,10 @@
       "+test=registers +seed=9",
       "+test=protocol +seed=10",
       "+test=cases +seed=11"
-    ]
+    ],
+    "defines": {
+      "RBU_TB_REVISION": 161
+    }
   },
   "spec": "doc/interface.rst",
   "model": "model/rbu_model.py",
