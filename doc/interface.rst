@@ -803,8 +803,10 @@ The address edge of a core register write is the ``hclk`` edge that samples
 its address phase, and its data edge is the next one, where the slave
 samples ``hwdata``. The slave stores the write data at the data edge and at
 no other edge, and no reset acts on the stored bits. The request to the
-core rises no earlier than the third ``hclk`` edge after the data edge, and
-only while the synchronized AHB reset is deasserted. A core
+core rises at the third ``hclk`` edge after the data edge, or at the first
+later edge at which both conditions hold: the acknowledge of the previous
+core register access has been seen low, and the synchronized AHB reset is
+deasserted. A core
 register write therefore holds ``hreadyout`` low three ``hclk`` cycles
 longer than a core register read. Reads are unchanged.
 
