@@ -6,7 +6,9 @@ VIEWS_SDC = $(BUILD)/views/$(TOP).sdc
 .PHONY: views-sdc
 views-sdc: $(VIEWS_SDC)
 
-$(VIEWS_SDC): $(FLOW_SDC)
+# FLOW_SDC is set here only where a level has constraints of its own (fast/fast.mk); flow/flow.mk gives the
+# others constraints/rbu.sdc later, after this rule is read.
+$(VIEWS_SDC): $(or $(FLOW_SDC),constraints/rbu.sdc)
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
 	! grep -q set_driving_cell $@
