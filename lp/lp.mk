@@ -7,6 +7,15 @@
 ifneq ($(DERIVATIVE),)
 LP_STAGE_COMMON := $(FLOW_COMMON) $(FLOW_CLOCK) flow/clock_lp.tcl flow/repair_lp.tcl
 
+# A level may give the tree, global route and routed setup stages scripts of its own, with the files that they
+# source besides the common ones (rbu_a0's macro gate drivers, a0/a0.mk).
+LP_TREE_SCRIPT ?= flow/cts_lp.tcl
+LP_TREE_INPUTS ?=
+LP_GROUTE_SCRIPT ?= flow/global_route_lp.tcl
+LP_GROUTE_INPUTS ?=
+LP_SETUP_SCRIPT ?= flow/route_lp_setup.tcl
+LP_SETUP_INPUTS ?=
+
 # lp_stage: stage name, script, the stage before, more inputs
 define lp_stage
 $(FLOW_BUILD)/$(1).odb: $(call flow_stamp,$(1))
@@ -14,12 +23,12 @@ $(FLOW_BUILD)/$(1).odb: $(call flow_stamp,$(1))
 $(call flow_stamp,$(1)): $(2) $(LP_STAGE_COMMON) $(FLOW_BUILD)/$(3).odb $(FLOW_SDC) $(4)
 endef
 
-$(eval $(call lp_stage,7_1_tree,flow/cts_lp.tcl,6_place))
+$(eval $(call lp_stage,7_1_tree,$(LP_TREE_SCRIPT),6_place,$(LP_TREE_INPUTS)))
 $(eval $(call lp_stage,7_2_hold_func,flow/cts_lp_hold_func.tcl,7_1_tree))
 $(eval $(call lp_stage,7_3_hold_shift,flow/cts_lp_hold_shift.tcl,7_2_hold_func))
 $(eval $(call lp_stage,7_4_limits,flow/cts_lp_limits.tcl,7_3_hold_shift))
 $(eval $(call lp_stage,7_cts,flow/cts_lp_setup.tcl,7_4_limits))
-$(eval $(call lp_stage,8_1_groute,flow/global_route_lp.tcl,7_cts))
+$(eval $(call lp_stage,8_1_groute,$(LP_GROUTE_SCRIPT),7_cts,$(LP_GROUTE_INPUTS)))
 
 $(foreach stage,8_3_hold_func 8_3_hold_shift 8_3_limits 8_4_setup,$(eval $(call extract_stage,$(stage))))
 $(eval $(call lp_stage,8_3_hold_func,flow/route_lp_hold_func.tcl,8_2_route,$(FLOW_BUILD)/8_2_route.spef))
@@ -29,10 +38,10 @@ $(eval $(call lp_stage,8_3_limits,flow/route_lp_limits.tcl,8_3_hold_shift,$(FLOW
 LP_SETUP_FROM := $(if $(filter fast,$(DERIVATIVE)),8_3_pads_hold,8_3_limits)
 $(FLOW_BUILD)/8_4_setup.odb: export LP_FROM = $(LP_SETUP_FROM)
 $(FLOW_BUILD)/8_4_setup.odb: export LP_TO = 8_4_setup
-$(eval $(call lp_stage,8_4_setup,flow/route_lp_setup.tcl,$(LP_SETUP_FROM),$(FLOW_BUILD)/$(LP_SETUP_FROM).spef))
+$(eval $(call lp_stage,8_4_setup,$(LP_SETUP_SCRIPT),$(LP_SETUP_FROM),$(FLOW_BUILD)/$(LP_SETUP_FROM).spef $(LP_SETUP_INPUTS)))
 $(FLOW_BUILD)/8_4_eco.odb: export LP_FROM = 8_4_setup
 $(FLOW_BUILD)/8_4_eco.odb: export LP_TO = 8_4_eco
-$(eval $(call lp_stage,8_4_eco,flow/route_lp_setup.tcl,8_4_setup,$(FLOW_BUILD)/8_4_setup.spef))
+$(eval $(call lp_stage,8_4_eco,$(LP_SETUP_SCRIPT),8_4_setup,$(FLOW_BUILD)/8_4_setup.spef $(LP_SETUP_INPUTS)))
 
 $(FLOW_BUILD)/final.odb: $(call flow_stamp,9_final)
 	$(call flow_stage,flow/finish.tcl,9_final)
