@@ -1115,6 +1115,44 @@ them by cell type, region and clock, and the cell, hold-buffer and SLVT
 shares with and without them, and the floorplan and scan check holds their
 count, spread and chains.
 
+Macro gate clocks
+~~~~~~~~~~~~~~~~~
+
+``rbu_a0`` keeps ``rbu_lp``'s register tree and gates, but not the way the
+gates take their clock. On ``rbu_lp`` each gate hangs on a leaf-level tree
+net, whose arrivals differ by up to 60 ps, and a trim picks the net, the
+gate size and a delay cell; eight pins stayed outside the 10 ps window after
+the tree. ``rbu_a0`` feeds every gate from a point of known arrival instead:
+
+- A gate tap stands beside each register tap that is nearest to some gate,
+  on the same input net, and drives gate drivers alone. Its output arrives
+  as a tap output does, whatever the register tap's load.
+- Each gate has a driver of its own on the line from its gate tap to the
+  gate. The driver's size and its place along that line set the gate's
+  clock arrival. The place is a continuous setting, where gate sizes and
+  tree nets were coarse steps.
+- A gate tap takes up to two delay buffers in front and a size between
+  BUFx2 and BUFx8, so that its gates' pins lie near the register mean.
+
+A gate's clock input must arrive about one gate delay (39 ps at SS, 20 ps
+at FF) ahead of the register mean. From the register taps' inputs that is
+some 95 ps at SS: one or two delay buffers, the gate tap and the driver,
+with little wire, so the path keeps the registers' ratio of SS to FF delay.
+
+The tree stage (``flow/cts_a0.tcl``) runs ``rbu_lp``'s and then takes each
+gate off its tree net, adds the gate taps and drivers, and measures every
+driver in place at each size and at several places, keeping the choice
+nearest the register mean at SS and FF within the tree's slew limit of
+45 ps. Global routing balances the register taps again and can put delay
+buffers in front of them, so each gate tap moves behind its register tap's
+new buffers. Gate taps and drivers then take new sizes, and a pin still
+more than 4 ps off takes new driver places, each legalized and routed again
+before it is measured. After detailed routing a pin outside the window may
+only change its gate tap's size and delay buffers and its driver's size.
+The gate taps, drivers and their nets are ``dont_touch`` and routed at
+double width and spacing. In run ``route-a0-window`` every macro pin lies
+within the window after the tree and on the final layout, at every corner.
+
 Metal revision 1 (``rbu_a1``)
 -----------------------------
 

@@ -787,3 +787,35 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,595
      - ``release_1_5.rst``
+   * - ``route-a0-first``
+     - ``rbu_a0``'s first layout on ``rbu_lp``'s stages, without spare
+       cells: 10 macro pins outside the window after the tree, 3 at the
+       first routed setup round, skew 70.5 ps there
+     - +6.4
+     - 0
+     - +10.3
+     -
+     - 0
+     -
+     - ``rbu_a0_clock.rst``
+   * - ``route-a0-drivers``
+     - gate taps and a driver per macro gate, one delay buffer a gate tap:
+       every pin within the window after the tree and on the final layout,
+       skew 53.5 ps
+     - +22.7
+     - 0
+     - +10.3
+     -
+     - 0
+     - 7,482
+     - ``rbu_a0_clock.rst``
+   * - ``route-a0-window``
+     - as ``route-a0-drivers`` with up to two delay buffers a gate tap:
+       pins from -7.4 to +5.6 ps on the final layout, skew 57.6 ps
+     - +8.0
+     - 0
+     - +9.9
+     -
+     - 0
+     - 7,486
+     - ``rbu_a0_clock.rst``
