@@ -57,6 +57,10 @@ eq: $(EQ_NETLIST)
 	    || (grep -E 'Verdict|run.sh' $(EQ_DIR)/run.log; exit 1)
 	grep -E 'Verdict' $(EQ_DIR)/run.log
 
+# Two gate netlists of the top against each other, registers free: $(EQ_NETLISTS) GOLDEN CANDIDATE FOLDER exits 0
+# only on a proof.
+EQ_NETLISTS = EQ_TOP=$(TOP) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck/run_netlists.sh
+
 # PRESENCE
 # CI stops here, not halfway through the flow, when the machine lacks a tool.
 .PHONY: tools-present
