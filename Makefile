@@ -126,7 +126,7 @@ quality: $(ECO_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage,mutants --out $(BUILD)/signoff-quality
 
 # An ECO level has no placement stage of its own: its early check reads the patched database before repair.
-EARLY_DEF := $(FLOW_BUILD)/$(if $(ECO),eco_patch,6_place).def
+EARLY_DEF := $(FLOW_BUILD)/$(if $(METAL_ECO),metal_eco_patch,$(if $(ECO),eco_patch,6_place)).def
 
 early: $(EARLY_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EARLY_DEF) --out $(BUILD)/signoff-early
@@ -138,8 +138,8 @@ model-tests:
 flow-eq: $(FLOW_BUILD)/final.odb
 	$(MAKE) eq EQ_NETLIST=$(FLOW_BUILD)/final.v EQ_DIR=$(BUILD)/eq-final EQ_HINTS=none
 
-ROUTE_STAGES := $(if $(ECO),eco_patch eco_hold eco_setup,$(if $(DERIVATIVE),8_2_route 8_3_hold_func 8_3_hold_shift 8_3_limits \
-	$(if $(filter fast,$(DERIVATIVE)),8_3_pads 8_3_pads_hold) 8_4_setup 8_4_eco,8_2_route 8_3_eco 8_4_eco))
+ROUTE_STAGES := $(if $(METAL_ECO),metal_eco_patch metal_eco_timing,$(if $(ECO),eco_patch eco_hold eco_setup,$(if $(DERIVATIVE),8_2_route 8_3_hold_func 8_3_hold_shift 8_3_limits \
+	$(if $(filter fast,$(DERIVATIVE)),8_3_pads 8_3_pads_hold) 8_4_setup 8_4_eco,8_2_route 8_3_eco 8_4_eco)))
 
 check-route: $(FLOW_BUILD)/9_final.rpt
 	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending --stages $(ROUTE_STAGES)

@@ -77,3 +77,101 @@ eco-check: $(FLOW_BUILD)/$(ECO_CHECK_STAGE).odb $(FLOW_BUILD)/$(ECO_CHECK_STAGE)
 		cat $(ECO_CHECK_DIR)/free$$free.rpt; \
 	done
 endif
+
+# METAL-ONLY ECO STAGES
+# A metal revision starts from its base level's final routed database, fill included, which the base level's own
+# flow builds. The mapping compares the netlist of the changed RTL with the base's final netlist and writes the
+# patch on spare cell types, and the base netlist with the patch applied must be proved equal to the reference
+# before the layout is touched. The patch stage connects the spares and routes the changed nets; the timing stage
+# reads the new paths on the flow's own extraction, mends misses with spare buffers and delay cells, and writes
+# the final database. The report, the GDS and the views are the flow's own stages.
+ifneq ($(METAL_ECO),)
+BASE_FLOW := $(BASE_BUILD)/flow
+ECO_SETTINGS := eco/$(ECO)/settings.tcl
+METAL_ECO_COMMON := flow/metal_eco_common.tcl $(FLOW_COMMON) $(ECO_SETTINGS)
+METAL_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+METAL_ECO_LIBERTY = $(wildcard $(foreach family,INVBUF SIMPLE AO OA,$(METAL_ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib.gz)) \
+	$(METAL_ECO_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64,$(METAL_ECO_PLATFORM)/lib/NLDM/$(macro).lib)
+METAL_ECO_SPARES = $(shell echo 'source $(FLOW_LEVEL_SETTINGS); puts "$$spare_prefix $$spare_group"' | tclsh)
+METAL_ECO_FROZEN_LAYERS := M8 M9 V7 V8
+export ECO_SETTINGS
+
+.PHONY: metal-eco-base metal-eco-map metal-eco-proof metal-eco-proof-bad metal-eco-record
+metal-eco-base:
+	$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) flow-final
+
+$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_FLOW)/final.v $(BASE_FLOW)/scan_chains.txt: metal-eco-base ;
+
+# MAPPING AND PROOF
+$(FLOW_BUILD)/metal_eco_patch.tcl $(FLOW_BUILD)/metal_eco_patched.v: $(call flow_stamp,metal_eco_map)
+	@mkdir -p $(FLOW_BUILD)
+	set -o pipefail; spares="$(METAL_ECO_SPARES)"; \
+	$(PYTHON) scripts/metal_eco_map.py $(FLOW_NETLIST) --base $(BASE_FLOW)/final.v --liberty $(METAL_ECO_LIBERTY) \
+		--spare-prefix $${spares%% *} --spare-group "$${spares#* }" --prefix $(ECO) \
+		--tcl $(FLOW_BUILD)/metal_eco_patch.tcl --netlist $(FLOW_BUILD)/metal_eco_patched.v \
+		--report $(FLOW_BUILD)/metal_eco_map.rpt > $(FLOW_BUILD)/metal_eco_map.log 2>&1 \
+		|| { tail -5 $(FLOW_BUILD)/metal_eco_map.log; exit 1; }
+	grep -E '^patch:' $(FLOW_BUILD)/metal_eco_map.rpt
+$(call flow_stamp,metal_eco_map): scripts/metal_eco_map.py scripts/eco_cones.py $(FLOW_NETLIST) $(BASE_FLOW)/final.v \
+	$(FLOW_LEVEL_SETTINGS)
+
+$(FLOW_BUILD)/metal_eco_proof.ok: $(FLOW_BUILD)/metal_eco_patched.v $(FLOW_NETLIST) tools/eqcheck/run_netlists.sh
+	rm -f $@
+	$(EQ_NETLISTS) $(FLOW_NETLIST) $(FLOW_BUILD)/metal_eco_patched.v $(FLOW_BUILD)/metal_eco_proof \
+		> $(FLOW_BUILD)/metal_eco_proof.log 2>&1 || { tail -3 $(FLOW_BUILD)/metal_eco_proof.log; exit 1; }
+	tail -1 $(FLOW_BUILD)/metal_eco_proof.log
+	sha256sum $(FLOW_NETLIST) $(FLOW_BUILD)/metal_eco_patched.v > $@
+
+metal-eco-map: $(FLOW_BUILD)/metal_eco_patch.tcl
+metal-eco-proof: $(FLOW_BUILD)/metal_eco_proof.ok
+
+# The proof must fail on the base netlist without the patch.
+metal-eco-proof-bad: $(BASE_FLOW)/final.v $(FLOW_NETLIST)
+	mkdir -p $(FLOW_BUILD)/bad
+	@if $(EQ_NETLISTS) $(FLOW_NETLIST) $(BASE_FLOW)/final.v $(FLOW_BUILD)/bad/metal_eco_proof \
+		> $(FLOW_BUILD)/bad/metal_eco_proof.log 2>&1; then \
+		echo "the proof passed the base netlist without the patch"; exit 1; \
+	else tail -1 $(FLOW_BUILD)/bad/metal_eco_proof.log; fi
+
+# LAYOUT STAGES
+$(FLOW_BUILD)/metal_eco_patch.odb: export METAL_ECO_START = $(BASE_FLOW)/final.odb
+$(FLOW_BUILD)/metal_eco_patch.odb: $(call flow_stamp,metal_eco_patch)
+	$(call flow_stage,flow/metal_eco.tcl,metal_eco_patch)
+$(call flow_stamp,metal_eco_patch): flow/metal_eco.tcl $(METAL_ECO_COMMON) $(FLOW_BUILD)/metal_eco_patch.tcl \
+	$(FLOW_BUILD)/metal_eco_proof.ok $(BASE_FLOW)/final.odb
+
+$(eval $(call extract_stage,metal_eco_patch))
+
+$(FLOW_BUILD)/final.odb: $(call flow_stamp,metal_eco_timing)
+	$(call flow_stage,flow/metal_eco_timing.tcl,metal_eco_timing)
+$(call flow_stamp,metal_eco_timing): flow/metal_eco_timing.tcl $(METAL_ECO_COMMON) flow/corners.tcl \
+	$(FLOW_BUILD)/metal_eco_patch.odb $(FLOW_BUILD)/metal_eco_patch.spef $(FLOW_SDC)
+
+# The chains are the base's: a spare flop that the revision uses stays where it is in its chain.
+$(FLOW_BUILD)/scan_chains.txt: $(BASE_FLOW)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# RECORD
+# The new paths read again on the final extraction, then the record: the patch, every connection changed, the
+# spares used with their places, the layers whose wires changed against the base DEF, and the new paths' timing.
+$(FLOW_BUILD)/metal_eco_paths.rpt: export METAL_ECO_FROM = final
+$(FLOW_BUILD)/metal_eco_paths.rpt: export METAL_ECO_READ_ONLY = 1
+$(FLOW_BUILD)/metal_eco_paths.rpt: export METAL_ECO_REPORT = metal_eco_paths
+$(FLOW_BUILD)/metal_eco_paths.rpt: $(call flow_stamp,metal_eco_paths)
+	$(call flow_stage,flow/metal_eco_timing.tcl,metal_eco_paths)
+$(call flow_stamp,metal_eco_paths): flow/metal_eco_timing.tcl $(METAL_ECO_COMMON) flow/corners.tcl \
+	$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_SDC)
+
+$(FLOW_BUILD)/metal_eco.rpt: scripts/metal_eco_record.py $(BASE_FLOW)/final.def $(FLOW_BUILD)/final.def \
+		$(FLOW_BUILD)/metal_eco_paths.rpt signoff/pending
+	$(PYTHON) scripts/metal_eco_record.py --base-def $(BASE_FLOW)/final.def --def $(FLOW_BUILD)/final.def \
+		--tech-lef $(METAL_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+		--map $(FLOW_BUILD)/metal_eco_map.rpt --patch $(FLOW_BUILD)/metal_eco_patch.rpt \
+		--timing $(FLOW_BUILD)/metal_eco_timing.rpt --paths $(FLOW_BUILD)/metal_eco_paths.rpt \
+		--pending signoff/pending --key $(LEVEL).metal_eco --output $@
+
+metal-eco-record: $(FLOW_BUILD)/metal_eco.rpt
+flow-final: $(FLOW_BUILD)/metal_eco.rpt $(FLOW_BUILD)/scan_chains.txt
+endif
