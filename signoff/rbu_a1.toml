@@ -10,6 +10,29 @@ synth = "build/rbu_a1/synth/rbu.v"
 def = "build/rbu_a1/$flow/final.def"
 gds = "build/rbu_a1/$flow/final.gds"
 
+# FROZEN
+# The metal revision starts from rbu_a0's final routed database, fill included, which rbu_a0's own flow rebuilds.
+# Only wires and vias below the supply layers may change: every cell of the base stays as and where it is, fill
+# too, and M8, M9 and the vias V7 and V8 keep every shape. The spares that the revision uses and the pins where it
+# cuts in change their connections, which base_layers allows. Sign-off's cells_added read 1 on run fn-a1-frozen
+# while the DEF's components equalled the base's one for one, so that figure has no goal here.
+[frozen]
+start = "build/rbu_a0/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # POWER
 # The goal of rbu_lp, whose sources the metal revision takes.
 [[goal]]
