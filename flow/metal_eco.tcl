@@ -40,11 +40,12 @@ read_spares
 global_route -start_incremental
 
 # PLACES
-# Each gate of the patch wants the middle of what it connects to: the
-# drivers of its base inputs, the cut-in pins that it feeds and the places
-# of the patch cells around it, in four rounds. A flop wants the place of
-# its input, beside the registers whose logic it joins, and its output runs
-# from there to its loads.
+# Each gate of the patch wants the place that is shortest to the spans of
+# its nets: a base net spans its pins, less the cut-in pins that leave it,
+# and a patch net its driver and its loads. On each axis that is the median
+# of the spans' ends, found in four rounds as the patch cells settle. A flop
+# wants the place of its input, beside the registers whose logic it joins,
+# and its output runs from there to its loads.
 set uses [dict create]
 foreach entry $patch_gates {
   lassign $entry index kind master inputs output
@@ -56,9 +57,11 @@ foreach entry $patch_flops {
   lassign $entry index key master clock data
   dict lappend uses $data [list flop $index]
 }
+set leaving [dict create]
 foreach entry $patch_cut_ins {
   lassign $entry name pin ref
   dict lappend uses $ref [list pin $name]
+  dict set leaving [list $name $pin] 1
 }
 
 set wanted [dict create]
@@ -66,36 +69,74 @@ proc place_of {item} {
   global wanted
   lassign $item kind name
   switch $kind {
-    net { return [net_place [base_net $name]] }
     pin { return [centre_of [base_inst $name]] }
     gate - flop {
       if {[dict exists $wanted $item]} {
         return [dict get $wanted $item]
       }
-      return {}
     }
   }
   return {}
 }
 
+# The places that a net joins, besides one of its own users
+proc span_of {ref user} {
+  global uses leaving
+  if {[lindex $ref 0] in {low high}} {
+    return {}
+  }
+  set places {}
+  if {[lindex $ref 0] eq "net"} {
+    set net [base_net [lindex $ref 1]]
+    foreach iterm [$net getITerms] {
+      if {![dict exists $leaving [list [plain [[$iterm getInst] getName]] [[$iterm getMTerm] getName]]]} {
+        lappend places [centre_of [$iterm getInst]]
+      }
+    }
+    lappend places [net_place $net]
+  } elseif {[lindex $ref 0] in {gate flop}} {
+    lappend places [place_of $ref]
+  }
+  if {[dict exists $uses $ref]} {
+    foreach other [dict get $uses $ref] {
+      if {$other ne $user} {
+        lappend places [place_of $other]
+      }
+    }
+  }
+  return [lsearch -all -inline -not -exact $places {}]
+}
+
+proc median {values} {
+  set values [lsort -integer $values]
+  set count [llength $values]
+  return [expr {([lindex $values [expr {($count - 1) / 2}]] + [lindex $values [expr {$count / 2}]]) / 2}]
+}
+
 for {set round 0} {$round < 4} {incr round} {
   foreach entry $patch_flops {
     lassign $entry index key master clock data
-    if {[place_of $data] ne {}} {
-      dict set wanted [list flop $index] [place_of $data]
+    set source [expr {[lindex $data 0] eq "net" ? [net_place [base_net [lindex $data 1]]] : [place_of $data]}]
+    if {$source ne {}} {
+      dict set wanted [list flop $index] $source
     }
   }
   foreach entry $patch_gates {
     lassign $entry index kind master inputs output
     set item [list gate $index]
-    set around [lmap input $inputs {place_of [lindex $input 1]}]
-    if {[dict exists $uses $item]} {
-      foreach user [dict get $uses $item] {
-        lappend around [place_of $user]
+    set ends_x {}
+    set ends_y {}
+    foreach span [concat [lmap input $inputs {span_of [lindex $input 1] $item}] [list [span_of $item {}]]] {
+      if {$span eq {}} {
+        continue
       }
+      set xs [lmap place $span {lindex $place 0}]
+      set ys [lmap place $span {lindex $place 1}]
+      lappend ends_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+      lappend ends_y [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]
     }
-    if {[middle $around] ne {}} {
-      dict set wanted $item [middle $around]
+    if {$ends_x ne {}} {
+      dict set wanted $item [list [median $ends_x] [median $ends_y]]
     }
   }
 }
