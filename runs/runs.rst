@@ -819,3 +819,25 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,486
      - ``rbu_a0_clock.rst``
+   * - ``a1-first``
+     - ``make flow-final LEVEL=rbu_a1`` on ``rbu_a0``'s final layout with
+       spares: 13 spare gates, a spare flop and a spare tie-high, the patch
+       proved equal to the reference netlist; two spare buffers on the new
+       flop's output; new paths +106.5 setup, +15.9 hold; no cell changed
+     - +18.0
+     - 0
+     - +12.1
+     -
+     - 0
+     -
+     - ``rbu_a1.rst``
+   * - ``fn-a1-frozen``
+     - sign-off's ``frozen``, ``equiv`` and ``rtl`` on ``a1-first``: all
+       pass, M8, M9, V7 and V8 unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rbu_a1.rst``
