@@ -112,6 +112,8 @@ help:
 	@echo "make check-spares-bad  the spare checks on faulty copies of the final layout, each of which must fail (rbu_a0)"
 	@echo "make eco-bench-released  the ECO's run reset on the released RTL, which must fail (ECO levels)"
 	@echo "make eco-check    one reading a session of an ECO stage, scan enable free and held (ECO levels)"
+	@echo "make metal-eco-proof  the metal revision's patched base netlist against its reference (rbu_a1)"
+	@echo "make metal-eco-record  the metal revision's record: connections, spares, changed layers, new paths (rbu_a1)"
 	@echo "make reset-sim-final  four-state reset simulation of the final netlist"
 	@echo "Each target builds the level that LEVEL names: rbu (the default, 8 lanes), rbu10 (10 lanes), the"
 	@echo "functional ECO eco1 on either (rbu_eco1, rbu10_eco1), the derivatives rbu_lp and rbu_fast, the base"

@@ -97,7 +97,7 @@ METAL_ECO_SPARES = $(shell echo 'source $(FLOW_LEVEL_SETTINGS); puts "$$spare_pr
 METAL_ECO_FROZEN_LAYERS := M8 M9 V7 V8
 export ECO_SETTINGS
 
-.PHONY: metal-eco-base metal-eco-map metal-eco-proof metal-eco-proof-bad metal-eco-record
+.PHONY: metal-eco-base metal-eco-map metal-eco-proof metal-eco-proof-bad metal-eco-record metal-eco-record-bad
 metal-eco-base:
 	$(MAKE) --no-print-directory LEVEL=$(BASE_LEVEL) flow-final
 
@@ -164,13 +164,28 @@ $(FLOW_BUILD)/metal_eco_paths.rpt: $(call flow_stamp,metal_eco_paths)
 $(call flow_stamp,metal_eco_paths): flow/metal_eco_timing.tcl $(METAL_ECO_COMMON) flow/corners.tcl \
 	$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_SDC)
 
+METAL_ECO_RECORD = $(PYTHON) scripts/metal_eco_record.py --base-def $(BASE_FLOW)/final.def \
+	--tech-lef $(METAL_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
+	--map $(FLOW_BUILD)/metal_eco_map.rpt --patch $(FLOW_BUILD)/metal_eco_patch.rpt \
+	--timing $(FLOW_BUILD)/metal_eco_timing.rpt --paths $(FLOW_BUILD)/metal_eco_paths.rpt \
+	--pending signoff/pending --key $(LEVEL).metal_eco
+
 $(FLOW_BUILD)/metal_eco.rpt: scripts/metal_eco_record.py $(BASE_FLOW)/final.def $(FLOW_BUILD)/final.def \
 		$(FLOW_BUILD)/metal_eco_paths.rpt signoff/pending
-	$(PYTHON) scripts/metal_eco_record.py --base-def $(BASE_FLOW)/final.def --def $(FLOW_BUILD)/final.def \
-		--tech-lef $(METAL_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef --frozen-layers $(METAL_ECO_FROZEN_LAYERS) \
-		--map $(FLOW_BUILD)/metal_eco_map.rpt --patch $(FLOW_BUILD)/metal_eco_patch.rpt \
-		--timing $(FLOW_BUILD)/metal_eco_timing.rpt --paths $(FLOW_BUILD)/metal_eco_paths.rpt \
-		--pending signoff/pending --key $(LEVEL).metal_eco --output $@
+	$(METAL_ECO_RECORD) --def $(FLOW_BUILD)/final.def --output $@
+
+# The record must fail on a copy of the final DEF with a spare cell moved by one site, and on one with an M8
+# supply stripe moved.
+metal-eco-record-bad: $(FLOW_BUILD)/metal_eco.rpt tests/cases/metal_eco_faults.py
+	mkdir -p $(FLOW_BUILD)/bad
+	@for fault in moved-cell moved-stripe; do \
+	  $(PYTHON) tests/cases/metal_eco_faults.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/bad/$$fault.def --fault $$fault \
+	    || exit 1; \
+	  if $(METAL_ECO_RECORD) --def $(FLOW_BUILD)/bad/$$fault.def --output $(FLOW_BUILD)/bad/$$fault.rpt \
+	      > $(FLOW_BUILD)/bad/$$fault.log; then \
+	    echo "metal_eco_record.py passed the fault $$fault"; exit 1; \
+	  else grep '^FAIL' $(FLOW_BUILD)/bad/$$fault.rpt; fi; \
+	done
 
 metal-eco-record: $(FLOW_BUILD)/metal_eco.rpt
 flow-final: $(FLOW_BUILD)/metal_eco.rpt $(FLOW_BUILD)/scan_chains.txt

@@ -120,7 +120,10 @@ The design's own figures are the base's: setup +18.0 ps at SS (base
 +17.8 ps) and hold +12.1 ps at FF in both modes.
 
 Wires changed on M1 to M7 and vias on V1 to V6. M8, M9, V7 and V8 keep
-every shape, as do both supply nets on every layer:
+every shape, as do both supply nets on every layer (346,524 shapes
+compared). The record fails on a copy of the final DEF with a spare moved
+by one site and on one with an M8 stripe moved (``make
+metal-eco-record-bad``):
 
 .. code-block:: text
 

@@ -79,7 +79,7 @@ def wiring(statements, via_layers):
         net = statement.split()[1]
         parts = ROUTING.split(statement)
         for part in parts[1:]:
-            part = re.split(r"\s\+\s*(?!SHAPE|MASK|STYLE)", part)[0]
+            part = re.split(r"\s\+(?!\s*(?:SHAPE|MASK|STYLE))", part)[0]
             for element in re.split(r"\s+NEW\s+", part):
                 element = " ".join(element.split())
                 if not element:
@@ -136,6 +136,7 @@ def main():
     lines.append("")
     lines.append("layer   shapes in base   added   removed   nets changed")
     changed_layers = []
+    supply_shapes = supply_changes = 0
     for kind in ("NETS", "SPECIALNETS"):
         before = wiring(base[kind], via_layers)
         after = wiring(final[kind], via_layers)
@@ -146,10 +147,14 @@ def main():
             if kind == "NETS" or plus or minus:
                 lines.append(f"{layer:<7} {sum(before[layer].values()):>14}   {sum(plus.values()):>5}   "
                              f"{sum(minus.values()):>7}   {len(nets):>12}" + ("  (supply nets)" if kind == "SPECIALNETS" else ""))
+            if kind == "SPECIALNETS":
+                supply_shapes += sum(before[layer].values())
+                supply_changes += sum(plus.values()) + sum(minus.values())
             if plus or minus:
                 changed_layers.append(layer)
                 if layer in args.frozen_layers or kind == "SPECIALNETS":
                     failures.append(f"{layer} changed on {len(nets)} {'supply ' if kind == 'SPECIALNETS' else ''}nets")
+    lines.append(f"supply nets: {supply_shapes} shapes of the base compared, {supply_changes} added or removed")
     for layer in args.frozen_layers:
         if layer not in changed_layers:
             lines.append(f"{layer} keeps every shape")
