@@ -63,10 +63,14 @@ registers, whose inverted output serves every lane.
    patch: 13 gates (AO22x1_ASAP7_75t_L 11, NAND2x1_ASAP7_75t_L 1, NOR2x1_ASAP7_75t_L 1), 1 flops, 1 ties, 9 cut-in pins
    ties u_ahb.g_revision[0].u_tie.g_low.u_cell, _64313__8811 -> spare TIEHIx1_ASAP7_75t_L (1): _64313_/A2, _64313_/A3
 
-The first mapping built ``inject_armed`` from one gate, which matched the
-reference on all 16,384 patterns. The exhaustive check of the pin over its
-28 variables found an assignment where it did not, which joined the
-patterns, and the second mapping gave two gates that pass both checks.
+With the patterns first seeded by a variable's name alone, the search
+built ``inject_armed`` from one gate, which matched the reference on all
+16,384 patterns. The exhaustive check of the pin over its 28 variables
+found an assignment where it did not, which joined the patterns, and the
+second round gave the two gates above. The patterns are now seeded by a
+variable's kind and name, so that a port and a register of one name never
+share them, and the first round gives the same two gates. Every changed
+pin is checked exhaustively (``inject_armed`` over 2^28 assignments).
 
 ``REVISION`` bit 0 is read at two pins of one gate. In the base, repair
 gave the second pin a tie-low of its own (``_64313__8811``), so the bit

@@ -4,7 +4,6 @@ import argparse
 import fnmatch
 import gzip
 import itertools
-import json
 import re
 import sys
 import time
@@ -342,11 +341,11 @@ class Patterns:
 
     def variable(self, key):
         if key not in self.cache:
-            generator = numpy.random.default_rng([self.seed, *key[1].encode()])
+            generator = numpy.random.default_rng([self.seed, *f"{key[0]} {key[1]}".encode()])
             bias = generator.choice([0.5, 0.5, 0.15, 0.85, 0.03, 0.97], size=(self.words, 1))
             bits = generator.random((self.words, 64)) < bias
             value = numpy.packbits(bits, axis=1, bitorder="little").view(numpy.uint64).reshape(self.words)
-            # Patterns that an exact check found are appended at the end, one per bit.
+            # Patterns that an exact check found take the last bits, one a bit.
             for index, assignment in enumerate(self.extra[-64 * 8:]):
                 word = self.words - 8 + index // 64
                 mask = numpy.uint64(1 << (index % 64))
@@ -420,11 +419,10 @@ class Search:
                 return (0, ("leaf", reference))
         if budget <= 0 or (lo, hi, budget) in self.failed or time.monotonic() > self.deadline:
             return None
-        best = None
         for cost in range(1, budget + 1):
-            best = self.solve_gate(lo, hi, cost)
-            if best is not None:
-                return best
+            found = self.solve_gate(lo, hi, cost)
+            if found is not None:
+                return found
         self.failed.add((lo, hi, budget))
         return None
 
@@ -848,7 +846,7 @@ def main():
             say(f"{key[0]}/{key[1]}: {found[0]} gates")
 
         # PATCHED NETLIST
-        patched = apply_patch(args, base, patch, masters)
+        apply_patch(args, patch)
         patched_design = Design(args.netlist, library, constants)
         patched_simulation = Simulation(patched_design, patterns)
         patched_targets = targets(patched_design)
@@ -875,7 +873,7 @@ def main():
                 unchecked.append((key, len(support)))
                 continue
             found = exhaustive_check(reference, reference_targets[key][2], patched_design,
-                                     patched_targets[key][2], sorted(support), constants)
+                                     patched_targets[key][2], sorted(support))
             if found is not None:
                 counterexamples.append((key, found))
             else:
@@ -897,7 +895,7 @@ def main():
         handle.write("\n".join(report) + "\n")
 
 
-def exhaustive_check(first, first_net, second, second_net, support, constants):
+def exhaustive_check(first, first_net, second, second_net, support):
     """A differing assignment of the support, or None where both nets agree on all of them."""
     size = len(support)
     inner = min(size, 24)
@@ -952,7 +950,7 @@ def verilog_name(name):
     return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else (name if name.startswith("\\") else "\\" + name) + " "
 
 
-def apply_patch(args, base, patch, masters):
+def apply_patch(args, patch):
     """Writes the base netlist with the patch: new cells stand for the spares that the layout stage will take."""
     with open(args.base) as handle:
         text = handle.read()
@@ -1000,7 +998,6 @@ def apply_patch(args, base, patch, masters):
     text = text[:end] + "\n".join(lines) + "\n" + text[end:]
     with open(args.netlist, "w") as handle:
         handle.write(text)
-    return text
 
 
 def tcl_word(value):
