@@ -1049,14 +1049,16 @@ wrapper ``rbu_tie`` (``TIEHIx1`` for a 1, ``TIELOx1`` for a 0). The AHB
 slave holds them as ``u_ahb.g_revision[N].u_tie``, and the read data
 multiplexer takes each bit from its tie's output net. Synthesis keeps
 instantiated cells, so the eight ties stand in the netlist under those
-names. A metal revision changes a bit by moving its load from the bit's tie
-to a spare tie of the opposite value.
+names. A metal revision changes a bit by moving its loads from the bit's tie
+to a spare tie of the opposite value. The flow's tie repair gives a tie with
+two loads a second cell, as it did for bit 0, so a bit can stand on more
+than one tie, and the revision then moves every load.
 
 Spare groups
 ~~~~~~~~~~~~
 
 A spare group is a fixed mix from which a small state machine or a bypass
-can be built:
+can be built. Its 14 LVT cells stand in one row, 6.7 um long:
 
 .. list-table::
    :header-rows: 1
@@ -1064,16 +1066,16 @@ can be built:
    * - Cells
      - Count
      - Use in a fix
-   * - ``NAND2xp5``, ``NOR2xp33``
+   * - ``NAND2x1``, ``NOR2x1``
      - 1 each
      - any gate, with the inverters
    * - ``INVx1``
      - 2
      - polarity, and with AO22 a 2:1 multiplexer
-   * - ``AOI22xp5``, ``OAI22xp5``, ``AO22x1``
+   * - ``AOI22x1``, ``OAI22x1``, ``AO22x1``
      - 1 each
      - and-or terms, and the multiplexer (the kit has no multiplexer cell)
-   * - ``XOR2xp5``
+   * - ``XOR2x1``
      - 1
      - compares and parity
    * - ``BUFx2``
@@ -1089,10 +1091,13 @@ can be built:
      - 2
      - state, with D tied low until used
 
-Every logic spare has its inputs tied to the group's tie-low cell and its
-output open, and is ``dont_touch``, so that no repair sizes or removes it.
-The spare flip-flops are scan flops. Their clock pins are connected to the
-net that the clock port drives before the tree is built, so each hangs on an
+The kit has its hold delay cells only in xp67 sizes, which the flow's
+``dont_use`` list bars. Hold repair lifts that bar for them, so the delay
+spare is one of them. Every logic spare has its inputs tied to the group's
+tie-low cell and its output open, and is ``dont_touch``, so that no repair
+sizes or removes it. The tie-high cell's output is open. The spare
+flip-flops are scan flops. Their clock pins are connected to the net that
+the clock port drives before the tree is built, so each hangs on an
 ungated branch of its clock's tree and counts in its skew and insertion like
 any register. The scan stitch puts them into the chains of their clock, so a
 later use needs no change to a tree or a chain, and the shift simulation
@@ -1104,16 +1109,48 @@ beside the AHB slave hold ``hclk`` flops on the ``hclk`` tree and in chain
 trees and a chain.
 
 The groups are inserted right after global placement, by ``rbu_a0``'s own
-stage (``flow/spares.tcl``), on a grid over the standard-cell area of the
-core, and stay where they are put. The grid is about twice as dense beside
-the logic that a fix most often touches: the core registers and the AHB
-slave, the sequencer, the resolve control and each lane's capture and log
-control, whose places the stage reads from the placed instances. The
-spares take about 2% of the standard-cell area. They serve no function until
-a fix uses them, so they are counted apart: ``make spare-report`` gives
-them by cell type, region and clock, and the cell, hold-buffer and SLVT
-shares with and without them, and the floorplan and scan check holds their
-count, spread and chains.
+stage (``flow/spares.tcl``), and locked where they are put, because nothing
+ties their logic to a place and the later legalizers would move them off
+the grid. The spares take 2% of the standard-cell area of the synthesized
+netlist with its scan flops, 6,685 um2, so at 1.808 um2 a group the stage
+plans 74 groups. It lays a square grid over the core and puts one group in
+each grid cell that has free rows, and two in a cell that holds at least 8
+registers of one control region. Those regions are the core registers
+(``u_regs``), the AHB slave (``u_ahb``), the sequencer, the resolve unit's
+control registers (all but its two 128-bit value registers), and each
+lane's capture and log control (the capture's control registers and the
+log's pointers, counts and flags). A bisection finds the pitch that gives
+the planned count.
+
+.. list-table:: Spare groups of ``rbu_a0`` (run ``a0-spares``)
+   :header-rows: 1
+
+   * - Region
+     - Groups
+   * - Core, away from the control regions
+     - 19
+   * - AHB slave (``hclk`` flops)
+     - 3
+   * - Core registers
+     - 4
+   * - Sequencer
+     - 3
+   * - Resolve control
+     - 4
+   * - Lanes 0 to 7, capture and log control
+     - 4, 5, 6, 6, 4, 6, 4, 5
+   * - All, on a 22.5 um grid
+     - 73 groups, 1,022 cells, 132.0 um2 (1.97%), 146 flops (140 on
+       ``clk``, 6 on ``hclk``)
+
+Every point of a row lies within 24.3 um of a group, and a grid cell of a
+control region holds 1.83 times the groups of another cell. The spares
+serve no function until a fix uses them, so they are counted apart: ``make
+spare-report`` gives them by cell type, region and clock, and the cell,
+hold-buffer and SLVT shares with and without them, and the floorplan and
+scan check holds their count, places, ties, chains, spread and density
+against the stage's list of groups (``make check-spares-bad`` shows each of
+those six checks failing on a layout with its own fault).
 
 Macro gate clocks
 ~~~~~~~~~~~~~~~~~
@@ -1199,15 +1236,28 @@ Metal-only change
 
 The RTL change is ``eco/a1/rtl.patch`` on ``rbu_a0``'s sources, with its
 bench patch ``eco/a1/tb.patch``. Synthesis of the patched RTL gives the
-reference netlist. The ECO stage compares the next-state function of every
-register of the reference with the base netlist, takes the logic that the
-base lacks, maps it onto the spare cell types and places each gate on the
-nearest free spare of its type. For this fix that is one ``clk`` spare
-flop beside the core registers for ``inject_withdraw`` (its inverted output
-serves every lane), the decode of a withdrawing write, one gate in front of
-the register's ``armed`` flop, and one gate in front of each lane's armed
-flop, plus spare buffers on the long net to the lanes where timing needs
-them. ``REVISION`` bit 0 moves from its tie-low cell to a spare tie-high.
+reference netlist. The mapping (``scripts/metal_eco_map.py``) compares it
+pin by pin with ``rbu_a0``'s final netlist, whose nets are the ones that the
+routed database holds, and builds what differs from the spare cell types,
+reusing base nets, the old input of each changed pin and earlier patch
+gates. Each changed pin is checked against the reference on random
+patterns and then over every assignment of its inputs, and a mismatch sends
+the mapping round again. The base netlist with the patch applied is proved
+equal to the reference before the layout is touched (``make
+metal-eco-proof``), and the unpatched base must fail that proof (``make
+metal-eco-proof-bad``). The patch stage places each gate on the nearest
+free spare of its master. For this fix that is:
+
+- one ``clk`` spare flop beside the core registers for ``inject_withdraw``,
+  whose inverted output serves every lane, behind three gates on the base's
+  address match, serve-and-write and reset nets,
+- two gates in front of the register's ``armed`` flop,
+- one AO22 in or beside each lane, in front of the lane's armed flop,
+- two spare buffers on the net from the new flop to the lanes, which the
+  timing stage adds where that net broke the slew limit,
+- one spare tie-high for ``REVISION`` bit 0. The flow's tie repair gave the
+  bit's second load a tie-low of its own, so the bit stands on two tie
+  cells in ``rbu_a0``, and both loads move.
 
 Only spare cells, the revision bit's load and the input pins where the fix
 cuts in (the D pins of the register's and each lane's armed flops, moved to
@@ -2173,3 +2223,77 @@ after ``rbu_lp``'s, beside the other two chains.
      - Their final DEFs must equal those of the release before (release
        1.3 for release 1.4, release 1.4 for release 1.5).
      - release run
+
+Base revision and metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rbu_a0`` runs every item of ``rbu_lp`` above, and ``rbu_a1`` every item
+of ``rbu_a0`` (``make TARGET LEVEL=rbu_a0``, ``LEVEL=rbu_a1``), and they
+show these of their own. ``make ci`` runs ``rbu_a0``'s chain and then
+``rbu_a1``'s beside the other three chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 46 14
+
+   * - Item
+     - Runs
+     - Check that fails
+     - Where
+   * - ``REVISION``
+     - bench ``registers`` of both levels
+     - 0x00C must read the design file's ``RBU_TB_REVISION`` (0xA0, 0xA1)
+       and keep it after two writes; every other level must still read 0
+       there as an unmapped address.
+     - CI, sign-off
+   * - Withdrawal of an armed fault
+     - bench ``ecc`` of ``rbu_a1``
+     - A fault withdrawn from a lane that accepts no record must reach no
+       record, move no ECC counter or status bit and leave ``armed`` at 0
+       with its fields. A withdrawal placed in each cycle from ``S-5`` to
+       ``S+3`` around the first record must give the interface's outcome,
+       and a new arm in each cycle from ``S2-4`` to ``S2+3`` must land on
+       exactly one record with ``armed`` at 1 until it does. A write with
+       bit 31 high while armed must change nothing.
+     - CI, sign-off
+   * - The released RTL cannot withdraw
+     - ``make eco-bench-released LEVEL=rbu_a1``
+     - ``rbu_a1``'s run ``ecc`` on ``rbu_a0``'s RTL must end in
+       ``BENCH FAIL``.
+     - CI
+   * - Reference model
+     - ``make model-tests``
+     - The model's withdrawal must give every row of the interface's table.
+     - CI
+   * - Spare groups
+     - ``make check-final``, ``check-spares-bad``, ``spare-report``
+     - The final layout must hold every planned group whole at its locked
+       place, logic spares tied with open outputs, every spare flop in a
+       chain of its own clock, every point of a row within 30 um of a group
+       and the control regions at 1.5 to 2.5 times the density; each of
+       these six checks must fail on a layout with its own fault.
+     - CI
+   * - Scan with the spare flops
+     - ``make scan-sim``
+     - Every chain, spare flops included, must shift its pattern through.
+     - CI
+   * - Macro clock window
+     - ``make measure``
+     - Every macro clock pin within 10 ps of the register mean at SS and
+       FF after the tree, and at every corner on the final layout.
+     - sign-off run
+   * - Metal-only change
+     - ``make metal-eco-proof``, ``metal-eco-proof-bad``,
+       ``metal-eco-record-bad``; sign-off ``frozen`` and ``equiv`` of
+       ``rbu_a1``
+     - The patched base netlist must be proved equal to the reference and
+       the unpatched one must fail; the record must fail on a spare moved by
+       one site and on a moved M8 stripe; sign-off must find no cell added,
+       moved, removed or resized, the base layers, ports, pins, pin order,
+       outline and clock tree kept against ``rbu_a0``'s final database,
+       and M8, M9, V7 and V8 unchanged.
+     - CI, sign-off
+   * - Same slot as ``rbu``
+     - sign-off ``rebuilt``
+     - The LEF and pin order of both levels must equal ``rbu``'s.
+     - sign-off
