@@ -132,6 +132,37 @@ Faster speed grade
   ``rbu_fast``'s global routing (91 on ``rbu_lp``). All have free tracks
   and detailed routing is clean, but the margin is thinner.
 
+Base revision and metal revision
+--------------------------------
+
+- The flow's tie repair gave the second load of ``REVISION`` bit 0 a
+  tie-low of its own, so that bit stands on two tie cells in ``rbu_a0``
+  where the specification plans one a bit. The metal revision moved both
+  loads. A later revision of another bit must find every tie of that bit,
+  as the mapping does by function, not by the wrapper's name.
+- The metal revision's routing changed wires on every layer from M1 to M7
+  and every via layer from V1 to V6, 13 masks for 13 spare gates, because
+  the router's incremental detailed route also moves the neighbours of the
+  47 nets that it routes again. A revision that must keep masks would hold
+  the untouched nets as special wires and route the changed ones alone.
+- Sign-off's ``frozen`` check gives ``cells_added`` as 1 on ``rbu_a1``
+  while both DEFs hold the same components and ``base_layers`` passes. We
+  have no explanation, so the configuration sets no goal on that figure.
+- Sign-off's ``rtl`` check of ``rbu_a1`` rests 176 of its 35,262 compare
+  points on random runs rather than a proof. ``equiv`` proves the final
+  netlist equal to the synthesized patched RTL.
+- Run ``ecc`` of ``rbu_a1`` places each withdrawal away from ``clk``
+  edges, so no write is served one cycle late for a missed synchronizer
+  stage, and no read can sample ``INJECT`` in the cycles between the
+  serve cycle and the end of the write on the bus.
+- The spare groups are locked in place, so each takes 6.7 um of a row that
+  the placer could otherwise use. Their delay cell is an ``HB1xp67``, of a
+  size that the flow bars outside hold repair.
+- Every flow stage runs at the threads of the level's settings (8, and 6
+  for ``rbu10``), which make's ``THREADS`` does not change. ``THREADS``
+  reaches synthesis, equivalence and sign-off only, so a flow run beside
+  others takes its 8 threads whatever the make command gives.
+
 Not shown by any run
 --------------------
 
