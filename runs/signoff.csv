@@ -53,6 +53,24 @@ rbu10_eco1,setup_slack_ns,0.006969
 rbu10_eco1,synth_cells,42377
 rbu10_eco1,timed_endpoints,58833
 rbu10_eco1,wire_length_um,914179
+rbu_a0,bench_capture_per_cycle,8
+rbu_a0,bench_cycles,18956
+rbu_a0,bench_restore_latency,5
+rbu_a0,bench_restore_per_cycle,8
+rbu_a0,bench_squash_latency,4
+rbu_a0,cell_area_um2,7627.19
+rbu_a0,core_area_um2,47579.2
+rbu_a0,die_area_um2,49527.8
+rbu_a0,excepted_endpoints,412
+rbu_a0,exceptions,9
+rbu_a0,hold_slack_ns,0.011892
+rbu_a0,max_delays_ns,12.709
+rbu_a0,period_ns,0.709
+rbu_a0,power_mw,249.827
+rbu_a0,setup_slack_ns,0.004146
+rbu_a0,synth_cells,36176
+rbu_a0,timed_endpoints,49825
+rbu_a0,wire_length_um,581325
 rbu_eco1,bench_capture_per_cycle,8
 rbu_eco1,bench_cycles,18956
 rbu_eco1,bench_restore_latency,5
