@@ -253,6 +253,55 @@ workload against the 286 mW goal (run ``signoff-fast-3``), as in release
 1's ``hclk`` start phase at 625 ps already keeps 10 ps from every ``clk``
 edge, so its activity did not change.
 
+Release 1.6: the base revision and its first metal revision
+-----------------------------------------------------------
+
+Release 1.6 adds ``rbu_a0``, the base revision with spare cells, and
+``rbu_a1``, its first metal revision, which adds the withdrawal of an armed
+fault. Both are ``rbu_lp`` (eight lanes, ``eco1``'s fix, gated macro
+clocks) laid out again, with ``rbu``'s outline, pins, pin order, routing
+layers, M8 and M9 mesh and supply feed. ``views/rbu_a0.lef``,
+``views/rbu_a1.lef`` and their pin order files are byte-equal to ``rbu``'s,
+so the pin tables and the feed below hold as they are. The chip takes each
+level's GDS, netlist and SPEF (``make flow-final flow-gds views
+LEVEL=rbu_a1``, in ``build/rbu_a1``) and its abstract views in ``views/``
+under its name. Their figures come from runs ``signoff-a0`` and
+``signoff-a1`` unless the text names another.
+
+A new tape-out takes ``rbu_a1``. Its base layers are ``rbu_a0``'s cell for
+cell and place for place, so a part made from its masks is base revision
+0xA with metal revision 1, and a later metal revision can be made on it
+with metal and via masks alone. ``rbu_a0`` is released as the base that
+those revisions start from; it lacks the withdrawal, as every level before
+it does. A chip already taped out with ``rbu_lp`` or an earlier level has
+no spare cells and cannot take a metal revision.
+
+Software reads ``REVISION`` at 0x00C: 0xA0 on ``rbu_a0``, 0xA1 on
+``rbu_a1``, and 0 on every other level, where the address is unmapped.
+Bits 7:4 give the base and bits 3:0 the metal revision. A part whose
+``REVISION`` reads 0xA1 withdraws an armed fault on a write to ``INJECT``
+with bit 31 low (the interface, section Withdrawal).
+
+What a metal revision changes in the views:
+
+- GDS: the metal and via layers that its routing touched, M1 to M7 and V1
+  to V6 for ``rbu_a1``. No cell, fill cell, M8 or M9 shape, or V7 or V8
+  via changes.
+- Netlist and SPEF: the connections of the spare cells that it uses and of
+  the pins where the fix cuts in. The cell list is the base's, spare cells
+  included.
+- Liberty: the arcs of ports whose paths run near the rerouted nets. Of
+  ``rbu_a1``'s arcs, 16 moved by 1 ps or more at some corner against ``rbu_a0``'s,
+  from -4.6 to +9.4 ps (``doc/view_changes_rbu_a1.rst``).
+- LEF, pin order and SDC: unchanged.
+
+What does not change from ``rbu_lp``: the ports and their budgets, the
+clocks and modes, the register map but ``REVISION``, the latencies and the
+throughput. The scan chains are 16 as before, but each is about nine
+flops longer with the spare flip-flops (688 or 689 flops on ``clk``, 89 on
+``hclk``), as ``doc/integration_tables_rbu_a0.rst`` lists. Sign-off reads
+249.8 mW at the workload on ``rbu_a0``, against 249.3 mW for ``rbu_lp``.
+
 Pins
 ----
 
