@@ -111,3 +111,24 @@ closed at +4.0 ps of setup at SS and +11.9 ps of hold at FF, with hold
 buffers at 5.75% of cell area (5.85% without the spares) and SLVT at 3.69%
 of cells (3.76%). The LEF and pin order written from it equal ``rbu``'s
 byte for byte.
+
+Sign-off
+--------
+
+``make signoff LEVEL=rbu_a0`` with ``--record`` on the base layout (run
+``signoff-a0``) gave SIGNOFF PASS. The project's own checks passed but for
+``integration-tables-check``, which found no committed tables, since
+they were written from this run's views afterwards and then passed.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 949 s
+   PASS  drc          3 of 3 items passed, 1075 s
+   PASS  mutants      2 of 2 items passed, 1092 s
+   SIGNOFF PASS rbu_a0: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Power at the workload is 249.8 mW against the 270 mW goal, the static
+drop 1.70% on the worst rail, setup +4.1 ps at SS and hold +11.9 ps at FF.
+Coverage is 100% of lines and branches, and mutants 30 of 30 and 20 of 20.
+The flow reads hold within 0.05 ps of sign-off over the 20 worst
+endpoints, and one setup endpoint 4.88 ps below sign-off, on the safe side.

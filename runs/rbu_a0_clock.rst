@@ -182,13 +182,20 @@ image macro 0 to ``image_out_data[101]``; the routed repairs closed it, and
 to the RTL with ``scan_en`` at 0) pass too. Attempts 2 and 3 were not
 needed.
 
+With the spare cells
+--------------------
+
+The runs above had no spare groups. Run ``a0-base`` (``rbu_a0.rst``) took
+the spare stage and attempt 1 together. Every pin stayed within the window
+after the tree (-2.3 to +2.7 ps at SS, -4.7 to +0.4 ps at FF) and on the
+final layout (-0.9 to +8.7 ps at SS, -3.9 to +5.3 ps at TT, -6.0 to +4.2
+ps at FF), with skew 45.2 ps at SS, insertion 315.2 ps and clock slew 56.9
+ps at TT, and sign-off passed on it (run ``signoff-a0``).
+
 Not run
 -------
 
-- The spare cell stage: these layouts have no spare groups. The window must
-  be read again once the stage is in the flow, since it moves cells near
-  the gates and taps.
-- Sign-off, and the clock report at TT after the tree.
+- The clock report at TT after the tree.
 - ``route-a0-first`` was not taken to its final layout, so its figures
   there are not measured. Its routed clock figures come from the clock
   report run on the database and extraction of its first routed setup

@@ -787,6 +787,37 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,595
      - ``release_1_5.rst``
+   * - ``a0-plain``
+     - ``rbu_a0``'s first layout, ``rbu_lp``'s stages with the global
+       placement stage of the released levels, no spare cells
+     - +3.3
+     - 0
+     - +10.3
+     -
+     - 0
+     -
+     - ``rbu_a0.rst``
+   * - ``signoff-a0-plain``
+     - sign-off of ``a0-plain`` before the bench read ``REVISION``: 24
+       checks pass, run ``registers`` fails on 0x00C, views and record not
+       committed
+     - +5.4 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     -
+     - 0
+     - 7,480
+     - ``rbu_a0.rst``
+   * - ``a0-spares``
+     - the spare stage: 73 groups, 132.0 um2 (1.97%), 146 spare flops in
+       the chains; macro window and clock slew still missed
+     - +17.8
+     - 0
+     - +12.1
+     - 93 edges, free tracks
+     - 0
+     -
+     - ``rbu_a0.rst``
    * - ``route-a0-first``
      - ``rbu_a0``'s first layout on ``rbu_lp``'s stages, without spare
        cells: 10 macro pins outside the window after the tree, 3 at the
@@ -819,6 +850,28 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,486
      - ``rbu_a0_clock.rst``
+   * - ``a0-base``
+     - spare stage and gate drivers together: every macro pin within the
+       window after the tree and on the final layout (-6.0 to +8.7 ps),
+       clock slew 56.9 ps at TT, hold buffers 5.75%
+     - +4.0
+     - 0
+     - +11.9
+     -
+     - 0
+     - 7,627
+     - ``rbu_a0.rst``
+   * - ``signoff-a0``
+     - ``make signoff LEVEL=rbu_a0`` with the record: SIGNOFF PASS,
+       249.8 mW, coverage 100%, mutants 30 of 30 and 20 of 20; the
+       integration tables were committed after it
+     - +4.1 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     -
+     - 0
+     - 7,627
+     - ``rbu_a0.rst``
    * - ``a1-first``
      - ``make flow-final LEVEL=rbu_a1`` on ``rbu_a0``'s final layout with
        spares: 13 spare gates, a spare flop and a spare tie-high, the patch
