@@ -148,8 +148,8 @@ Base revision and metal revision
 - Sign-off's ``frozen`` check gives ``cells_added`` as 1 on ``rbu_a1``
   while both DEFs hold the same components and ``base_layers`` passes. We
   have no explanation, so the configuration sets no goal on that figure.
-- Sign-off's ``rtl`` check of ``rbu_a1`` rests 176 of its 35,262 compare
-  points on random runs rather than a proof. ``equiv`` proves the final
+- Sign-off's ``rtl`` check of ``rbu_a1`` rests 181 of its 35,262 compare
+  points on random runs rather than a proof (run ``signoff-a1``). ``equiv`` proves the final
   netlist equal to the synthesized patched RTL.
 - Run ``ecc`` of ``rbu_a1`` places each withdrawal away from ``clk``
   edges, so no write is served one cycle late for a missed synchronizer

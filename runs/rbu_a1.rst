@@ -164,3 +164,28 @@ Open and unchecked
   same components one for one and ``base_layers`` passes.
 - The bench, netlist simulation, coverage, mutants and the other sign-off
   groups were not run on this layout, and its views are not released.
+
+Sign-off
+--------
+
+``make signoff LEVEL=rbu_a1`` with ``--record`` (run ``signoff-a1``) rebuilt
+the patch on ``rbu_a0``'s base layout of run ``a0-base``, gave SIGNOFF PASS
+and passed every check of the project's own. The patch was the same 13
+gates, spare flop and spare tie-high, with the same two spare buffers.
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 182 s
+   PASS  equiv        6 of 6 items passed, 547 s
+   PASS  rtl          7 of 7 items passed, 1028 s
+   PASS  mutants      2 of 2 items passed, 1151 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS rbu_a1: 30 passed; not applicable: antenna, levels, faults, record
+
+``frozen`` found no cell moved, removed or resized and 46 nets routed
+again, and kept the base layers, ports, pins, pin order, outline, clock
+tree, M8, M9, V7 and V8. Power at the workload is 249.8 mW, the static drop
+1.70%, setup +4.4 ps at SS and hold +11.9 ps at FF. Coverage is 100% of
+lines and branches, and mutants 30 of 30 and 20 of 20. ``rtl`` proved the
+final netlist against the patched RTL on all but 181 of its 35,262 compare
+points, which rest on 64 random runs of 20,000 cycles with no difference.

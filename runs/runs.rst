@@ -894,3 +894,14 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``rbu_a1.rst``
+   * - ``signoff-a1``
+     - ``make signoff LEVEL=rbu_a1`` with the record: SIGNOFF PASS,
+       ``frozen`` with no cell changed and 46 nets routed again, 249.8 mW,
+       coverage 100%, mutants 30 of 30 and 20 of 20
+     - +4.4 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     -
+     - 0
+     - 7,627
+     - ``rbu_a1.rst``

@@ -71,6 +71,24 @@ rbu_a0,setup_slack_ns,0.004146
 rbu_a0,synth_cells,36176
 rbu_a0,timed_endpoints,49825
 rbu_a0,wire_length_um,581325
+rbu_a1,bench_capture_per_cycle,8
+rbu_a1,bench_cycles,18956
+rbu_a1,bench_restore_latency,5
+rbu_a1,bench_restore_per_cycle,8
+rbu_a1,bench_squash_latency,4
+rbu_a1,cell_area_um2,7627.19
+rbu_a1,core_area_um2,47579.2
+rbu_a1,die_area_um2,49527.8
+rbu_a1,excepted_endpoints,416
+rbu_a1,exceptions,9
+rbu_a1,hold_slack_ns,0.011891
+rbu_a1,max_delays_ns,12.709
+rbu_a1,period_ns,0.709
+rbu_a1,power_mw,249.829
+rbu_a1,setup_slack_ns,0.004388
+rbu_a1,synth_cells,35959
+rbu_a1,timed_endpoints,49827
+rbu_a1,wire_length_um,582188
 rbu_eco1,bench_capture_per_cycle,8
 rbu_eco1,bench_cycles,18956
 rbu_eco1,bench_restore_latency,5
