@@ -578,10 +578,13 @@ the test or run that covers it.
        a cycle later through ``inject_withdraw``, so no lane stays armed.
        The specification says why the other design (the register ignoring
        a completion after an arming write) was not taken.
-     - bench run ``ecc`` of ``rbu_a1``: a withdrawal in each cycle
-       around the first record, and a new arm of the withdrawn lane in each
-       cycle around its first record after the withdrawal, landing on
-       exactly one record with ``armed`` at 1 until it does
+     - bench run ``ecc`` of ``rbu_a1``: a withdrawal in each cycle from
+       ``S-5`` to ``S+3`` around the first record, and a new arm of the
+       withdrawn lane in each cycle from ``S2-4`` to ``S2+3``, landing on
+       exactly one record with ``armed`` at 1 until it does; it fails on
+       ``rbu_a0``'s RTL (``make eco-bench-released``) and on four bench
+       copies with one table boundary moved by a cycle; sign-off's
+       ``bench`` and ``gatesim`` pass it (run ``signoff-a1``)
    * - A2
      - No spare flop was clocked by ``hclk``, so a fix on the bus side,
        like ``eco1``'s two ``hclk`` flops, would have to move a core flop to
@@ -590,8 +593,10 @@ the test or run that covers it.
      - serious
      - The groups beside the AHB slave hold ``hclk`` spare flops on the
        ``hclk`` tree and in chain 15.
-     - ``make spare-report`` (spare flops by clock), the floorplan and scan
-       check, and the scan shift simulation through every chain
+     - ``make spare-report``: 140 spare flops on ``clk`` and 6 on ``hclk``;
+       the floorplan and scan check finds each in a chain of its own clock,
+       chain 15 holding 89 ``hclk`` flops; the scan shift simulation passes
+       all 16 chains (run ``a0-base``)
    * - A3
      - A rule that only spare cells change their connections rules out
        every functional fix, because the changed registers' D pins (or a
@@ -599,14 +604,19 @@ the test or run that covers it.
      - lesser
      - The input pins where the fix cuts in may change too, each listed in
        the ECO's record.
-     - sign-off's ``frozen`` check with ``base_layers`` on ``rbu_a1``, and
-       the record's list of moved pins against the netlist difference
+     - sign-off's ``frozen`` check with ``base_layers`` on ``rbu_a1``: no
+       cell added, moved, removed or resized (run ``signoff-a1``); the
+       record lists the 9 cut-in pins (the D pins of ``inject_armed`` and of
+       the eight lanes' armed flops) and the two loads of ``REVISION`` bit
+       0, and the patched base netlist is proved equal to the reference
    * - A4
      - The spare mix named a multiplexer, which none of the kit's cell
        libraries has, so a stage asking for one would place nothing.
      - lesser
      - AO22 with an inverter serves as the multiplexer.
-     - ``make spare-report`` (spares by cell type)
+     - ``make spare-report``: 73 AO22 and 146 inverters among the 14
+       types, and the metal revision used 11 AO22 (run ``a0-base``,
+       ``signoff-a1``)
    * - A5
      - The means named for the 10 ps macro clock window repeat trims that
        ``rbu_lp``'s record shows failing (taps from earlier tree nets
@@ -616,5 +626,8 @@ the test or run that covers it.
      - The means is chosen from a reading of ``rbu_a0``'s first tree and
        differs from those, and three different attempts are made before
        the item may stay listed.
-     - the clock report after the tree and on the final layout of
-       ``rbu_a0``, with each attempt in its run record
+     - the clock report of ``rbu_a0``: the first attempt, a driver of its
+       own for each gate on a line from a gate tap beside its register
+       tap, put every pin within the window after the tree and on the
+       final layout (runs ``route-a0-window`` and ``a0-base``), so the
+       other two were not needed

@@ -1187,8 +1187,9 @@ more than 4 ps off takes new driver places, each legalized and routed again
 before it is measured. After detailed routing a pin outside the window may
 only change its gate tap's size and delay buffers and its driver's size.
 The gate taps, drivers and their nets are ``dont_touch`` and routed at
-double width and spacing. In run ``route-a0-window`` every macro pin lies
-within the window after the tree and on the final layout, at every corner.
+double width and spacing. In runs ``route-a0-window`` and ``a0-base``
+(with the spare cells) every macro pin lies within the window after the
+tree and on the final layout, at every corner.
 
 Metal revision 1 (``rbu_a1``)
 -----------------------------
