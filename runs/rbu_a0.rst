@@ -132,3 +132,8 @@ drop 1.70% on the worst rail, setup +4.1 ps at SS and hold +11.9 ps at FF.
 Coverage is 100% of lines and branches, and mutants 30 of 30 and 20 of 20.
 The flow reads hold within 0.05 ps of sign-off over the 20 worst
 endpoints, and one setup endpoint 4.88 ps below sign-off, on the safe side.
+
+The worst paths of each mode and corner are in ``worst_paths_rbu_a0.rst``
+(and ``rbu_a1``'s in ``worst_paths_rbu_a1.rst``). Setup is worst at
++4.1 ps at SS from ``image_out_ready`` into the replay data register, as
+on ``rbu_lp``, where the port fans out to the replay advance.
