@@ -135,5 +135,6 @@ endpoints, and one setup endpoint 4.88 ps below sign-off, on the safe side.
 
 The worst paths of each mode and corner are in ``worst_paths_rbu_a0.rst``
 (and ``rbu_a1``'s in ``worst_paths_rbu_a1.rst``). Setup is worst at
-+4.1 ps at SS from ``image_out_ready`` into the replay data register, as
-on ``rbu_lp``, where the port fans out to the replay advance.
++4.1 ps at SS from the input port ``image_out_ready`` into the replay
+data register, where ``rbu_lp``'s worst was a resolve port register at
++12.8 ps.
