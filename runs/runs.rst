@@ -905,3 +905,15 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,627
      - ``rbu_a1.rst``
+   * - ``release-1.6``
+     - ``make release LEVEL=rbu_a0`` and ``LEVEL=rbu_a1`` on a clean clone
+       of ``2e2836b``: SIGNOFF PASS at the release bars for both, power
+       249.8 mW against 270 mW; ``rbu``, ``rbu10``, ``rbu_lp`` and
+       ``rbu_fast`` byte-equal to release 1.5
+     - +4.1 / +4.4 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     -
+     - 0
+     - 7,627
+     - ``release_1_6.rst``
