@@ -59,7 +59,8 @@ eq: $(EQ_NETLIST)
 
 # Two gate netlists of the top against each other, registers free: $(EQ_NETLISTS) GOLDEN CANDIDATE FOLDER exits 0
 # only on a proof.
-EQ_NETLISTS = EQ_TOP=$(TOP) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) tools/eqcheck/run_netlists.sh
+EQ_NETLISTS_SCRIPT := tools/eqcheck/run_netlists.sh
+EQ_NETLISTS = EQ_TOP=$(TOP) EQ_THREADS=$(THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) $(EQ_NETLISTS_SCRIPT)
 
 # PRESENCE
 # CI stops here, not halfway through the flow, when the machine lacks a tool.
