@@ -120,7 +120,7 @@ $(FLOW_BUILD)/metal_eco_patch.tcl $(FLOW_BUILD)/metal_eco_patched.v: $(call flow
 $(call flow_stamp,metal_eco_map): scripts/metal_eco_map.py scripts/eco_cones.py $(FLOW_NETLIST) $(BASE_FLOW)/final.v \
 	$(FLOW_LEVEL_SETTINGS)
 
-$(FLOW_BUILD)/metal_eco_proof.ok: $(FLOW_BUILD)/metal_eco_patched.v $(FLOW_NETLIST) tools/eqcheck/run_netlists.sh
+$(FLOW_BUILD)/metal_eco_proof.ok: $(FLOW_BUILD)/metal_eco_patched.v $(FLOW_NETLIST) $(EQ_NETLISTS_SCRIPT)
 	rm -f $@
 	$(EQ_NETLISTS) $(FLOW_NETLIST) $(FLOW_BUILD)/metal_eco_patched.v $(FLOW_BUILD)/metal_eco_proof \
 		> $(FLOW_BUILD)/metal_eco_proof.log 2>&1 || { tail -3 $(FLOW_BUILD)/metal_eco_proof.log; exit 1; }
