@@ -121,3 +121,35 @@ Not run here, and why:
 - The other levels' sign-off was not repeated: their sources, layouts and
   views are unchanged.
 - No level has been timed flat inside a chip.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``87aa9d1`` beside a copy of the lock,
+with an empty ``HOME`` (run ``ci-a0``), passed in 30.3 minutes (1,820 s),
+against the 30-minute aim and the 45-minute bound. The four chains took
+these sums of their steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Steps (s)
+   * - ``rbu``, ``rbu_eco1``
+     - 1,575
+   * - ``rbu10``, ``rbu10_eco1``
+     - 1,654
+   * - ``rbu_lp``, ``rbu_fast``, then ``rbu10``'s coverage and mutants
+     - 1,754
+   * - ``rbu_a0``, ``rbu_a1``
+     - 1,565 (783 and 782)
+
+The longest steps of the new chain were ``rbu_a0``'s flow (280 s) and
+bench (147 s), and ``rbu_a1``'s bench (165 s), its run ``ecc`` on
+``rbu_a0``'s RTL (141 s), its early check (113 s) and its flow, from the
+mapping to the final database (112 s). The steps of the other chains grew
+by the load of the fourth: ``rbu_lp``'s flow took 268 s.
+
+The commits after ``2e2836b`` add records, generated documents, pictures,
+NumPy to ``.ci/run``'s installs and a make variable for the equivalence
+script; no source, script or setting of a layout changed.

@@ -917,3 +917,14 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,627
      - ``release_1_6.rst``
+   * - ``ci-a0``
+     - ``.ci/run`` on a clean clone of ``87aa9d1`` beside a copy of the lock,
+       with the fourth chain (``rbu_a0``, ``rbu_a1``): passes in 30.3
+       minutes, the longest chain 1,754 s of steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_6.rst``
