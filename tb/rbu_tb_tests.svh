@@ -3206,6 +3206,25 @@
     image_pause_beat = BEATS;
     tick(80);
     if (commit_abs < a + SPAN + 20) fail($sformatf("case 9: commit step %0d after the image completed", commit_abs));
+
+    // case 9 with a wait: the value of base + 190 comes after the commit step has stopped on it
+    catch_up();
+    quiesce();
+    resume_traffic();
+    checkpoint_now(a);
+    set_plan(a + SPAN - 2, PLAN_HOLD);
+    image_pause_beat = BEATS - 1;
+    while (!(image_state == IMAGE_BEATS && image_beat == BEATS - 1)) tick();
+    while (max_entered < a + SPAN + WINDOW - 4 && cycle < 200000) tick();
+    tick(40);
+    if (commit_abs != a + SPAN - 2) fail($sformatf("case 9: commit step %0d waits, the base is %0d", commit_abs, a));
+    release_value(a + SPAN - 2);
+    tick(40);
+    if (commit_abs != a + SPAN - 1)
+      fail($sformatf("case 9: commit step %0d after the value it waited for, the base is %0d", commit_abs, a));
+    image_pause_beat = BEATS;
+    tick(80);
+    if (commit_abs < a + SPAN + 20) fail($sformatf("case 9: commit step %0d after the image completed", commit_abs));
     steady_profile();
   endtask
 
