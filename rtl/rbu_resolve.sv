@@ -173,17 +173,11 @@ module rbu_resolve (
   logic [ENTRIES-1:0] received_next;
 
   // Commit stops 191 steps past the oldest live checkpoint, or every step compare would alias while
-  // the next image is incomplete or its freeing waits for resume. The hold is taken from the last
-  // cycle's commit step at 190, which keeps the subtraction off the update path.
+  // the next image is incomplete or its freeing waits for resume. The hold is judged on this cycle's
+  // step and base, so that a step waiting at 190 for its value still moves on to 191.
   logic commit_held;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      commit_held <= 1'b0;
-    end else begin
-      commit_held <= 8'(resolve_commit_step - base_step) >= 8'd190;
-    end
-  end
+  assign commit_held = 8'(resolve_commit_step - base_step) >= 8'd191;
 
   assign advance = received[resolve_commit_step[5:0]] && !commit_held;
 
