@@ -144,9 +144,10 @@ ROUTE_STAGES := $(if $(METAL_ECO),metal_eco_patch metal_eco_timing,$(if $(ECO),e
 	$(if $(filter fast,$(DERIVATIVE)),8_3_pads 8_3_pads_hold) 8_4_setup 8_4_eco,8_2_route 8_3_eco 8_4_eco)))
 
 check-route: $(FLOW_BUILD)/9_final.rpt
-	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending --stages $(ROUTE_STAGES)
+	$(PYTHON) scripts/check_route.py $(FLOW_BUILD) signoff/pending --stages $(ROUTE_STAGES) --level $(LEVEL)
 
-# The route check must fail on a copy of the final report with a fast-corner hold slack made negative.
+# The route check must fail on a copy of the final report with a fast-corner hold slack made negative, and on one
+# with the functional mode's fast hold slack at -5 ps under a pending row of -1.0 ps.
 check-route-bad: $(FLOW_BUILD)/9_final.rpt
 	mkdir -p $(FLOW_BUILD)/bad/route
 	cp $(FLOW_BUILD)/$(firstword $(ROUTE_STAGES))_drc.rpt $(FLOW_BUILD)/bad/route/
@@ -155,14 +156,24 @@ check-route-bad: $(FLOW_BUILD)/9_final.rpt
 		if [ -f $(FLOW_BUILD)/$${stage}_drc.rpt ]; then cp $(FLOW_BUILD)/$${stage}_drc.rpt $(FLOW_BUILD)/bad/route/; fi; \
 	done
 	sed -E 's/(fast setup [^,]*, hold )([0-9])/\1-\2/' $(FLOW_BUILD)/9_final.rpt > $(FLOW_BUILD)/bad/route/9_final.rpt
-	@if $(PYTHON) scripts/check_route.py $(FLOW_BUILD)/bad/route signoff/pending --stages $(ROUTE_STAGES) \
+	@if $(PYTHON) scripts/check_route.py $(FLOW_BUILD)/bad/route signoff/pending --stages $(ROUTE_STAGES) --level $(LEVEL) \
 		> $(FLOW_BUILD)/bad/route/check.log; then \
 		echo "check_route.py passed a negative hold slack"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/route/check.log; fi
+	sed -E 's/^(routed, func: .*fast setup [^,]*, hold )-?[0-9.]+/\1-5.0/' $(FLOW_BUILD)/9_final.rpt \
+		> $(FLOW_BUILD)/bad/route/9_final.rpt
+	grep -v '^$(LEVEL)\.route\.hold\.func\.fast ' signoff/pending > $(FLOW_BUILD)/bad/route/pending
+	printf '%s\n' '$(LEVEL).route.hold.func.fast [-1.0 ps]  the real report read -1.0 ps' >> $(FLOW_BUILD)/bad/route/pending
+	@if $(PYTHON) scripts/check_route.py $(FLOW_BUILD)/bad/route $(FLOW_BUILD)/bad/route/pending --stages $(ROUTE_STAGES) \
+		--level $(LEVEL) > $(FLOW_BUILD)/bad/route/check_listed.log \
+		|| ! grep -q "$(LEVEL).route.hold.func.fast -5.0 ps, below its row's -1.0 ps" $(FLOW_BUILD)/bad/route/check_listed.log; then \
+		echo "check_route.py passed a hold slack of -5 ps under a row of -1.0 ps"; exit 1; \
+	else grep FAIL $(FLOW_BUILD)/bad/route/check_listed.log; fi
 
 # FLOW AGAINST SIGN-OFF
 # The flow's slack at sign-off's 20 worst setup and hold endpoints of the main mode. The check must fail on a
-# copy of the flow's endpoints with the worst hold slack raised by 1 ps.
+# copy of the flow's endpoints with the worst hold slack raised by 1 ps, and on one with it raised by 20 ps under a
+# pending row of 0.60 ps in hold.
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 correlation: $(FLOW_BUILD)/9_final.rpt
@@ -178,6 +189,15 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 		> $(FLOW_BUILD)/bad/correlation.log; then \
 		echo "correlation.py passed a hold slack 1 ps off"; exit 1; \
 	else grep FAIL $(FLOW_BUILD)/bad/correlation.log; fi
+	awk -F'\t' -v OFS='\t' 'NR > 1 && $$1 == "hold" && !done { $$4 += 20; done = 1 } { print }' \
+		$(FLOW_BUILD)/9_final_endpoints.tsv > $(FLOW_BUILD)/bad/endpoints_far.tsv
+	printf '%s\n' '$(LEVEL).correlation [hold 0.60 ps]  the flow read hold 0.60 ps above sign-off' \
+		> $(FLOW_BUILD)/bad/correlation_pending
+	@if $(PYTHON) scripts/correlation.py $(FLOW_BUILD)/bad/endpoints_far.tsv $(SIGNOFF_OUT)/timing/func \
+		--pending $(FLOW_BUILD)/bad/correlation_pending --key $(LEVEL).correlation > $(FLOW_BUILD)/bad/correlation_far.log \
+		|| ! grep -q "over $(LEVEL).correlation's hold 0.60 ps" $(FLOW_BUILD)/bad/correlation_far.log; then \
+		echo "correlation.py passed a hold gap of 20 ps under a row of 0.60 ps"; exit 1; \
+	else grep FAIL $(FLOW_BUILD)/bad/correlation_far.log; fi
 
 # CONTINUOUS INTEGRATION
 # The checks that need no level run first. Four chains then run side by side, each into its own log: rbu and its

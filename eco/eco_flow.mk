@@ -178,8 +178,8 @@ $(FLOW_BUILD)/metal_eco.rpt: scripts/metal_eco_record.py $(BASE_FLOW)/final.def 
 		$(FLOW_BUILD)/metal_eco_paths.rpt signoff/pending
 	$(METAL_ECO_RECORD) --def $(FLOW_BUILD)/final.def --output $@
 
-# The record must fail on a copy of the final DEF with a spare cell moved by one site, and on one with an M8
-# supply stripe moved.
+# The record must fail on a copy of the final DEF with a spare cell moved by one site, on one with an M8 supply
+# stripe moved, and on a copy of the new paths' report with two misses added under a pending row of one miss.
 metal-eco-record-bad: $(FLOW_BUILD)/metal_eco.rpt tests/cases/metal_eco_faults.py
 	mkdir -p $(FLOW_BUILD)/bad
 	@for fault in moved-cell moved-stripe; do \
@@ -190,6 +190,17 @@ metal-eco-record-bad: $(FLOW_BUILD)/metal_eco.rpt tests/cases/metal_eco_faults.p
 	    echo "metal_eco_record.py passed the fault $$fault"; exit 1; \
 	  else grep '^FAIL' $(FLOW_BUILD)/bad/$$fault.rpt; fi; \
 	done
+	cp $(FLOW_BUILD)/metal_eco_paths.rpt $(FLOW_BUILD)/bad/more_misses_paths.rpt
+	printf '%s\n' 'miss: setup func bad_path_a -1.0 ps' 'miss: hold func bad_path_b -1.0 ps' \
+		>> $(FLOW_BUILD)/bad/more_misses_paths.rpt
+	grep -v '^$(LEVEL)\.metal_eco ' signoff/pending > $(FLOW_BUILD)/bad/more_misses_pending
+	printf '%s\n' '$(LEVEL).metal_eco [1 miss]  one new path missed' >> $(FLOW_BUILD)/bad/more_misses_pending
+	@if $(METAL_ECO_RECORD) --def $(FLOW_BUILD)/final.def --paths $(FLOW_BUILD)/bad/more_misses_paths.rpt \
+	    --pending $(FLOW_BUILD)/bad/more_misses_pending --output $(FLOW_BUILD)/bad/more_misses.rpt \
+	    > $(FLOW_BUILD)/bad/more_misses.log \
+	    || ! grep -q "over $(LEVEL).metal_eco's 1 miss" $(FLOW_BUILD)/bad/more_misses.rpt; then \
+	  echo "metal_eco_record.py passed two misses more than the paths report holds under a row of one miss"; exit 1; \
+	else grep '^FAIL' $(FLOW_BUILD)/bad/more_misses.rpt; fi
 
 metal-eco-record: $(FLOW_BUILD)/metal_eco.rpt
 flow-final: $(FLOW_BUILD)/metal_eco.rpt $(FLOW_BUILD)/scan_chains.txt

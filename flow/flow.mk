@@ -263,7 +263,8 @@ ifeq ($(ECO),)
 else
 	@echo "clock after the tree and routing: judged at $(BASE_LEVEL) whose tree this level keeps"
 endif
-	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING).final --clock-slew-max $(CLOCK_SLEW_MAX) \
+	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING).final \
+		--clock-slew-max $(CLOCK_SLEW_MAX) --slew-key $(LEVEL).clock.slew \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt
 	set -o pipefail; $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
@@ -271,8 +272,10 @@ endif
 
 # Each report must fail on a bad input: a copy of the slow table with one macro clock pin made 100 ps late,
 # another with one macro clock pin 15 ps after the register mean, another without one macro clock pin, a copy
-# of the typical table with one register clock pin at 75 ps of slew, a pending row for the macro window over a
-# copy whose macro pins all lie on the mean, and the final layout held to limits that it can't meet.
+# of the typical table with one register clock pin at 75 ps of slew, and the final layout held to limits that it
+# can't meet. Under a pending row the clock report must fail on: every macro pin 40 ps after the mean against a
+# figure of one pin at +12.4 ps, the slew copy against a figure of 64.7 ps, a figure at a corner whose macro pins
+# all lie on the mean, a figure over a copy whose macro pins all lie on the mean, and a row without figures.
 measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_func.tsv
 	awk -F'\t' -v OFS='\t' '$$1 == "macro" && !done { $$4 += 100; done = 1 } { print }' $< > $(MEASURE_DIR)/bad_late_macro.tsv
 	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def slow:func:$(MEASURE_DIR)/bad_late_macro.tsv > $(MEASURE_DIR)/bad_clock.log; then \
@@ -297,14 +300,52 @@ measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_fun
 	else grep FAIL $(MEASURE_DIR)/bad_slew.log; fi
 	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
 		$$1 == "macro" { $$4 = sum / count } { print }' $< $< > $(MEASURE_DIR)/bad_window_listed.tsv
-	printf '%s\n' '$(LEVEL).clock.macro_window  every macro pin of this copy lies on the mean' \
+	printf '%s\n' '$(LEVEL).clock.macro_window [slow 1 pin +12.4 ps]  every macro pin of this copy lies on the mean' \
 		> $(MEASURE_DIR)/bad_window_pending
 	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --macros-only \
 		--pending $(MEASURE_DIR)/bad_window_pending --key $(LEVEL).clock.macro_window \
 		slow:func:$(MEASURE_DIR)/bad_window_listed.tsv > $(MEASURE_DIR)/bad_window.log \
-		|| ! grep -q 'every macro pin lies within the window' $(MEASURE_DIR)/bad_window.log; then \
+		|| ! grep -q 'but at slow every pin lies within the macro window' $(MEASURE_DIR)/bad_window.log; then \
 		echo "clock_report.py passed a pending row under which nothing fails"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_window.log; fi
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
+		$$1 == "macro" { $$4 = sum / count + 40 } { print }' $< $< > $(MEASURE_DIR)/bad_window_far.tsv
+	printf '%s\n' '$(LEVEL).clock.macro_window [slow 1 pin +12.4 ps]  one macro pin of the real table lay outside' \
+		> $(MEASURE_DIR)/bad_far_pending
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --macros-only \
+		--pending $(MEASURE_DIR)/bad_far_pending --key $(LEVEL).clock.macro_window \
+		slow:func:$(MEASURE_DIR)/bad_window_far.tsv > $(MEASURE_DIR)/bad_far.log \
+		|| ! grep -q "over $(LEVEL).clock.macro_window's slow 1 pin +12.4 ps" $(MEASURE_DIR)/bad_far.log; then \
+		echo "clock_report.py passed every macro pin 40 ps late under a row of one pin at +12.4 ps"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_far.log; fi
+	printf '%s\n' '$(LEVEL).clock.slew [typical 64.7 ps]  one register clock pin of the real table lay over the limit' \
+		> $(MEASURE_DIR)/bad_slew_pending
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --clock-slew-max $(CLOCK_SLEW_MAX) \
+		--pending $(MEASURE_DIR)/bad_slew_pending --key $(LEVEL).clock.macro_window --slew-key $(LEVEL).clock.slew \
+		typical:func:$(MEASURE_DIR)/bad_clock_slew.tsv > $(MEASURE_DIR)/bad_slew_listed.log \
+		|| ! grep -q "over $(LEVEL).clock.slew's typical 64.7 ps" $(MEASURE_DIR)/bad_slew_listed.log; then \
+		echo "clock_report.py passed a clock pin at 75 ps of slew under a row of 64.7 ps"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_slew_listed.log; fi
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
+		$$1 == "macro" { $$4 = sum / count + (moved++ ? 0 : 15) } { print }' $< $< > $(MEASURE_DIR)/bad_window_one.tsv
+	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
+		$$1 == "macro" { $$4 = sum / count } { print }' $(word 2,$^) $(word 2,$^) > $(MEASURE_DIR)/bad_window_typical.tsv
+	printf '%s\n' '$(LEVEL).clock.macro_window [slow 1 pin +15.5 ps, typical 1 pin +12.0 ps]  no typical pin is outside' \
+		> $(MEASURE_DIR)/bad_stale_pending
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --macros-only \
+		--pending $(MEASURE_DIR)/bad_stale_pending --key $(LEVEL).clock.macro_window \
+		slow:func:$(MEASURE_DIR)/bad_window_one.tsv typical:func:$(MEASURE_DIR)/bad_window_typical.tsv \
+		> $(MEASURE_DIR)/bad_stale.log \
+		|| ! grep -q 'but at typical every pin lies within the macro window' $(MEASURE_DIR)/bad_stale.log; then \
+		echo "clock_report.py passed a figure at a corner where every macro pin lies within the window"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_stale.log; fi
+	printf '%s\n' '$(LEVEL).clock.macro_window  one macro pin of this copy lies outside' > $(MEASURE_DIR)/bad_bare_pending
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def --macros-only \
+		--pending $(MEASURE_DIR)/bad_bare_pending --key $(LEVEL).clock.macro_window \
+		slow:func:$(MEASURE_DIR)/bad_window_one.tsv > $(MEASURE_DIR)/bad_bare.log \
+		|| ! grep -q 'gives no figures' $(MEASURE_DIR)/bad_bare.log; then \
+		echo "clock_report.py passed a pending row without figures"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_bare.log; fi
 	@if $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
 		--hold-share-max 0.1 --slvt-share-max 0.1 \
 		> $(MEASURE_DIR)/bad_area.log; then \

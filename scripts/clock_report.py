@@ -6,8 +6,13 @@ import re
 import statistics
 import sys
 
+import pending_rows
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+CORNERS = ("slow", "typical", "fast")
+WINDOW_FIGURE = (("pin", 0), ("ps", 1))
+SLEW_FIGURE = (("ps", 1),)
 
 
 def liberty_latency(path, pins):
@@ -106,6 +111,29 @@ def clock_slew_limit(sdc_path):
     return None
 
 
+def held_to_row(key, row, misses, limit, worse):
+    """Each corner's misses as open items where the row's figure at that corner covers them, else as failures."""
+    open_items, failed = [], []
+    for corner, found in misses.items():
+        figure = (row or {}).get(corner)
+        lines = [miss[-1] for miss in found]
+        if not found:
+            if figure:
+                failed.append(f"{key} gives {figure.text}, but at {corner} every pin lies within {limit}")
+        elif row is None:
+            failed += lines
+        elif figure is None:
+            failed += [f"{line}; {key} gives no figure at {corner}" for line in lines]
+        elif worse(found, figure):
+            failed += [f"{line}; over {key}'s {figure.text}" for line in lines]
+        else:
+            open_items += [f"{line}; listed as {figure.text}" for line in lines]
+    for corner, figure in (row or {}).items():
+        if corner not in misses:
+            failed.append(f"{key} gives {figure.text}, but no {corner} table is judged against {limit}")
+    return open_items, failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", help="[STAGE:]CORNER:MODE:FILE, from clock_report.tcl")
@@ -121,19 +149,28 @@ def main():
                              "Liberty model marks as a clock")
     parser.add_argument("--macro-window", type=float, default=10.0,
                         help="ps, how far the plan lets a macro pin lie from the register mean")
-    parser.add_argument("--pending", help="signoff/pending, whose row KEY lists the macro window as an open item")
+    parser.add_argument("--pending", help="signoff/pending, whose row KEY may list the window's misses by corner")
     parser.add_argument("--key", default="clock.macro_window", help="the row of the pending list for the window")
     parser.add_argument("--clock-slew-max", type=float,
                         help="ps, a slew limit for every pin of the clock network, judged on the typical tables "
                              "where any are given and on every table otherwise")
+    parser.add_argument("--slew-key", help="the row of the pending list for the clock slew limit")
     args = parser.parse_args()
+    if args.slew_key and (args.clock_slew_max is None or not args.pending):
+        parser.error("--slew-key needs --clock-slew-max and --pending")
 
-    listed = False
+    window_row = slew_row = None
     if args.pending:
-        if not os.path.exists(args.pending):
-            parser.error(f"no pending list at {args.pending}")
-        listed = any(line.split()[:1] == [args.key] for line in open(args.pending))
-    open_items = []
+        try:
+            window_row = pending_rows.figures(args.pending, args.key, WINDOW_FIGURE, CORNERS)
+            if args.slew_key:
+                slew_row = pending_rows.figures(args.pending, args.slew_key, SLEW_FIGURE, CORNERS)
+        except pending_rows.RowError as error:
+            print(f"FAIL {error}")
+            print("clock report: FAIL")
+            return 1
+    window_misses = {}
+    slew_misses = {}
 
     slew_limit = clock_slew_limit(args.sdc)
     design_pins = design_macro_clock_pins(args.def_file, args.platform)
@@ -191,10 +228,12 @@ def main():
                           f"from {os.path.basename(args.def_file)}; "
                           + "; ".join(f"{label}: {', '.join(pins[:3])}" for label, pins in found.items() if pins))
         outside = [o for o in offsets if abs(o[0]) > args.macro_window]
+        window_misses.setdefault(corner, [])
         if outside:
-            (open_items if listed else failed).append(f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
-                          f"{args.macro_window:g} ps from the register mean, the farthest {worst_offset[1]} at "
-                          f"{worst_offset[0]:+.1f} ps")
+            line = (f"{stage} {corner} {mode}: {len(outside)} of {len(offsets)} macro pins lie over "
+                    f"{args.macro_window:g} ps from the register mean, the farthest {worst_offset[1]} at "
+                    f"{worst_offset[0]:+.1f} ps")
+            window_misses[corner].append((len(outside), worst_offset[0], line))
         if args.macros_only:
             continue
         if skew > args.skew_max:
@@ -209,10 +248,12 @@ def main():
                               f"{max(over, key=lambda r: float(r['slew_ps']))['pin']}")
         if args.clock_slew_max is not None and corner in slew_corners:
             over = [r for r in rows if float(r["slew_ps"]) > args.clock_slew_max]
+            slew_misses.setdefault(corner, [])
             if over:
                 worst = max(over, key=lambda r: float(r["slew_ps"]))
-                failed.append(f"{corner} {mode}: {len(over)} of {len(rows)} clock network pins over {args.clock_slew_max:g} ps "
-                              f"of slew, worst {float(worst['slew_ps']):.1f} ps at {worst['pin']}")
+                line = (f"{corner} {mode}: {len(over)} of {len(rows)} clock network pins over {args.clock_slew_max:g} ps "
+                        f"of slew, worst {float(worst['slew_ps']):.1f} ps at {worst['pin']}")
+                slew_misses[corner].append((float(worst["slew_ps"]), line))
 
     models = ", ".join(f"{m}/{p} {v:g} ps" for (m, p), v in sorted(latencies.items()))
     print(f"macro clock latency from Liberty: {models}")
@@ -224,10 +265,21 @@ def main():
               f"{' and '.join(slew_corners)}")
     elif slew_limit is None:
         print("clock slew: no limit given and the SDC sets none on clock paths, so the slews above are not judged")
-    for line in open_items:
-        print(f"PENDING {args.key}: {line}")
-    if listed and not open_items:
-        failed.append(f"{args.key} is listed in {args.pending}, but every macro pin lies within the window")
+
+    # OPEN ITEMS
+    # A corner's misses stand open while its row's figure covers the worst of them over the modes.
+    window_open, window_failed = held_to_row(
+        args.key, window_row, window_misses, "the macro window",
+        lambda found, figure: pending_rows.over(max(count for count, _, _ in found), figure.values[0], 0)
+        or pending_rows.over(max(abs(offset) for _, offset, _ in found), abs(figure.values[1]), 1))
+    slew_open, slew_failed = held_to_row(
+        args.slew_key, slew_row, slew_misses, "the clock slew limit",
+        lambda found, figure: pending_rows.over(max(slew for slew, _ in found), figure.values[0], 1))
+    open_items = [(args.key, line) for line in window_open] + [(args.slew_key, line) for line in slew_open]
+    failed += window_failed + slew_failed
+
+    for key, line in open_items:
+        print(f"PENDING {key}: {line}")
     for line in failed:
         print(f"FAIL {line}")
     print("clock report: " + ("FAIL" if failed else "pass"))

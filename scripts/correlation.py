@@ -9,6 +9,8 @@ import csv
 import os
 import sys
 
+import pending_rows
+
 
 def signoff_slacks(path, kind):
     """Endpoint slacks in ps of one kind (max or min) from sign-off's timing facts."""
@@ -46,17 +48,21 @@ def main():
     parser.add_argument("--paths", type=int, default=20)
     parser.add_argument("--setup-ps", type=float, default=2.0)
     parser.add_argument("--hold-ps", type=float, default=0.5)
-    parser.add_argument("--pending", help="signoff/pending, whose row KEY lists a flow reading above sign-off as open")
+    parser.add_argument("--pending", help="signoff/pending, whose row KEY may list the largest gap above sign-off")
     parser.add_argument("--key", default="correlation", help="the row of the pending list")
     args = parser.parse_args()
-    listed = False
+    row = None
     if args.pending:
-        if not os.path.exists(args.pending):
-            parser.error(f"no pending list at {args.pending}")
-        listed = any(line.split()[:1] == [args.key] for line in open(args.pending))
+        try:
+            row = pending_rows.figures(args.pending, args.key, (("ps", 2),), ("setup", "hold"))
+        except pending_rows.RowError as error:
+            print(f"FAIL {error}")
+            print("correlation: FAIL")
+            return 1
 
     failed = []
     missed = []
+    above = {}
     for check, corner, kind, limit in (("setup", "SS", "max", args.setup_ps), ("hold", "FF", "min", args.hold_ps)):
         reference = signoff_slacks(os.path.join(args.signoff, corner, "sta.tsv"), kind)
         flow = flow_slacks(args.endpoints, check)
@@ -73,7 +79,8 @@ def main():
             gaps.append(abs(gap))
             print(f"  {slack:9.2f} {flow[endpoint]:9.2f} {gap:+15.2f}  {endpoint}")
             if gap > limit:
-                failed.append(f"{check}: the flow reads {endpoint} {gap:+.2f} ps above sign-off, over {limit:g} ps")
+                above.setdefault(check, []).append(
+                    (gap, f"{check}: the flow reads {endpoint} {gap:+.2f} ps above sign-off, over {limit:g} ps"))
             elif gap < -limit:
                 missed.append(f"{check}: the flow reads {endpoint} {gap:+.2f} ps below sign-off, over {limit:g} ps")
         if gaps:
@@ -81,13 +88,25 @@ def main():
             print(f"  {within} of {len(worst)} within {limit:g} ps, largest gap {max(gaps):.2f} ps")
     for line in missed:
         print(f"MISS {line}")
-    above = [line for line in failed if "above sign-off" in line]
-    if listed:
-        for line in above:
-            print(f"PENDING {args.key}: {line}")
-        failed = [line for line in failed if line not in above]
-        if not above:
-            failed.append(f"{args.key} is listed in {args.pending}, but the flow reads no endpoint above sign-off")
+
+    # OPEN ITEMS
+    # A check's readings above sign-off stand open while its row's figure covers the largest gap.
+    for check, found in above.items():
+        figure = (row or {}).get(check)
+        lines = [line for _, line in found]
+        if row is None:
+            failed += lines
+        elif figure is None:
+            failed += [f"{line}; {args.key} gives no figure for {check}" for line in lines]
+        elif pending_rows.over(max(gap for gap, _ in found), figure.values[0], 2):
+            failed += [f"{line}; over {args.key}'s {figure.text}" for line in lines]
+        else:
+            for line in lines:
+                print(f"PENDING {args.key}: {line}; listed as {figure.text}")
+    for check, figure in (row or {}).items():
+        if check not in above:
+            failed.append(f"{args.key} gives {figure.text}, but the flow reads no {check} endpoint above sign-off "
+                          f"beyond the limit")
     for line in failed:
         print(f"FAIL {line}")
     verdict = "FAIL" if failed else "pass"

@@ -5,6 +5,8 @@ import collections
 import re
 import sys
 
+import pending_rows
+
 ROUTING = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s+")
 
 
@@ -106,7 +108,7 @@ def main():
     parser.add_argument("--patch", required=True, help="the patch stage's report")
     parser.add_argument("--timing", required=True, help="the timing stage's report")
     parser.add_argument("--paths", required=True, help="the new paths read on the final extraction")
-    parser.add_argument("--pending", help="signoff/pending, whose row KEY may list misses of the new paths")
+    parser.add_argument("--pending", help="signoff/pending, whose row KEY may list the misses of the new paths")
     parser.add_argument("--key", help="the pending row of this revision's misses")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -182,18 +184,22 @@ def main():
         misses = [line for line in open(args.paths) if line.startswith("miss:")]
     except OSError:
         misses = []
-    listed = False
+    row = None
     if args.pending and args.key:
-        for line in open(args.pending):
-            words = line.split()
-            listed = listed or (bool(words) and words[0] == args.key)
+        try:
+            row = pending_rows.figures(args.pending, args.key, (("miss", 0),))
+        except pending_rows.RowError as error:
+            failures.append(str(error))
+    figure = row[None] if row else None
     lines.append("")
-    if misses and not listed:
-        failures.append(f"{len(misses)} misses on the new paths, and signoff/pending lists no {args.key}")
+    if misses and not figure:
+        failures.append(f"{len(misses)} misses on the new paths, and signoff/pending gives no figure for {args.key}")
+    elif misses and pending_rows.over(len(misses), figure.values[0], 0):
+        failures.append(f"{len(misses)} misses on the new paths, over {args.key}'s {figure.text}")
     elif misses:
-        lines.append(f"{len(misses)} misses on the new paths, listed in signoff/pending as {args.key}")
-    elif listed:
-        failures.append(f"signoff/pending lists {args.key}, but no new path misses")
+        lines.append(f"PENDING {args.key}: {len(misses)} misses on the new paths; listed as {figure.text}")
+    elif figure:
+        failures.append(f"signoff/pending lists {args.key} with {figure.text}, but no new path misses")
     else:
         lines.append("every new path meets its targets on the final extraction")
 
