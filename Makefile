@@ -212,7 +212,7 @@ CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes status-l
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq $(if $(filter rbu10,$(LEVEL)),log-rules log-rules-bad)
 CI_ECO_STEPS = eco-src function bench $(if $(filter rbu_eco1,$(LEVEL)),bench-periods) eco-bench-released synth \
-	flow-final check-route scan-sim reset-sim reset-sim-final flow-eq
+	flow-final check-final check-route scan-sim reset-sim reset-sim-final early flow-eq
 CI_DERIVATIVE_STEPS = eco-src function bench synth reset-sim flow-final check-final check-route check-route-bad scan-sim \
 	early flow-eq $(if $(wildcard $(DERIVATIVE)/bench_misses.tsv),bench-misses-bad) \
 	$(if $(filter fast,$(DERIVATIVE)),fast-sdc-check fast-sdc-bad) $(if $(filter a0,$(DERIVATIVE)),$(CI_SPARE_STEPS))

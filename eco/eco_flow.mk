@@ -98,7 +98,7 @@ METAL_ECO_FROZEN_LAYERS := M8 M9 V7 V8
 export ECO_SETTINGS
 
 # What CI runs of the metal revision's flow, after its sources, bench and synthesis.
-CI_METAL_FLOW_STEPS := flow-final metal-eco-proof-bad metal-eco-record-bad check-route scan-sim reset-sim-final early \
+CI_METAL_FLOW_STEPS := flow-final metal-eco-proof-bad metal-eco-record-bad check-final check-route scan-sim reset-sim-final early \
 	flow-eq
 
 .PHONY: metal-eco-base metal-eco-map metal-eco-proof metal-eco-proof-bad metal-eco-record metal-eco-record-bad
