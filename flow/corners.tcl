@@ -42,6 +42,12 @@ proc read_mode {mode {scan_enable_free 0}} {
   set ::SCAN_EN_FREE $scan_enable_free
   set ::clock_tree_built 1
   read_constraints
+  # A reading with the enable held leaves its case on the port through a
+  # later read of the constraints, and would hide the scan-enable tree's
+  # slews from a free reading.
+  if {$scan_enable_free} {
+    unset_case_analysis [get_ports scan_en]
+  }
   set_wire_rc -clock -layer $clock_wire_layer
   set_propagated_clock [all_clocks]
 }

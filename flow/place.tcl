@@ -140,6 +140,16 @@ if {$rebuffered} {
   detailed_placement
 }
 
+# Later repairs may take a port's buffer out again, so each input port's net
+# is kept from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_ports
+      && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
+}
+
 improve_placement
 check_placement
 
