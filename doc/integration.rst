@@ -604,7 +604,9 @@ At power-up both resets are asserted together and held for at least 4
 cycles of each clock with both clocks running, then released in either
 order. Either reset may also be asserted alone at any time, mid-traffic
 included. While ``scan_en`` is high both synchronizers hold their resets
-inactive, so neither reset acts in shift mode.
+inactive, so neither reset acts in shift mode. The functional state after
+shift mode is undefined until both resets have been applied with
+``scan_en`` low.
 
 .. list-table:: Each reset alone
    :header-rows: 1

@@ -229,8 +229,10 @@ presented only from the next cycle on. Each lane's mark for the slot is its
 log position after that cycle's acceptances, so the records logged after
 the mark are exactly the records of steps ``X`` and later.
 
-``image_in_ready`` before a beat 0 is low while 16 slots are live, during a
-rollback (squash cycle through resume cycle) and in reset. Once beat 0 has
+``image_in_ready`` before a beat 0 is low only while 16 slots are live,
+during a rollback (squash cycle through resume cycle), and while the core is
+in reset and in the cycle after the core reset ends. With 16 slots live it
+rises two cycles after a freeing takes effect. Once beat 0 has
 been accepted, ``image_in_ready`` stays high through beat 15, unless a
 rollback begins. From the squash cycle on it is low, the partial image is
 abandoned and its slot is freed, and the next beat accepted after resume is
@@ -254,8 +256,14 @@ step per cycle, past each step whose value has been received. It stops at
 so that no tag can alias while the next image is incomplete or its freeing
 waits for resume. A value counts as received whatever its outcome (match,
 mismatch or no prediction), and it stays received through a rollback.
-``resolve_commit_step`` passes step ``S`` three cycles after the value for
-``S`` is accepted at the earliest.
+``resolve_commit_step`` shows the step after ``S`` from the cycle after it
+first shows ``S``, or from the third cycle after the value for ``S`` is
+accepted if that is later. For a step held at the limit, the next step
+shows from the second cycle after the freeing takes effect, if that is
+later still. A transfer is judged against the 64-step window that starts
+at the ``resolve_commit_step`` shown in the cycle after the transfer is
+accepted, or at the first image's step for a transfer in that image's
+beat-0 cycle.
 
 A value for step ``S`` is compared with the prediction for ``S``:
 
@@ -272,15 +280,23 @@ error.
 
 The oldest live checkpoint is freed when the next live checkpoint is
 complete and ``resolve_commit_step`` has reached that checkpoint's step.
-The freeing takes effect 2 to 4 cycles after that condition holds, and at
-most one slot is freed every 4 cycles. The live-slot count of the
-``COMMIT`` register shows a free one cycle after it takes effect.
-Each lane's log releases the records before that checkpoint's mark two
-cycles after the freeing takes effect, so a full log's ``capture_ready``
-rises three cycles after the freeing takes effect.
-No checkpoint is freed from the cycle in which a rollback target is chosen
-up to the cycle before ``resolve_resume``; a free can take effect in the
-resume cycle.
+The condition holds from the first cycle in which ``resolve_commit_step``
+shows that step or a later one, once the checkpoint's 16th beat was
+accepted in an earlier cycle. The freeing takes effect in the second cycle
+after that, or in the first later cycle that none of these rules bars:
+
+- no freeing in the three cycles after another freeing,
+- no freeing in the third and fourth cycles after a beat 0 is accepted,
+- no freeing from the cycle before a ``resolve_squash`` up to the cycle
+  before ``resolve_resume``.
+
+A freeing that a rollback held back therefore takes effect in the resume
+cycle, or in the second cycle after its condition if that is later, unless
+a mismatch decided in the resume cycle starts another rollback. The
+live-slot count of the ``COMMIT`` register shows a free one cycle after it
+takes effect. Each lane's log releases the records before that checkpoint's
+mark two cycles after the freeing takes effect, so a full log's
+``capture_ready`` rises three cycles after the freeing takes effect.
 
 Rollback
 --------
@@ -336,10 +352,12 @@ When every lane's last restore record has been accepted, the unit replays
 the target image on ``image_out``, 16 beats in order, each with the
 target's step on ``image_out_step``. ``image_out_valid`` rises six cycles
 after the last restore record is accepted, or seven cycles after the squash
-cycle when no lane has a record to restore. ``resolve_resume`` is high for one
-cycle, two cycles after the 16th beat has been accepted. From the cycle after
-``resolve_resume``, ``capture_ready`` and ``image_in_ready`` follow the
-rules of normal operation again.
+cycle when no lane has a record to restore. Each beat after the first is
+presented in the cycle after the one before it is accepted.
+``resolve_resume`` is high for one cycle, two cycles after the 16th beat
+has been accepted. From the cycle after ``resolve_resume``,
+``capture_ready`` and ``image_in_ready`` follow the rules of normal
+operation again.
 
 Second mismatch during a rollback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,9 +382,11 @@ target retargets the rollback:
   accepted or seven cycles after the new squash cycle, whichever is later.
 
 A beat that is on ``image_out`` when the new squash is presented stays
-there until accepted, so the cluster tells the images apart by
-``image_out_step`` and uses only beats whose step equals the last
-``resolve_squash_step``, counting a squash presented in the same cycle. ``resolve_resume`` follows only the last image.
+there until accepted, and a beat of the old image can first appear in the
+cycle of the new squash, but in no later cycle. The cluster therefore tells
+the images apart by ``image_out_step`` and uses only beats whose step
+equals the last ``resolve_squash_step``, counting a squash presented in the
+same cycle. ``resolve_resume`` follows only the last image.
 Retargets can repeat. A mismatch that is decided in the resume cycle starts
 a new rollback, so ``resolve_squash`` can follow ``resolve_resume`` in the
 next cycle. The latency limits apply to uncontended rollbacks
@@ -383,10 +403,10 @@ Rules that the lanes and the cluster keep
   beat 0 comes before any lane holds 256 records past its newest mark.
 - The prediction for step ``S`` is written before its value arrives, and
   only while ``S`` is less than 64 steps after ``resolve_commit_step``.
-- From the cycle after squash until resume, lanes present no records and
-  the cluster starts no image and writes no prediction. A record or image
-  beat of a squashed step that was not accepted is withdrawn, and a partial
-  image is abandoned. Values may keep arriving.
+- From the cycle after squash through the resume cycle, lanes present no
+  records and the cluster starts no image and writes no prediction. A
+  record or image beat of a squashed step that was not accepted is
+  withdrawn, and a partial image is abandoned. Values may keep arriving.
 - After resume the cluster evaluates again from the target's step. For a
   step whose value has already been delivered it uses that value and writes
   no prediction.
@@ -405,18 +425,24 @@ The unit counts each breach that it can see, sets the sticky status bit
    * - a record accepted while the lane already holds 256 records past its
        newest mark
      - the record is logged
-   * - beat 0 of an image more than 128 steps after the previous image
+   * - beat 0 of an image more than 128 steps after the previous image,
+       counted modulo 256, so that an image behind the previous one is also
+       a breach
      - the image is taken
    * - a prediction for a step with a valid prediction, for a received
        step, outside the 64-step window, or from the cycle after squash
-       until resume
+       through the resume cycle
      - the prediction is ignored
    * - a value outside the 64-step window or for a step already received
      - the value is ignored
    * - a prediction or value while no slot is live
      - ignored
    * - a mismatch with no complete checkpoint at or before its step
-     - no rollback; ``capture_ready`` may be low for one cycle
+     - no rollback; ``capture_ready`` is low for one cycle, four cycles
+       after the value, and ``image_in_ready`` is not affected
+
+After an image behind the previous one, the unit's behaviour is free until
+a core reset.
 
 Resources that two requests can meet on
 ---------------------------------------
@@ -523,12 +549,14 @@ high. Every access is a 32-bit word access at ``haddr[11:2]``; ``hsize`` is
 not decoded. Addresses 0x000 to 0x0FF are ``hclk`` registers, answered with
 no wait state. Addresses 0x100 to 0x1FF are core registers, reached through
 a request and acknowledge handshake with ``hreadyout`` low meanwhile. An
-unmapped address reads 0 and ignores writes. An ERROR response takes two
-cycles, as AHB-Lite defines. As AHB-Lite also requires, ``hready`` equals
-this slave's ``hreadyout`` from the edge that takes an address of this
-slave to the end of its data phase, and masters drive IDLE while
-``hresetn`` is low. The handshake's timing holds for clocks that each keep
-within 5% of their nominal period.
+unmapped address reads 0 and ignores writes. Reserved bits read 0. A write
+to a read-only register is answered OKAY and changes nothing. Addresses
+0x200 to 0xFFF are unmapped and answered with no wait state. An ERROR
+response takes two cycles, as AHB-Lite defines. As AHB-Lite also requires,
+``hready`` equals this slave's ``hreadyout`` from the edge that takes an
+address of this slave to the end of its data phase, and masters drive IDLE
+while ``hresetn`` is low. The handshake's timing holds for clocks that each
+keep within 5% of their nominal period.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +575,9 @@ within 5% of their nominal period.
      - ``IRQ_ENABLE``
      - RW
      - ``hclk``
-     - bits 2:0 enable the status bits onto ``irq``; reset 0
+     - bits 2:0 enable the status bits onto ``irq``; reset 0. A read right
+       behind a write returns the written value, and ``irq`` follows the
+       new enables from the ``hclk`` edge after the write's data edge.
    * - 0x008
      - ``IRQ_STATUS``
      - RO
@@ -624,10 +654,35 @@ within 5% of their nominal period.
 
 Counters are 32 bits, wrap, and are cleared by the core reset. A status
 event in the same cycle as a write of 1 to its ``STATUS`` bit leaves the bit
-set. A counter
-read returns its value at some cycle between the request and the end of
-the access. ``irq`` is high while any status bit and its enable are both
-set.
+set. ``irq`` is high while any status bit and its enable are both set.
+
+A read of a counter or of ``COMMIT`` returns the value of the cycle that a
+``STATUS`` read samples (below). A counter includes an event from the cycle
+given here, with cycle 0 as in the status latency table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Includes the event from
+   * - ``CAPTURED[L]``
+     - cycle 3 after the record is accepted
+   * - ``RESTORED``
+     - cycle 4 after the restore record is accepted
+   * - ``ROLLBACKS``
+     - cycle 2 after ``resolve_squash``
+   * - ``MATCHES``, ``MISMATCHES``, ``NO_PREDICTION``
+     - cycle 5 after the value is accepted
+   * - ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``, ``PROTOCOL_ERRORS``
+     - the cycle after the event sets its ``STATUS`` bit
+
+Breaches that set ``protocol_error`` in the same cycle are counted
+together, except an image breach with a resolve breach (a prediction or
+value that is ignored, or a mismatch with no checkpoint). The image breach
+is then counted in the cycle after the last breach of the unbroken run of
+resolve breaches, one per cycle, that begins with that one. A second image
+breach is not counted at all when that run lasts until the cycle before the
+one in which the second sets the bit.
 
 A ``STATUS`` read returns bits 3:0 as they stand in one ``clk`` cycle, the
 last cycle before the ``clk`` edge that serves the request. The request
@@ -715,7 +770,9 @@ cycle that comes after all of these: the squash that added the record to
 the walk, the lane's previous read, and the acceptance of the record five
 places before it in the walk. In a walk in which ``restore_ready`` stays
 high, every record is presented four cycles after its read, so its bit is
-set from the second cycle after the record is first presented. The first
+set from the second cycle after the record is first presented. In every
+walk a record is presented in the later of the fourth cycle after its read
+and the cycle after the lane's previous record is accepted. The first
 record of an uncontended rollback is read in cycle 5 after the mismatching
 value, and an error in it sets its bit from cycle 11. A record read before
 a stall waits in the lane's restore buffer and can set its bit before it is
@@ -733,8 +790,9 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``hresetn`` the ``hclk`` domain. Each
-is asserted asynchronously and released through a synchronizer in its own
-domain, and each clears both ends of the core register handshake.
+is sampled by a two-flop synchronizer on its own clock, so it takes hold and
+is released at clock edges, and each clears both ends of the core register
+handshake.
 
 .. list-table::
    :header-rows: 1
@@ -855,4 +913,5 @@ Scan
 In shift mode (``scan_en`` high) ``clk`` and ``hclk`` run at 10 ns and the
 16 chains shift from ``scan_in`` to ``scan_out``. Chain 15 holds the
 ``hclk`` flops alone. ``scan_out`` is low in functional mode until the
-chains are stitched.
+chains are stitched. The functional state after shift mode is undefined
+until both resets have been applied with ``scan_en`` low.
