@@ -264,7 +264,7 @@ else
 	@echo "clock after the tree and routing: judged at $(BASE_LEVEL) whose tree this level keeps"
 endif
 	set -o pipefail; $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def $(MEASURE_PENDING).final \
-		--clock-slew-max $(CLOCK_SLEW_MAX) --slew-key $(LEVEL).clock.slew \
+		--clock-slew-max $(CLOCK_SLEW_MAX) --slew-key $(LEVEL).clock.slew --skew-key $(LEVEL).clock.skew \
 		$(foreach corner,$(MEASURE_CORNERS),$(foreach mode,$(MEASURE_MODES),$(corner):$(mode):$(MEASURE_DIR)/clock_$(corner)_$(mode).tsv)) \
 		| tee $(MEASURE_DIR)/clock.rpt
 	set -o pipefail; $(PYTHON) scripts/area_report.py $(FLOW_BUILD)/final.def --outline $(FLOW_OUTLINE) \
@@ -274,7 +274,8 @@ endif
 # another with one macro clock pin 15 ps after the register mean, another without one macro clock pin, a copy
 # of the typical table with one register clock pin at 75 ps of slew, and the final layout held to limits that it
 # can't meet. Under a pending row the clock report must fail on: every macro pin 40 ps after the mean against a
-# figure of one pin at +12.4 ps, the slew copy against a figure of 64.7 ps, a figure at a corner whose macro pins
+# figure of one pin at +12.4 ps, the slew copy against a figure of 64.7 ps, a copy of the slow table with one
+# register clock pin 100 ps late against a skew figure of 61.0 ps, a figure at a corner whose macro pins
 # all lie on the mean, a figure over a copy whose macro pins all lie on the mean, and a row without figures.
 measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_func.tsv
 	awk -F'\t' -v OFS='\t' '$$1 == "macro" && !done { $$4 += 100; done = 1 } { print }' $< > $(MEASURE_DIR)/bad_late_macro.tsv
@@ -326,6 +327,14 @@ measure-bad: $(MEASURE_DIR)/clock_slow_func.tsv $(MEASURE_DIR)/clock_typical_fun
 		|| ! grep -q "over $(LEVEL).clock.slew's typical 64.7 ps" $(MEASURE_DIR)/bad_slew_listed.log; then \
 		echo "clock_report.py passed a clock pin at 75 ps of slew under a row of 64.7 ps"; exit 1; \
 	else grep FAIL $(MEASURE_DIR)/bad_slew_listed.log; fi
+	awk -F'\t' -v OFS='\t' '$$1 == "flop" && !done { $$4 += 100; done = 1 } { print }' $< > $(MEASURE_DIR)/bad_skew.tsv
+	printf '%s\n' '$(LEVEL).clock.skew [slow 61.0 ps]  the real table lay 1 ps over the limit' > $(MEASURE_DIR)/bad_skew_pending
+	@if $(PYTHON) scripts/clock_report.py --def $(FLOW_BUILD)/final.def \
+		--pending $(MEASURE_DIR)/bad_skew_pending --key $(LEVEL).clock.macro_window --skew-key $(LEVEL).clock.skew \
+		slow:func:$(MEASURE_DIR)/bad_skew.tsv > $(MEASURE_DIR)/bad_skew.log \
+		|| ! grep -q "over $(LEVEL).clock.skew's slow 61.0 ps" $(MEASURE_DIR)/bad_skew.log; then \
+		echo "clock_report.py passed a register clock pin 100 ps late under a skew row of 61.0 ps"; exit 1; \
+	else grep FAIL $(MEASURE_DIR)/bad_skew.log; fi
 	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \
 		$$1 == "macro" { $$4 = sum / count + (moved++ ? 0 : 15) } { print }' $< $< > $(MEASURE_DIR)/bad_window_one.tsv
 	awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "flop") { sum += $$4; count++ } next } \

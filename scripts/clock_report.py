@@ -155,22 +155,28 @@ def main():
                         help="ps, a slew limit for every pin of the clock network, judged on the typical tables "
                              "where any are given and on every table otherwise")
     parser.add_argument("--slew-key", help="the row of the pending list for the clock slew limit")
+    parser.add_argument("--skew-key", help="the row of the pending list for the skew limit")
     args = parser.parse_args()
     if args.slew_key and (args.clock_slew_max is None or not args.pending):
         parser.error("--slew-key needs --clock-slew-max and --pending")
+    if args.skew_key and not args.pending:
+        parser.error("--skew-key needs --pending")
 
-    window_row = slew_row = None
+    window_row = slew_row = skew_row = None
     if args.pending:
         try:
             window_row = pending_rows.figures(args.pending, args.key, WINDOW_FIGURE, CORNERS)
             if args.slew_key:
                 slew_row = pending_rows.figures(args.pending, args.slew_key, SLEW_FIGURE, CORNERS)
+            if args.skew_key:
+                skew_row = pending_rows.figures(args.pending, args.skew_key, SLEW_FIGURE, CORNERS)
         except pending_rows.RowError as error:
             print(f"FAIL {error}")
             print("clock report: FAIL")
             return 1
     window_misses = {}
     slew_misses = {}
+    skew_misses = {}
 
     slew_limit = clock_slew_limit(args.sdc)
     design_pins = design_macro_clock_pins(args.def_file, args.platform)
@@ -236,8 +242,9 @@ def main():
             window_misses[corner].append((len(outside), worst_offset[0], line))
         if args.macros_only:
             continue
+        skew_misses.setdefault(corner, [])
         if skew > args.skew_max:
-            failed.append(f"{corner} {mode}: skew {skew:.1f} ps over {args.skew_max:g} ps")
+            skew_misses[corner].append((skew, f"{corner} {mode}: skew {skew:.1f} ps over {args.skew_max:g} ps"))
         if insertion > args.insertion_max:
             failed.append(f"{corner} {mode}: insertion {insertion:.1f} ps over {args.insertion_max:g} ps")
         if slew_limit is not None:
@@ -275,8 +282,12 @@ def main():
     slew_open, slew_failed = held_to_row(
         args.slew_key, slew_row, slew_misses, "the clock slew limit",
         lambda found, figure: pending_rows.over(max(slew for slew, _ in found), figure.values[0], 1))
-    open_items = [(args.key, line) for line in window_open] + [(args.slew_key, line) for line in slew_open]
-    failed += window_failed + slew_failed
+    skew_open, skew_failed = held_to_row(
+        args.skew_key, skew_row, skew_misses, "the skew limit",
+        lambda found, figure: pending_rows.over(max(skew for skew, _ in found), figure.values[0], 1))
+    open_items = ([(args.key, line) for line in window_open] + [(args.slew_key, line) for line in slew_open]
+                  + [(args.skew_key, line) for line in skew_open])
+    failed += window_failed + slew_failed + skew_failed
 
     for key, line in open_items:
         print(f"PENDING {key}: {line}")
