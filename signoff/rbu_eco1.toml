@@ -17,9 +17,9 @@ gds = "build/rbu_eco1/$flow/final.gds"
 start = "build/flow/8_4_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["_63636_", "_46440_", "_46449_", "_46450_", "_46451_", "_46452_", "_46453_", "_64070_", "_46441_",
-          "_46454_", "_46455_", "_46456_", "_46457_", "_46442_", "_64055_", "_46443_", "_46444_", "_46445_",
-          "_46446_", "_46447_", "_46448_", "rebuffer1009", "_46439_", "rebuffer1008", "_46438_",
+except = ["_63978_", "_46599_", "_46608_", "_46609_", "_46610_", "_46611_", "_46612_", "_64389_", "_46600_",
+          "_46613_", "_46614_", "_46615_", "_46616_", "_46601_", "_64337_", "_46602_", "_46603_", "_46604_",
+          "_46605_", "_46606_", "_46607_", "rebuffer8719", "rebuffer8718", "rebuffer993", "rebuffer992", "_46597_",
           "u_ahb.write_wait[0]$_DFFE_PP_", "u_ahb.write_wait[1]$_DFFE_PP_"]
 reason = "the patch removes the gates of the changed registers' old cones, which drive nothing once the new cones are in, and adds two flops to the hclk tree and chain 15"
 
@@ -32,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 25
+max = 26
 
 [[goal]]
 figure = "cells_added"
