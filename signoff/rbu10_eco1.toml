@@ -17,11 +17,10 @@ gds = "build/rbu10_eco1/$flow/final.gds"
 start = "build/rbu10/flow/8_4_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["_074271_", "_054472_", "_054481_", "_054482_", "_054483_", "_054484_", "_054485_", "_074997_",
-          "_054473_", "_054486_", "_054487_", "_054488_", "_054489_", "_054474_", "_074990_", "_054475_",
-          "_054476_", "_054477_", "_054478_", "_054479_", "_054480_", "rebuffer19648", "rebuffer19649",
-          "rebuffer3221", "rebuffer3222", "_054470_", "u_rbu.u_ahb.write_wait[0]$_DFFE_PP_",
-          "u_rbu.u_ahb.write_wait[1]$_DFFE_PP_"]
+except = ["_074878_", "_054769_", "_054778_", "_054779_", "_054780_", "_054781_", "_054782_", "_075576_", "_054770_",
+          "_054783_", "_054784_", "_054785_", "_054786_", "_054771_", "_075565_", "_054772_", "_054773_", "_054774_",
+          "_054775_", "_054776_", "_054777_", "_054768_", "rebuffer3232", "rebuffer3231", "_054767_",
+          "u_rbu.u_ahb.write_wait[0]$_DFFE_PP_", "u_rbu.u_ahb.write_wait[1]$_DFFE_PP_"]
 reason = "the patch removes the gates of the changed registers' old cones, which drive nothing once the new cones are in, and adds two flops to the hclk tree and chain 15"
 
 # FROZEN FIGURES
