@@ -302,6 +302,36 @@ flops longer with the spare flip-flops (688 or 689 flops on ``clk``, 89 on
 ``hclk``), as ``doc/integration_tables_rbu_a0.rst`` lists. Sign-off reads
 249.8 mW at the workload on ``rbu_a0``, against 249.3 mW for ``rbu_lp``.
 
+The commit-step mend
+--------------------
+
+``resolve_commit_step`` now moves on to 191 steps past the oldest live
+checkpoint also when it has waited at 190 for that step's value (the
+interface, section Predictions, values and commit). In every earlier layout
+it stays at 190 in that case until a later freeing, so the prediction
+window and ``COMMIT`` are one step short meanwhile. No port, clock, budget,
+register or latency changes.
+
+``rbu``, ``rbu_eco1``, ``rbu_a0`` and ``rbu_a1`` are laid out again with
+the mend and signed off in runs ``signoff-commit-rbu``,
+``signoff-commit-eco1``, ``signoff-commit-a0`` and ``signoff-commit-a1``.
+Their LEF and pin order files are unchanged, byte for byte. Their Liberty
+and SDC views are new: of ``rbu_eco1``'s 3,414 timing arcs 3,382 moved by
+1 ps or more at some corner against release 1.2, from -175.7 to +109.7 ps,
+and 3,399 of ``rbu_a1``'s against release 1.6, from -153.9 to +114.9 ps
+(``scripts/view_changes.py`` on the committed views), so a chip that takes
+the new layouts must time the block again. The generated tables of these
+four levels come from their new runs. Other figures in these notes were not
+measured again on the new layouts unless the text says so.
+
+The new ``rbu_a0`` and ``rbu_a1`` are new base and metal masks, but
+``REVISION`` still reads 0xA0 and 0xA1, as on release 1.6's layouts, so
+software cannot tell from it whether a part carries the mend.
+
+``rbu10``, ``rbu10_eco1``, ``rbu_lp`` and ``rbu_fast`` keep the layouts
+and views of releases 1.1, 1.2, 1.3 and 1.5, without the mend. Each is
+rebuilt from its release commit.
+
 Pins
 ----
 

@@ -5,18 +5,30 @@ This note lists the weaknesses that we know of in the released levels and
 have not removed, with their figures and, where one exists, the record
 that traces them. The open items of ``signoff/pending`` are in the README.
 
+Levels kept as released
+-----------------------
+
+- ``rbu10``, ``rbu10_eco1``, ``rbu_lp`` and ``rbu_fast`` keep the layouts
+  of their releases (1.1, 1.2, 1.3 and 1.5), and so does every layout of
+  releases 1.0 to 1.6. In all of them ``resolve_commit_step`` stops at 190
+  steps past the oldest live checkpoint, not 191, when it waits there for
+  a value, until a later freeing moves the base. The prediction window and
+  ``COMMIT`` are then one step short. No data is lost and nothing hangs.
+  Run ``cases`` of the locked bench fails on that RTL (case 9).
+- The tree builds these four levels from the mended RTL, but those layouts
+  are not signed off and their views are not committed. ``rbu_lp``'s new
+  layout misses the skew target at SS (67.0 ps against 60 ps) and sign-off
+  setup by 0.14 ps at ``resolve_valid`` (run ``commit-hold-lp``).
+
 Timing and extraction
 ---------------------
 
-- One of sign-off's 20 worst setup endpoints of ``rbu`` is read 8.4 ps
-  worse by the flow, where one net drives two inputs of an ``OA332x1`` and
-  the router's timer gives that cell 7.7 ps more than sign-off's. This errs
-  on the safe side.
-- The released ECO stage reads slews with the scan enable meant to be free
-  after a reading that held it at 0 in the same session. A trial with one
-  reading a session rebuilt ``rbu10`` equal but not ``rbu`` (357 to 399
-  nets routed differently, and two hold buffers moved), so the released
-  stage stays as it is (``runs/eco1.rst``).
+- The ECO stage of the levels kept as released read slews with the scan
+  enable meant to be free after a reading that held it at 0 in the same
+  session, so the case stayed on the port and the scan-enable tree's slews
+  went unread. The flow now takes the case off for a free reading, which
+  sign-off's 4 slew misses on ``rbu``'s new netlist showed to be needed
+  (``runs/commit_hold.rst``).
 - The clock tree and global route stages also read the two modes in one
   session. The ECO levels' own stages and ``rbu_lp``'s repair stages read
   once a session. ``rbu_lp``'s tree stage reads the functional constraints
@@ -30,8 +42,9 @@ Timing and extraction
 Clock tree
 ----------
 
-- The clock-network slew is held to 60 ps at TT. At SS it reaches 57.3 ps
-  on ``rbu10`` and 63.0 ps on ``rbu``.
+- The clock-network slew is held to 60 ps at TT. At SS it reaches 61.0 ps
+  on ``rbu`` (run ``signoff-commit-rbu``) and 68.2 ps on ``rbu_a0`` and
+  ``rbu_a1``.
 - ``rbu_lp``'s macro window is met at global routing and missed after the
   tree and on the final layout (``rbu_lp.clock.macro_window.tree`` and
   ``rbu_lp.clock.macro_window.final`` in ``signoff/pending``). Its 40 gates
@@ -82,6 +95,18 @@ Verification
   compare and are only counted by run ``protocol``, not placed in a window.
   Two breaches that meet in one cycle, and ECC errors on more than one
   lane in one walk, are not placed in a window.
+- ``PROTOCOL_ERRORS`` loses an image breach: while an unbroken run of
+  resolve breaches lasts, a second image breach is not counted (60 resolve
+  and 2 image breaches counted 61). The interface states it. No run
+  checks the counter against it.
+- The bench's freeing window (``FREE_MAX`` 4, ``FREE_GAP`` 4) describes an
+  older rule. A freeing can take effect five cycles after its condition,
+  and the bench's window passes those only because it counts the gap from
+  the previous freeing's latest allowed cycle.
+- The interface does not say that the previous image of the 128-step check
+  is the target's image after a rollback, nor that an unmapped address in
+  0x100 to 0x1FF goes through the core handshake (four wait states, and
+  ERROR during a core reset).
 - The assertion on the AHB read-data crossing, the exact log release cycle
   and the exact cycle of a status clear are checked only in ``make bench``
   (and CI), because sign-off's runs of the bench do not look inside the
@@ -135,6 +160,10 @@ Faster speed grade
 Base revision and metal revision
 --------------------------------
 
+- The layouts of ``rbu_a0`` and ``rbu_a1`` with the commit-step mend are new
+  masks, but ``REVISION`` reads 0xA0 and 0xA1 on them as on release 1.6's
+  layouts, so software cannot tell from it whether a part carries the mend.
+
 - The flow's tie repair gave the second load of ``REVISION`` bit 0 a
   tie-low of its own, so that bit stands on two tie cells in ``rbu_a0``
   where the specification plans one a bit. The metal revision moved both
@@ -148,8 +177,8 @@ Base revision and metal revision
 - Sign-off's ``frozen`` check gives ``cells_added`` as 1 on ``rbu_a1``
   while both DEFs hold the same components and ``base_layers`` passes. We
   have no explanation, so the configuration sets no goal on that figure.
-- Sign-off's ``rtl`` check of ``rbu_a1`` rests 181 of its 35,262 compare
-  points on random runs rather than a proof (run ``signoff-a1``). ``equiv`` proves the final
+- Sign-off's ``rtl`` check of ``rbu_a1`` rests 179 of its 35,262 compare
+  points on random runs rather than a proof (run ``signoff-commit-a1``). ``equiv`` proves the final
   netlist equal to the synthesized patched RTL.
 - Run ``ecc`` of ``rbu_a1`` places each withdrawal away from ``clk``
   edges, so no write is served one cycle late for a missed synchronizer

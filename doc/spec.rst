@@ -1112,7 +1112,7 @@ The groups are inserted right after global placement, by ``rbu_a0``'s own
 stage (``flow/spares.tcl``), and locked where they are put, because nothing
 ties their logic to a place and the later legalizers would move them off
 the grid. The spares take 2% of the standard-cell area of the synthesized
-netlist with its scan flops, 6,685 um2, so at 1.808 um2 a group the stage
+netlist with its scan flops, 6,709 um2, so at 1.808 um2 a group the stage
 plans 74 groups. It lays a square grid over the core and puts one group in
 each grid cell that has free rows, and two in a cell that holds at least 8
 registers of one control region. Those regions are the core registers
@@ -1122,29 +1122,29 @@ lane's capture and log control (the capture's control registers and the
 log's pointers, counts and flags). A bisection finds the pitch that gives
 the planned count.
 
-.. list-table:: Spare groups of ``rbu_a0`` (run ``a0-spares``)
+.. list-table:: Spare groups of ``rbu_a0`` (run ``signoff-commit-a0``)
    :header-rows: 1
 
    * - Region
      - Groups
    * - Core, away from the control regions
-     - 19
+     - 25
    * - AHB slave (``hclk`` flops)
      - 3
    * - Core registers
      - 4
    * - Sequencer
-     - 3
+     - 2
    * - Resolve control
-     - 4
+     - 2
    * - Lanes 0 to 7, capture and log control
-     - 4, 5, 6, 6, 4, 6, 4, 5
-   * - All, on a 22.5 um grid
-     - 73 groups, 1,022 cells, 132.0 um2 (1.97%), 146 flops (140 on
+     - 4, 4, 4, 6, 6, 7, 5, 3
+   * - All, on a 23.5 um grid
+     - 75 groups, 1,050 cells, 135.6 um2 (2.02%), 150 flops (144 on
        ``clk``, 6 on ``hclk``)
 
-Every point of a row lies within 24.3 um of a group, and a grid cell of a
-control region holds 1.83 times the groups of another cell. The spares
+Every point of a row lies within 25.2 um of a group, and a grid cell of a
+control region holds 1.95 times the groups of another cell. The spares
 serve no function until a fix uses them, so they are counted apart: ``make
 spare-report`` gives them by cell type, region and clock, and the cell,
 hold-buffer and SLVT shares with and without them, and the floorplan and
@@ -1475,7 +1475,9 @@ event in the cycle of a write of 1 to its bit.
    * - Counterexample case 9
      - bench ``cases``
      - The commit step must stop 191 steps past the base while the next
-       image is partial, and move on after its 16th beat.
+       image is partial, and move on after its 16th beat. In a second part
+       the value of base + 190 is held until the step has stopped on it,
+       and the step must then reach base + 191.
      - CI, sign-off
    * - Counterexample cases 10 and 14
      - bench ``images``
@@ -2095,8 +2097,8 @@ their own. ``make ci`` runs each ECO level's chain after its base level's.
        repair.
      - sign-off
    * - Released levels unchanged
-     - ``make flow-final`` of ``rbu`` and ``rbu10``
-     - Their final DEF and netlist must equal those of release 1.1.
+     - ``make flow-final`` of ``rbu`` and ``rbu10`` at a release's commit
+     - Their final DEF and netlist must equal those of that release.
      - release run
    * - Slews read as sign-off reads them
      - ``make eco-check``, sign-off ``electrical``

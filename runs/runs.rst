@@ -928,3 +928,78 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``release_1_6.rst``
+   * - ``commit-hold-bench``
+     - bench of ``rbu``: run ``cases`` fails on the registered commit hold
+       (case 9, commit step 2420 with base 2230) and passes with the hold
+       at 191; all twelve runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``commit_hold.rst``
+   * - ``commit-hold-flows``
+     - detailed route and fill of all eight levels from the mended RTL,
+       with the free slew reading and the kept input port nets; every route
+       and floorplan check passes
+     - +0.0 to +8.7
+     - 0
+     - +4.5 to +11.9
+     - 0
+     - 0
+     - 7,407 (``rbu``)
+     - ``commit_hold.rst``
+   * - ``commit-hold-lp``
+     - sign-off's ``slack`` and ``electrical`` alone on ``rbu_lp``'s new
+       layout: setup -0.14 ps at ``resolve_valid``
+     - -0.1 (sign-off)
+     - -0.1
+     - +10.3 (sign-off)
+     -
+     -
+     -
+     - ``commit_hold.rst``
+   * - ``signoff-commit-rbu``
+     - ``make signoff LEVEL=rbu`` with the record: SIGNOFF PASS, 338.4 mW,
+       coverage 100%, mutants 30 of 30 and 20 of 20
+     - +7.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 7,407
+     - ``commit_hold.rst``
+   * - ``signoff-commit-a0``
+     - ``make signoff LEVEL=rbu_a0`` with the record: SIGNOFF PASS, 249.5 mW
+       against 270 mW, 75 spare groups, coverage 100%, mutants 30 of 30 and
+       20 of 20
+     - +8.6 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 7,609
+     - ``commit_hold.rst``
+   * - ``signoff-commit-eco1``
+     - ``make signoff LEVEL=rbu_eco1`` with the record on the new ``rbu``:
+       SIGNOFF PASS, ``frozen`` 10 of 10 with 70 cells added, 26 removed and
+       none moved, 338.4 mW, coverage 100%, mutants 30 of 30 and 20 of 20
+     - +7.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 7,411
+     - ``commit_hold.rst``
+   * - ``signoff-commit-a1``
+     - ``make signoff LEVEL=rbu_a1`` with the record on the new ``rbu_a0``:
+       SIGNOFF PASS, ``frozen`` with no cell changed and 47 nets routed
+       again, 249.5 mW, coverage 100%, mutants 30 of 30 and 20 of 20
+     - +8.3 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     - 0
+     - 0
+     - 7,609
+     - ``commit_hold.rst``

@@ -4,19 +4,19 @@ rbu,bench_cycles,18956
 rbu,bench_restore_latency,5
 rbu,bench_restore_per_cycle,8
 rbu,bench_squash_latency,4
-rbu,cell_area_um2,7351.67
+rbu,cell_area_um2,7407.28
 rbu,core_area_um2,47579.2
 rbu,die_area_um2,49527.8
 rbu,excepted_endpoints,412
 rbu,exceptions,9
-rbu,hold_slack_ns,0.007406
+rbu,hold_slack_ns,0.007847
 rbu,max_delays_ns,12.709
 rbu,period_ns,0.709
-rbu,power_mw,338.51
-rbu,setup_slack_ns,0.004942
-rbu,synth_cells,36032
-rbu,timed_endpoints,49445
-rbu,wire_length_um,570941
+rbu,power_mw,338.42
+rbu,setup_slack_ns,0.007746
+rbu,synth_cells,36190
+rbu,timed_endpoints,49441
+rbu,wire_length_um,564213
 rbu10,bench_capture_per_cycle,10
 rbu10,bench_cycles,18956
 rbu10,bench_restore_latency,5
@@ -58,55 +58,55 @@ rbu_a0,bench_cycles,18956
 rbu_a0,bench_restore_latency,5
 rbu_a0,bench_restore_per_cycle,8
 rbu_a0,bench_squash_latency,4
-rbu_a0,cell_area_um2,7627.19
+rbu_a0,cell_area_um2,7608.98
 rbu_a0,core_area_um2,47579.2
 rbu_a0,die_area_um2,49527.8
 rbu_a0,excepted_endpoints,412
 rbu_a0,exceptions,9
-rbu_a0,hold_slack_ns,0.011892
+rbu_a0,hold_slack_ns,0.011941
 rbu_a0,max_delays_ns,12.709
 rbu_a0,period_ns,0.709
-rbu_a0,power_mw,249.827
-rbu_a0,setup_slack_ns,0.004146
-rbu_a0,synth_cells,36176
-rbu_a0,timed_endpoints,49825
-rbu_a0,wire_length_um,581325
+rbu_a0,power_mw,249.46
+rbu_a0,setup_slack_ns,0.008644
+rbu_a0,synth_cells,36044
+rbu_a0,timed_endpoints,49829
+rbu_a0,wire_length_um,564621
 rbu_a1,bench_capture_per_cycle,8
 rbu_a1,bench_cycles,18956
 rbu_a1,bench_restore_latency,5
 rbu_a1,bench_restore_per_cycle,8
 rbu_a1,bench_squash_latency,4
-rbu_a1,cell_area_um2,7627.19
+rbu_a1,cell_area_um2,7608.98
 rbu_a1,core_area_um2,47579.2
 rbu_a1,die_area_um2,49527.8
 rbu_a1,excepted_endpoints,416
 rbu_a1,exceptions,9
-rbu_a1,hold_slack_ns,0.011891
+rbu_a1,hold_slack_ns,0.011928
 rbu_a1,max_delays_ns,12.709
 rbu_a1,period_ns,0.709
-rbu_a1,power_mw,249.829
-rbu_a1,setup_slack_ns,0.004388
-rbu_a1,synth_cells,35959
-rbu_a1,timed_endpoints,49827
-rbu_a1,wire_length_um,582188
+rbu_a1,power_mw,249.461
+rbu_a1,setup_slack_ns,0.008299
+rbu_a1,synth_cells,35990
+rbu_a1,timed_endpoints,49831
+rbu_a1,wire_length_um,565328
 rbu_eco1,bench_capture_per_cycle,8
 rbu_eco1,bench_cycles,18956
 rbu_eco1,bench_restore_latency,5
 rbu_eco1,bench_restore_per_cycle,8
 rbu_eco1,bench_squash_latency,4
-rbu_eco1,cell_area_um2,7355.06
+rbu_eco1,cell_area_um2,7410.59
 rbu_eco1,core_area_um2,47579.2
 rbu_eco1,die_area_um2,49527.8
 rbu_eco1,excepted_endpoints,412
 rbu_eco1,exceptions,9
-rbu_eco1,hold_slack_ns,0.007865
+rbu_eco1,hold_slack_ns,0.007847
 rbu_eco1,max_delays_ns,12.709
 rbu_eco1,period_ns,0.709
-rbu_eco1,power_mw,338.51
-rbu_eco1,setup_slack_ns,0.016935
-rbu_eco1,synth_cells,35900
-rbu_eco1,timed_endpoints,49453
-rbu_eco1,wire_length_um,572247
+rbu_eco1,power_mw,338.421
+rbu_eco1,setup_slack_ns,0.007092
+rbu_eco1,synth_cells,35994
+rbu_eco1,timed_endpoints,49449
+rbu_eco1,wire_length_um,565503
 rbu_fast,bench_capture_per_cycle,8
 rbu_fast,bench_cycles,18961
 rbu_fast,bench_restore_latency,5
