@@ -193,3 +193,26 @@ Not run
 - Sign-off on the new layouts of ``rbu10``, ``rbu10_eco1`` and
   ``rbu_fast``, and the whole sign-off on ``rbu_lp``'s.
 - The comparison of the new views with flat timing inside a chip.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of commit ``6b85bb3`` beside a copy of
+the lock, with an empty ``HOME`` (run ``ci-commit-hold``), in 69.3 minutes.
+``rbu_a1``'s sign-off and then ``rbu_a0``'s release run shared the machine
+for all but its first minutes, so the run was not timed alone. The chains
+took these sums of their steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Steps (s)
+   * - ``rbu``, ``rbu_eco1``
+     - 3,485
+   * - ``rbu10``, ``rbu10_eco1``
+     - 4,067
+   * - ``rbu_lp``, ``rbu_fast``, then ``rbu10``'s coverage and mutants
+     - 3,533
+   * - ``rbu_a0``, ``rbu_a1``
+     - 3,491

@@ -1003,3 +1003,15 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 7,609
      - ``commit_hold.rst``
+   * - ``ci-commit-hold``
+     - ``.ci/run`` on a clean clone of ``6b85bb3`` beside a copy of the lock,
+       with an empty ``HOME``: passes in 69.3 minutes beside ``rbu_a1``'s
+       sign-off and ``rbu_a0``'s release run, so not timed alone; the
+       longest chain 4,067 s of steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``commit_hold.rst``
