@@ -188,8 +188,8 @@ release's.
 Not run
 -------
 
-- ``make release`` on a clean clone of any of the four levels, so no
-  release is named for them.
+- ``make release`` on a clean clone, which release 1.7's run made of
+  ``rbu``, ``rbu_eco1``, ``rbu_a0`` and ``rbu_a1`` (``release_1_7.rst``).
 - Sign-off on the new layouts of ``rbu10``, ``rbu10_eco1`` and
   ``rbu_fast``, and the whole sign-off on ``rbu_lp``'s.
 - The comparison of the new views with flat timing inside a chip.

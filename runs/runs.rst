@@ -1015,3 +1015,15 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``commit_hold.rst``
+   * - ``release-1.7``
+     - ``make release`` of ``rbu_a0`` then ``rbu_a1``, and of ``rbu`` then
+       ``rbu_eco1``, on a clean clone of ``0930373`` beside a copy of the
+       lock: SIGNOFF PASS at the release bars at all four, ``record`` 20 of
+       20 at each, and the committed views equal to the run's
+     - +7.1 to +8.6 (sign-off)
+     - 0
+     - +7.8 to +11.9 (sign-off)
+     -
+     - 0
+     -
+     - ``release_1_7.rst``
