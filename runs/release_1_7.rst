@@ -68,3 +68,33 @@ Not run here, and why:
   releases, 1.1, 1.2, 1.3 and 1.5, which are rebuilt from their own commits.
   Their layouts at this commit are not released (``runs/commit_hold.rst``).
 - The reference model's tests and the mutant proofs are CI's.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ``140fa33``, the commit that names
+this release, beside a copy of the lock without write bits, with an empty
+``HOME`` and ``CI=true`` (run ``ci-1.7``), passed in 62.0 minutes with
+nothing else running on the machine. That is over the 30-minute aim. The
+four chains took these sums of their steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Steps (s)
+   * - ``rbu``, ``rbu_eco1``
+     - 3,447 (1,967 and 1,480)
+   * - ``rbu10``, ``rbu10_eco1``
+     - 3,618 (1,990 and 1,628)
+   * - ``rbu_lp``, ``rbu_fast``, then ``rbu10``'s coverage and mutants
+     - 3,506 (1,435, 1,516 and 555)
+   * - ``rbu_a0``, ``rbu_a1``
+     - 3,239 (1,396 and 1,843)
+
+The steps took about twice as long as in run ``ci-a0`` (``rbu_a0``'s flow
+435 s against 280 s, ``rbu_a1``'s bench 428 s against 165 s). ``make
+bench`` at ``rbu`` alone on the idle machine took 235 s of wall time at
+commit ``140fa33`` and 234 s at ``87aa9d1``, the commit of run ``ci-a0``,
+so the steps cost the same at both commits and the machine ran them more
+slowly than in that run. The time of the longest chain was not reduced here.

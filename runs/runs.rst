@@ -1027,3 +1027,14 @@ are the router's own. Each run has its record beside this file.
      - 0
      -
      - ``release_1_7.rst``
+   * - ``ci-1.7``
+     - ``.ci/run`` on a clean clone of ``140fa33`` beside a copy of the lock,
+       with an empty ``HOME``, alone on the machine: passes in 62.0 minutes,
+       over the 30-minute aim, the longest chain 3,618 s of steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_7.rst``
