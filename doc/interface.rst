@@ -293,8 +293,9 @@ after that, or in the first later cycle that none of these rules bars:
 A freeing that a rollback held back therefore takes effect in the resume
 cycle, or in the second cycle after its condition if that is later, unless
 a mismatch decided in the resume cycle starts another rollback. The
-live-slot count of the ``COMMIT`` register shows a free one cycle after it
-takes effect. Each lane's log releases the records before that checkpoint's
+live-slot count of the ``COMMIT`` register shows a new slot from the second
+cycle after its beat 0 is accepted, and a free from the cycle after it takes
+effect. Each lane's log releases the records before that checkpoint's
 mark two cycles after the freeing takes effect, so a full log's
 ``capture_ready`` rises three cycles after the freeing takes effect.
 
