@@ -25,7 +25,7 @@ module ahb_miter #(
   input logic             event_mismatch,
   input logic             event_match,
   input logic             event_no_prediction,
-  input logic             event_protocol_error,
+  input logic [1:0]       event_protocol_error,
   input logic             rollback_active,
   input logic [7:0]       commit_step,
   input logic [4:0]       live_slots,

@@ -95,7 +95,7 @@ module rbu #(
   logic [3:0]   tail_slot;
   logic         walk_start;
   logic [LANES-1:0] walk_done;
-  logic         event_protocol_error;
+  logic [1:0]   event_protocol_error;
 
   // RESOLVE
   rbu_resolve u_resolve (

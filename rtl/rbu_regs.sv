@@ -21,7 +21,7 @@ module rbu_regs #(
   input  logic             event_mismatch,
   input  logic             event_match,
   input  logic             event_no_prediction,
-  input  logic             event_protocol_error,
+  input  logic [1:0]       event_protocol_error,
   input  logic             rollback_active,
   input  logic [7:0]       commit_step,
   input  logic [4:0]       live_slots,
@@ -32,7 +32,7 @@ module rbu_regs #(
   input  logic [LANES-1:0] inject_done
 );
 
-  localparam int COUNT_WIDTH = $clog2(LANES + 2);  // breaches of every lane plus one other
+  localparam int COUNT_WIDTH = $clog2(LANES + 3);  // breaches of every lane plus two others
 
   // Word index above 0x100
   localparam logic [5:0] STATUS_INDEX            = 6'h00;
@@ -66,7 +66,7 @@ module rbu_regs #(
   logic             mismatch_event;
   logic             match_event;
   logic             no_prediction_event;
-  logic             protocol_error_event;
+  logic [1:0]       protocol_error_event;
 
   // No reset: the senders hold their pulses low in reset, and a core reset of
   // three cycles or more flushes these and the counts below.
@@ -179,7 +179,7 @@ module rbu_regs #(
   logic [2:0] status_set;
   logic [2:0] status_clear;
 
-  assign status_set[0] = protocol_error_event | (|breach_events);
+  assign status_set[0] = (|protocol_error_event) | (|breach_events);
   assign status_set[1] = |uncorrectable_events;
   assign status_set[2] = |corrected_events;
   assign status_clear  = (serve && host_write && host_address == STATUS_INDEX) ? host_wdata[2:0] : 3'b000;

@@ -32,7 +32,7 @@ module rbu_sequencer #(
   output logic             resolve_resume,
 
   // REGISTERS
-  output logic             event_protocol_error
+  output logic [1:0]       event_protocol_error
 );
 
   localparam int SLOTS = 16;
@@ -174,19 +174,16 @@ module rbu_sequencer #(
 
   // PROTOCOL ERRORS
   // Resolve errors and a mismatch without a checkpoint come from one transfer, so they never
-  // meet. An image error that meets one waits a cycle.
+  // meet. An image error can meet one, so the event carries a count of up to two.
   logic transfer_breach;
-  logic image_pending;
 
   assign transfer_breach = transfer_error || no_checkpoint;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      event_protocol_error <= 1'b0;
-      image_pending <= 1'b0;
+      event_protocol_error <= 2'd0;
     end else begin
-      event_protocol_error <= transfer_breach || image_error || image_pending;
-      image_pending <= (image_error || image_pending) && transfer_breach;
+      event_protocol_error <= 2'(transfer_breach) + 2'(image_error);
     end
   end
 
