@@ -72,6 +72,7 @@ include eco/eco.mk
 include tools/tools.mk
 include tools/scan_sim.mk
 include tools/reset_sim.mk
+include tools/breach_sim.mk
 include constraints/constraints.mk
 include flow/flow.mk
 include eco/eco_flow.mk
@@ -92,6 +93,8 @@ help:
 	@echo "make status-latency  each status event's STATUS cycle and IRQ_STATUS and irq edges beside the interface's"
 	@echo "make bench-status-shifts  run registers with each status expectation a cycle or edge off, which must fail"
 	@echo "make bench-periods  runs reset and registers at 709, 667, 625, 600 and 500 ps"
+	@echo "make breach-count  PROTOCOL_ERRORS against the resolve and image breaches driven into the sequencer"
+	@echo "make breach-count-bad  the breach count with a one-bit pending image error, which must fail"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make proofs       proofs of the AHB mutants that the bench cannot tell apart"
 	@echo "make synth        synthesis"
@@ -207,7 +210,9 @@ correlation-bad: $(FLOW_BUILD)/9_final.rpt
 # failed, and then the logs whole, so that a failure shows at the head of the output. An ECO level's chain needs its
 # base level's routed database, which the chain's first level builds; the derivatives build their own. Coverage and
 # mutants of the derivatives and revisions run in make signoff only.
-CI_LEVEL_STEPS = function bench $(if $(filter rbu,$(LEVEL)),bench-lanes status-latency bench-status-shifts bench-periods) quality \
+CI_LEVEL_STEPS = function bench \
+	$(if $(filter rbu,$(LEVEL)),bench-lanes status-latency bench-status-shifts bench-periods breach-count breach-count-bad) \
+	quality \
 	synth reset-sim reset-sim-bad \
 	flow-final check-final check-floorplan-bad check-root-bad check-route check-route-bad scan-sim scan-sim-bad \
 	early flow-eq $(if $(filter rbu10,$(LEVEL)),log-rules log-rules-bad)

@@ -678,12 +678,9 @@ given here, with cycle 0 as in the status latency table:
      - the cycle after the event sets its ``STATUS`` bit
 
 Breaches that set ``protocol_error`` in the same cycle are counted
-together, except an image breach with a resolve breach (a prediction or
-value that is ignored, or a mismatch with no checkpoint). The image breach
-is then counted in the cycle after the last breach of the unbroken run of
-resolve breaches, one per cycle, that begins with that one. A second image
-breach is not counted at all when that run lasts until the cycle before the
-one in which the second sets the bit.
+together, an image breach with a resolve breach (a prediction or value that
+is ignored, or a mismatch with no checkpoint) among them, and each is in
+``PROTOCOL_ERRORS`` from the cycle after that one.
 
 A ``STATUS`` read returns bits 3:0 as they stand in one ``clk`` cycle, the
 last cycle before the ``clk`` edge that serves the request. The request

@@ -95,10 +95,6 @@ Verification
   compare and are only counted by run ``protocol``, not placed in a window.
   Two breaches that meet in one cycle, and ECC errors on more than one
   lane in one walk, are not placed in a window.
-- ``PROTOCOL_ERRORS`` loses an image breach: while an unbroken run of
-  resolve breaches lasts, a second image breach is not counted (60 resolve
-  and 2 image breaches counted 61). The interface states it. No run
-  checks the counter against it.
 - The bench's freeing window (``FREE_MAX`` 4, ``FREE_GAP`` 4) describes an
   older rule. A freeing can take effect five cycles after its condition,
   and the bench's window passes those only because it counts the gap from

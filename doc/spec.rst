@@ -1680,6 +1680,17 @@ event in the cycle of a write of 1 to its bit.
        once in ``PROTOCOL_ERRORS``, set ``STATUS`` bit 0 and be ignored
        where the section says so.
      - CI, sign-off
+   * - Breaches that meet in one cycle
+     - ``make breach-count``, ``make breach-count-bad``
+     - The sequencer and the register block alone take unbroken runs of
+       resolve breaches with image breaches inside them (two of them 25 to
+       28 cycles apart in one run, and runs that end the cycle before, at
+       and after an image breach), then 4,000 random cycles.
+       ``PROTOCOL_ERRORS``, read through the core register handshake after
+       each case, must equal the breaches driven, and ``make
+       breach-count-bad`` must see the bench fail with a count short on the
+       sequencer with a one-bit pending image breach.
+     - CI at ``rbu``
    * - Requests that meet on one resource
      - bench ``cases``
      - Each row of section Resources that two requests can meet on, in the
