@@ -191,6 +191,86 @@ proc edit_kept {objects script} {
   }
 }
 
+# GATE INPUTS
+# The tree builder moves a clock gate towards its registers, and the gate
+# strengthening moves one to their middle, but either leaves the gate's clock
+# input on the net that it first took, whose driver can then lie over 100 um
+# away, which broke the clock slew limit at the gate. Such a gate takes a tree
+# net within reach. Its registers are aimed at the register mean, because
+# the builder's subtree behind a far gate can come out 40 ps late, and the
+# nets whose drivers arrive closest to that aim are tried in place. A gate
+# keeps its net where none brings its registers nearer the mean or within
+# the match of it.
+proc rehang_far_gates {estimate} {
+  global clock_gate_input_reach clock_gate_input_match clock_gate_input_tries
+  set block [ord::get_db_block]
+  set candidates {}
+  set all {}
+  foreach tap [taps] {
+    foreach net [ungated_nets [[$tap findITerm Y] getNet]] {
+      set driver [driver_of $net]
+      lappend candidates [list $net {*}[centre_of [$driver getInst]] [arrival $driver]]
+    }
+    lappend all {*}[registers_below [[$tap findITerm Y] getNet]]
+  }
+  set register_mean [mean [lmap iterm $all {arrival $iterm}]]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set input [$inst findITerm CLK]
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [centre_of $inst] x y
+    lassign [centre_of [$driver getInst]] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    if {$distance <= $clock_gate_input_reach || $registers eq {}} {
+      continue
+    }
+    set old_error [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $register_mean}]
+    set aim [expr {[arrival $input] - $old_error}]
+    set near {}
+    foreach candidate $candidates {
+      lassign $candidate other other_x other_y other_arrival
+      if {$other ne $net && abs($x - $other_x) + abs($y - $other_y) <= $clock_gate_input_reach} {
+        lappend near [list [expr {abs($other_arrival - $aim)}] $other]
+      }
+    }
+    set best {}
+    set best_error Inf
+    foreach entry [lrange [lsort -real -index 0 $near] 0 [expr {$clock_gate_input_tries - 1}]] {
+      set other [lindex $entry 1]
+      $input disconnect
+      $input connect $other
+      estimate_parasitics $estimate
+      set error [expr {[mean [lmap iterm $registers {arrival $iterm}]] - $register_mean}]
+      if {abs($error) < abs($best_error)} {
+        set best $other
+        set best_error $error
+      }
+    }
+    $input disconnect
+    if {$best eq "" || (abs($best_error) >= abs($old_error) && abs($best_error) > $clock_gate_input_match)} {
+      $input connect $net
+      estimate_parasitics $estimate
+      puts [format "gate inputs: %s kept, its driver %.1f um away, its registers %+.1f ps from the mean" \
+        [$inst getName] $distance $old_error]
+      continue
+    }
+    $input connect $best
+    estimate_parasitics $estimate
+    incr moved
+    puts [format "gate inputs: %s from %s at %.1f um to %s, its registers %+.1f ps from the mean, were %+.1f ps" \
+      [$inst getName] [$net getName] $distance [$best getName] $best_error $old_error]
+  }
+  return $moved
+}
+
 # TAP BALANCE
 # Each tap's subtree has the depth that its load needs, so a light tap is
 # early. A tap never takes a size below the smallest that keeps its net

@@ -204,6 +204,7 @@ clock_tree_synthesis -buf_list $clock_tree_buffers -sink_clustering_size $clock_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 strengthen_clock_gates
+rehang_far_gates -placement
 
 # A tap's net carries the tree builder's first level across the tap's whole
 # region, and later the macro buffers, so it is routed at double width as

@@ -178,6 +178,7 @@ clock_tree_synthesis -buf_list $clock_tree_buffers -sink_clustering_size $clock_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 strengthen_clock_gates
+rehang_far_gates -placement
 
 foreach tap [taps] {
   assign_ndr -ndr clock_trunk -net [[[$tap findITerm Y] getNet] getName]

@@ -48,6 +48,11 @@ proc macro_offsets {means} {
   return $offsets
 }
 
+proc register_skew {} {
+  set arrivals [lmap iterm [registers_below [[[ord::get_db_block] findBTerm clk] getNet]] {arrival $iterm}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
 proc farthest_macro {offsets} {
   return [tcl::mathfunc::max 0 {*}[lmap entry $offsets {
     expr {max(abs([lindex $entry 2]), abs([lindex $entry 3]))}}]]
@@ -67,10 +72,11 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 set offsets [macro_offsets $means]
 set macro_worst [farthest_macro $offsets]
+set skew [register_skew]
 read_routed_mode func 1
 set hold [sta::worst_slack -min -corner fast]
-puts $out [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, macro clocks within %.1f ps" \
-  $setup $hold $slews $caps $macro_worst]
+puts $out [format "routed: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, macro clocks within %.1f ps, register skew %.1f ps" \
+  $setup $hold $slews $caps $macro_worst $skew]
 
 proc keep_routed {channel reason} {
   global build from to
@@ -83,7 +89,8 @@ proc keep_routed {channel reason} {
   exit
 }
 
-if {$setup >= $eco_setup_target && $hold >= $eco_hold_target && $slews == 0 && $caps == 0 && $macro_worst <= $clock_macro_window} {
+if {$setup >= $eco_setup_target && $hold >= $eco_hold_target && $slews == 0 && $caps == 0 && $macro_worst <= $clock_macro_window
+    && $skew <= $clock_routed_skew} {
   keep_routed $out "nothing to repair"
 }
 
@@ -101,6 +108,60 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# TAPS
+# The taps were balanced on estimates, and detailed routing moved a whole
+# tap's registers by up to 19 ps from their global routes. Where the registers spread over clock_routed_skew at SS, each
+# tap off the register mean takes the size that brings its registers'
+# mean closest, tried in place on the extracted wires, and a tap still
+# early takes a delay buffer in front, before the timing repairs read the
+# clocks. The macro clocks below are aimed at the mean that results.
+if {$skew > $clock_routed_skew} {
+  read_routed_mode func
+  set db [ord::get_db]
+  set aim [lindex [register_means] 0]
+  foreach tap [taps] {
+    set registers [registers_below [[$tap findITerm Y] getNet]]
+    set tap_mean [mean [lmap iterm $registers {arrival $iterm}]]
+    if {abs($aim - $tap_mean) <= $clock_balance_trim} {
+      continue
+    }
+    set size [[$tap getMaster] getName]
+    set best $size
+    set left [expr {$aim - $tap_mean}]
+    foreach trial_size [lrange $clock_tap_sizes [slew_floor $tap $clock_tap_sizes] end] {
+      edit_kept [list $tap] {
+        $tap swapMaster [$db findMaster $trial_size]
+      }
+      set trial [expr {$aim - [mean [lmap iterm $registers {arrival $iterm}]]}]
+      if {abs($trial) < abs($left)} {
+        set left $trial
+        set best $trial_size
+      }
+    }
+    edit_kept [list $tap] {
+      $tap swapMaster [$db findMaster $best]
+    }
+    set name [$tap getName]
+    if {$left > $clock_balance_step} {
+      edit_kept [list $tap [[$tap findITerm A] getNet]] {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/A] \
+          -buffer_name ${name}_${to}_delay -net_name ${name}_${to}_delay_net
+      }
+      set delay_net [[$tap findITerm A] getNet]
+      $delay_net setDoNotTouch 1
+      [[driver_of $delay_net] getInst] setDoNotTouch 1
+      set left [expr {$aim - [mean [lmap iterm $registers {arrival $iterm}]]}]
+      set best "$best behind a delay buffer"
+    }
+    puts $out [format "%s: %s to %s, its registers %+.1f ps from the mean, were %+.1f ps" $name $size $best \
+      [expr {-$left}] [expr {$tap_mean - $aim}]]
+  }
+  set means [register_means]
+  set offsets [macro_offsets $means]
+  set macro_worst [farthest_macro $offsets]
+  puts $out [format "register skew %.1f ps after the taps" [register_skew]]
+}
 
 # TIMING AND SLEWS
 # The scan-enable tree is kept from the placement repairs, which would
@@ -282,7 +343,7 @@ if {$macro_worst > $clock_macro_window} {
       puts $out [format "%s: moved to %s, %.1f ps from the mean, was %.1f ps" [$inst getName] [$best getName] \
         $trial_error $error]
     } else {
-      edit_kept [list [$input getInst] $best] {
+      edit_kept [list [$input getInst] $source] {
         $input disconnect
         $input connect $source
       }

@@ -84,6 +84,9 @@ set clock_slew_max 45              ;# ps at SS on estimated wires; routed wires 
 set clock_gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2p67DC_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_gate_reach 60.0         ;# um from a clock gate to its farthest load, past which it moves to their middle
+set clock_gate_input_reach 40.0   ;# um from a clock gate to its input's driver, past which it takes a nearer net
+set clock_gate_input_match 5.0    ;# ps from the register mean within which a gate's registers may land
+set clock_gate_input_tries 8      ;# nets tried in place for each gate
 set clock_balance_rounds 6
 set clock_balance_step 10          ;# ps ahead of the aim after sizing that takes a delay buffer, about half of one
 set clock_balance_trim 3           ;# ps off the aim that a tap may stay
@@ -105,6 +108,7 @@ set hold_margin 5
 set eco_setup_target 2              ;# ps at SS on the routed database
 set eco_hold_target 1               ;# ps at FF on the routed database
 set eco_hold_margin 2
+set clock_routed_skew 50            ;# ps over the registers at SS on the routed database, past which the taps are balanced again
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ROUTING STAGES
