@@ -135,8 +135,9 @@ proc set_gate_tap_delays {inst count} {
 # as they stand, among the sizes that keep its net within the slew limit. A
 # gate tap whose pins all lie within the bound stays as it is.
 proc size_gate_taps {pairs estimate bound} {
-  global gate_tap_sizes gate_tap_delays clock_slew_max clock_slew_max_routed
-  set limit [expr {$estimate eq "-placement" ? $clock_slew_max : $clock_slew_max_routed}]
+  global gate_tap_sizes gate_tap_delays clock_slew_max clock_slew_max_global clock_slew_max_routed
+  set limit [expr {$estimate eq "-placement" ? $clock_slew_max
+    : $estimate eq "-global_routing" ? $clock_slew_max_global : $clock_slew_max_routed}]
   set db [ord::get_db]
   set block [ord::get_db_block]
   lassign [register_means] late_mean early_mean

@@ -192,12 +192,14 @@ proc strengthen_gate_sources {pairs} {
 # (no estimate) a gate keeps its tree net, so that the extracted wires stay
 # valid, and tries only its size and the delay buffer. Wires estimated from
 # the placement read well under their routed slew, so the tree's own limit
-# holds there, and the routed one on global or detailed routes.
+# holds there. Global routes read under detailed ones on the longest tree
+# nets, so they have a limit of their own.
 proc trim_macro_gates {pairs estimate} {
   global macro_gate_sizes clock_macro_aim clock_macro_window clock_macro_reach clock_macro_share gate_candidates \
-    gate_passes clock_slew_max clock_slew_max_routed
+    gate_passes clock_slew_max clock_slew_max_global clock_slew_max_routed
   set routed [expr {$estimate eq ""}]
-  set slew_limit [expr {$estimate eq "-placement" ? $clock_slew_max : $clock_slew_max_routed}]
+  set slew_limit [expr {$estimate eq "-placement" ? $clock_slew_max
+    : $estimate eq "-global_routing" ? $clock_slew_max_global : $clock_slew_max_routed}]
   set db [ord::get_db]
   set block [ord::get_db_block]
   set registers {}

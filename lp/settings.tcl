@@ -18,5 +18,8 @@ set clock_macro_levels 4
 set clock_macro_reach 80.0
 set clock_macro_share 3
 set gate_candidates 8              ;# tree nets measured in place for a gate outside the window
-set clock_slew_max_routed 72       ;# ps at SS on routed wires, where sign-off's 60 ps at TT reads about 80
+# On the longest tree nets a detailed route reads 19% over its global route, and SS reads 19% over TT, so the
+# limits at SS keep those nets within sign-off's 60 ps at TT.
+set clock_slew_max_global 58       ;# ps at SS on global routes
+set clock_slew_max_routed 70       ;# ps at SS on detailed routes
 set gate_passes 5                  ;# trim passes, the first aiming at clock_macro_aim, the rest at the window
