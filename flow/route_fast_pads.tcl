@@ -138,11 +138,12 @@ proc register_clock_pins {} {
   return $pins
 }
 
+# The trunk and the taps keep their sizes, which the tap balance chose.
 proc upsize_driver {net sizes measure} {
   set driver [[$net getFirstOutput] getInst]
   set master [[$driver getMaster] getName]
   set index [lsearch $sizes $master]
-  if {$index < 0 || $index == [llength $sizes] - 1} {
+  if {[$driver isDoNotTouch] || $index < 0 || $index == [llength $sizes] - 1} {
     return 0
   }
   set before [{*}$measure $net]
