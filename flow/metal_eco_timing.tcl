@@ -207,9 +207,12 @@ proc loads_beyond {net from limit} {
 }
 
 # A long net hands the loads farther from its driver than half the farthest
-# one to a spare buffer among them. Where that buffer still lies beyond the
-# reach, a second spare buffer beside the driver takes every load past half
-# the reach, so that neither the driver nor a buffer drives the whole length.
+# one to spare buffers among them, one for those west of the driver and one
+# for those east of it, since a single buffer between loads on both sides
+# drove the whole width of the block and broke the slew limit. Where a buffer
+# still lies beyond the reach, a spare buffer beside the driver takes every
+# load past half the reach, so that neither the driver nor a buffer drives
+# the whole length.
 proc split_long_net {net reason} {
   global buffered metal_eco_reach
   set driver [driver_of $net]
@@ -222,16 +225,30 @@ proc split_long_net {net reason} {
   foreach iterm [loads_beyond $net $from -1] {
     set farthest [expr {max($farthest, [distance [centre_of [$iterm getInst]] $from])}]
   }
-  set far [loads_beyond $net $from [expr {$farthest / 2}]]
-  if {$far eq {}} {
-    return 0
-  }
-  set spare [buffer_loads $net $far [middle [lmap iterm $far {centre_of [$iterm getInst]}]] $reason]
-  if {$spare eq {}} {
-    return 0
+  set west {}
+  set east {}
+  foreach iterm [loads_beyond $net $from [expr {$farthest / 2}]] {
+    if {[lindex [centre_of [$iterm getInst]] 0] < [lindex $from 0]} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
   }
   set reach [dbu $metal_eco_reach]
-  if {[distance [centre_of $spare] $from] > $reach} {
+  set spares {}
+  foreach far [list $west $east] {
+    if {$far eq {}} {
+      continue
+    }
+    set spare [buffer_loads $net $far [middle [lmap iterm $far {centre_of [$iterm getInst]}]] $reason]
+    if {$spare ne {}} {
+      lappend spares $spare
+    }
+  }
+  if {$spares eq {}} {
+    return 0
+  }
+  if {[lsearch -exact [lmap spare $spares {expr {[distance [centre_of $spare] $from] > $reach}}] 1] >= 0} {
     set near [loads_beyond $net $from [expr {$reach / 2}]]
     if {$near ne {}} {
       buffer_loads $net $near $from "$reason, beside the driver"
