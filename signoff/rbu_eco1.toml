@@ -17,10 +17,10 @@ gds = "build/rbu_eco1/$flow/final.gds"
 start = "build/flow/8_4_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["_63978_", "_46599_", "_46608_", "_46609_", "_46610_", "_46611_", "_46612_", "_64389_", "_46600_",
-          "_46613_", "_46614_", "_46615_", "_46616_", "_46601_", "_64337_", "_46602_", "_46603_", "_46604_",
-          "_46605_", "_46606_", "_46607_", "rebuffer8719", "rebuffer8718", "rebuffer993", "rebuffer992", "_46597_",
-          "u_ahb.write_wait[0]$_DFFE_PP_", "u_ahb.write_wait[1]$_DFFE_PP_"]
+except = ["_63311_", "_46238_", "_46247_", "_46248_", "_46249_", "_46250_", "_46251_", "_63691_", "_46239_",
+          "_46252_", "_46253_", "_46254_", "_46255_", "_46240_", "_63672_", "_46241_", "_46242_", "_46243_",
+          "_46244_", "_46245_", "_46246_", "rebuffer951", "_46237_", "_46236_", "u_ahb.write_wait[0]$_DFFE_PP_",
+          "u_ahb.write_wait[1]$_DFFE_PP_"]
 reason = "the patch removes the gates of the changed registers' old cones, which drive nothing once the new cones are in, and adds two flops to the hclk tree and chain 15"
 
 # FROZEN FIGURES
@@ -32,11 +32,11 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 26
+max = 24
 
 [[goal]]
 figure = "cells_added"
-max = 70
+max = 69
 
 # RELEASED VIEWS
 # The abstract views of the ECO, in views/ under eco1 names.
