@@ -195,8 +195,8 @@ proc edit_kept {objects script} {
 # The tree builder moves a clock gate towards its registers, and the gate
 # strengthening moves one to their middle, but either leaves the gate's clock
 # input on the net that it first took, whose driver can then lie over 100 um
-# away, which broke the clock slew limit at the gate. Such a gate takes a tree
-# net within reach. Its registers are aimed at the register mean, because
+# away, too far for the clock slew limit at the gate. Such a gate takes a
+# tree net within reach. Its registers are aimed at the register mean, because
 # the builder's subtree behind a far gate can come out 40 ps late, and the
 # nets whose drivers arrive closest to that aim are tried in place. A gate
 # keeps its net where none brings its registers nearer the mean or within

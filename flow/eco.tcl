@@ -110,8 +110,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # TAPS
-# The taps were balanced on estimates, and detailed routing moved a whole
-# tap's registers by up to 19 ps from their global routes. Where the registers spread over clock_routed_skew at SS, each
+# The taps were balanced on estimates, and detailed routing can move a whole
+# tap's registers by 20 ps from their global routes. Where the registers spread over clock_routed_skew at SS, each
 # tap off the register mean takes the size that brings its registers'
 # mean closest, tried in place on the extracted wires, and a tap still
 # early takes a delay buffer in front, before the timing repairs read the

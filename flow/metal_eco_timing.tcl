@@ -208,8 +208,8 @@ proc loads_beyond {net from limit} {
 
 # A long net hands the loads farther from its driver than half the farthest
 # one to spare buffers among them, one for those west of the driver and one
-# for those east of it, since a single buffer between loads on both sides
-# drove the whole width of the block and broke the slew limit. Where a buffer
+# for those east of it, since a single weak spare buffer between loads on
+# both sides would drive the whole width of the block. Where a buffer
 # still lies beyond the reach, a spare buffer beside the driver takes every
 # load past half the reach, so that neither the driver nor a buffer drives
 # the whole length.
