@@ -17,9 +17,9 @@ gds = "build/rbu10_eco1/$flow/final.gds"
 start = "build/rbu10/flow/8_4_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["_074878_", "_054769_", "_054778_", "_054779_", "_054780_", "_054781_", "_054782_", "_075576_", "_054770_",
-          "_054783_", "_054784_", "_054785_", "_054786_", "_054771_", "_075565_", "_054772_", "_054773_", "_054774_",
-          "_054775_", "_054776_", "_054777_", "_054768_", "rebuffer3232", "rebuffer3231", "_054767_",
+except = ["_074860_", "_054681_", "_054690_", "_054691_", "_054692_", "_054693_", "_054694_", "_075627_", "_054682_",
+          "_054695_", "_054696_", "_054697_", "_054698_", "_054683_", "_075583_", "_054684_", "_054685_", "_054686_",
+          "_054687_", "_054688_", "_054689_", "rebuffer3228", "_054680_", "_054679_",
           "u_rbu.u_ahb.write_wait[0]$_DFFE_PP_", "u_rbu.u_ahb.write_wait[1]$_DFFE_PP_"]
 reason = "the patch removes the gates of the changed registers' old cones, which drive nothing once the new cones are in, and adds two flops to the hclk tree and chain 15"
 
@@ -32,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 26
+max = 24
 
 [[goal]]
 figure = "cells_added"
