@@ -302,35 +302,37 @@ flops longer with the spare flip-flops (688 or 689 flops on ``clk``, 89 on
 ``hclk``), as ``doc/integration_tables_rbu_a0.rst`` lists. Sign-off reads
 249.8 mW at the workload on ``rbu_a0``, against 249.3 mW for ``rbu_lp``.
 
-The commit-step mend
---------------------
+The commit-step and breach-count mends
+--------------------------------------
 
-``resolve_commit_step`` now moves on to 191 steps past the oldest live
+``resolve_commit_step`` moves on to 191 steps past the oldest live
 checkpoint also when it has waited at 190 for that step's value (the
-interface, section Predictions, values and commit). In every earlier layout
-it stays at 190 in that case until a later freeing, so the prediction
-window and ``COMMIT`` are one step short meanwhile. No port, clock, budget,
+interface, section Predictions, values and commit), and ``PROTOCOL_ERRORS``
+counts an image breach and a resolve breach of one cycle together (section
+Protocol errors). Layouts before release 1.7 stay at 190 in that case until
+a later freeing, and layouts up to release 1.7 lose a second image breach
+during an unbroken run of resolve breaches. No port, clock, budget,
 register or latency changes.
 
-``rbu``, ``rbu_eco1``, ``rbu_a0`` and ``rbu_a1`` are laid out again with
-the mend and signed off in runs ``signoff-commit-rbu``,
-``signoff-commit-eco1``, ``signoff-commit-a0`` and ``signoff-commit-a1``.
-Their LEF and pin order files are unchanged, byte for byte. Their Liberty
-and SDC views are new: of ``rbu_eco1``'s 3,414 timing arcs 3,382 moved by
-1 ps or more at some corner against release 1.2, from -175.7 to +109.7 ps,
-and 3,399 of ``rbu_a1``'s against release 1.6, from -153.9 to +114.9 ps
-(``scripts/view_changes.py`` on the committed views), so a chip that takes
-the new layouts must time the block again. The generated tables of these
-four levels come from their new runs. Other figures in these notes were not
-measured again on the new layouts unless the text says so.
+``rbu``, ``rbu_eco1``, ``rbu_a0``, ``rbu_a1``, ``rbu10`` and ``rbu10_eco1``
+are laid out again with both mends and signed off in runs
+``signoff-breach-rbu``, ``signoff-breach-eco1``, ``signoff-breach-a0``,
+``signoff-breach-a1``, ``signoff-breach-rbu10`` and
+``signoff-breach-rbu10-eco1``. Their LEF and pin order files are unchanged,
+byte for byte. Their Liberty and SDC views are new: of ``rbu_eco1``'s 3,414
+timing arcs 3,404 moved by 1 ps or more at some corner against release
+1.7, from -144.4 to +157.2 ps, and 3,381 of ``rbu_a1``'s, from -148.7 to
++134.5 ps (``scripts/view_changes.py`` on the committed views), so a chip
+that takes the new layouts must time the block again. The generated tables
+of these six levels come from their new runs. Other figures in these notes
+were not measured again on the new layouts unless the text says so.
 
 The new ``rbu_a0`` and ``rbu_a1`` are new base and metal masks, but
-``REVISION`` still reads 0xA0 and 0xA1, as on release 1.6's layouts, so
-software cannot tell from it whether a part carries the mend.
+``REVISION`` still reads 0xA0 and 0xA1, as on the layouts of releases 1.6
+and 1.7, so software cannot tell from it which mends a part carries.
 
-``rbu10``, ``rbu10_eco1``, ``rbu_lp`` and ``rbu_fast`` keep the layouts
-and views of releases 1.1, 1.2, 1.3 and 1.5, without the mend. Each is
-rebuilt from its release commit.
+``rbu_lp`` and ``rbu_fast`` keep the layouts and views of releases 1.3 and
+1.5, without either mend. Each is rebuilt from its release commit.
 
 Pins
 ----

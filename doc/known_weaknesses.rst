@@ -8,17 +8,21 @@ that traces them. The open items of ``signoff/pending`` are in the README.
 Levels kept as released
 -----------------------
 
-- ``rbu10``, ``rbu10_eco1``, ``rbu_lp`` and ``rbu_fast`` keep the layouts
-  of their releases (1.1, 1.2, 1.3 and 1.5), and so does every layout of
-  releases 1.0 to 1.6. In all of them ``resolve_commit_step`` stops at 190
-  steps past the oldest live checkpoint, not 191, when it waits there for
-  a value, until a later freeing moves the base. The prediction window and
-  ``COMMIT`` are then one step short. No data is lost and nothing hangs.
-  Run ``cases`` of the locked bench fails on that RTL (case 9).
-- The tree builds these four levels from the mended RTL, but those layouts
-  are not signed off and their views are not committed. ``rbu_lp``'s new
-  layout misses the skew target at SS (67.0 ps against 60 ps) and sign-off
-  setup by 0.14 ps at ``resolve_valid`` (run ``commit-hold-lp``).
+- ``rbu_lp`` and ``rbu_fast`` keep the layouts of their releases (1.3 and
+  1.5), and so does every layout of releases 1.0 to 1.6. In all of them
+  ``resolve_commit_step`` stops at 190 steps past the oldest live
+  checkpoint, not 191, when it waits there for a value, until a later
+  freeing moves the base. The prediction window and ``COMMIT`` are then one
+  step short. No data is lost and nothing hangs. Run ``cases`` of the
+  locked bench fails on that RTL (case 9).
+- In those layouts and in release 1.7's, ``PROTOCOL_ERRORS`` loses an image
+  breach: while an unbroken run of resolve breaches lasts, a second image
+  breach is not counted. ``make breach-count-bad`` shows it on that
+  sequencer.
+- The tree builds ``rbu_lp`` and ``rbu_fast`` from the mended RTL, but
+  those layouts are not signed off and their views are not committed. Both
+  miss the macro window, and ``rbu_fast``'s misses the clock slew limit at
+  TT (62.7 ps), as ``signoff/pending`` gives them.
 
 Timing and extraction
 ---------------------
@@ -42,9 +46,13 @@ Timing and extraction
 Clock tree
 ----------
 
-- The clock-network slew is held to 60 ps at TT. At SS it reaches 61.0 ps
-  on ``rbu`` (run ``signoff-commit-rbu``) and 68.2 ps on ``rbu_a0`` and
-  ``rbu_a1``.
+- The clock-network slew is held to 60 ps at TT. At SS it reaches 69.1 ps
+  on ``rbu`` (run ``signoff-breach-rbu``) and 74.6 ps on ``rbu_a0``.
+- A clock gate that the tree builder moved over 40 um from its driver takes
+  a nearer tree net only where that keeps its registers near the register
+  mean. On ``rbu10`` lane 1's mark gate keeps a driver 43.0 um away, and
+  ``rbu_fast``'s tree, where one gate took a nearer net, left 17 macro pins
+  outside the window (``runs/breach_count.rst``).
 - ``rbu_lp``'s macro window is met at global routing and missed after the
   tree and on the final layout (``rbu_lp.clock.macro_window.tree`` and
   ``rbu_lp.clock.macro_window.final`` in ``signoff/pending``). Its 40 gates
@@ -54,9 +62,9 @@ Clock tree
 ECO levels
 ----------
 
-- ``rbu10_eco1``'s hold repair added 2,014 hold buffers (5.13% of cell
-  area against 7%) and moved 848 of its 3,954 timing arcs, some input setup
-  times by up to 102 ps. Its setup margin fell from +21.4 to +7.0 ps.
+- ``rbu10_eco1``'s hold repair added 1,620 cells and resized 27 on the new
+  ``rbu10`` layout (5.01% of cell area in hold buffers against 7%), and its
+  setup margin is +4.5 ps against ``rbu10``'s +6.7 ps.
 - The ECO's run ``reset`` takes each point at whatever ``clk`` phase the
   one before left, cuts the back-to-back pair every 200 ps rather than
   100 ps, and leaves the bits that ``INJECT`` does not store unchecked.
@@ -124,9 +132,10 @@ Integration
 -----------
 
 - The timing models have not been compared with flat timing of the block
-  inside a chip. ``rbu10``'s hold in release 1.1 closes with 2.9 ps, less
-  than the 4 to 6 ps by which flat timing has read hold inside a block
-  worse than the block alone. ``rbu10_eco1`` has +9.1 ps.
+  inside a chip. ``rbu``'s and ``rbu_eco1``'s hold closes with 3.0 ps at
+  sign-off, less than the 4 to 6 ps by which flat timing has read hold
+  inside a block worse than the block alone. ``rbu10`` has +6.5 ps,
+  ``rbu10_eco1`` +7.5 ps and ``rbu_a1`` +8.3 ps.
 
 Faster speed grade
 ------------------
@@ -156,9 +165,10 @@ Faster speed grade
 Base revision and metal revision
 --------------------------------
 
-- The layouts of ``rbu_a0`` and ``rbu_a1`` with the commit-step mend are new
-  masks, but ``REVISION`` reads 0xA0 and 0xA1 on them as on release 1.6's
-  layouts, so software cannot tell from it whether a part carries the mend.
+- The layouts of ``rbu_a0`` and ``rbu_a1`` with the mends are new masks,
+  but ``REVISION`` reads 0xA0 and 0xA1 on them as on the layouts of
+  releases 1.6 and 1.7, so software cannot tell from it which mends a part
+  carries.
 
 - The flow's tie repair gave the second load of ``REVISION`` bit 0 a
   tie-low of its own, so that bit stands on two tie cells in ``rbu_a0``
@@ -166,15 +176,15 @@ Base revision and metal revision
   loads. A later revision of another bit must find every tie of that bit,
   as the mapping does by function, not by the wrapper's name.
 - The metal revision's routing changed wires on every layer from M1 to M7
-  and every via layer from V1 to V6, 13 masks for 13 spare gates, because
-  the router's incremental detailed route also moves the neighbours of the
-  47 nets that it routes again. A revision that must keep masks would hold
+  and every via layer from V1 to V6, 13 masks for the revision's spares,
+  because the router's incremental detailed route also moves the neighbours
+  of the 48 nets that it routes again. A revision that must keep masks would hold
   the untouched nets as special wires and route the changed ones alone.
 - Sign-off's ``frozen`` check gives ``cells_added`` as 1 on ``rbu_a1``
   while both DEFs hold the same components and ``base_layers`` passes. We
   have no explanation, so the configuration sets no goal on that figure.
-- Sign-off's ``rtl`` check of ``rbu_a1`` rests 179 of its 35,262 compare
-  points on random runs rather than a proof (run ``signoff-commit-a1``). ``equiv`` proves the final
+- Sign-off's ``rtl`` check of ``rbu_a1`` rests 178 of its 35,262 compare
+  points on random runs rather than a proof (run ``signoff-breach-a1``). ``equiv`` proves the final
   netlist equal to the synthesized patched RTL.
 - Run ``ecc`` of ``rbu_a1`` places each withdrawal away from ``clk``
   edges, so no write is served one cycle late for a missed synchronizer

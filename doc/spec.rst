@@ -480,56 +480,51 @@ of a lane, one on each image macro, and a read and a write clock on each
 register file.
 
 ``rbu10`` builds the same tree from a root at (147.9, 63.5) um in its middle
-band. The table gives its final layout in run ``signoff-rbu10``, from the
-clock and area reports of ``make measure``, beside the first ten-lane layout
-(run ``route-rbu10-first``), which had no lane fences.
+band. The table gives its final layout in run ``signoff-breach-rbu10``,
+from the clock and area reports of ``make measure``, beside the first
+ten-lane layout (run ``route-rbu10-first``), which had no lane fences.
 
 .. list-table:: Clock tree of ``rbu10``
    :header-rows: 1
 
    * - Figure
      - ``route-rbu10-first``
-     - ``signoff-rbu10``
+     - ``signoff-breach-rbu10``
      - Limit
    * - Skew over registers and macro pins, SS / TT / FF
      - 53.9 / 52.2 ps / not read
-     - 58.6 / 47.5 / 41.8 ps
+     - 54.7 / 44.5 / 37.2 ps
      - 60 ps
    * - Insertion delay, SS
      - 329.4 ps
-     - 307.5 ps
+     - 301.1 ps
      - 380 ps
    * - Clock-network slew, worst pin at TT
      - 64.4 ps, 10 pins over
-     - 50.8 ps
+     - 52.3 ps
      - 60 ps
    * - Macro pins from the register mean after the tree, SS
      - -15.1 to +8.8 ps
-     - -6.3 to +21.5 ps
+     - -8.5 to +9.2 ps
      - 10 ps
    * - Macro pins from the register mean on the final layout, SS / FF
      - -6.8 to +7.7 / -8.6 to +7.8 ps
-     - -8.4 to +9.6 / -9.1 to +7.9 ps
+     - -7.9 to +7.8 / -7.9 to +7.6 ps
      - 10 ps
    * - Hold buffers, share of cell area
      - 5.55%
-     - 3.89%
+     - 4.05%
      - 7%
    * - SLVT, share of cells
      - 5.51%
-     - 7.55%
+     - 8.66%
      - 25%
 
-Every macro clock pin of the final layout lies within 10 ps of the register
-mean at every corner. After the tree 2 of the 48 do not: the high
-prediction register file's write and read clocks reach +21.5 ps at SS and
-+15.5 ps at FF. The miss stands as the open item
-``rbu10.clock.macro_window.tree``. With the lanes' pipelines in their north
-slices the register tree is about 30 ps shorter than at the first layout,
-and the trim finds no ungated tree net within reach whose arrival suits a
-25 fF macro clock pin at the east edge. The ECO brings both pins into the
-window on the routed layout. The skew of 58.6 ps at SS leaves 1.4 ps of the
-60 ps limit.
+Every macro clock pin lies within 10 ps of the register mean at every
+corner, after the tree and on the final layout. After detailed routing the
+taps' means spread over 31 ps at SS and the registers over 77.2 ps, so the
+routed ECO balances the taps again by size and delay buffer, which brings
+the skew to 54.7 ps at SS on the final layout, 5.3 ps inside the limit.
 
 The plan put the hold buffer share at 6% or less by placing the macro clock
 pins early in their window. The share came down to 3.89% through the
@@ -1112,7 +1107,7 @@ The groups are inserted right after global placement, by ``rbu_a0``'s own
 stage (``flow/spares.tcl``), and locked where they are put, because nothing
 ties their logic to a place and the later legalizers would move them off
 the grid. The spares take 2% of the standard-cell area of the synthesized
-netlist with its scan flops, 6,709 um2, so at 1.808 um2 a group the stage
+netlist with its scan flops, 6,703 um2, so at 1.808 um2 a group the stage
 plans 74 groups. It lays a square grid over the core and puts one group in
 each grid cell that has free rows, and two in a cell that holds at least 8
 registers of one control region. Those regions are the core registers
@@ -1122,7 +1117,7 @@ lane's capture and log control (the capture's control registers and the
 log's pointers, counts and flags). A bisection finds the pitch that gives
 the planned count.
 
-.. list-table:: Spare groups of ``rbu_a0`` (run ``signoff-commit-a0``)
+.. list-table:: Spare groups of ``rbu_a0`` (run ``signoff-breach-a0``)
    :header-rows: 1
 
    * - Region
@@ -1132,19 +1127,19 @@ the planned count.
    * - AHB slave (``hclk`` flops)
      - 3
    * - Core registers
-     - 4
+     - 5
    * - Sequencer
-     - 2
+     - 3
    * - Resolve control
-     - 2
+     - 5
    * - Lanes 0 to 7, capture and log control
-     - 4, 4, 4, 6, 6, 7, 5, 3
+     - 3, 6, 4, 5, 3, 7, 3, 3
    * - All, on a 23.5 um grid
      - 75 groups, 1,050 cells, 135.6 um2 (2.02%), 150 flops (144 on
        ``clk``, 6 on ``hclk``)
 
 Every point of a row lies within 25.2 um of a group, and a grid cell of a
-control region holds 1.95 times the groups of another cell. The spares
+control region holds 1.88 times the groups of another cell. The spares
 serve no function until a fix uses them, so they are counted apart: ``make
 spare-report`` gives them by cell type, region and clock, and the cell,
 hold-buffer and SLVT shares with and without them, and the floorplan and

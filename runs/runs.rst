@@ -1038,3 +1038,113 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``release_1_7.rst``
+   * - ``breach-count``
+     - directed bench of the sequencer and register block, seed 1:
+       ``PROTOCOL_ERRORS`` equals the 2,258 resolve and 209 image breaches
+       driven; with a one-bit pending image error it reads short in 13 of
+       24 reads
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``breach_count.rst``
+   * - ``layout-breach-first``
+     - every level laid out from the mended RTL with the flow as it stood:
+       clock slew up to 79.8 ps at TT at moved gate inputs (``rbu10``,
+       ``rbu_a0``, ``rbu_lp``), ``rbu_fast``'s port clock stage stopped on
+       a kept tap, ``rbu_a1``'s revision 323 ps of slew against 320 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``breach_count.rst``
+   * - ``gate-inputs``
+     - four rules for the net that a far clock gate takes, on ``rbu_a0``
+       and ``rbu10``: skew 62.9 to 70.3 ps on ``rbu_a0`` under the first
+       three, 49.1 ps under the kept one; ``rbu10`` 75.5 ps under it, then
+       54.7 ps with the routed tap balance
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``breach_count.rst``
+   * - ``signoff-breach-rbu``
+     - ``make signoff`` of ``rbu`` in the working build: SIGNOFF PASS,
+       every check of the project's own passing
+     - +2.3 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     -
+     - 0
+     - 7,380
+     - ``breach_count.rst``
+   * - ``signoff-breach-eco1``
+     - ``make signoff`` of ``rbu_eco1``: SIGNOFF PASS, frozen 10 of 10,
+       every check of the project's own passing
+     - +3.3 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     -
+     - 0
+     - 7,384
+     - ``breach_count.rst``
+   * - ``signoff-breach-a0``
+     - ``make signoff`` of ``rbu_a0``: SIGNOFF PASS, every check of the
+       project's own passing
+     - +21.2 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     -
+     - 0
+     - 7,599
+     - ``breach_count.rst``
+   * - ``signoff-breach-a1``
+     - ``make signoff`` of ``rbu_a1``: SIGNOFF PASS, frozen 10 of 10; the
+       flow reads the resolve port's hold 0.86 ps above sign-off
+       (``rbu_a1.correlation``)
+     - +21.2 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     -
+     - 0
+     - 7,599
+     - ``breach_count.rst``
+   * - ``signoff-breach-rbu10``
+     - ``make signoff`` of ``rbu10``: SIGNOFF PASS; the flow reads hold
+       0.71 ps above sign-off (``rbu10.correlation``)
+     - +6.7 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     -
+     - 0
+     - 8,951
+     - ``breach_count.rst``
+   * - ``signoff-breach-rbu10-eco1``
+     - ``make signoff`` of ``rbu10_eco1``: SIGNOFF PASS, frozen 10 of 10;
+       the flow reads hold 0.71 ps above sign-off
+       (``rbu10_eco1.correlation``)
+     - +4.5 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     -
+     - 0
+     - 9,044
+     - ``breach_count.rst``
+   * - ``ci-breach``
+     - ``.ci/run`` on a clean clone of the tree of ``9cd1934`` beside a
+       copy of the lock, with an empty ``HOME``: passes in 32.3 minutes,
+       beside a sign-off for its first 12, the longest chain 1,869 s of
+       steps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``breach_count.rst``

@@ -1,0 +1,279 @@
+breach-count: PROTOCOL_ERRORS and every level laid out again
+===========================================================
+
+``PROTOCOL_ERRORS`` lost an image breach. The sequencer carried one count
+a cycle, and an image error that met a resolve breach waited in a one-bit
+``image_pending``, which took in a second image error by OR. With an
+unbroken run of resolve breaches from before the first image breach until
+the cycle before the second one set its bit, one event stood for both. The
+sequencer's event is now a count of up to two (``rtl/rbu_sequencer.sv``,
+section PROTOCOL ERRORS), and the register block adds it to the counter
+with every lane's breaches. Every level builds from these two files.
+
+Bench
+-----
+
+The locked bench cannot drive this input, so ``make breach-count`` runs the
+sequencer and the register block alone (``tests/breach/breach_count_tb.sv``,
+seed 1). On the sequencer before the mend (``make breach-count-bad``):
+
+.. code-block:: text
+
+   BREACH FAIL cycle 403: PROTOCOL_ERRORS after two image errors 25 cycles apart in one run, expected 170 read 169
+   BREACH FAIL cycle 910: PROTOCOL_ERRORS after two runs split by an image error, expected 544 read 543
+   BREACH FAIL cycle 5022: PROTOCOL_ERRORS after random cycle 4000, expected 2440 read 2427
+   BREACH FAIL 13 errors
+
+With the mend every one of the 24 reads equals the count driven:
+
+.. code-block:: text
+
+   BREACH seed 1: 2258 resolve breaches and 209 image errors driven, 24 counter reads
+   BREACH PASS
+
+Seeds 0, 2, 7 and 12345 pass too, and each fails before the mend. The bench
+ties the lanes' breaches and the mismatch input low, so a lane breach or a
+mismatch with no checkpoint meeting an image breach is not driven, and the
+counter is read only after the traffic has drained, so the cycle from which
+a breach counts is not checked there. The locked bench's twelve runs pass
+at ``rbu`` with the mend.
+
+First layouts
+-------------
+
+Every level was laid out from the mended RTL with the flow as it stood.
+The clock report and the stages found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Finding
+   * - ``rbu``
+     - every clock figure within its limit
+   * - ``rbu10``
+     - clock slew 64.1 ps at TT at lane 7's mark gate input; 1 macro pin
+       at +10.1 ps
+   * - ``rbu_a0``
+     - clock slew 79.8 ps at TT at lane 2's syndrome gate input; 2 macro
+       pins at -13.8 ps
+   * - ``rbu_lp``
+     - clock slew 67.8 ps at TT at lane 6's bank 1 data macro gate input;
+       2 macro pins at +13.4 ps
+   * - ``rbu_fast``
+     - the port clock stage stopped: ``ODB-0368`` on the kept tap
+       ``clock_tap_south_2``
+   * - ``rbu_a1``
+     - none on the first ``rbu_a0`` layout; on the one of the third rule
+       below, the metal revision's record gave 2 misses, 323 ps of slew at
+       ``spare_resolve_4_ao22/A2`` against 320 ps
+
+Causes and fixes
+----------------
+
+- The tree builder moves a clock gate towards its registers and leaves its
+  input on the net it first took. On ``rbu_a0`` lane 2's data and syndrome
+  gates moved from y = 61 um to y = 150 and 160 um inside
+  ``clock_tree_synthesis`` (a probe of the tree stage read their places
+  before and after it), 126.5 and 114.2 um from their drivers. A gate
+  whose input lies over 40 um from its driver now takes a nearer tree net
+  (``flow/clock.tcl``, section GATE INPUTS). Four rules were tried for the
+  choice of that net:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Rule
+       - ``rbu_a0``
+       - ``rbu10``
+     * - Driver within 10 ps of the old driver's arrival
+       - skew 62.9 ps at SS
+       - skew 63.0 ps, 4 macro pins at +15.6 ps
+     * - Driver within 10 ps of the gate input's arrival
+       - skew 70.3 ps
+       - every clock figure within its limit
+     * - Registers kept within 5 ps of their own mean
+       - skew 69.4 ps
+       - skew 60.6 ps, 5 macro pins at +15.9 ps
+     * - Registers aimed at the register mean (kept)
+       - skew 49.1 ps, slew 53.6 ps, window met
+       - skew 75.5 ps
+
+  The third rule showed why the first two failed on ``rbu_a0``: the
+  builder's subtree behind lane 4's data gate put its 96 registers 38.7 ps
+  after the register mean whatever the input, so keeping their arrival
+  kept the skew. The kept rule moves them to +12.4 ps.
+
+- ``rbu10``'s skew under the kept rule came from the routes, not the gates.
+  A register of the seventh south tap read 249.6 ps after the tree and
+  230.6 ps after detailed routing, and the taps' means spread over 31 ps
+  at SS. The routed ECO now balances the taps again where the registers
+  spread over 50 ps at SS, by size and a delay buffer, tried in place on
+  the extraction (``flow/eco.tcl``, section TAPS): 77.2 ps before, 51.3 ps
+  after, and 54.7 ps on the final layout. ``rbu``'s routed skew is 44.7 ps,
+  so its ECO is unchanged and its layout equal to the one before the rule.
+  The ECO's trial of another net for a macro buffer also failed to return
+  the pin to its kept net (``ODB-0373``); it now lifts that net's guard.
+- On ``rbu_lp`` the macro gate trim hung a gate 95 um from a tap whose
+  global route read 67.5 ps at SS, under the 72 ps limit, and 80.4 ps
+  after detailed routing, 67.8 ps at TT. Global routes now have a limit of
+  58 ps at SS and detailed routes 70 ps (``lp/settings.tcl``). The new
+  layout reads 51.0 ps at TT and 47.4 ps of skew.
+- ``rbu_fast``'s port clock stage upsizes the driver of a slow gate input
+  and stopped on a kept tap. It now leaves the trunk and the taps alone.
+- ``rbu_a1``'s revision gave the far loads of the withdrawal flop's net to
+  one spare buffer between loads west and east of the flop, which drove
+  seven gates across the block. The far loads now take one spare buffer on
+  each side, and the revision meets every target on its final extraction
+  with 19 spares, 3 of them buffers.
+
+``rbu``, ``rbu_eco1``, ``rbu_a0`` and ``rbu_a1`` were laid out before the
+routed tap balance and the ECO's guard fix, and rebuilt from the floorplan
+after them to final DEFs equal byte for byte. ``rbu10`` and ``rbu10_eco1``
+were laid out with every change.
+
+Sign-off
+--------
+
+``make signoff`` ran in the working build of ``f699164`` at each level's
+thread count.
+
+.. code-block:: text
+
+   SIGNOFF PASS rbu: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rbu_a0: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rbu_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS rbu_a1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS rbu10: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS rbu10_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup / hold (sign-off)
+     - Skew SS / FF, slew TT (clock report)
+     - Power
+     - Flow against sign-off, largest gap setup / hold
+   * - ``rbu``
+     - +2.3 / +3.0 ps
+     - 44.7 / 34.1, 57.4 ps
+     - 338.2 mW
+     - 1.32 / 0.06 ps
+   * - ``rbu_eco1``
+     - +3.3 / +3.0 ps
+     - 44.7 / 34.1, 57.4 ps
+     - 338.2 mW
+     - 0.36 / 0.14 ps
+   * - ``rbu_a0``
+     - +21.2 / +8.7 ps
+     - 49.1 / 32.6, 53.6 ps
+     - 249.9 mW
+     - 1.48 / 0.37 ps
+   * - ``rbu_a1``
+     - +21.2 / +8.3 ps
+     - 48.7 / 32.2, 53.7 ps
+     - 249.9 mW
+     - 1.50 / 0.86 ps (open)
+   * - ``rbu10``
+     - +6.7 / +6.5 ps
+     - 54.7 / 37.2, 52.3 ps
+     - 412.0 mW
+     - 2.32 / 0.71 ps (open; the setup gap is the flow reading below
+       sign-off)
+   * - ``rbu10_eco1``
+     - +4.5 / +7.5 ps
+     - 54.8 / 37.3, 52.3 ps
+     - 412.1 mW
+     - 0.38 / 0.71 ps (open)
+
+Coverage is 100% of lines and branches at every level. The mutants are
+caught 30 of 30 and 20 of 20, and 29 of 30 and 20 of 20 at ``rbu10`` with
+its known survivor. The workload sustains 8 capture and 8 restore records
+per cycle (10 at ``rbu10``) with a squash latency of 4 and a first restore
+latency of 5 cycles. ``rbu10``'s first sign-off run was ended by the
+machine's memory limit while three sign-offs and two layouts shared it; the
+run that the table gives ran beside one other sign-off.
+
+The flow reads hold at FF above sign-off by more than the 0.5 ps that the
+comparison allows on ``rbu_a1`` (0.86 ps at the resolve port registers),
+``rbu10`` (0.71 ps at the port registers and at the low prediction register
+file's data input 16) and ``rbu10_eco1`` (0.71 ps at that input), so the
+three stand in ``signoff/pending``. The port
+registers' input delays count from the register that ``at_mean_arrival``
+picks. A trial report that read one corner a session, as sign-off does,
+gave 0.32 ps on ``rbu_a1`` but 0.62 ps on ``rbu_a0``, where the report of
+both corners gives 0.37 ps, so the report was kept as it is.
+
+``rbu_eco1``'s patch removes 24 cells from the new ``rbu`` layout (21
+AO32, 2 inverters, 1 AND2) and adds 69 with its two flops, and sign-off's
+``frozen`` reads 174 nets routed again. ``rbu10_eco1``'s removes 24 and
+adds 71, and with its hold repair 1,620 cells are added, 27 resized and
+3,355 nets routed again (5.01% of cell area in hold buffers). Their frozen
+tables name the removed cells as the patch reports give them.
+``rbu_a1``'s ``frozen`` reads no cell moved, removed or resized and 48
+nets routed again. ``make signoff`` ran with ``--record`` at ``rbu10`` and
+the ECO levels, and a run of the recorded checks alone renewed ``rbu``'s
+and ``rbu_a0``'s rows of ``runs/signoff.csv``.
+
+Levels not signed off
+---------------------
+
+``rbu_lp`` and ``rbu_fast`` were laid out with the same flow. Both pass
+the route check and the floorplan and scan check, and their clock reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rbu_lp``
+     - ``rbu_fast``
+   * - Skew SS / FF
+     - 47.4 / 36.1 ps
+     - 55.4 / 37.9 ps
+   * - Clock slew, TT
+     - 51.0 ps
+     - 62.7 ps
+   * - Macro pins after the tree, SS
+     - 4 outside, -14.2 ps
+     - 17 outside, -37.1 ps
+   * - Macro pins on the final layout, SS / TT / FF
+     - 1 / 1 / 1 outside, +10.3 / -10.0 / -10.6 ps
+     - 10 / 0 / 0 outside, +16.6 ps
+
+``rbu_fast``'s tree differs from the earlier one only by one mark gate that
+took a nearer net, and its macro window after the tree went from 5 to 17
+pins outside. Sign-off was not run on these two layouts, and no attempt at their macro
+windows was made in this work. Both keep their released views and stand in
+``signoff/pending`` with these figures.
+
+CI
+--
+
+``.ci/run`` passed on a clean clone of the tree of commit ``9cd1934``
+beside a copy of the lock, with an empty ``HOME`` (run ``ci-breach``), in
+32.3 minutes. The sign-off of ``rbu10_eco1`` and a recording run of
+``rbu_a0`` shared the machine for its first 12 minutes. ``make
+breach-count`` and ``make breach-count-bad`` took 1 and 2 s at ``rbu``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Steps (s)
+   * - ``rbu``, ``rbu_eco1``
+     - 1,730
+   * - ``rbu10``, ``rbu10_eco1``
+     - 1,869
+   * - ``rbu_lp``, ``rbu_fast``, then ``rbu10``'s coverage and mutants
+     - 1,842
+   * - ``rbu_a0``, ``rbu_a1``
+     - 1,688
+
+Not run
+-------
+
+- ``make release`` on a clean clone.
+- Sign-off on ``rbu_lp`` and ``rbu_fast``, and any attempt at their macro
+  windows and at ``rbu_fast``'s clock slew.
+- The comparison of the new views with flat timing inside a chip.
