@@ -61,7 +61,7 @@ The clock report and the stages found:
      - clock slew 67.8 ps at TT at lane 6's bank 1 data macro gate input;
        2 macro pins at +13.4 ps
    * - ``rbu_fast``
-     - the port clock stage stopped: ``ODB-0368`` on the kept tap
+     - the port clock stage stopped on resizing the kept tap
        ``clock_tap_south_2``
    * - ``rbu_a1``
      - none on the first ``rbu_a0`` layout; on the one of the third rule
@@ -112,8 +112,8 @@ Causes and fixes
   the extraction (``flow/eco.tcl``, section TAPS): 77.2 ps before, 51.3 ps
   after, and 54.7 ps on the final layout. ``rbu``'s routed skew is 44.7 ps,
   so its ECO is unchanged and its layout equal to the one before the rule.
-  The ECO's trial of another net for a macro buffer also failed to return
-  the pin to its kept net (``ODB-0373``); it now lifts that net's guard.
+  The ECO's trial of another net for a macro buffer also stopped when it
+  returned the pin to its kept net; it now lifts that net's guard.
 - On ``rbu_lp`` the macro gate trim hung a gate 95 um from a tap whose
   global route read 67.5 ps at SS, under the 72 ps limit, and 80.4 ps
   after detailed routing, 67.8 ps at TT. Global routes now have a limit of
