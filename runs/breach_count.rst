@@ -243,9 +243,52 @@ the route check and the floorplan and scan check, and their clock reports:
 
 ``rbu_fast``'s tree differs from the earlier one only by one mark gate that
 took a nearer net, and its macro window after the tree went from 5 to 17
-pins outside. Sign-off was not run on these two layouts, and no attempt at their macro
-windows was made in this work. Both keep their released views and stand in
-``signoff/pending`` with these figures.
+pins outside. Sign-off was not run on these two layouts. Both keep their released views
+and stand in ``signoff/pending`` with these figures.
+
+A trial in scratch builds gave ``rbu_lp`` and ``rbu_fast`` the tree,
+global route and routed setup stages of ``rbu_a0`` (each macro gate on a
+driver of its own from a gate tap), with ``rbu_a0``'s gate driver settings
+and nothing else changed. Their clock reports then find every figure within
+its limit, and both pass the route check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rbu_lp``
+     - with the gate drivers
+     - ``rbu_fast``
+     - with the gate drivers
+   * - Skew SS / FF
+     - 47.4 / 36.1 ps
+     - 46.1 / 38.6 ps
+     - 55.4 / 37.9 ps
+     - 45.2 / 36.8 ps
+   * - Clock slew, TT
+     - 51.0 ps
+     - 56.9 ps
+     - 62.7 ps
+     - 53.0 ps
+   * - Macro pins after the tree, SS
+     - -14.2 to +11.9 ps
+     - -1.3 to +3.4 ps
+     - -37.1 to +12.6 ps
+     - -1.6 to +5.0 ps
+   * - Macro pins on the final layout, SS / FF
+     - -9.5 to +10.3 / -10.6 to +6.4 ps
+     - -4.8 to +5.9 / -7.6 to +2.3 ps
+     - -10.7 to +16.6 / -8.4 to +9.7 ps
+     - -5.1 to +7.1 / -8.2 to +4.1 ps
+   * - Routed setup SS / hold FF (flow)
+     - +31.8 / +11.5 ps
+     - +12.2 / +10.7 ps
+     - +4.5 / +7.7 ps
+     - +5.7 / +10.7 ps
+
+The trial changes the clock structure of ``rbu_lp``, which the
+specification describes, so it is not taken into the tree here. Neither
+level's sign-off, views or power at the workload were read on it.
 
 CI
 --
@@ -274,6 +317,6 @@ Not run
 -------
 
 - ``make release`` on a clean clone.
-- Sign-off on ``rbu_lp`` and ``rbu_fast``, and any attempt at their macro
-  windows and at ``rbu_fast``'s clock slew.
+- Sign-off on ``rbu_lp`` and ``rbu_fast``, in the tree's layouts and in the
+  trial with the gate drivers.
 - The comparison of the new views with flat timing inside a chip.
