@@ -35,14 +35,3 @@ check-spares-bad: $(BUILD)/flow/final.odb tests/cases/spare_faults.py
 	done
 endif
 
-# The macro gates hang on drivers of their own from gate taps beside the register taps. The tree stage runs
-# rbu_lp's and then rebuilds the gates' clock inputs; global routing and the routed setup rounds trim the
-# drivers where rbu_lp's stages trim the gates.
-ifeq ($(DERIVATIVE),a0)
-LP_TREE_SCRIPT := flow/cts_a0.tcl
-LP_TREE_INPUTS := flow/cts_lp.tcl flow/clock_a0.tcl
-LP_GROUTE_SCRIPT := flow/global_route_a0.tcl
-LP_GROUTE_INPUTS := flow/clock_a0.tcl
-LP_SETUP_SCRIPT := flow/route_a0_setup.tcl
-LP_SETUP_INPUTS := flow/clock_a0.tcl
-endif

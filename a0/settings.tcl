@@ -1,5 +1,5 @@
 # SETTINGS OF THE BASE REVISION
-# rbu_a0 takes rbu_lp's settings, then adds those of its spare cells and its macro gate clocks.
+# rbu_a0 takes rbu_lp's settings, then adds those of its spare cells.
 source [file join [file dirname [file normalize [info script]]] .. lp settings.tcl]
 
 # SPARE CELLS (global placement stage)
@@ -29,16 +29,3 @@ set spare_dense_flops 8
 # SPARE CELL CHECKS
 set spare_reach 30.0                ;# um from any point of a row to the nearest group's centre
 set spare_dense_ratio {1.5 2.5}     ;# groups per grid cell in dense cells over the other cells with rows
-
-# MACRO GATE DRIVERS
-# Each macro gate hangs on a driver of its own, fed from a gate tap beside the nearest register tap. The gate
-# tap's size and delay buffers, and the driver's size and place along the line from the gate tap, set the
-# gate's clock arrival.
-set gate_tap_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set gate_tap_delays 2                        ;# delay buffers in front of a gate tap at most
-set gate_driver_buffer BUFx3_ASAP7_75t_L  ;# a new driver, halfway to its gate, with which the gate taps are sized
-set gate_driver_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set gate_driver_fractions {0.15 0.5 0.85}   ;# of the way from the gate tap to the gate, measured first at the tree
-set gate_driver_refine 2                     ;# rounds of closer places around the best
-set gate_driver_passes 3                     ;# the first places every driver, the rest those off the aim
-set gate_driver_moves {0.1 0.3 0.5 0.7 0.9}  ;# places tried on global routes for a pin still off the aim

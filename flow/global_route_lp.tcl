@@ -3,6 +3,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/clock.tcl
 source $flow_dir/clock_lp.tcl
 source $flow_dir/repair_lp.tcl
+source $flow_dir/clock_lp_drivers.tcl
 
 # Global route of the derivative, read in functional mode with the scan
 # enable at 0. Shift mode's hold is repaired after detailed routing.
@@ -22,12 +23,22 @@ puts $out "global route, func: [corner_slacks]"
 
 # REPAIR
 # The routed clock wires move the taps and the macro pins a little, so both
-# are trimmed again first, the gates by size, source and delay buffer. Setup
-# and then hold are repaired on the routed wires inside one incremental
-# session.
+# are trimmed again first: the gate taps follow their register taps' new
+# delay buffers, gate taps and drivers take new sizes, and drivers still
+# off the aim new places, twice, since a move also loads the gate tap's
+# other drivers. Setup and then hold are repaired on the routed wires
+# inside one incremental session.
 global_route -start_incremental
 balance_taps -global_routing
-trim_macro_gates $pairs -global_routing
+follow_tap_balance
+size_gate_taps $pairs -global_routing $clock_macro_aim
+keep_gate_drivers $pairs
+for {set pass 0} {$pass < 2} {incr pass} {
+  size_gate_drivers $pairs $clock_macro_aim
+  move_gate_drivers $pairs
+}
+size_gate_drivers $pairs $clock_macro_aim
+report_gate_drivers $out $pairs
 report_macro_gates $out $pairs
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -global_routing

@@ -3,6 +3,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/clock.tcl
 source $flow_dir/clock_lp.tcl
 source $flow_dir/repair_lp.tcl
+source $flow_dir/clock_lp_drivers.tcl
 
 # Routed, functional mode with the scan enable at 0: setup at the slow
 # corner, after the hold repairs of both modes. Two rounds run, so that the
@@ -21,12 +22,14 @@ if {[sta::worst_slack -max -corner slow] >= $lp_setup_target && [macro_gates_off
 set before [snapshot]
 global_route -start_incremental
 
-# MACRO GATES
+# GATE DRIVERS
 # The routed wires move the macro pins a little. A pin outside the window
-# takes the gate size, and the delay buffer in front or none, that bring it
-# closest, on its own tree net.
+# takes the gate tap size and delay buffers, and the driver size, that
+# bring it closest.
 if {[macro_gates_off $pairs] > $clock_macro_window} {
-  trim_macro_gates $pairs ""
+  size_gate_taps $pairs "" $clock_macro_window
+  keep_gate_drivers $pairs
+  size_gate_drivers $pairs $clock_macro_window
   puts $out [format "macro pins within %.1f ps of the register mean after the trim" [macro_gates_off $pairs]]
 }
 repair_timing -setup -setup_margin $lp_setup_margin

@@ -16,7 +16,7 @@ proc gate_taps {} {
 }
 
 # Takes each gate's clock input off the tree net or delay buffer that the
-# released trim gave it.
+# gate tree stage's trim gave it.
 proc release_macro_gates {pairs} {
   set block [ord::get_db_block]
   set index 0

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] cts_lp.tcl]
-source $flow_dir/clock_a0.tcl
+source $flow_dir/clock_lp_drivers.tcl
 
 # GATE DRIVERS
-# The released tree stage has hung each macro gate on a tree net near it and
-# saved that tree. Every gate is taken off it again and fed through a driver
-# of its own from a gate tap, and the tree is saved once more.
+# The gate tree stage (cts_lp.tcl) has hung each macro gate on a tree net
+# near it and saved that tree. Every gate is taken off it again and fed
+# through a driver of its own from a gate tap, and the tree is saved once
+# more.
 set pairs [macro_gate_pairs]
 release_macro_gates $pairs
 set homes [add_gate_taps $pairs]
