@@ -395,9 +395,9 @@ the test or run that covers it.
      - serious
      - ``rbu_lp`` has its own tree, global route and repair stages, chosen
        by the level. Its tree takes each gate's clock input, not the macro
-       pin, off the clock and hangs it where the released tree puts a
-       macro buffer, with the gate beside its pin, and trims the gates.
-       The released stages stay byte-identical.
+       pin, off the clock, puts the gate beside its pin, and feeds the gate
+       through a driver of its own from a gate tap beside the nearest
+       register tap. The released stages stay byte-identical.
      - sign-off ``equiv`` of ``rbu_lp``'s final netlist with its RTL and
        ``make flow-eq``; the power by instance with the gated pins
        (``make macro-power``, run ``signoff-lp``); the final layouts of

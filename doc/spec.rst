@@ -648,13 +648,12 @@ A gate drives a 25 fF macro pin and a short wire. The ICGx1 of
 ``rbu_clock_gate`` gives about 300 ps of slew there at SS, so the macro
 gates are a wrapper of their own, ``rbu_macro_clock_gate``, on ICGx5 in the
 RTL. The clock tree sizes each gate among ICGx4, ICGx5, ICGx5p33DC,
-ICGx6p67DC and ICGx8DC by the tree's slew reading and the trim below. On
-the first tree every gate stood at ICGx8DC, whose delay into the pin is 37
-to 43 ps at SS, about 20 ps more than the released macro buffer's. The
-trims on the routed wires took 24 gates back to ICGx5 and 3 to the sizes
-between, and put a delay cell in front of 13, where a pin was early (run
-``route-lp-window``). The gates' delays there are 37 to 65 ps at SS, and
-the macro pins' slew is at most 54.3 ps at SS and 36.9 ps at TT.
+ICGx6p67DC and ICGx8DC by the tree's slew reading, and the gate drivers
+(section Clock tree) then set its clock arrival. Every gate stands at
+ICGx8DC, whose delay into the pin is 37 to 43 ps at SS, about 20 ps more
+than the released macro buffer's. On the final layouts of ``rbu_lp`` and
+``rbu_fast`` the macro pins' slew is at most 34.6 ps at SS and 23.8 ps at
+TT (runs ``signoff-breach-lp`` and ``signoff-breach-fast``).
 
 Enable budget
 ~~~~~~~~~~~~~
@@ -679,21 +678,47 @@ Clock tree
 
 The released tree stage takes every macro clock pin off its net and gives it
 a buffer of its own, which would leave the gates driving nothing. ``rbu_lp``
-therefore has its own tree and global route stages (``flow/cts_lp.tcl``,
-``flow/global_route_lp.tcl``), and the released ones stay as they are. The
-tree is built as released with each gate's clock input, not the macro pin,
-taken off the clock before the tree and hung on the register tree after it.
-Each gate is placed in the row nearest its macro clock pin and drives that
-pin alone, at double width. Its clock input takes a tree net within 80 um
-that has room for it (at most three gates a net), up to four buffer levels
-above the registers, because the gate is slower than the released buffer
-and must tap the tree about one level higher. The trim then measures, for
-each pin outside the window, the gate sizes, the nearest suitable tree nets
-and a delay buffer in front, and keeps the choice that brings the pin
-closest to the register mean at SS and FF, as long as no clock pin and no
-tree net goes over the tree's slew limit. After routing, a pin outside the
-window takes only the size and delay buffer that bring it closest on its
-own net.
+therefore has its own tree, global route and routed setup stages
+(``flow/cts_lp.tcl`` and ``flow/cts_lp_drivers.tcl``,
+``flow/global_route_lp.tcl``, ``flow/route_lp_setup.tcl``), and the released
+ones stay as they are. The tree is built as released with each gate's clock
+input, not the macro pin, taken off the clock before the tree. Each gate is
+placed in the row nearest its macro clock pin and drives that pin alone, at
+double width. The tree stage first hangs each gate's clock input on a tree
+net within 80 um that has room for it (at most three gates a net), up to
+four buffer levels above the registers, and picks the gate's size between
+ICGx4 and ICGx8DC within the tree's slew limit.
+
+A leaf-level tree net's arrivals differ by up to 60 ps, and gate sizes and
+tree nets are coarse steps, so the gates then take their clock from points
+of known arrival instead:
+
+- A gate tap stands beside each register tap that is nearest to some gate,
+  on the same input net, and drives gate drivers alone. Its output arrives
+  as a tap output does, whatever the register tap's load.
+- Each gate has a driver of its own on the line from its gate tap to the
+  gate. The driver's size and its place along that line set the gate's
+  clock arrival. The place is a continuous setting.
+- A gate tap takes up to two delay buffers in front and a size between
+  BUFx2 and BUFx8, so that its gates' pins lie near the register mean.
+
+A gate's clock input must arrive about one gate delay (39 ps at SS, 20 ps
+at FF) ahead of the register mean. From the register taps' inputs that is
+some 95 ps at SS: one or two delay buffers, the gate tap and the driver,
+with little wire, so the path keeps the registers' ratio of SS to FF delay.
+
+The tree stage takes each gate off its tree net, adds the gate taps and
+drivers, and measures every driver in place at each size and at several
+places, keeping the choice nearest the register mean at SS and FF within
+the tree's slew limit of 45 ps. Global routing balances the register taps
+again and can put delay buffers in front of them, so each gate tap moves
+behind its register tap's new buffers. Gate taps and drivers then take new
+sizes, and a pin still more than 4 ps off takes new driver places, each
+legalized and routed again before it is measured. After detailed routing a
+pin outside the window may only change its gate tap's size and delay
+buffers and its driver's size. The gate taps, drivers and their nets are
+``dont_touch`` and routed at double width and spacing. The settings are
+those of section MACRO GATE DRIVERS in ``lp/settings.tcl``.
 
 Power
 ~~~~~
@@ -1150,41 +1175,11 @@ those six checks failing on a layout with its own fault).
 Macro gate clocks
 ~~~~~~~~~~~~~~~~~
 
-``rbu_a0`` keeps ``rbu_lp``'s register tree and gates, but not the way the
-gates take their clock. On ``rbu_lp`` each gate hangs on a leaf-level tree
-net, whose arrivals differ by up to 60 ps, and a trim picks the net, the
-gate size and a delay cell; eight pins stayed outside the 10 ps window after
-the tree. ``rbu_a0`` feeds every gate from a point of known arrival instead:
-
-- A gate tap stands beside each register tap that is nearest to some gate,
-  on the same input net, and drives gate drivers alone. Its output arrives
-  as a tap output does, whatever the register tap's load.
-- Each gate has a driver of its own on the line from its gate tap to the
-  gate. The driver's size and its place along that line set the gate's
-  clock arrival. The place is a continuous setting, where gate sizes and
-  tree nets were coarse steps.
-- A gate tap takes up to two delay buffers in front and a size between
-  BUFx2 and BUFx8, so that its gates' pins lie near the register mean.
-
-A gate's clock input must arrive about one gate delay (39 ps at SS, 20 ps
-at FF) ahead of the register mean. From the register taps' inputs that is
-some 95 ps at SS: one or two delay buffers, the gate tap and the driver,
-with little wire, so the path keeps the registers' ratio of SS to FF delay.
-
-The tree stage (``flow/cts_a0.tcl``) runs ``rbu_lp``'s and then takes each
-gate off its tree net, adds the gate taps and drivers, and measures every
-driver in place at each size and at several places, keeping the choice
-nearest the register mean at SS and FF within the tree's slew limit of
-45 ps. Global routing balances the register taps again and can put delay
-buffers in front of them, so each gate tap moves behind its register tap's
-new buffers. Gate taps and drivers then take new sizes, and a pin still
-more than 4 ps off takes new driver places, each legalized and routed again
-before it is measured. After detailed routing a pin outside the window may
-only change its gate tap's size and delay buffers and its driver's size.
-The gate taps, drivers and their nets are ``dont_touch`` and routed at
-double width and spacing. In runs ``route-a0-window`` and ``a0-base``
-(with the spare cells) every macro pin lies within the window after the
-tree and on the final layout, at every corner.
+``rbu_a0`` keeps ``rbu_lp``'s register tree, macro gates and gate drivers
+(section Gated macro clocks, Clock tree), built on its own placement with
+the spare cells. In runs ``route-a0-window`` and ``a0-base`` every macro
+pin lies within the window after the tree and on the final layout, at
+every corner.
 
 Metal revision 1 (``rbu_a1``)
 -----------------------------

@@ -112,34 +112,34 @@ rbu_fast,bench_cycles,18961
 rbu_fast,bench_restore_latency,5
 rbu_fast,bench_restore_per_cycle,8
 rbu_fast,bench_squash_latency,4
-rbu_fast,cell_area_um2,7595.29
+rbu_fast,cell_area_um2,7515.25
 rbu_fast,core_area_um2,47579.2
 rbu_fast,die_area_um2,49527.8
 rbu_fast,excepted_endpoints,412
 rbu_fast,exceptions,9
-rbu_fast,hold_slack_ns,0.007971
+rbu_fast,hold_slack_ns,0.01041
 rbu_fast,max_delays_ns,12.625
 rbu_fast,period_ns,0.625
-rbu_fast,power_mw,262.135
-rbu_fast,setup_slack_ns,0.006067
-rbu_fast,synth_cells,36216
+rbu_fast,power_mw,261.757
+rbu_fast,setup_slack_ns,0.004577
+rbu_fast,synth_cells,36661
 rbu_fast,timed_endpoints,49533
-rbu_fast,wire_length_um,582457
+rbu_fast,wire_length_um,578807
 rbu_lp,bench_capture_per_cycle,8
 rbu_lp,bench_cycles,18956
 rbu_lp,bench_restore_latency,5
 rbu_lp,bench_restore_per_cycle,8
 rbu_lp,bench_squash_latency,4
-rbu_lp,cell_area_um2,7499.34
+rbu_lp,cell_area_um2,7448.48
 rbu_lp,core_area_um2,47579.2
 rbu_lp,die_area_um2,49527.8
 rbu_lp,excepted_endpoints,412
 rbu_lp,exceptions,9
-rbu_lp,hold_slack_ns,0.01182
+rbu_lp,hold_slack_ns,0.010719
 rbu_lp,max_delays_ns,12.709
 rbu_lp,period_ns,0.709
-rbu_lp,power_mw,249.313
-rbu_lp,setup_slack_ns,0.012826
-rbu_lp,synth_cells,35682
+rbu_lp,power_mw,249.177
+rbu_lp,setup_slack_ns,0.012239
+rbu_lp,synth_cells,36161
 rbu_lp,timed_endpoints,49533
-rbu_lp,wire_length_um,560863
+rbu_lp,wire_length_um,572282
