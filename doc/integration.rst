@@ -314,25 +314,37 @@ a later freeing, and layouts up to release 1.7 lose a second image breach
 during an unbroken run of resolve breaches. No port, clock, budget,
 register or latency changes.
 
-``rbu``, ``rbu_eco1``, ``rbu_a0``, ``rbu_a1``, ``rbu10`` and ``rbu10_eco1``
-are laid out again with both mends and signed off in runs
+Every level is laid out again with both mends and signed off, in runs
 ``signoff-breach-rbu``, ``signoff-breach-eco1``, ``signoff-breach-a0``,
-``signoff-breach-a1``, ``signoff-breach-rbu10`` and
-``signoff-breach-rbu10-eco1``. Their LEF and pin order files are unchanged,
-byte for byte. Their Liberty and SDC views are new: of ``rbu_eco1``'s 3,414
+``signoff-breach-a1``, ``signoff-breach-rbu10``,
+``signoff-breach-rbu10-eco1``, ``signoff-breach-lp`` and
+``signoff-breach-fast``. Their LEF and pin order files are unchanged, byte
+for byte. Their Liberty and SDC views are new: of ``rbu_eco1``'s 3,414
 timing arcs 3,404 moved by 1 ps or more at some corner against release
-1.7, from -144.4 to +157.2 ps, and 3,381 of ``rbu_a1``'s, from -148.7 to
-+134.5 ps (``scripts/view_changes.py`` on the committed views), so a chip
+1.7, from -144.4 to +157.2 ps, 3,381 of ``rbu_a1``'s, from -148.7 to
++134.5 ps, 3,403 of ``rbu_lp``'s against release 1.3, from -207.1 to
++120.2 ps, and 3,411 of ``rbu_fast``'s against release 1.5, from -128.1 to
++131.0 ps (``scripts/view_changes.py`` on the committed views), so a chip
 that takes the new layouts must time the block again. The generated tables
-of these six levels come from their new runs. Other figures in these notes
-were not measured again on the new layouts unless the text says so.
+of every level come from its new run; the files ``doc/view_changes_*.rst``
+keep the comparisons of the releases that the sections above describe.
+Other figures in these notes were not measured again on the new layouts
+unless the text says so.
 
 The new ``rbu_a0`` and ``rbu_a1`` are new base and metal masks, but
 ``REVISION`` still reads 0xA0 and 0xA1, as on the layouts of releases 1.6
 and 1.7, so software cannot tell from it which mends a part carries.
 
-``rbu_lp`` and ``rbu_fast`` keep the layouts and views of releases 1.3 and
-1.5, without either mend. Each is rebuilt from its release commit.
+``rbu_lp`` and ``rbu_fast`` now feed each macro gate through a driver of
+its own from a gate tap beside the nearest register tap, as ``rbu_a0``
+does (the specification, section Gated macro clocks). On their new layouts
+sign-off reads 249.2 mW at the workload for ``rbu_lp`` and 261.8 mW for
+``rbu_fast``, against 249.3 and 262.1 mW in releases 1.3 and 1.5, and the
+mean register arrival at the ports is 258.6, 190.3 and 151.9 ps at SS, TT
+and FF for ``rbu_lp`` and 257.6, 189.8 and 151.7 ps for ``rbu_fast``
+(their latency files and integration tables). Hold inside the block is
+at least 10.7 ps at FF in the flow on both. ``rbu_lp``'s release 1.3 and
+``rbu_fast``'s release 1.5 are rebuilt from their release commits.
 
 Pins
 ----

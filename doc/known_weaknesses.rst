@@ -5,13 +5,12 @@ This note lists the weaknesses that we know of in the released levels and
 have not removed, with their figures and, where one exists, the record
 that traces them. The open items of ``signoff/pending`` are in the README.
 
-Levels kept as released
------------------------
+Released layouts
+----------------
 
-- ``rbu_lp`` and ``rbu_fast`` keep the layouts of their releases (1.3 and
-  1.5), and so does every layout of releases 1.0 to 1.6. In all of them
-  ``resolve_commit_step`` stops at 190 steps past the oldest live
-  checkpoint, not 191, when it waits there for a value, until a later
+- Every layout of releases 1.0 to 1.6 keeps a fault that the layouts of
+  this commit mend: ``resolve_commit_step`` stops at 190 steps past the
+  oldest live checkpoint, not 191, when it waits there for a value, until a later
   freeing moves the base. The prediction window and ``COMMIT`` are then one
   step short. No data is lost and nothing hangs. Run ``cases`` of the
   locked bench fails on that RTL (case 9).
@@ -19,10 +18,9 @@ Levels kept as released
   breach: while an unbroken run of resolve breaches lasts, a second image
   breach is not counted. ``make breach-count-bad`` shows it on that
   sequencer.
-- The tree builds ``rbu_lp`` and ``rbu_fast`` from the mended RTL, but
-  those layouts are not signed off and their views are not committed. Both
-  miss the macro window, and ``rbu_fast``'s misses the clock slew limit at
-  TT (62.7 ps), as ``signoff/pending`` gives them.
+- ``rbu``, ``rbu10``, their ECO levels, ``rbu_lp`` and ``rbu_fast`` have no
+  ``REVISION`` register, so software cannot tell a part with the mends
+  from one of an earlier release of the same level.
 
 Timing and extraction
 ---------------------
@@ -50,14 +48,16 @@ Clock tree
   on ``rbu`` (run ``signoff-breach-rbu``) and 74.6 ps on ``rbu_a0``.
 - A clock gate that the tree builder moved over 40 um from its driver takes
   a nearer tree net only where that keeps its registers near the register
-  mean. On ``rbu10`` lane 1's mark gate keeps a driver 43.0 um away, and
-  ``rbu_fast``'s tree, where one gate took a nearer net, left 17 macro pins
-  outside the window (``runs/breach_count.rst``).
-- ``rbu_lp``'s macro window is met at global routing and missed after the
-  tree and on the final layout (``rbu_lp.clock.macro_window.tree`` and
-  ``rbu_lp.clock.macro_window.final`` in ``signoff/pending``). Its 40 gates
-  draw 0.54 mW, and its hold repair at 7 ps took 6.01% of cell area in hold
-  buffers against 7%.
+  mean. On ``rbu10`` lane 1's mark gate keeps a driver 43.0 um away
+  (``runs/breach_count.rst``).
+- The macro gates of ``rbu_lp``, ``rbu_fast`` and ``rbu_a0`` first hang on
+  leaf tree nets, and the gate driver stage then takes them off again, so
+  the tree stage builds a trim that it does not keep. Every gate keeps the
+  size that the first trim gave it, ICGx8DC on all 40 at each level, and
+  is not sized again with its driver.
+- ``rbu_lp``'s hold repair at 7 ps took 5.16% of cell area in hold buffers
+  against 7%, and ``rbu_fast``'s 5.22% (runs ``signoff-breach-lp`` and
+  ``signoff-breach-fast``).
 
 ECO levels
 ----------
@@ -150,17 +150,22 @@ Faster speed grade
   in a different order, as in every release before.
 - The port delay cell trim reads its touched nets on estimates, which put
   hold up to 7 ps above the extraction in a trial; the stage after it
-  repairs hold on the extraction, and the final hold is +7.7 ps at FF in
-  the flow and +8.0 ps at sign-off.
+  repairs hold on the extraction, and on ``rbu_fast`` the final hold is
+  +10.7 ps at FF in the flow and +10.4 ps at sign-off (run
+  ``signoff-breach-fast``).
 - The trim swaps delay cells to smaller ones of the same list while they
   are set dont_use outside the hold repairs, which the router reports as a
   warning for each swap.
-- The flow reads macro pins up to 2.6 ps nearer the register mean at FF
-  than the clock report does on the final extraction, which leaves one pin
-  of ``rbu_fast`` at -11.1 ps at FF (``signoff/pending``).
-- 1,092 gcell edges exceed the adjusted capacity by one track after
-  ``rbu_fast``'s global routing (91 on ``rbu_lp``). All have free tracks
-  and detailed routing is clean, but the margin is thinner.
+- The routed setup rounds judge the macro pins on the extraction before
+  their own changes, so the clock report on the final extraction can read
+  them a little apart. On the final layouts of ``rbu_lp`` and ``rbu_fast``
+  every pin lies within -8.2 to +7.1 ps of the register mean at every
+  corner (runs ``signoff-breach-lp`` and ``signoff-breach-fast``).
+- The global route congestion report lists 81 gcell edges over the
+  adjusted capacity after ``rbu_fast``'s global routing (80 by one track,
+  1 by two) and 112 after ``rbu_lp``'s (106 by one, 4 by two, 2 by
+  three). Detailed routing is clean, but the
+  margin is thinner.
 
 Base revision and metal revision
 --------------------------------

@@ -216,8 +216,8 @@ nets routed again. ``make signoff`` ran with ``--record`` at ``rbu10`` and
 the ECO levels, and a run of the recorded checks alone renewed ``rbu``'s
 and ``rbu_a0``'s rows of ``runs/signoff.csv``.
 
-Levels not signed off
----------------------
+``rbu_lp`` and ``rbu_fast``
+--------------------------
 
 ``rbu_lp`` and ``rbu_fast`` were laid out with the same flow. Both pass
 the route check and the floorplan and scan check, and their clock reports:
@@ -287,8 +287,73 @@ its limit, and both pass the route check:
      - +5.7 / +10.7 ps
 
 The trial changes the clock structure of ``rbu_lp``, which the
-specification describes, so it is not taken into the tree here. Neither
-level's sign-off, views or power at the workload were read on it.
+specification describes, so it was first kept out of the tree.
+
+Gate drivers in the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit ``126fe3f`` takes the trial into the tree: ``rbu_lp``, and with it
+``rbu_fast`` and ``rbu_a0``, runs the gate driver stages and settings that
+were ``rbu_a0``'s (``flow/cts_lp_drivers.tcl``,
+``flow/clock_lp_drivers.tcl``, ``flow/global_route_lp.tcl``,
+``flow/route_lp_setup.tcl``, section MACRO GATE DRIVERS of
+``lp/settings.tcl``), and the stages that trimmed a gate on a leaf tree net
+after routing go. The specification (section Gated macro clocks, Clock
+tree) and the design review's row P1 describe the new structure.
+
+In the working build of commit ``d546373`` every stage of the four levels
+that read those files ran again at 8 threads: 405 s for ``rbu_lp`` and
+464 s for ``rbu_fast`` side by side, then ``rbu_a0`` and ``rbu_a1``.
+``rbu_lp``'s and ``rbu_fast``'s clock reports and route checks gave the
+trial's figures above to the tenth of a picosecond. ``rbu_a0``'s and
+``rbu_a1``'s seven views each came out byte-equal to the committed ones, so
+their sign-off runs above stand for this tree. Sign-off ran on ``rbu_lp``
+and ``rbu_fast`` side by side with ``--record`` (runs
+``signoff-breach-lp`` and ``signoff-breach-fast``, 28.5 and 28.6 minutes
+for the whole of ``make signoff``), with the level's views copied into
+``views/`` first. A first start of both without the copied views was
+stopped after a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rbu_lp``
+     - ``rbu_fast``
+   * - SIGNOFF
+     - PASS, 29 passed
+     - PASS, 29 passed
+   * - Setup / hold (sign-off)
+     - +12.2 / +10.7 ps
+     - +4.6 / +10.4 ps
+   * - Skew SS / FF, slew TT (clock report)
+     - 46.1 / 38.6, 56.9 ps
+     - 45.2 / 36.8, 53.0 ps
+   * - Macro pins on the final layout, every corner
+     - -7.6 to +5.9 ps
+     - -8.2 to +7.1 ps
+   * - Power at the workload
+     - 249.2 mW (goal 270)
+     - 261.8 mW (goal 286)
+   * - Hold buffers / SLVT
+     - 5.16% / 4.13%
+     - 5.22% / 6.74%
+   * - Flow against sign-off, largest hold gap
+     - 0.03 ps
+     - 0.27 ps
+   * - Coverage, mutants
+     - 100% and 100%, 30 of 30 and 20 of 20
+     - 100% and 100%, 30 of 30 and 20 of 20
+
+In both runs ``make signoff`` failed one step of its own,
+``integration-tables-check``, since the committed integration tables were
+still those of releases 1.3 and 1.5; the tables were then written from the
+same build and the check passes on them. Every macro gate stands at
+ICGx8DC on both layouts, as on ``rbu_a0``. The global route congestion
+report lists 112 gcell edges over the adjusted capacity on ``rbu_lp`` and
+81 on ``rbu_fast``; detailed routing left no marker. ``rbu_lp``'s and
+``rbu_fast``'s rebuilt, macro window and slew rows leave
+``signoff/pending``.
 
 CI
 --
@@ -317,6 +382,6 @@ Not run
 -------
 
 - ``make release`` on a clean clone.
-- Sign-off on ``rbu_lp`` and ``rbu_fast``, in the tree's layouts and in the
-  trial with the gate drivers.
+- Sign-off on ``rbu_lp``'s and ``rbu_fast``'s layouts of commit
+  ``9cd1934``, which hung the gates on leaf tree nets.
 - The comparison of the new views with flat timing inside a chip.

@@ -1136,6 +1136,42 @@ are the router's own. Each run has its record beside this file.
      - 0
      - 9,044
      - ``breach_count.rst``
+   * - ``lp-drivers``
+     - ``rbu_lp``, ``rbu_fast``, ``rbu_a0`` and ``rbu_a1`` laid out again in
+       the working build of ``d546373``, with ``rbu_a0``'s macro gate
+       drivers moved to ``rbu_lp``: every clock target met on ``rbu_lp``
+       and ``rbu_fast`` (skew 46.1 and 45.2 ps at SS, slew 56.9 and 53.0 ps
+       at TT), ``rbu_a0``'s and ``rbu_a1``'s views byte-equal to the
+       committed ones
+     - +12.2 / +5.7 (flow)
+     - 0
+     - +10.7 / +10.7 (flow)
+     -
+     - 0
+     -
+     - ``breach_count.rst``
+   * - ``signoff-breach-lp``
+     - ``make signoff`` of ``rbu_lp`` with the gate drivers: SIGNOFF PASS,
+       every check of the project's own passing once the integration
+       tables were written from the run
+     - +12.2 (sign-off)
+     - 0
+     - +10.7 (sign-off)
+     -
+     - 0
+     - 7,448
+     - ``breach_count.rst``
+   * - ``signoff-breach-fast``
+     - ``make signoff`` of ``rbu_fast`` with the gate drivers: SIGNOFF PASS,
+       every check of the project's own passing once the integration
+       tables were written from the run
+     - +4.6 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     -
+     - 0
+     - 7,515
+     - ``breach_count.rst``
    * - ``ci-breach``
      - ``.ci/run`` on a clean clone of the tree of ``9cd1934`` beside a
        copy of the lock, with an empty ``HOME``: passes in 32.3 minutes,
