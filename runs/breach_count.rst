@@ -205,6 +205,30 @@ picks. A trial report that read one corner a session, as sign-off does,
 gave 0.32 ps on ``rbu_a1`` but 0.62 ps on ``rbu_a0``, where the report of
 both corners gives 0.37 ps, so the report was kept as it is.
 
+Traced further in scratch sessions of the router on the final layouts (the
+trial scripts are not in the tree), the gaps have two causes, and two
+more readings left both:
+
+- At ``rbu_a1``'s FF corner, ``g_lane[6].u_lane.u_log.g_entry[3].stored[20]``
+  and ``g_lane[1].u_lane.u_log.syndrome_tag[20]`` both lie 0.003 ps from the
+  mean arrival of 153.058 ps (141.57:164.54 and 141.22:164.89 ps, early to
+  late). With one corner loaded the router's timer picks the first and
+  sign-off the second, and a port's hold counts from the early arrival, so
+  the flow reads ``port_step[0]`` 0.32 ps above sign-off.
+- At ``rbu10``'s FF corner the path into the low prediction register file's
+  data input 16 is equal in both timers up to the write clock's driver
+  ``clock_macro_47`` (BUFx10, 25.2 fF with 95 fF of coupling to the macro's
+  other pins). On the same SPEF, net for net, sign-off reads it at 28.6 ps
+  and 22.1 ps of slew and the router at 27.9 and 20.9 ps.
+- ``set_delay_calculator`` with each of sign-off's calculators
+  (``dmp_ceff_elmore``, ``dmp_ceff_two_pole``, ``arnoldi``, ``prima``,
+  ``ccs_ceff``) is taken by the router and leaves every delay of that path
+  as it was. ``read_spef -coupling_reduction_factor 1.0`` and
+  ``-keep_capacitive_coupling`` leave it too, so the router already
+  grounds the coupling at full value, as sign-off does.
+
+The three rows stay in ``signoff/pending`` with these causes.
+
 ``rbu_eco1``'s patch removes 24 cells from the new ``rbu`` layout (21
 AO32, 2 inverters, 1 AND2) and adds 69 with its two flops, and sign-off's
 ``frozen`` reads 174 nets routed again. ``rbu10_eco1``'s removes 24 and
