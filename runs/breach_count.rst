@@ -402,6 +402,26 @@ breach-count`` and ``make breach-count-bad`` took 1 and 2 s at ``rbu``.
    * - ``rbu_a0``, ``rbu_a1``
      - 1,688
 
+Run ``ci-drivers``: ``.ci/run`` passed on a clean clone of commit
+``d546373`` beside a copy of the lock, with an empty ``HOME``, in 40.2
+minutes. Scratch timing sessions of the router (the traces above) shared
+the machine for its first 13 minutes. The final DEF and netlist of every
+level in that clone equal those of the working build (``cmp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Steps (s)
+   * - ``rbu``, ``rbu_eco1``
+     - 2,248
+   * - ``rbu10``, ``rbu10_eco1``
+     - 2,350
+   * - ``rbu_lp``, ``rbu_fast``, then ``rbu10``'s coverage and mutants
+     - 2,179
+   * - ``rbu_a0``, ``rbu_a1``
+     - 2,061
+
 Not run
 -------
 

@@ -1184,3 +1184,16 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``breach_count.rst``
+   * - ``ci-drivers``
+     - ``.ci/run`` on a clean clone of ``d546373`` beside a copy of the
+       lock, with an empty ``HOME``: passes in 40.2 minutes, beside scratch
+       timing sessions for its first 13, the longest chain 2,350 s of
+       steps; every level's final layout and netlist equal to the working
+       build's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``breach_count.rst``
