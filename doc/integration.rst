@@ -314,7 +314,8 @@ a later freeing, and layouts up to release 1.7 lose a second image breach
 during an unbroken run of resolve breaches. No port, clock, budget,
 register or latency changes.
 
-Every level is laid out again with both mends and signed off, in runs
+Release 1.8 carries every level laid out again with both mends (run
+``release-1.8``). They were signed off in runs
 ``signoff-breach-rbu``, ``signoff-breach-eco1``, ``signoff-breach-a0``,
 ``signoff-breach-a1``, ``signoff-breach-rbu10``,
 ``signoff-breach-rbu10-eco1``, ``signoff-breach-lp`` and

@@ -425,7 +425,8 @@ level in that clone equal those of the working build (``cmp``).
 Not run
 -------
 
-- ``make release`` on a clean clone.
+- ``make release`` here; it ran as run ``release-1.8``
+  (``runs/release_1_8.rst``).
 - Sign-off on ``rbu_lp``'s and ``rbu_fast``'s layouts of commit
   ``9cd1934``, which hung the gates on leaf tree nets.
 - The comparison of the new views with flat timing inside a chip.

@@ -1197,3 +1197,15 @@ are the router's own. Each run has its record beside this file.
      -
      -
      - ``breach_count.rst``
+   * - ``release-1.8``
+     - ``make release`` of all eight levels in four chains, two at a time,
+       on a clean clone of ``e387697`` beside a copy of the lock: SIGNOFF
+       PASS at the release bars at each, record 20 of 20, all 56 committed
+       views equal to the run's
+     - +2.3 (``rbu``, sign-off)
+     - 0
+     - +3.0 (``rbu``, sign-off)
+     -
+     - 0
+     -
+     - ``release_1_8.rst``
